@@ -217,7 +217,7 @@ signed, so a chain can only go forward when ``distance(k)`` is at least 1.
 A byte test reads ``test_width + 1`` bytes from offset ``p = e + test_offset``, where ``e`` is the end offset of the
 chain's last content. The bytes form an unsigned number with the byte at ``p`` as the most significant. The test fails if
 ``p + test_width`` lies past the packet's last byte. Otherwise it compares the field ``f`` with ``test_value`` (``f ==
-v``, ``f != v``, ``f < v``, ``f > v``, or ``(f & v) != 0``). Operator 0 passes without reading. Operator 7 makes the rule
+v``, ``f != v``, ``f < v``, ``f > v``, or ``(f & v) != 0``). Operator 0 passes without reading, wherever its field would lie. Operator 7 makes the rule
 ignore its events, so it never sends a record.
 
 Candidates
@@ -372,8 +372,8 @@ The ring carries 16-bit flits on ``ring_clk``. It runs from ``ring_in`` through 
 
 A stop that receives a request with hop 0 takes it and, once the access is done, sends the response in its place. It
 passes every other request with the hop decreased by 1, and every response unchanged. A request that reaches a stop which
-is still busy with another request passes unchanged and comes out of ``ring_out`` as a request, so the ring master sends one
-request at a time. A request that meets a core reset at any time, or that arrives while the core is in reset, is answered
+is still busy with another request is passed on as a request with its hop decreased by 1, so that no later stop takes it,
+and it comes out of ``ring_out`` as a request. The ring master therefore sends one request at a time. A request that meets a core reset at any time, or that arrives while the core is in reset, is answered
 with an error. A request with a hop over 4 comes out of ``ring_out`` with its hop decreased by 5. A stop sends its
 response in a gap between messages, and holds a message that arrives meanwhile for up to four cycles.
 
@@ -516,10 +516,10 @@ Each reset is asserted asynchronously and released through a synchronizer in eac
 handshake is held at rest. No port takes a transfer while the logic behind it is in reset: ``evt_ready``, ``pkt_tready``,
 ``alert_valid`` and ``ring_out_valid`` are 0.
 
-A ring message that starts within 4 ``ring_clk`` cycles after ``ring_rst_n`` rises is ignored whole. A request that
-arrives while the core is in reset, or within 8 ``ring_clk`` cycles after ``core_rst_n`` rises, is answered with an
-error. Requests that arrive 12 or more ``ring_clk`` cycles after both resets have risen are served normally, and an
-access of the flow table waits for the sweep to end.
+A ring message that starts within 6 ``ring_clk`` cycles after ``ring_rst_n`` rises is ignored whole. A request that
+is not ignored and arrives while the core is in reset, or within 8 ``ring_clk`` cycles after either reset rises, is
+answered with an error. Requests that arrive 16 or more ``ring_clk`` cycles after both resets have risen are served
+normally, and an access of the flow table waits for the sweep to end.
 
 Ports of src_slice
 ------------------
@@ -559,7 +559,7 @@ are as at the top. Every other input and output of the slice is a register at th
    * - ``win_release_valid``, ``win_release_lines``
      - out
      - 1, 9
-     - A number of window lines freed, 0 to 256, once for each finished packet
+     - A number of window lines freed, 0 to 255, once for each finished packet
    * - ``hit_valid``, ``hit_data``
      - out
      - 1, 48

@@ -1,0 +1,289 @@
+Antibesa-SRC design plan
+========================
+
+Antibesa-SRC is the signature rule correlator of a 200G inline IPS processor. It takes match events from the pattern
+matcher and the packet bytes that were matched, checks the distance and within constraints between the contents of each
+multi-content rule and the rule's byte test, and sends one alert per rule hit per packet, in packet order. It is built on
+ASAP7 as a top level, ``src_top``, with four identical hardened slices, ``src_slice``. What is seen at the ports and
+registers is specified in the interface specification. This document gives the structure, the sizes, the floorplan, the
+clocking and the budgets, and how each figure was derived.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Levels
+     - ``src_top``, ``src_slice``
+   * - Slice instances
+     - ``u_slice0`` (southwest, MX), ``u_slice1`` (northwest, R0), ``u_slice2`` (northeast, R0), ``u_slice3``
+       (southeast, MX)
+   * - Clocks
+     - ``core_clk`` (1.11 GHz, period 0.9009 ns), ``ring_clk`` (250 MHz, asynchronous)
+   * - Modes
+     - ``func``, ``shift`` (scan shift, both clocks at 10 ns)
+   * - Memory wrappers
+     - ``sram_2048x39``, ``sram_256x64``, ``sram_64x256``, ``sram_256x128`` around the kit macros ``fakeram7_2048x39``,
+       ``fakeram_256x64``, ``fakeram7_64x256`` and ``fakeram_256x128``
+
+Data flow
+---------
+
+Events enter on the west edge and are looked up in the flow table, which gives the flow's slice and the window base of
+the packet. The distributor steers each event down the spine to its slice. Packet beats enter beside them, and the packet
+writer stores each beat as one 32-byte line of the slice's packet window. In the slice, events are bucketed by packet and
+by offset quarter in a reorder bank. When the packet ends, its bank is drained into the candidate lists of the solver
+lanes, which search every rule that has candidates. Each chain found is byte-tested against the window, and the slice
+sends the packet's records, in ascending rule order, up the spine to the merger. The merger takes the packets in the order
+in which they ended and sends the alerts on the east edge.
+
+Event path
+~~~~~~~~~~
+
+An event reaches its reorder bank exactly seven edges after it is accepted, and nothing after the input register can
+stall it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 1
+     - event input register
+   * - 2
+     - flow table SRAM read
+   * - 3
+     - bypass compare, slot select, steer, and the spine register west
+   * - 4
+     - spine register at the middle of the spine
+   * - 5
+     - slice ``dist_`` input register
+   * - 6
+     - context lookup, bank and address
+   * - 7
+     - reorder bank write
+
+Events never wait inside this path, because every reason to wait was moved to the packet stream. The flow table gives
+events the first access in every cycle. A packet start that finds no free cycle shares the read of an event of the same
+flow, and after 8 cycles takes the next cycle, for which ``evt_ready`` is 0. The packet contexts that an event needs are
+reserved by the packet writer before the packet's first beat is accepted, and a full reorder region drops the match
+instead of holding the link. The base of a packet whose start has not yet written the flow table is the window pointer
+of its slice, which the packet writer does not move until the start is written, so the distributor takes it from there.
+
+Packet contexts and windows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice has four packet contexts, one reorder bank each. The packet writer accepts a first beat only while every slice
+has a free context, and takes the context of the flow's slice when the start is resolved. The slice opens the context at
+whichever comes first of the first beat on ``win_`` and the first event on ``dist_``, and frees it when the bank has been
+drained, with a ``dist_credit`` pulse. Reserving in every slice is pessimistic by at most one packet, and it keeps the
+decision on a register that does not depend on the flow table.
+
+The window of a slice is 256 lines of 32 bytes, written as a ring. When a slice sends the done record of the packet with
+base ``b``, it frees the lines from its free pointer up to ``b``, so each packet's lines are held until the next packet of
+that slice is finished. Lines of a packet whose end of packet was lost are freed in the same way, and the release never
+depends on the length that an end of packet claims.
+
+Units
+-----
+
+.. list-table:: Top
+   :header-rows: 1
+
+   * - Unit
+     - Job
+     - Memories
+   * - input registers
+     - port flops on the west edge
+     -
+   * - flow table
+     - 4,096 entries split by flow bit 0, each {valid, slice, two slots of busy, sequence and base}
+     - 2 x ``sram_2048x39``
+   * - distributor
+     - lookup with bypass, slot select, steering, busy clear at end of packet, ticket queue
+     -
+   * - packet writer
+     - packet start, context reservation, window lines, base write, beats to the slice
+     -
+   * - spine pipeline
+     - two register stages each way between the west column and the slices
+     -
+   * - merger
+     - packets in ticket order from the slices' alert buffers, dedup per rule, alerts
+     - 4 x ``sram_256x64``
+   * - ring stop, registers, BIST
+     - configuration, counters, flow table access, flow-table sweep after reset, march test of the top's SRAMs
+     -
+
+.. list-table:: Slice
+   :header-rows: 1
+
+   * - Unit
+     - Job
+     - Memories
+   * - ingress
+     - ``dist_`` and ``win_`` input registers, four packet contexts
+     -
+   * - reorder banks
+     - one bank per context in four 64-entry regions by offset bits 11:10
+     - 4 x ``sram_256x64``
+   * - drain and dispatch
+     - drains a closed context in quarter order, reads each event's rule, sends it to its lane
+     -
+   * - rule store
+     - 256 rules of 128 bits, one arbiter for the ring, the dispatch and the lanes
+     - 2 x ``sram_256x64``
+   * - solver lanes, 8
+     - sorted candidate rows and the depth-first search, one chain-element check per cycle
+     - 1 x ``sram_64x256`` each
+   * - hit output
+     - merge of the lanes' records in rule order, byte test, records to the merger, window release
+     - 2 x ``sram_256x128``
+   * - ring stop, registers, BIST
+     - rule programming, counters, march test of the slice's SRAMs
+     -
+
+Lane solve
+~~~~~~~~~~
+
+Rule ``r`` belongs to lane ``r mod 8``, row ``r div 8`` of the buffer. A buffer holds 32 rows, so one lane's
+``sram_64x256`` holds two buffers, one filling while the other is solved. With 8 lanes every slice holds all 256 rules.
+LANES = 9 would also hold them, but rule numbers would no longer split on bits, so the plan uses 8. The accepted range
+of 3 to 9 lanes is met at 8.
+
+The loop register is the search anchor. Each slot's bounds, ``e - within`` and ``e - distance`` of its own content's link,
+are computed when the row is loaded, so the loop holds sixteen pairs of 13-bit compares against the anchor, the live and
+content masks, a 16-way first-hit select and a 12-bit one-hot mux back into the anchor. A check either advances, reports a
+chain and marks its last candidate dead, or marks the anchor dead and backs up. Each slot is advanced into at most once
+and marked dead at most once, so a row of 16 slots takes at most 48 checks, starts included.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate in the plan
+   * - solver lane
+     - 6,000 cells
+   * - rest of the slice
+     - 22,000 cells
+   * - slice at LANES = 8
+     - 70,000 cells, 16 SRAMs
+   * - top's own logic
+     - 30,000 cells, 6 SRAMs
+   * - all levels
+     - 310,000 cells, 70 SRAMs
+
+The cell counts measured at the first synthesis are recorded in the run table, and the sizes above are corrected from
+them. Logic is neither added nor cut to reach an estimate.
+
+Floorplan
+---------
+
+Utilization is standard-cell area plus macro area over core area, and the top counts the four slices as macros. Both
+outlines are set from the measured areas at 63% utilization with a 2:1 aspect, so the core width is
+``sqrt(2 * area / 0.63)``.
+
+.. list-table:: Macro areas
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Per slice
+     - At the top
+   * - ``fakeram_256x64``
+     - 16.72 x 42.00
+     - 6
+     - 4
+   * - ``fakeram_256x128``
+     - 16.72 x 84.00
+     - 2
+     -
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.80
+     - 8
+     -
+   * - ``fakeram7_2048x39``
+     - 20.33 x 166.60
+     -
+     - 2
+
+A slice has 19,471 um2 of macros and the top 9,583 um2 of its own. With about 0.2 um2 per cell, the plan's 70,000 cells
+give a slice of about 314 x 157 um and a top of about 818 x 409 um.
+
+The slice's ports all lie on its south long edge, which faces the spine, with ``core_clk`` at the middle. u_slice0 and
+u_slice3 are placed MX, so their port edges face the spine from below. The lanes fill the north half as tiles, with each
+pair of candidate SRAMs placed R0 and MY so that their pin edges face the two lanes between them. The reorder banks and
+rule stores stand at the west and east ends near the port edge, and the window SRAMs beside the byte test. Macro pins are
+on M4 at one side edge, so macros are R0 or MY only.
+
+The top places the four slices in two rows toward the southwest, with a channel of at most 12 um between the west and
+the east slice of each row. The spine, about 40 um high, runs between the rows and holds the spine pipeline, the centre of
+the clock trunk and the top's ring stop. The west column, about 45 um wide, holds the input registers, the two flow-table
+SRAMs upright and stacked with their pins facing east, and the packet writer. The east column holds the four alert
+buffers, the merger and decap. ``evt_`` and ``pkt_`` pins are on the west edge, ``alert_`` pins on the east edge,
+``ring_``, scan and reset pins on the south edge, and ``core_clk`` at the southwest corner.
+
+Clocking
+--------
+
+``core_clk`` runs every datapath and ``ring_clk`` only the ring stops. Each register access crosses into ``core_clk``
+through a toggle handshake with two-flop synchronizers.
+
+Insertion delay is at most 650 ps and skew at most 120 ps across all registers of all levels. A repeated M6 or M7 trunk
+costs 0.40 to 0.47 ps/um at the slow corner. u_slice2's clock pin lies about 750 um from the port, which is 300 to 353 ps,
+so the split is 360 ps from the port to a slice's clock pin and 270 ps inside a slice, with 20 ps left. The trunk runs
+north from the southwest port through the west column and then east along the spine to its centre, and from there an H
+reaches the four slice clock pins and the top's own leaf clusters. It does not run through the narrow channels. The top's
+own leaves are delayed to the slices' arrival. The slice tree uses M5 for its clock wires.
+
+Resets and test
+~~~~~~~~~~~~~~~
+
+Resets are asserted asynchronously and released through a synchronizer in each level. Inside the design they are
+synchronous, because no ASAP7 scan flop has an asynchronous reset. Each level has four synchronizers: core, ring, and one
+for each end of the ring handshake, which takes both resets so that the two ends always restart equal. The synchronizer
+flops are the only non-scan flops, and ``test_mode`` bypasses them. Each level has 15 ``core_clk`` scan chains and one
+``ring_clk`` chain, stitched by location. Top chain ``k`` runs through the top's segment ``k`` and then chain ``k`` of
+u_slice0 to u_slice3, with a lockup latch at each partition boundary. Clock gates stand behind the ``clock_gate`` wrapper
+with their test enable on ``scan_en``.
+
+Power grid and IR drop
+----------------------
+
+The limit is 3% per rail at 1.25 times the power-virus power. Static drop is linear in current, so that is 2.4% at the
+virus power itself. It is shared as 1.6% for the top (bump to slice pin and to top cells) and 0.8% for a slice (its pins
+to its cells). The SRAMs are counted at the requirements' estimated powers, so every drop figure is an estimate.
+
+Slices have M1/M2 rails, M5 and M6 straps with their supply pins on M6, and M4/M5 grids over the macros. The top adds M7
+straps at a fixed pitch that land on the slices' M6 pins and an M8/M9 mesh under one bump array at 50 um pitch, VDD and
+VSS alternating. A slice's own IR run is fed only where the top's M7 straps land, so its 0.8% includes the spread along its
+M6 straps.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at SS with OCV and uncertainty
+   * - ``evt_`` inputs and ``evt_ready``
+     - 405 ps outside, so about 440 ps to the port register
+   * - ``pkt_`` inputs and ``pkt_tready``
+     - 450 ps outside
+   * - ``alert_`` outputs and ``alert_ready``
+     - 360 ps outside, launched from or captured by a port register
+   * - ring ports
+     - 2.0 ns at 4 ns
+   * - SRAM
+     - clock to output 218 ps and setup 50 ps, plus the 10% derate of a typical-only view
+   * - spine stage
+     - at most about 400 um of buffered wire in one cycle
+
+Every ready signal is a register output or input, so each handshake meets its link's budget on one side of a flop.
