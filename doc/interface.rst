@@ -255,12 +255,14 @@ Flow table and window
 Each flow has an entry in the flow table that gives its slice. An entry that is not valid makes the block drop that flow's
 packets and events. A packet in flight (from its first beat on ``pkt_`` to its end of packet on ``evt_``) occupies one of the
 flow's two slots, chosen by bit 0 of its sequence number. The slot holds a busy bit, the packet's sequence number and its
-window base. A packet whose slot is still busy waits at its first beat, with ``pkt_tready`` at 0, until the packet in that
-slot ends.
+window base. A packet's first beat is accepted while every slice has a free packet context and fewer than 47 packets wait
+for their alerts. The packet then waits, with ``pkt_tready`` at 0, until its slot is free, that is until the packet in
+that slot has ended.
 
 Each slice has a window of 256 lines of 32 bytes. Beat ``n`` of a packet is stored in line ``(base + n) mod 256`` of its
 flow's slice, where ``base`` is the first free line when the packet starts. A packet waits, with ``pkt_tready`` at 0, for a
-free line for each beat and for a free packet context in its slice. When the slice has sent a packet's last record, the
+free line for each beat. A slice drains a packet only when its end of packet has come and its last beat has been written,
+so a byte test never reads a line before the packet's own bytes are in it. When the slice has sent a packet's last record, the
 window lines of all packets of that slice that started before it are freed, so each packet's lines are held until the
 next packet of its slice is finished.
 
@@ -275,8 +277,9 @@ Input contracts
    * - Every beat of a packet is accepted on ``pkt_`` before the packet's end of packet on ``evt_``, and its first beat
        before its first event.
      - An event or end of packet for which no packet of that flow and sequence is in flight is dropped and counted in
-       ``EVENTS_DROPPED``. Bytes that arrive after the end of packet are stored, but byte tests of the packet may already
-       have read the line as it was.
+       ``EVENTS_DROPPED``. A packet whose end of packet comes before its last beat is judged once its last beat is
+       written. An end of packet that meets its own packet start before the start has written the flow table frees the
+       slot as usual.
    * - At most two packets of one flow are in flight.
      - Enforced: the third waits at its first beat.
    * - At most four packets are open on ``evt_`` at once (first event seen, end not yet seen).
@@ -284,13 +287,14 @@ Input contracts
        beat. More open packets reduce throughput only.
    * - End-of-packet transfers come in the order in which the packets started on ``pkt_``.
      - A packet whose end of packet never comes keeps its context until a later packet of the same slice ends, which
-       closes the earlier one without any record. Its window lines are freed when that later packet is finished.
+       closes the earlier one without any record, and its window lines are freed when that later packet is finished. Its
+       flow-table slot stays busy, so the next packet of that flow in that slot waits at its first beat, and the packet
+       stream stops until a core reset.
    * - The end-of-packet offset is the packet's length minus 1.
      - A shorter offset makes byte tests past it fail. A longer one lets byte tests read bytes of the window that do not
        belong to the packet.
    * - The flow table is written only while the level is paused and empty.
-     - Packets in flight of the written flow may be steered to the new slice, where their events are dropped and counted,
-       and their records may be lost. The block never hangs.
+     - Enforced: a ``FLOW`` write at any other time is ignored.
    * - Rules are written only while the slice holds no packet.
      - A packet in flight can be judged with the old word, the new word, or the old word for its candidates and the new
        one for its search. The block never hangs.
@@ -298,10 +302,16 @@ Input contracts
 Throughput
 ----------
 
-``evt_ready`` stays at 1 except during a reset and the flow-table sweep that follows it, while the level is paused, and for
-one cycle when a packet start has waited 8 cycles for the flow table. So the block takes one event each cycle. A packet
-stream of full beats is taken at one beat each cycle while every slice has free window lines and contexts. An event reaches
-its slice's reorder bank exactly 7 cycles after its transfer on ``evt_``.
+``evt_ready`` stays at 1 except during a reset and the flow-table sweep that follows it, and while the level is paused.
+It is also 0 for one cycle when a packet start or a posted write has waited 8 cycles for a flow-table SRAM, and while a
+``FLOW`` access that has waited 15 cycles is issued. With flows spread over both halves of the flow table none of these
+happens, so the block takes one event each cycle. A packet stream of full beats is taken at one beat each cycle while
+every slice has free window lines and contexts, with at most about two cycles at 0 at each packet's start.
+
+An event's transfer edge on ``evt_`` is edge 1 of its path, and it is written into its slice's reorder bank at edge 7, six
+cycles later.
+
+After a core reset the next beat accepted on ``pkt_`` is taken as the first beat of a packet.
 
 Where requests meet
 -------------------
@@ -499,27 +509,29 @@ Resets
      - What it keeps
    * - ``core_rst_n``
      - every pipeline, packet context, window pointer, candidate search, alert buffer pointer, credit, counter and the
-       ``CONTROL`` and ``STATUS`` registers, and the core end of each ring handshake. Afterwards both slots of every flow
+       ``CONTROL`` and ``STATUS`` registers, and both ends of each ring handshake. Afterwards both slots of every flow
        are marked free by a sweep of the flow table, which takes at most 4,200 cycles. ``evt_ready`` and ``pkt_tready`` stay 0 until
        the sweep ends.
      - The contents of the flow table, the rules, the window and the other SRAMs
    * - ``ring_rst_n``
-     - every ring stop and the ring end of each ring handshake. A request in flight is lost, with no response, and a write
-       in flight may or may not take effect.
-     - All of the core logic
+     - every ring stop, both ends of each ring handshake, and a register access in flight. A request in flight is lost,
+       with no response, and a write in flight may or may not take effect.
+     - All other core logic
    * - both
      - all of the above
      -
 
 Each reset is asserted asynchronously and released through a synchronizer in each level. It must be held for at least
 40 ns (10 ``ring_clk`` cycles) so that both ends of every ring handshake see it. While either reset is asserted, every ring
-handshake is held at rest. No port takes a transfer while the logic behind it is in reset: ``evt_ready``, ``pkt_tready``,
-``alert_valid`` and ``ring_out_valid`` are 0.
+handshake is held at rest. No port takes a transfer while the logic behind it is in reset: ``evt_ready``, ``pkt_tready`` and
+``alert_valid`` are 0 from the moment ``core_rst_n`` falls, and ``ring_out_valid`` from the moment ``ring_rst_n`` falls.
 
-A ring message that starts within 6 ``ring_clk`` cycles after ``ring_rst_n`` rises is ignored whole. A request that
-is not ignored and arrives while the core is in reset, or within 8 ``ring_clk`` cycles after either reset rises, is
-answered with an error. Requests that arrive 16 or more ``ring_clk`` cycles after both resets have risen are served
-normally, and an access of the flow table waits for the sweep to end.
+The ring windows below count ``ring_clk`` cycles at each stop's own input, which a request reaches ``k`` cycles after it
+enters ``ring_in`` for hop ``k``. A message that reaches a stop within 6 cycles after ``ring_rst_n`` rises is lost. A
+request that reaches its stop while ``core_rst_n`` is asserted, or within 8 cycles after both resets have risen, is
+answered with an error. A request that reaches its stop 16 or more cycles after both resets have risen is served, and an
+access of the flow table waits for the sweep to end. Between 8 and 16 cycles it is either answered with an error or
+served.
 
 Ports of src_slice
 ------------------
@@ -556,9 +568,13 @@ are as at the top. Every other input and output of the slice is a register at th
      - in
      - 1, 20
      - The write is a packet's first beat, whose line is the packet's base, and ``win_user`` is its ``pkt_tuser``
+   * - ``win_last``
+     - in
+     - 1
+     - The write is a packet's last beat
    * - ``win_release_valid``, ``win_release_lines``
      - out
-     - 1, 9
+     - 1, 8
      - A number of window lines freed, 0 to 255, once for each finished packet
    * - ``hit_valid``, ``hit_data``
      - out

@@ -79,8 +79,12 @@ Packet contexts and windows
 Each slice has four packet contexts, one reorder bank each. The packet writer accepts a first beat only while every slice
 has a free context, and takes the context of the flow's slice when the start is resolved. The slice opens the context at
 whichever comes first of the first beat on ``win_`` and the first event on ``dist_``, and frees it when the bank has been
-drained, with a ``dist_credit`` pulse. Reserving in every slice is pessimistic by at most one packet, and it keeps the
-decision on a register that does not depend on the flow table.
+drained, with a ``dist_credit`` pulse. The first beat is accepted before the flow table is read, so the writer cannot yet
+tell which slice the packet needs, and it asks every slice for a free context. This costs throughput only while one slice
+holds all four of its contexts. The writer also accepts a first beat only while fewer than 47 packets wait in the ticket
+queue, which is 64 deep, because done records held in the alert buffers keep their tickets while ``alert_ready`` is 0.
+A slice drains a closed context only once the packet's last beat has been written into its window (``win_last``), so the
+byte tests never depend on how long the packet start waited for the flow table.
 
 The window of a slice is 256 lines of 32 bytes, written as a ring. When a slice sends the done record of the packet with
 base ``b``, it frees the lines from its free pointer up to ``b``, so each packet's lines are held until the next packet of
@@ -214,7 +218,8 @@ outlines are set from the measured areas at 63% utilization with a 2:1 aspect, s
      - 2
 
 A slice has 19,471 um2 of macros and the top 9,583 um2 of its own. With about 0.2 um2 per cell, the plan's 70,000 cells
-give a slice of about 314 x 157 um and a top of about 818 x 409 um.
+give 33,471 um2 and a slice of about 326 x 163 um, and the top about 851 x 426 um. The outlines in use are set from the
+measured areas and recorded in the run table.
 
 The slice's ports all lie on its south long edge, which faces the spine, with ``core_clk`` at the middle. u_slice0 and
 u_slice3 are placed MX, so their port edges face the spine from below. The lanes fill the north half as tiles, with each
