@@ -1,0 +1,178 @@
+module src_slice_registers (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         reg_request,
+  input  logic         reg_write,
+  input  logic [15:0]  reg_address,
+  input  logic [31:0]  reg_write_data,
+  output logic         reg_done,
+  output logic [31:0]  reg_read_data,
+  output logic         rule_request,
+  output logic         rule_write,
+  output logic [7:0]   rule_index,
+  output logic [127:0] rule_write_word,
+  input  logic         rule_grant,
+  input  logic         rule_valid,
+  input  logic [127:0] rule_word,
+  output logic         bist_start,
+  input  logic         idle,
+  input  logic         bist_running,
+  input  logic         bist_done,
+  input  logic         bist_failed,
+  input  logic         bist_refused,
+  input  logic [15:0]  bist_fail,
+  input  logic         event_written,
+  input  logic         region_drop,
+  input  logic [7:0]   candidate_lost,
+  input  logic         record_sent
+);
+
+  localparam logic [15:0] ID_ADDRESS = 16'h0000;
+  localparam logic [15:0] CONTROL_ADDRESS = 16'h0001;
+  localparam logic [15:0] STATUS_ADDRESS = 16'h0002;
+  localparam logic [15:0] BIST_FAIL_ADDRESS = 16'h0003;
+  localparam logic [15:0] EVENTS_ADDRESS = 16'h0004;
+  localparam logic [15:0] REGION_DROPS_ADDRESS = 16'h0005;
+  localparam logic [15:0] CANDIDATES_LOST_ADDRESS = 16'h0006;
+  localparam logic [15:0] RECORDS_ADDRESS = 16'h0007;
+  localparam logic [5:0]  RULE_PAGE = 6'b000100;
+  localparam logic [31:0] SLICE_ID = 32'h5352_0002;
+
+  typedef enum logic [1:0] {
+    ACCESS_IDLE,
+    ACCESS_GRANT,
+    ACCESS_DATA
+  } access_state_t;
+
+  access_state_t state;
+
+  logic        rule_access;
+  logic [1:0]  rule_word_select;
+  logic [95:0] held_words;
+  logic        clear_counters;
+  logic [31:0] simple_read_data;
+
+  logic [31:0] events;
+  logic [31:0] region_drops;
+  logic [31:0] candidates_lost;
+  logic [31:0] records;
+  logic [7:0]  lost_q;
+  logic [3:0]  lost_count;
+
+  assign rule_access = (reg_address[15:10] == RULE_PAGE);
+  assign rule_word_select = reg_address[1:0];
+  assign rule_index = reg_address[9:2];
+  assign rule_write = reg_write;
+  assign rule_write_word = {reg_write_data, held_words};
+
+  always_comb begin
+    case (reg_address)
+      ID_ADDRESS: simple_read_data = SLICE_ID;
+      STATUS_ADDRESS: simple_read_data = {27'd0, bist_refused, bist_failed, bist_done, bist_running, idle};
+      BIST_FAIL_ADDRESS: simple_read_data = {16'd0, bist_fail};
+      EVENTS_ADDRESS: simple_read_data = events;
+      REGION_DROPS_ADDRESS: simple_read_data = region_drops;
+      CANDIDATES_LOST_ADDRESS: simple_read_data = candidates_lost;
+      RECORDS_ADDRESS: simple_read_data = records;
+      default: simple_read_data = 32'd0;
+    endcase
+  end
+
+  // ring accesses, of which rule reads and writes of rule word 3 use the rule store
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= ACCESS_IDLE;
+      rule_request <= 1'b0;
+      reg_done <= 1'b0;
+      bist_start <= 1'b0;
+      clear_counters <= 1'b0;
+    end else begin
+      reg_done <= 1'b0;
+      bist_start <= 1'b0;
+      clear_counters <= 1'b0;
+      case (state)
+        ACCESS_IDLE: begin
+          if (reg_request) begin
+            if (rule_access && (!reg_write || (rule_word_select == 2'd3))) begin
+              state <= ACCESS_GRANT;
+              rule_request <= 1'b1;
+            end else begin
+              reg_done <= 1'b1;
+              if (reg_write && (reg_address == CONTROL_ADDRESS)) begin
+                bist_start <= reg_write_data[1];
+                clear_counters <= reg_write_data[2];
+              end
+            end
+          end
+        end
+        ACCESS_GRANT: begin
+          if (rule_grant) begin
+            rule_request <= 1'b0;
+            if (reg_write) begin
+              state <= ACCESS_IDLE;
+              reg_done <= 1'b1;
+            end else begin
+              state <= ACCESS_DATA;
+            end
+          end
+        end
+        default: begin
+          if (rule_valid) begin
+            state <= ACCESS_IDLE;
+            reg_done <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((state == ACCESS_IDLE) && reg_request && reg_write && rule_access) begin
+      case (rule_word_select)
+        2'd0: held_words[31:0] <= reg_write_data;
+        2'd1: held_words[63:32] <= reg_write_data;
+        2'd2: held_words[95:64] <= reg_write_data;
+        default: ;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((state == ACCESS_IDLE) && reg_request) begin
+      reg_read_data <= reg_write ? 32'd0 : simple_read_data;
+    end else if ((state == ACCESS_DATA) && rule_valid) begin
+      reg_read_data <= rule_word[rule_word_select*32 +: 32];
+    end
+  end
+
+  // counters
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost_q <= '0;
+    end else begin
+      lost_q <= candidate_lost;
+    end
+  end
+
+  always_comb begin
+    lost_count = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      lost_count = lost_count + 4'(lost_q[lane]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_counters) begin
+      events <= '0;
+      region_drops <= '0;
+      candidates_lost <= '0;
+      records <= '0;
+    end else begin
+      events <= events + 32'(event_written);
+      region_drops <= region_drops + 32'(region_drop);
+      candidates_lost <= candidates_lost + 32'(lost_count);
+      records <= records + 32'(record_sent);
+    end
+  end
+
+endmodule
