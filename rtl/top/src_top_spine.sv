@@ -1,0 +1,116 @@
+module src_top_spine (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic [3:0]       dist_valid,
+  input  logic [50:0]      dist_data,
+  input  logic             dist_paused,
+  input  logic [3:0]       win_valid,
+  input  logic             win_start,
+  input  logic [19:0]      win_user,
+  input  logic [7:0]       win_line,
+  input  logic [255:0]     win_data,
+  input  logic [3:0]       hit_credit,
+
+  output logic [3:0]       slice_dist_valid,
+  output logic [50:0]      slice_dist_data,
+  output logic             slice_dist_paused,
+  output logic [3:0]       slice_win_valid,
+  output logic             slice_win_start,
+  output logic [19:0]      slice_win_user,
+  output logic [7:0]       slice_win_line,
+  output logic [255:0]     slice_win_data,
+  output logic [3:0]       slice_hit_credit,
+
+  input  logic [3:0]       slice_dist_credit,
+  input  logic [3:0]       slice_release_valid,
+  input  logic [3:0][8:0]  slice_release_lines,
+  input  logic [3:0]       slice_hit_valid,
+  input  logic [3:0][47:0] slice_hit_data,
+
+  output logic [3:0]       dist_credit,
+  output logic [3:0]       release_valid,
+  output logic [3:0][8:0]  release_lines,
+  output logic [3:0]       hit_valid,
+  output logic [3:0][47:0] hit_data
+);
+
+  logic [3:0]       west_dist_valid;
+  logic [50:0]      west_dist_data;
+  logic             west_dist_paused;
+  logic [3:0]       west_win_valid;
+  logic             west_win_start;
+  logic [19:0]      west_win_user;
+  logic [7:0]       west_win_line;
+  logic [255:0]     west_win_data;
+  logic [3:0]       west_hit_credit;
+
+  logic [3:0]       middle_dist_credit;
+  logic [3:0]       middle_release_valid;
+  logic [3:0][8:0]  middle_release_lines;
+  logic [3:0]       middle_hit_valid;
+  logic [3:0][47:0] middle_hit_data;
+
+  // outbound, west then middle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      west_dist_valid <= '0;
+      west_dist_paused <= 1'b0;
+      west_win_valid <= '0;
+      west_hit_credit <= '0;
+      slice_dist_valid <= '0;
+      slice_dist_paused <= 1'b0;
+      slice_win_valid <= '0;
+      slice_hit_credit <= '0;
+    end else begin
+      west_dist_valid <= dist_valid;
+      west_dist_paused <= dist_paused;
+      west_win_valid <= win_valid;
+      west_hit_credit <= hit_credit;
+      slice_dist_valid <= west_dist_valid;
+      slice_dist_paused <= west_dist_paused;
+      slice_win_valid <= west_win_valid;
+      slice_hit_credit <= west_hit_credit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    west_dist_data <= dist_data;
+    west_win_start <= win_start;
+    west_win_user <= win_user;
+    west_win_line <= win_line;
+    west_win_data <= win_data;
+    slice_dist_data <= west_dist_data;
+    slice_win_start <= west_win_start;
+    slice_win_user <= west_win_user;
+    slice_win_line <= west_win_line;
+    slice_win_data <= west_win_data;
+  end
+
+  // inbound, middle then west
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      middle_dist_credit <= '0;
+      middle_release_valid <= '0;
+      middle_hit_valid <= '0;
+      dist_credit <= '0;
+      release_valid <= '0;
+      hit_valid <= '0;
+    end else begin
+      middle_dist_credit <= slice_dist_credit;
+      middle_release_valid <= slice_release_valid;
+      middle_hit_valid <= slice_hit_valid;
+      dist_credit <= middle_dist_credit;
+      release_valid <= middle_release_valid;
+      hit_valid <= middle_hit_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    middle_release_lines <= slice_release_lines;
+    middle_hit_data <= slice_hit_data;
+    release_lines <= middle_release_lines;
+    hit_data <= middle_hit_data;
+  end
+
+endmodule
