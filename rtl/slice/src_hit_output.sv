@@ -22,7 +22,7 @@ module src_hit_output (
   output logic [47:0]  hit_data,
   input  logic         hit_credit,
   output logic         win_release_valid,
-  output logic [8:0]   win_release_lines,
+  output logic [7:0]   win_release_lines,
   output logic         packet_done,
   input  logic [1:0]   bist_en,
   input  logic         bist_ce,
@@ -72,7 +72,7 @@ module src_hit_output (
   logic              out_valid;
   logic [47:0]       out_data;
   logic              out_done;
-  logic [8:0]        out_lines;
+  logic [7:0]        out_lines;
   logic              out_pop;
 
   // packet slots, filled and freed in turn

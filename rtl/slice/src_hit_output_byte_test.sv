@@ -23,7 +23,7 @@ module src_hit_output_byte_test #(
   output logic             out_valid,
   output logic [47:0]      out_data,
   output logic             out_done,
-  output logic [8:0]       out_lines,
+  output logic [7:0]       out_lines,
   input  logic             out_pop
 );
 
@@ -321,7 +321,7 @@ module src_hit_output_byte_test #(
   end
 
   assign out_done = (report_record.kind == KIND_DONE);
-  assign out_lines = {1'b0, slot_base[report_record.slot] - free_pointer};
+  assign out_lines = slot_base[report_record.slot] - free_pointer;
   assign report_drop = report_valid && !out_valid;
   assign slot_release[0] = report_valid && out_done && !report_record.slot;
   assign slot_release[1] = report_valid && out_done && report_record.slot;

@@ -6,24 +6,24 @@ module src_hit_output_send #(
   input  logic        out_valid,
   input  logic [47:0] out_data,
   input  logic        out_done,
-  input  logic [8:0]  out_lines,
+  input  logic [7:0]  out_lines,
   output logic        out_pop,
   input  logic        hit_credit,
   output logic        hit_valid,
   output logic [47:0] hit_data,
   output logic        win_release_valid,
-  output logic [8:0]  win_release_lines,
+  output logic [7:0]  win_release_lines,
   output logic        packet_done
 );
 
-  logic [57:0] queue_head;
+  logic [56:0] queue_head;
   logic        queue_empty;
   logic        queue_full;
   logic [8:0]  credits;
   logic        head_done;
 
   src_hit_output_fifo #(
-    .WIDTH(58),
+    .WIDTH(57),
     .POINTER_BITS(POINTER_BITS)
   ) u_queue (
     .clk(clk),
@@ -36,7 +36,7 @@ module src_hit_output_send #(
     .full(queue_full)
   );
 
-  assign head_done = queue_head[57];
+  assign head_done = queue_head[56];
   assign out_pop = !queue_empty && (credits != '0);
 
   always_ff @(posedge clk) begin
@@ -62,7 +62,7 @@ module src_hit_output_send #(
       hit_data <= queue_head[47:0];
     end
     if (out_pop && head_done) begin
-      win_release_lines <= queue_head[56:48];
+      win_release_lines <= queue_head[55:48];
     end
   end
 

@@ -6,6 +6,7 @@ module src_ingress (
   input  logic [50:0] dist_data,
   output logic        dist_credit,
   input  logic        win_start,
+  input  logic        win_last,
   input  logic [19:0] win_user,
   input  logic [7:0]  win_line,
   output logic        bank_write,
@@ -60,6 +61,9 @@ module src_ingress (
   logic [3:0]  context_used;
   logic [3:0]  context_open;
   logic [3:0]  context_drained;
+  logic [3:0]  context_lines_done;
+  logic [1:0]  write_context;
+  logic [1:0]  last_context;
   logic [3:0]  context_win_seen;
   logic [3:0]  beat_older [CONTEXTS];
 
@@ -255,6 +259,31 @@ module src_ingress (
     end
   end
 
+  // last beat of the packet being written
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_context <= 2'd0;
+    end else if (win_start) begin
+      write_context <= encode(win_open ? win_pick : win_match);
+    end
+  end
+
+  assign last_context = win_start ? encode(win_open ? win_pick : win_match) : write_context;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      context_lines_done <= '0;
+    end else begin
+      for (int i = 0; i < CONTEXTS; i++) begin
+        if (free_now[i] || (open_now[i] && !(win_last && (last_context == 2'(i))))) begin
+          context_lines_done[i] <= 1'b0;
+        end else if (win_last && (last_context == 2'(i))) begin
+          context_lines_done[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
   // order of first beats
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -400,7 +429,8 @@ module src_ingress (
   end
 
   // an end of packet without a context gives an empty packet marked incomplete
-  assign close_valid = (queue_count != '0);
+  // a packet is drained only once its last beat is in the window, so no byte test reads a line before it is written
+  assign close_valid = (queue_count != '0) && (head_orphan || context_lines_done[head_context]);
   assign close_orphan = head_orphan;
   assign close_context = head_context;
   assign close_flow = queue_head[39:28];

@@ -13,11 +13,12 @@ module src_slice (
   input  logic         dist_paused,
   input  logic         win_valid,
   input  logic         win_start,
+  input  logic         win_last,
   input  logic [19:0]  win_user,
   input  logic [7:0]   win_line,
   input  logic [255:0] win_data,
   output logic         win_release_valid,
-  output logic [8:0]   win_release_lines,
+  output logic [7:0]   win_release_lines,
   output logic         hit_valid,
   output logic [47:0]  hit_data,
   input  logic         hit_credit,
@@ -35,6 +36,7 @@ module src_slice (
 
   logic         win_valid_q;
   logic         win_start_q;
+  logic         win_last_q;
   logic [19:0]  win_user_q;
   logic [7:0]   win_line_q;
   logic [255:0] win_data_q;
@@ -187,11 +189,13 @@ module src_slice (
     if (!rst_n) begin
       win_valid_q <= 1'b0;
       win_start_q <= 1'b0;
+      win_last_q <= 1'b0;
       hit_credit_q <= 1'b0;
       dist_paused_q <= 1'b0;
     end else begin
       win_valid_q <= win_valid;
       win_start_q <= win_start;
+      win_last_q <= win_last;
       hit_credit_q <= hit_credit;
       dist_paused_q <= dist_paused;
     end
@@ -212,6 +216,7 @@ module src_slice (
     .dist_data(dist_data),
     .dist_credit(dist_credit),
     .win_start(win_valid_q && win_start_q),
+    .win_last(win_valid_q && win_last_q),
     .win_user(win_user_q),
     .win_line(win_line_q),
     .bank_write(bank_write),

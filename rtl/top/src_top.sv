@@ -90,6 +90,7 @@ module src_top (
   logic [3:0][7:0]  window_pointer;
   logic [3:0]       win_valid;
   logic             win_start;
+  logic             win_last;
   logic [19:0]      win_user;
   logic [7:0]       win_line;
   logic [255:0]     win_data;
@@ -152,18 +153,19 @@ module src_top (
   logic             slice_dist_paused;
   logic [3:0]       slice_win_valid;
   logic             slice_win_start;
+  logic             slice_win_last;
   logic [19:0]      slice_win_user;
   logic [7:0]       slice_win_line;
   logic [255:0]     slice_win_data;
   logic [3:0]       slice_hit_credit;
   logic [3:0]       slice_dist_credit;
   logic [3:0]       slice_release_valid;
-  logic [3:0][8:0]  slice_release_lines;
+  logic [3:0][7:0]  slice_release_lines;
   logic [3:0]       slice_hit_valid;
   logic [3:0][47:0] slice_hit_data;
   logic [3:0]       dist_credit;
   logic [3:0]       release_valid;
-  logic [3:0][8:0]  release_lines;
+  logic [3:0][7:0]  release_lines;
   logic [3:0]       hit_valid;
   logic [3:0][47:0] hit_data;
   logic [4:0][15:0] scan_chain;
@@ -351,6 +353,7 @@ module src_top (
     .pending_ended(pending_ended),
     .win_valid(win_valid),
     .win_start(win_start),
+    .win_last(win_last),
     .win_user(win_user),
     .win_line(win_line),
     .win_data(win_data),
@@ -408,6 +411,7 @@ module src_top (
     .dist_paused(paused_empty),
     .win_valid(win_valid),
     .win_start(win_start),
+    .win_last(win_last),
     .win_user(win_user),
     .win_line(win_line),
     .win_data(win_data),
@@ -417,6 +421,7 @@ module src_top (
     .slice_dist_paused(slice_dist_paused),
     .slice_win_valid(slice_win_valid),
     .slice_win_start(slice_win_start),
+    .slice_win_last(slice_win_last),
     .slice_win_user(slice_win_user),
     .slice_win_line(slice_win_line),
     .slice_win_data(slice_win_data),
@@ -513,6 +518,7 @@ module src_top (
     .dist_paused(slice_dist_paused),
     .win_valid(slice_win_valid[0]),
     .win_start(slice_win_start),
+    .win_last(slice_win_last),
     .win_user(slice_win_user),
     .win_line(slice_win_line),
     .win_data(slice_win_data),
@@ -542,6 +548,7 @@ module src_top (
     .dist_paused(slice_dist_paused),
     .win_valid(slice_win_valid[1]),
     .win_start(slice_win_start),
+    .win_last(slice_win_last),
     .win_user(slice_win_user),
     .win_line(slice_win_line),
     .win_data(slice_win_data),
@@ -571,6 +578,7 @@ module src_top (
     .dist_paused(slice_dist_paused),
     .win_valid(slice_win_valid[2]),
     .win_start(slice_win_start),
+    .win_last(slice_win_last),
     .win_user(slice_win_user),
     .win_line(slice_win_line),
     .win_data(slice_win_data),
@@ -600,6 +608,7 @@ module src_top (
     .dist_paused(slice_dist_paused),
     .win_valid(slice_win_valid[3]),
     .win_start(slice_win_start),
+    .win_last(slice_win_last),
     .win_user(slice_win_user),
     .win_line(slice_win_line),
     .win_data(slice_win_data),

@@ -7,6 +7,7 @@ module src_top_spine (
   input  logic             dist_paused,
   input  logic [3:0]       win_valid,
   input  logic             win_start,
+  input  logic             win_last,
   input  logic [19:0]      win_user,
   input  logic [7:0]       win_line,
   input  logic [255:0]     win_data,
@@ -17,6 +18,7 @@ module src_top_spine (
   output logic             slice_dist_paused,
   output logic [3:0]       slice_win_valid,
   output logic             slice_win_start,
+  output logic             slice_win_last,
   output logic [19:0]      slice_win_user,
   output logic [7:0]       slice_win_line,
   output logic [255:0]     slice_win_data,
@@ -24,13 +26,13 @@ module src_top_spine (
 
   input  logic [3:0]       slice_dist_credit,
   input  logic [3:0]       slice_release_valid,
-  input  logic [3:0][8:0]  slice_release_lines,
+  input  logic [3:0][7:0]  slice_release_lines,
   input  logic [3:0]       slice_hit_valid,
   input  logic [3:0][47:0] slice_hit_data,
 
   output logic [3:0]       dist_credit,
   output logic [3:0]       release_valid,
-  output logic [3:0][8:0]  release_lines,
+  output logic [3:0][7:0]  release_lines,
   output logic [3:0]       hit_valid,
   output logic [3:0][47:0] hit_data
 );
@@ -40,6 +42,7 @@ module src_top_spine (
   logic             west_dist_paused;
   logic [3:0]       west_win_valid;
   logic             west_win_start;
+  logic             west_win_last;
   logic [19:0]      west_win_user;
   logic [7:0]       west_win_line;
   logic [255:0]     west_win_data;
@@ -47,7 +50,7 @@ module src_top_spine (
 
   logic [3:0]       middle_dist_credit;
   logic [3:0]       middle_release_valid;
-  logic [3:0][8:0]  middle_release_lines;
+  logic [3:0][7:0]  middle_release_lines;
   logic [3:0]       middle_hit_valid;
   logic [3:0][47:0] middle_hit_data;
 
@@ -77,11 +80,13 @@ module src_top_spine (
   always_ff @(posedge clk) begin
     west_dist_data <= dist_data;
     west_win_start <= win_start;
+    west_win_last <= win_last;
     west_win_user <= win_user;
     west_win_line <= win_line;
     west_win_data <= win_data;
     slice_dist_data <= west_dist_data;
     slice_win_start <= west_win_start;
+    slice_win_last <= west_win_last;
     slice_win_user <= west_win_user;
     slice_win_line <= west_win_line;
     slice_win_data <= west_win_data;

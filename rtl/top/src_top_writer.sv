@@ -41,13 +41,14 @@ module src_top_writer (
 
   output logic [3:0]       win_valid,
   output logic             win_start,
+  output logic             win_last,
   output logic [19:0]      win_user,
   output logic [7:0]       win_line,
   output logic [255:0]     win_data,
 
   input  logic [3:0]       context_credit,
   input  logic [3:0]       release_valid,
-  input  logic [3:0][8:0]  release_lines,
+  input  logic [3:0][7:0]  release_lines,
 
   output logic             packet_dropped,
   output logic             idle,
@@ -174,6 +175,7 @@ module src_top_writer (
   end
 
   assign win_start = beat_first;
+  assign win_last = beat_last;
   assign win_user = beat_user;
   assign win_line = window_pointer[write_slice];
   assign win_data = beat_data;
@@ -211,7 +213,7 @@ module src_top_writer (
         written = write_beat && (write_slice == i[1:0]);
         reserved = resolve && (copy_slice == i[1:0]);
         window_pointer[i] <= window_pointer[i] + {7'd0, written};
-        free_lines[i] <= free_lines[i] - {8'd0, written} + (release_valid[i] ? release_lines[i] : 9'd0);
+        free_lines[i] <= free_lines[i] - {8'd0, written} + (release_valid[i] ? {1'b0, release_lines[i]} : 9'd0);
         contexts[i] <= contexts[i] - {2'd0, reserved} + {2'd0, context_credit[i]};
       end
     end

@@ -1,0 +1,376 @@
+module src_lane #(
+  parameter int LANE = 0
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_enable,
+  input  logic         insert_valid,
+  output logic         insert_ready,
+  input  logic         insert_buffer,
+  input  logic [4:0]   insert_row,
+  input  logic [1:0]   insert_content,
+  input  logic [11:0]  insert_offset,
+  input  logic [1:0]   insert_count,
+  input  logic         fill_start,
+  input  logic         fill_buffer,
+  input  logic         solve_start,
+  input  logic         solve_buffer,
+  output logic         solve_busy,
+  output logic [31:0]  solve_touched,
+  output logic         rule_request,
+  output logic [7:0]   rule_index,
+  input  logic         rule_grant,
+  input  logic         rule_valid,
+  input  logic [127:0] rule_word,
+  output logic         record_valid,
+  input  logic         record_ready,
+  output logic [1:0]   record_kind,
+  output logic [4:0]   record_row,
+  output logic [54:0]  record_payload,
+  output logic         candidate_lost,
+  input  logic         bist_en,
+  input  logic         bist_ce,
+  input  logic         bist_we,
+  input  logic [5:0]   bist_addr,
+  input  logic         bist_wd,
+  output logic [255:0] bist_rd
+);
+
+  typedef enum logic [2:0] {
+    RULE_IDLE,
+    RULE_ASK,
+    RULE_WAIT,
+    RULE_HELD,
+    RULE_USED
+  } rule_state_t;
+
+  typedef enum logic [2:0] {
+    ROW_IDLE,
+    ROW_LOAD,
+    ROW_BOUND,
+    ROW_START,
+    ROW_SEARCH,
+    ROW_END
+  } row_state_t;
+
+  localparam logic [1:0] KIND_START = 2'd0;
+  localparam logic [1:0] KIND_CHAIN = 2'd1;
+  localparam logic [1:0] KIND_END = 2'd2;
+
+  logic         sram_ce;
+  logic         sram_we;
+  logic [5:0]   sram_addr;
+  logic [255:0] sram_wd;
+  logic [255:0] sram_rd;
+
+  logic         busy;
+  logic         solve_buffer_held;
+  logic [31:0]  pending;
+  logic [31:0]  start_touched;
+
+  rule_state_t  rule_state;
+  logic [4:0]   rule_row;
+  logic         rule_capture;
+  logic         rule_free;
+  logic [71:0]  rule_links;
+  logic [53:0]  rule_fields;
+  logic         rule_clk;
+  logic [4:0]   next_row;
+
+  row_state_t   row_state;
+  logic [1:0]   bound_group;
+  logic [4:0]   solve_row;
+  logic         solve_read_request;
+  logic         solve_read_grant;
+  logic         solve_settled;
+
+  logic         step;
+  logic         room;
+  logic         chain_valid;
+  logic [11:0]  chain_offset;
+  logic         row_done;
+  logic         row_overflow;
+
+  logic [1:0]   entry_kind [2];
+  logic [4:0]   entry_row [2];
+  logic         entry_overflow [2];
+  logic [11:0]  entry_offset [2];
+  logic         write_pointer;
+  logic         read_pointer;
+  logic [1:0]   fifo_count;
+  logic         push_start;
+  logic         push_end;
+  logic         push;
+  logic         pop;
+  logic         start_pending;
+
+  sram_64x256 u_sram (
+    .clk(clk),
+    .ce(sram_ce),
+    .we(sram_we),
+    .addr(sram_addr),
+    .wd(sram_wd),
+    .rd(sram_rd),
+    .bist_en(bist_en),
+    .bist_ce(bist_ce),
+    .bist_we(bist_we),
+    .bist_addr(bist_addr),
+    .bist_wd(bist_wd)
+  );
+
+  assign bist_rd = sram_rd;
+
+  src_lane_insert u_insert (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_enable(test_enable),
+    .insert_valid(insert_valid),
+    .insert_ready(insert_ready),
+    .insert_buffer(insert_buffer),
+    .insert_row(insert_row),
+    .insert_content(insert_content),
+    .insert_offset(insert_offset),
+    .insert_count(insert_count),
+    .fill_start(fill_start),
+    .fill_buffer(fill_buffer),
+    .start_buffer(solve_buffer),
+    .start_touched(start_touched),
+    .solve_read_request(solve_read_request),
+    .solve_read_addr({solve_buffer_held, rule_row}),
+    .solve_settled(solve_settled),
+    .solve_read_grant(solve_read_grant),
+    .sram_ce(sram_ce),
+    .sram_we(sram_we),
+    .sram_addr(sram_addr),
+    .sram_wd(sram_wd),
+    .sram_rd(sram_rd),
+    .candidate_lost(candidate_lost)
+  );
+
+  // solve control
+  assign solve_busy = busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      solve_touched <= '0;
+    end else if (solve_start) begin
+      busy <= 1'b1;
+      solve_buffer_held <= solve_buffer;
+      solve_touched <= start_touched;
+    end else if (busy && (pending == '0) && (rule_state == RULE_IDLE) && (row_state == ROW_IDLE) && (fifo_count == 2'd0)) begin
+      busy <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    next_row = '0;
+    for (int r = 31; r >= 0; r--) begin
+      if (pending[r]) begin
+        next_row = 5'(r);
+      end
+    end
+  end
+
+  // rule word of the next touched row
+  assign rule_request = (rule_state == RULE_ASK);
+  assign rule_index = {rule_row, 3'(LANE)};
+  assign rule_capture = rule_valid && ((rule_state == RULE_WAIT) || ((rule_state == RULE_ASK) && rule_grant));
+
+  // the word stays until the bounds are set and its row start record has left
+  assign rule_free = (rule_state == RULE_IDLE)
+                  || ((rule_state == RULE_USED) && (row_state != ROW_LOAD) && (row_state != ROW_BOUND)
+                      && (row_state != ROW_START) && !start_pending);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rule_state <= RULE_IDLE;
+      pending <= '0;
+    end else if (solve_start) begin
+      rule_state <= RULE_IDLE;
+      pending <= start_touched;
+    end else begin
+      case (rule_state)
+        RULE_ASK: begin
+          if (rule_capture) begin
+            rule_state <= RULE_HELD;
+          end else if (rule_grant) begin
+            rule_state <= RULE_WAIT;
+          end
+        end
+        RULE_WAIT: begin
+          if (rule_capture) begin
+            rule_state <= RULE_HELD;
+          end
+        end
+        RULE_HELD: begin
+          if (solve_read_grant) begin
+            rule_state <= RULE_USED;
+          end
+        end
+        default: begin
+          if (rule_free && busy && (pending != '0)) begin
+            rule_state <= RULE_ASK;
+            pending[next_row] <= 1'b0;
+          end else if (rule_free) begin
+            rule_state <= RULE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rule_free) begin
+      rule_row <= next_row;
+    end
+  end
+
+  clock_gate u_rule_gate (
+    .clk(clk),
+    .enable(rule_capture),
+    .test_enable(test_enable),
+    .gated_clk(rule_clk)
+  );
+
+  always_ff @(posedge rule_clk) begin
+    rule_links <= rule_word[73:2];
+    rule_fields <= rule_word[127:74];
+  end
+
+  // row sequence: read, load, bounds, row start, search, row end
+  assign solve_read_request = (row_state == ROW_IDLE) && (rule_state == RULE_HELD) && solve_settled;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_state <= ROW_IDLE;
+    end else begin
+      case (row_state)
+        ROW_IDLE: begin
+          if (solve_read_grant) begin
+            row_state <= ROW_LOAD;
+          end
+        end
+        ROW_LOAD: begin
+          row_state <= ROW_BOUND;
+        end
+        ROW_BOUND: begin
+          if (bound_group == 2'd3) begin
+            row_state <= ROW_START;
+          end
+        end
+        ROW_START: begin
+          if (push_start) begin
+            row_state <= ROW_SEARCH;
+          end
+        end
+        ROW_SEARCH: begin
+          if (row_done) begin
+            row_state <= ROW_END;
+          end
+        end
+        default: begin
+          if (push_end) begin
+            row_state <= ROW_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (solve_read_grant) begin
+      solve_row <= rule_row;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_state == ROW_BOUND) begin
+      bound_group <= bound_group + 2'd1;
+    end else begin
+      bound_group <= 2'd0;
+    end
+  end
+
+  src_lane_search u_search (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_enable(test_enable),
+    .load(row_state == ROW_LOAD),
+    .bound(row_state == ROW_BOUND),
+    .bound_group(bound_group),
+    .row_word(sram_rd),
+    .links(rule_links),
+    .step(step),
+    .chain_valid(chain_valid),
+    .chain_offset(chain_offset),
+    .row_done(row_done),
+    .row_overflow(row_overflow)
+  );
+
+  // records
+  assign push_start = (row_state == ROW_START) && (fifo_count != 2'd2);
+  assign push_end = (row_state == ROW_END) && (fifo_count != 2'd2);
+  assign push = push_start || push_end || chain_valid;
+  assign pop = record_valid && record_ready;
+  assign step = (row_state == ROW_SEARCH) && room;
+
+  // a check may complete a chain, so it runs only with a free entry counted as if the last check took one
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room <= 1'b0;
+    end else begin
+      room <= (3'(fifo_count) + 3'(push_start || push_end || step) - 3'(pop)) <= 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_count <= '0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      start_pending <= 1'b0;
+    end else begin
+      fifo_count <= fifo_count + 2'(push) - 2'(pop);
+      if (push) begin
+        write_pointer <= !write_pointer;
+      end
+      if (pop) begin
+        read_pointer <= !read_pointer;
+      end
+      if (push_start) begin
+        start_pending <= 1'b1;
+      end else if (pop && (record_kind == KIND_START)) begin
+        start_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry_row[write_pointer] <= solve_row;
+      entry_overflow[write_pointer] <= row_overflow;
+      entry_offset[write_pointer] <= chain_offset;
+      if (push_start) begin
+        entry_kind[write_pointer] <= KIND_START;
+      end else if (push_end) begin
+        entry_kind[write_pointer] <= KIND_END;
+      end else begin
+        entry_kind[write_pointer] <= KIND_CHAIN;
+      end
+    end
+  end
+
+  assign record_valid = (fifo_count != 2'd0);
+  assign record_kind = entry_kind[read_pointer];
+  assign record_row = entry_row[read_pointer];
+
+  always_comb begin
+    case (record_kind)
+      KIND_START: record_payload = {entry_overflow[read_pointer], rule_fields};
+      KIND_CHAIN: record_payload = {43'd0, entry_offset[read_pointer]};
+      default: record_payload = {54'd0, entry_overflow[read_pointer]};
+    endcase
+  end
+
+endmodule
