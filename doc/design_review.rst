@@ -3,9 +3,11 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan. They worked concrete
 cases through it and reported the faults that they could show. R1 to R13 come from that round, and S1 to S4 from a
-second reading of the plan. Every row was accepted and fixed in the plan or the interface specification, and no
-requirement was eased. The last column names the bench run that covers the case. Runs are named by their ``+test=``
-plusarg in the top-level testbench.
+second reading of the plan. The changes that followed (packet contexts reserved by the packet writer, the base taken from
+the writer, the window release one packet late and the new search rule) went through the same kind of review, and its
+faults are T1 to T12. Every row was accepted and fixed in the plan or the interface specification, except where the row
+says why not, and no requirement was eased. The last column names the bench run that covers the case. Runs are named by
+their ``+test=`` plusarg in the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +124,77 @@ plusarg in the top-level testbench.
      - medium
      - ``alert_data`` carries a kind field: hit, rule incomplete and packet incomplete. The packet record comes last.
      - ``review``
+   * - T1
+     - A single-beat packet's end of packet arrives while its start still waits for the flow table. The end of packet
+       clears the slot, and the late start write sets it busy again, so the next packet of that slot waits for ever.
+     - high
+     - An end of packet that meets its own pending start marks the start as ended, and the start then writes the slot
+       free.
+     - ``review``, ``adversarial``
+   * - T2
+     - A lost end of packet keeps its slot busy, so the next packet of that slot waits at its first beat and the stream
+       stops. The contract row claimed a recovery that does not exist.
+     - high
+     - No fix in hardware, because a lost end of packet cannot be told from a slow one. The contract row now says that
+       the stream stops until a core reset, whose sweep frees the slot.
+     - ``reset_core``
+   * - T3
+     - A flow rewritten to another slice in traffic steers a packet's events to a slice that holds no context for it,
+       which opens one that was never reserved and releases that slice's window lines.
+     - medium
+     - A ``FLOW`` write is taken only while the top is paused and empty, and is ignored otherwise.
+     - ``ring``
+   * - T4
+     - A reset that falls just before an edge leaves ``evt_ready``, ``pkt_tready``, ``alert_valid`` or
+       ``ring_out_valid`` at 1 for that edge, so a transfer is taken and lost.
+     - medium
+     - Each of the four is gated by its level's reset input after the flop.
+     - ``reset_core``, ``reset_ring``
+   * - T5
+     - With ``alert_ready`` at 0, done records of empty packets fill the four alert buffers, so over 1,000 ends of packet
+       wait for the merger and a small ticket queue overflows.
+     - medium
+     - The writer accepts a first beat only while fewer than 47 tickets wait in a 64-entry queue. An assertion holds the
+       bound.
+     - ``review``
+   * - T6
+     - With every event on one half of the flow table, each packet also costs forced cycles for its posted writes, and a
+       ``FLOW`` read had no bound at all.
+     - medium
+     - The Throughput section lists every forced cycle. A ``FLOW`` access that has waited 15 cycles holds ``evt_ready``
+       at 0 until it is issued.
+     - ``adversarial``, ``ring``
+   * - T7
+     - A ring reset alone leaves the core end of the handshake a phase apart, or completes a held ``FLOW`` access into the
+       restarted handshake, so the next access returns stale data.
+     - medium
+     - Both ends of each handshake and the register block's pending access are reset by either reset.
+     - ``reset_ring``
+   * - T8
+     - A first beat waits while any slice holds all its contexts, though its own slice has one free.
+     - low
+     - Kept, because the first beat is accepted before the flow table says which slice the packet needs. The plan states
+       the cost.
+     - ``sustained``
+   * - T9
+     - The ring error and ignore windows after a reset have no reference point, and a stop cannot know when a request
+       entered ``ring_in``.
+     - low
+     - The windows are counted at each stop's own input, and the outcome between 8 and 16 cycles is stated as either.
+     - ``reset_ring``, ``reset_core``
+   * - T10
+     - A core reset in mid-packet leaves the next beat to be taken as a first beat.
+     - low
+     - Stated in the Throughput section of the interface specification.
+     - ``reset_core``
+   * - T11
+     - The plan counts the bank write at edge 7 from the port register, six cycles after the transfer, while the
+       specification said seven, and the ``win_`` latency was not given.
+     - low
+     - One wording in both documents, and a slice drains a packet only after its last beat (``win_last``).
+     - latency assertions in the RTL, ``review``
+   * - T12
+     - 70,000 cells at 0.2 um2 and the slice's macros need 326 x 163 um at 63%, not 314 x 157.
+     - low
+     - The outlines are recomputed, and the ones in use are set from the measured areas.
+     - the floorplan check script
