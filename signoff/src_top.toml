@@ -1,0 +1,120 @@
+include = "signoff/src_top.limits.toml"
+design = "designs/src_top.json"
+
+[vars]
+results = "build/src_top/flow/results/asap7/src_top/base"
+slice_views = "build/src_slice/views"
+
+[files]
+synth = "build/src_top/synth/src_top.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/src_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/src_top_shift.sdc"]
+
+[[timing.port]]
+name = ["evt_valid", "evt_data*"]
+modes = ["shift"]
+input_ns = [0.0, 0.405]
+
+[[timing.port]]
+name = ["evt_ready"]
+modes = ["shift"]
+output_ns = [0.0, 0.405]
+
+[[timing.port]]
+name = ["pkt_tvalid", "pkt_tdata*", "pkt_tkeep*", "pkt_tlast", "pkt_tuser*"]
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["pkt_tready"]
+modes = ["shift"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["alert_valid", "alert_data*"]
+modes = ["shift"]
+output_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = ["alert_ready"]
+modes = ["shift"]
+input_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = ["ring_in_valid", "ring_in_data*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["ring_out_valid", "ring_out_data*"]
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+input_pct = [0, 25]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_pct = [0, 25]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["macros/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "src_slice"
+lef = "$slice_views/src_slice.lef"
+gds = "$slice_views/src_slice.gds"
+lib = { slow = "$slice_views/src_slice_slow.lib", typical = "$slice_views/src_slice_typical.lib", fast = "$slice_views/src_slice_fast.lib" }
+
+[power]
+workload = "test=virus"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched by location after global placement, with a lockup latch at each slice boundary"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset and their AND for the ring handshake are released through a two-flop reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets still while it shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_stop.request_toggle", "u_ring_stop.u_core_end.acknowledge_toggle"]
+reason = "the toggles of the ring handshake each enter a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_stop.address", "u_ring_stop.write", "u_ring_stop.data", "u_ring_stop.u_core_end.read_data_hold"]
+reason = "request and read words of the ring stop are held until the other side has seen the toggle"
