@@ -1,0 +1,31 @@
+# top grid: M1/M2 rails, M5/M6 straps in the top's own rows, M7 straps over everything at the pitch that the slices
+# are placed on, and an M8/M9 mesh under the bump array
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+set strap_pitch $::env(TOP_M7_PITCH)
+set bump_pitch $::env(TOP_BUMP_PITCH)
+define_pdn_grid -name core
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.64 -pitch $strap_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$bump_pitch / 4 - 1.6}] -pitch [expr {$bump_pitch / 2}] -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$bump_pitch - 1.6}] -pitch [expr {2 * $bump_pitch}] -offset [expr {$bump_pitch / 2 - 0.8}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# the default via arrays between M6 and M7 and between M8 and M9 break the spacing rules of those cuts
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name slices -macro -cells src_slice -halo {0 0 0 0}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+define_pdn_grid -name sram -macro -cells {fakeram7_2048x39 fakeram_256x64} -halo {1 1 1 1}
+add_pdn_connect -grid sram -layers {M4 M5}

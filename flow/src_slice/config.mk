@@ -1,0 +1,44 @@
+LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(LEVEL_DIR)/../..)
+SCRIPTS := $(PROJECT_DIR)/flow/scripts
+MACROS := fakeram7_64x256 fakeram_256x64 fakeram_256x128
+
+export PLATFORM = asap7
+export DESIGN_NAME ?= src_slice
+export DESIGN_NICKNAME = src_slice
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/src_slice/synth/src_slice.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/src_slice_func.sdc
+
+# corners: the slow one sets the flow's own timing, both are repaired
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+# typical views are written for sign-off only
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# floorplan
+export FLOORPLAN_UTILIZATION = 63
+export FLOORPLAN_ASPECT = 2
+export FLOORPLAN_MARGIN = 2.16
+export PRE_FLOORPLAN_TCL = $(SCRIPTS)/outline.tcl
+export POST_FLOORPLAN_TCL = $(SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(SCRIPTS)/macros_slice.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(SCRIPTS)/pdn_slice.tcl
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(SCRIPTS)/pins_slice.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(SCRIPTS)/placed.tcl
+export PLACE_DENSITY = 0.62
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+export SKIP_REPORT_METRICS = 1

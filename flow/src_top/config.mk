@@ -1,0 +1,51 @@
+LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(LEVEL_DIR)/../..)
+SCRIPTS := $(PROJECT_DIR)/flow/scripts
+MACROS := fakeram7_2048x39 fakeram_256x64
+SLICE_VIEWS ?= $(PROJECT_DIR)/build/src_slice/views
+
+export PLATFORM = asap7
+export DESIGN_NAME = src_top
+export DESIGN_NICKNAME = src_top
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/src_top/synth/src_top.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/src_top_func.sdc
+
+# corners, with the slices' placed views
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+MACRO_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(SLICE_VIEWS)/src_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(SLICE_VIEWS)/src_slice_fast.lib
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(SLICE_VIEWS)/src_slice.lef
+export ADDITIONAL_LIBS = $(MACRO_LIBS) $(SLICE_VIEWS)/src_slice_slow.lib
+
+# floorplan
+export FLOORPLAN_UTILIZATION = 63
+export FLOORPLAN_ASPECT = 2
+export FLOORPLAN_MARGIN = 2.16
+export TOP_M7_PITCH = 10.368
+export TOP_BUMP_PITCH = 50
+export PRE_FLOORPLAN_TCL = $(SCRIPTS)/outline.tcl
+export POST_FLOORPLAN_TCL = $(SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(SCRIPTS)/macros_top.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(SCRIPTS)/pdn_top.tcl
+
+# placement
+export IO_PLACER_H = M6
+export IO_PLACER_V = M5
+export PRE_IO_PLACEMENT_TCL = $(SCRIPTS)/pins_top.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(SCRIPTS)/placed.tcl
+export PLACE_DENSITY = 0.62
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+export SKIP_REPORT_METRICS = 1
+
+# trial clock tree
+export POST_CTS_TCL = $(SCRIPTS)/clock_report.tcl

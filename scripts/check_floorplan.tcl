@@ -1,0 +1,251 @@
+# run as openroad -exit -no_init scripts/check_floorplan.tcl with CHECK_LEVEL, CHECK_DEF and CHECK_LEFS (a list file)
+set level $::env(CHECK_LEVEL)
+set channel [open $::env(CHECK_LEFS)]
+foreach lef [read $channel] {
+  read_lef $lef
+}
+close $channel
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set failures 0
+
+proc check {ok text} {
+  if {$ok} {
+    puts "pass: $text"
+  } else {
+    puts "FAIL: $text"
+    incr ::failures
+  }
+}
+
+proc microns {value} {
+  format %.2f [expr {$value / $::dbu}]
+}
+
+# outline and utilization
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif {[$master getType] ni {CORE_SPACER CORE_ANTENNACELL}} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
+check [expr {$utilization >= 62 && $utilization <= 71}] \
+  [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2), planned 63%% before repair and at most 71%% placed" \
+    $utilization [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}]]
+set aspect [expr {double([$core dx]) / [$core dy]}]
+check [expr {abs($aspect - 2) < 0.05}] "core [microns [$core dx]] x [microns [$core dy]] um, aspect [format %.3f $aspect] (2:1)"
+
+# macros
+set orientations {}
+foreach inst $macros {
+  dict set orientations [$inst getName] [$inst getOrient]
+}
+if {$level eq "src_slice"} {
+  set wrong [dict filter $orientations script {name orientation} {expr {$orientation ni {R0 MY}}}]
+  check [expr {[dict size $wrong] == 0}] "[llength $macros] macros R0 or MY [expr {[dict size $wrong] ? "except $wrong" : ""}]"
+  set candidates {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+      lappend candidates [list [[$inst getBBox] xMin] [$inst getOrient]]
+    }
+  }
+  set pattern [lmap entry [lsort -integer -index 0 $candidates] {lindex $entry 1}]
+  check [expr {[llength $pattern] == 8 && [lsort -unique [lmap {west east} $pattern {list $west $east}]] eq {{MY R0}}}] \
+    "candidate lists west to east in MY and R0 pairs: $pattern"
+} else {
+  set planned {u_slice0 MX u_slice1 R0 u_slice2 R0 u_slice3 MX}
+  dict for {name orientation} $planned {
+    set found [expr {[dict exists $orientations $name] ? [dict get $orientations $name] : "missing"}]
+    check [expr {$found eq $orientation}] "$name $found, planned $orientation"
+  }
+  set wrong [dict filter $orientations script {name orientation} {expr {![string match u_slice* $name] && $orientation ni {R0 MY}}}]
+  check [expr {[dict size $wrong] == 0}] "SRAMs R0 or MY [expr {[dict size $wrong] ? "except $wrong" : ""}]"
+
+  # slices in two rows toward the southwest, with narrow channels between west and east
+  set boxes {}
+  foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      dict set boxes $name [$inst getBBox]
+    }
+  }
+  if {[dict size $boxes] == 4} {
+    foreach {west east} {u_slice0 u_slice3 u_slice1 u_slice2} {
+      set gap [expr {[[dict get $boxes $east] xMin] - [[dict get $boxes $west] xMax]}]
+      check [expr {$gap >= 0 && $gap <= 12 * $dbu}] "channel between $west and $east [microns $gap] um, at most 12"
+    }
+    set spine [expr {[[dict get $boxes u_slice1] yMin] - [[dict get $boxes u_slice0] yMax]}]
+    check [expr {$spine >= 30 * $dbu && $spine <= 50 * $dbu}] "spine [microns $spine] um high, planned about 40"
+    check [expr {[[dict get $boxes u_slice0] xMax] < [[dict get $boxes u_slice3] xMin] && \
+      [[dict get $boxes u_slice0] yMax] < [[dict get $boxes u_slice1] yMin]}] "u_slice0 southwest of u_slice1 and u_slice3"
+  }
+}
+
+# pins: side of the die and layer
+set die [$block getDieArea]
+set sides {}
+set top_layer_number [expr {$level eq "src_slice" ? 6 : 7}]
+set high_pins {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set distances [list \
+    left [expr {$x - [$die xMin]}] right [expr {[$die xMax] - $x}] \
+    bottom [expr {$y - [$die yMin]}] top [expr {[$die yMax] - $y}]]
+  set side [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
+  dict set sides [$bterm getName] [list $side $x $y]
+  foreach pin [$bterm getBPins] {
+    foreach shape [$pin getBoxes] {
+      if {[[$shape getTechLayer] getRoutingLevel] > $top_layer_number} {
+        lappend high_pins [$bterm getName]
+      }
+    }
+  }
+}
+check [expr {[llength $high_pins] == 0}] "signal pins at or below M$top_layer_number [lrange $high_pins 0 4]"
+
+if {$level eq "src_slice"} {
+  set planned_sides {* bottom}
+} else {
+  set planned_sides {evt_* left pkt_* left alert_* right ring_* bottom scan_* bottom test_mode bottom *rst_n bottom}
+}
+set misplaced {}
+dict for {name place} $sides {
+  foreach {pattern side} $planned_sides {
+    if {[string match $pattern $name]} {
+      if {[lindex $place 0] ne $side} {
+        lappend misplaced "$name [lindex $place 0]"
+      }
+      break
+    }
+  }
+}
+check [expr {[llength $misplaced] == 0}] "pins on their planned sides [lrange $misplaced 0 4]"
+
+if {[dict exists $sides core_clk]} {
+  lassign [dict get $sides core_clk] side x y
+  if {$level eq "src_slice"} {
+    set offset [expr {abs($x - ([$die xMin] + [$die xMax]) / 2.0) / [$die dx]}]
+    check [expr {$side eq "bottom" && $offset < 0.02}] "core_clk on the bottom edge, [format %.1f [expr {100 * $offset}]]% of the width from its middle"
+  } else {
+    set corner [expr {max($x - [$die xMin], $y - [$die yMin]) / double([$die dy])}]
+    check [expr {$side in {bottom left} && $corner < 0.2}] "core_clk at the southwest corner, within [format %.0f [expr {100 * $corner}]]% of the height"
+  }
+}
+
+# supply: the slice's pins on M6, the top's grid up to M9
+set supply_layers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia]} {
+        dict set supply_layers [[$shape getTechLayer] getName] 1
+      }
+    }
+  }
+}
+set supply_top [lindex [lsort -dictionary [dict keys $supply_layers]] end]
+set planned_supply [expr {$level eq "src_slice" ? "M6" : "M9"}]
+check [expr {$supply_top eq $planned_supply}] "supply grid on [lsort -dictionary [dict keys $supply_layers]], top $planned_supply"
+
+# scan: follow each chain from scan_in to scan_out through buffers, lockup latches and blocks
+proc scan_next {net} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
+      lappend found [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDF* $master] && $pin eq "SI"} {
+      lappend found [list flop $inst QN]
+    } elseif {[string match DLL* $master] && $pin eq "D"} {
+      lappend found [list lockup $inst Q]
+    } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $pin -> bit]} {
+      lappend found [list block $inst "scan_out\[$bit\]"]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          lappend found {*}[scan_next [$other getNet]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+set complete 0
+set chained 0
+set lengths {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  set flops 0
+  set result "broken at scan_in\[$chain\]"
+  while {$net ne "NULL" && $flops <= $scan_flops} {
+    set next [scan_next $net]
+    if {[llength $next] != 1} {
+      set result "[llength $next] successors after $flops flops"
+      break
+    }
+    lassign [lindex $next 0] kind inst pin
+    if {$kind eq "port"} {
+      set result [expr {$inst eq "scan_out\[$chain\]" ? "complete" : "ends at $inst"}]
+      break
+    }
+    if {$kind eq "flop"} {
+      incr flops
+    }
+    set net [[$inst findITerm $pin] getNet]
+  }
+  if {$result eq "complete"} {
+    incr complete
+  } else {
+    puts "  chain $chain: $result"
+  }
+  incr chained $flops
+  lappend lengths $flops
+}
+check [expr {$complete == 16}] "$complete of 16 scan chains run from scan_in to scan_out, flops per chain: $lengths"
+check [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on a chain"
+set core_lengths [lrange $lengths 0 14]
+set shortest [tcl::mathfunc::min {*}$core_lengths]
+set longest [tcl::mathfunc::max {*}$core_lengths]
+check [expr {$longest - $shortest <= 1 + $longest / 20}] "core_clk chains balanced, $shortest to $longest flops"
+
+if {$failures} {
+  puts "check_floorplan: $failures failed"
+  exit 1
+}
+puts "check_floorplan: all passed"
