@@ -1,0 +1,63 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+SLICE_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
+TOP_RTL := $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
+LEVELS := src_slice src_top
+
+include tools/tools.mk
+-include flow/flow.mk
+
+SIGNOFF := signoff
+SIGNOFF_OUT ?= build/signoff
+PLACE_TARGETS ?= place-src_slice place-src_top
+
+.PHONY: all synth place bench check early equiv ci clean
+
+all: synth
+
+# synthesis, with the constraints beside each netlist for the layout flow
+synth: $(foreach level,$(LEVELS),build/$(level)/synth/$(level).v build/$(level)/synth/$(level).sdc)
+
+define constraints_copy
+build/$(1)/synth/$(1).sdc: constraints/$(1)_func.sdc constraints/$(1).sdc
+	mkdir -p $$(@D)
+	sed -e '/^source .*info script/r constraints/$(1).sdc' -e '/^source .*info script/d' $$< > $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call constraints_copy,$(level))))
+
+place:
+ifneq ($(wildcard flow/flow.mk),)
+	$(MAKE) $(PLACE_TARGETS)
+else
+	@echo "flow/flow.mk is not there yet, so nothing is placed"
+endif
+
+equiv: $(EQUIV_REPORTS)
+
+BENCH_JOBS ?= 4
+
+bench:
+	BENCH_JOBS=$(BENCH_JOBS) python3 scripts/run_bench.py designs/src_top.json build/ci_scratch/bench
+
+check:
+	status=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$$level.check || status=1; \
+	done; \
+	exit $$status
+
+# a level that is not placed yet is judged on its netlist, without taps
+early: synth
+	status=0; \
+	for level in $(LEVELS); do \
+	  database=$$(ls build/$$level/placed.def 2>/dev/null || echo build/$$level/synth/$$level.v); \
+	  $(SIGNOFF) run signoff/$$level.toml --early $$database --out $(SIGNOFF_OUT)/$$level.early || status=1; \
+	done; \
+	exit $$status
+
+ci: synth equiv bench check place early
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),build/$(level)/synth $(SIGNOFF_OUT)/$(level).check $(SIGNOFF_OUT)/$(level).early) build/ci_scratch/bench
