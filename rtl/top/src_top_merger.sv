@@ -30,6 +30,8 @@ module src_top_merger (
   logic [3:0][7:0]  write_pointer;
   logic [3:0][7:0]  read_pointer;
   logic [3:0][8:0]  stored;
+  logic [3:0][8:0]  stored_next;
+  logic [3:0]       holds_records;
   logic [3:0]       memory_ce;
   logic [3:0]       memory_we;
   logic [3:0][7:0]  memory_addr;
@@ -66,7 +68,7 @@ module src_top_merger (
   // buffer reads follow the ticket order, one packet at a time
   assign output_level = output_write - output_read;
   assign room = ({1'b0, output_level} + {3'd0, returning}) <= 4'(OUTPUT_ENTRIES - 1);
-  assign read_issue = !bist_en && ticket_valid && (stored[ticket_slice] != 9'd0) && !hit_valid[ticket_slice]
+  assign read_issue = !bist_en && ticket_valid && holds_records[ticket_slice] && !hit_valid[ticket_slice]
                       && room && !done_record;
 
   always_comb begin
@@ -83,12 +85,19 @@ module src_top_merger (
     end
   end
 
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      stored_next[k] = stored[k] + {8'd0, hit_valid[k]} - {8'd0, read_slice[k]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int k = 0; k < 4; k++) begin
         write_pointer[k] <= '0;
         read_pointer[k] <= '0;
         stored[k] <= '0;
+        holds_records[k] <= 1'b0;
       end
       hit_credit <= '0;
       returning <= 1'b0;
@@ -97,7 +106,8 @@ module src_top_merger (
       for (int k = 0; k < 4; k++) begin
         write_pointer[k] <= write_pointer[k] + {7'd0, hit_valid[k]};
         read_pointer[k] <= read_pointer[k] + {7'd0, read_slice[k]};
-        stored[k] <= stored[k] + {8'd0, hit_valid[k]} - {8'd0, read_slice[k]};
+        stored[k] <= stored_next[k];
+        holds_records[k] <= (stored_next[k] != 9'd0);
       end
       hit_credit <= read_slice;
       returning <= read_issue;

@@ -17,33 +17,55 @@ module src_top_ticket_queue #(
   logic [1:0]              slices [DEPTH];
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
+  logic [COUNT_BITS-1:0]   stored;
   logic                    pop_taken;
+  logic                    head_load;
+  logic                    head_from_store;
+  logic                    head_from_push;
+  logic                    store_write;
 
-  assign head_valid = count != '0;
-  assign head_slice = slices[read_pointer];
+  // the head is a register beside the merger, so the merger's loop never goes through the store's read mux
   assign pop_taken = pop && head_valid;
+  assign head_load = pop_taken || !head_valid;
+  assign head_from_store = head_load && (stored != '0);
+  assign head_from_push = head_load && (stored == '0) && push;
+  assign store_write = push && !head_from_push;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      count <= '0;
+      stored <= '0;
+      head_valid <= 1'b0;
     end else begin
-      if (push) begin
+      if (store_write) begin
         write_pointer <= write_pointer + 1'b1;
       end
-      if (pop_taken) begin
+      if (head_from_store) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop_taken);
+      stored <= stored + COUNT_BITS'(store_write) - COUNT_BITS'(head_from_store);
+      if (head_load) begin
+        head_valid <= head_from_store || head_from_push;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (head_from_store) begin
+      head_slice <= slices[read_pointer];
+    end else if (head_from_push) begin
+      head_slice <= push_slice;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_write) begin
       slices[write_pointer] <= push_slice;
     end
   end
+
+  assign count = stored + COUNT_BITS'(head_valid);
 
   // the packet stream is held before the queue could fill, so every end of packet finds room
   assert property (@(posedge clk) disable iff (!rst_n) push |-> count < COUNT_BITS'(DEPTH));
