@@ -64,6 +64,44 @@ if {$level eq "src_slice"} {
   set pattern [lmap entry [lsort -integer -index 0 $candidates] {lindex $entry 1}]
   check [expr {[llength $pattern] == 8 && [lsort -unique [lmap {west east} $pattern {list $west $east}]] eq {{MY R0}}}] \
     "candidate lists west to east in MY and R0 pairs: $pattern"
+
+  # lane tiles: each lane's registers under its own list, between the middle of the channel its pins face and the
+  # far edge of the list, the outer lists reaching the core edge, with 2 um for legalization at the tile's edges
+  set lists {}
+  foreach inst $macros {
+    if {[regexp {^g_lane\\\[([0-9]+)\\\]\.} [$inst getName] -> lane]} {
+      lappend lists [list [[$inst getBBox] xMin] $lane [$inst getBBox]]
+    }
+  }
+  set lists [lsort -integer -index 0 $lists]
+  set spans {}
+  foreach {west east} $lists {
+    set middle [expr {([[lindex $west 2] xMax] + [[lindex $east 2] xMin]) / 2}]
+    set left [expr {$west eq [lindex $lists 0] ? [$core xMin] : [[lindex $west 2] xMin]}]
+    set right [expr {$east eq [lindex $lists end] ? [$core xMax] : [[lindex $east 2] xMax]}]
+    dict set spans [lindex $west 1] [list $left $middle [[lindex $west 2] yMax]]
+    dict set spans [lindex $east 1] [list $middle $right [[lindex $east 2] yMax]]
+  }
+  set inside {}
+  set total {}
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]] && [regexp {^g_lane\\\[([0-9]+)\\\]\.} [$inst getName] -> lane]} {
+      lassign [dict get $spans $lane] left right top
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      dict incr total $lane
+      if {$x >= $left - 2 * $dbu && $x <= $right + 2 * $dbu && [$box yMax] <= $top} {
+        dict incr inside $lane
+      }
+    }
+  }
+  set worst 1.0
+  dict for {lane count} $total {
+    set share [expr {([dict exists $inside $lane] ? [dict get $inside $lane] : 0) / double($count)}]
+    set worst [expr {min($worst, $share)}]
+  }
+  check [expr {[dict size $total] == 8 && $worst >= 0.95}] \
+    [format "lane registers in their own tiles, at least %.1f%% in every lane (95%% wanted)" [expr {100 * $worst}]]
 } else {
   set planned {u_slice0 MX u_slice1 R0 u_slice2 R0 u_slice3 MX}
   dict for {name orientation} $planned {
@@ -138,6 +176,31 @@ dict for {name place} $sides {
 }
 check [expr {[llength $misplaced] == 0}] "pins on their planned sides [lrange $misplaced 0 4]"
 
+# pins that the scan stitch moves must not land on others
+set shapes {}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach shape [$pin getBoxes] {
+      lappend shapes [list [$bterm getName] [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+}
+set overlaps {}
+set shapes [lsort -integer -index 2 $shapes]
+for {set a 0} {$a < [llength $shapes]} {incr a} {
+  lassign [lindex $shapes $a] name layer x0 y0 x1 y1
+  for {set b [expr {$a + 1}]} {$b < [llength $shapes]} {incr b} {
+    lassign [lindex $shapes $b] other other_layer u0 v0 u1 v1
+    if {$u0 >= $x1} {
+      break
+    }
+    if {$layer eq $other_layer && $name ne $other && $v0 < $y1 && $v1 > $y0} {
+      lappend overlaps "$name/$other"
+    }
+  }
+}
+check [expr {[llength $overlaps] == 0}] "no two pins overlap [lrange $overlaps 0 4]"
+
 if {[dict exists $sides core_clk]} {
   lassign [dict get $sides core_clk] side x y
   if {$level eq "src_slice"} {
@@ -208,6 +271,7 @@ foreach inst [$block getInsts] {
 set complete 0
 set chained 0
 set lengths {}
+set first_hops {}
 for {set chain 0} {$chain < 16} {incr chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
@@ -226,6 +290,11 @@ for {set chain 0} {$chain < 16} {incr chain} {
     }
     if {$kind eq "flop"} {
       incr flops
+      if {$flops == 1} {
+        set box [$bterm getBBox]
+        lassign [$inst getLocation] x y
+        lappend first_hops [expr {(abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)) / $dbu}]
+      }
     }
     set net [[$inst findITerm $pin] getNet]
   }
@@ -243,6 +312,13 @@ set core_lengths [lrange $lengths 0 14]
 set shortest [tcl::mathfunc::min {*}$core_lengths]
 set longest [tcl::mathfunc::max {*}$core_lengths]
 check [expr {$longest - $shortest <= 1 + $longest / 20}] "core_clk chains balanced, $shortest to $longest flops"
+
+# scan_in arrives at a quarter of the period, which leaves about 640 ps after uncertainty and setup; 600 um of wire
+# take about 200 ps with repeaters of the right size (320 to 335 ps/mm in run 004) and 390 ps at twice that. At the top
+# the slices close most of the south edge, so a chain whose column runs through the north band starts over 400 um from
+# the nearest open stretch
+set farthest [tcl::mathfunc::max 0 {*}$first_hops]
+check [expr {$farthest <= 600}] [format "first flop of every chain within %.0f um of its scan_in pin, 600 at most" $farthest]
 
 if {$failures} {
   puts "check_floorplan: $failures failed"

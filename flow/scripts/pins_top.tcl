@@ -17,7 +17,11 @@ set ::env(PLACE_PINS_ARGS) [list -exclude $excluded -min_distance 2 -min_distanc
 
 set_io_pin_constraint -pin_names {evt_* pkt_*} -region left:*
 set_io_pin_constraint -pin_names {alert_*} -region right:*
-set_io_pin_constraint -pin_names {ring_* scan_* test_mode core_rst_n ring_rst_n} -region bottom:*
+set_io_pin_constraint -pin_names {ring_* scan_* test_mode ring_rst_n} -region bottom:*
+
+# the raw core reset stays in the west column: the reset synchronizers and both ready outputs that it clears are
+# there, and left free the pin placer put it at either end from run to run
+set_io_pin_constraint -pin_names {core_rst_n} -region [format "bottom:0-%.3f" [expr {$left / double($dbu)}]]
 
 # the clock enters east of the flow table, where its trunk starts north through the west column
 set flow_table_right [$core xMin]

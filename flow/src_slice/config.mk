@@ -28,6 +28,7 @@ export FLOORPLAN_MARGIN = 2.16
 export PRE_FLOORPLAN_TCL = $(SCRIPTS)/outline.tcl
 export POST_FLOORPLAN_TCL = $(SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(SCRIPTS)/macros_slice.tcl
+export POST_MACRO_PLACE_TCL = $(SCRIPTS)/lanes_slice.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
@@ -36,6 +37,8 @@ export PDN_TCL = $(SCRIPTS)/pdn_slice.tcl
 # placement
 export PRE_IO_PLACEMENT_TCL = $(SCRIPTS)/pins_slice.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(SCRIPTS)/repair_placed.tcl
 export POST_DETAIL_PLACE_TCL = $(SCRIPTS)/placed.tcl
 export PLACE_DENSITY = 0.62
 export MIN_ROUTING_LAYER = M2
