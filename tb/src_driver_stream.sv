@@ -1,0 +1,482 @@
+module src_driver_stream
+  import src_model::*;
+  import src_stimulus::*;
+(
+  input  logic         core_clk,
+  input  logic         core_strobe,
+  input  logic         core_rst_n,
+  output logic         evt_valid,
+  input  logic         evt_ready,
+  output logic [63:0]  evt_data,
+  output logic         pkt_tvalid,
+  input  logic         pkt_tready,
+  output logic [255:0] pkt_tdata,
+  output logic [31:0]  pkt_tkeep,
+  output logic         pkt_tlast,
+  output logic [19:0]  pkt_tuser,
+  input  logic         alert_valid,
+  output logic         alert_ready,
+  input  logic [63:0]  alert_data
+);
+
+  localparam int DRIVE_SKEW = 50;
+  localparam int EVENT_MATCH = 0;
+  localparam int EVENT_END = 1;
+  localparam int EVENT_FILLER = 2;
+  localparam int EVENT_RAW = 3;
+
+  packet_plan waiting[$];
+  packet_plan started[$];
+  packet_plan streaming;
+  packet_plan event_plan;
+  logic [63:0] injected[$];
+  int event_kind;
+  bit event_offered;
+  int open_count;
+  int last_half;
+  int last_start_half;
+
+  int alert_percent = 100;
+  bit keep_busy;
+  int filler_rule;
+  bit hold_packets;
+  rng source;
+
+  int pool[2][4][$];
+  int pool_turn[2][4];
+  int flows_in_flight[4096];
+  bit slot_taken[4096][2];
+  int seq_next[4096];
+  int next_slice;
+
+  longint cycle;
+  longint events_accepted;
+  longint bytes_accepted;
+  longint ready_low_cycles;
+  longint valid_low_cycles;
+  longint fillers_sent;
+  longint packets_started;
+  bit armed;
+  int reset_cycles;
+  bit alert_stalled;
+  logic [63:0] stalled_alert;
+  bit pkt_fire;
+  bit evt_fire;
+  bit alert_fire;
+
+  initial begin
+    source = new(1);
+    drive_idle();
+    alert_ready = 0;
+    forever begin
+      @(posedge core_strobe);
+      cycle++;
+      observe();
+      @(posedge core_clk);
+      #(DRIVE_SKEW);
+      advance();
+    end
+  end
+
+  function automatic void drive_idle();
+    evt_valid = 0;
+    evt_data = '0;
+    pkt_tvalid = 0;
+    pkt_tdata = '0;
+    pkt_tkeep = '0;
+    pkt_tlast = 0;
+    pkt_tuser = '0;
+  endfunction
+
+  function automatic void observe();
+    pkt_fire = 0;
+    evt_fire = 0;
+    alert_fire = 0;
+    if (!core_rst_n) begin
+      reset_cycles++;
+      if (reset_cycles >= 2)
+        armed = 1;
+      if (armed && (evt_ready !== 1'b0 || pkt_tready !== 1'b0 || alert_valid !== 1'b0))
+        fail($sformatf("during core reset evt_ready %b pkt_tready %b alert_valid %b", evt_ready,
+                       pkt_tready, alert_valid));
+      alert_stalled = 0;
+      return;
+    end
+    reset_cycles = 0;
+    if (!armed)
+      return;
+    pkt_fire = pkt_tvalid && pkt_tready;
+    evt_fire = evt_valid && evt_ready;
+    alert_fire = alert_valid && alert_ready;
+    if (alert_stalled && (alert_valid !== 1'b1 || alert_data !== stalled_alert))
+      fail($sformatf("alert %h withdrawn or changed while alert_ready was 0", stalled_alert));
+    alert_stalled = alert_valid && !alert_ready;
+    stalled_alert = alert_data;
+    if (!evt_ready)
+      ready_low_cycles++;
+    if (!evt_valid)
+      valid_low_cycles++;
+    if (pkt_fire) begin
+      golden.beat(pkt_tdata, pkt_tkeep, pkt_tlast, pkt_tuser);
+      bytes_accepted += $countones(pkt_tkeep);
+    end
+    if (evt_fire) begin
+      golden.event_transfer(evt_data);
+      events_accepted++;
+    end
+    if (alert_fire)
+      golden.alert_transfer(alert_data);
+  endfunction
+
+  function automatic void forget();
+    waiting.delete();
+    started.delete();
+    injected.delete();
+    streaming = null;
+    event_plan = null;
+    event_offered = 0;
+    open_count = 0;
+    foreach (flows_in_flight[flow]) begin
+      flows_in_flight[flow] = 0;
+      slot_taken[flow][0] = 0;
+      slot_taken[flow][1] = 0;
+    end
+  endfunction
+
+  function automatic void advance();
+    if (!core_rst_n) begin
+      forget();
+      drive_idle();
+      alert_ready = 0;
+      return;
+    end
+    advance_packets();
+    advance_events();
+    alert_ready = (alert_percent >= 100) ? 1'b1 : source.chance(alert_percent);
+  endfunction
+
+  // packet side
+  function automatic void advance_packets();
+    if (pkt_fire) begin
+      streaming.beats_accepted++;
+      if (streaming.beats_accepted == 1) begin
+        streaming.started = 1;
+        streaming.start_cycle = cycle;
+        started.push_back(streaming);
+        packets_started++;
+      end
+      if (streaming.beats_accepted == streaming.beats()) begin
+        streaming.beats_done = 1;
+        streaming = null;
+      end
+    end
+    // nested on purpose: the simulator folds a null test joined to a negated bit wrongly
+    if (streaming == null)
+      if (waiting.size() != 0)
+        if (!hold_packets)
+          if (place(waiting[0]))
+            streaming = waiting.pop_front();
+    if (streaming == null) begin
+      pkt_tvalid = 0;
+      pkt_tdata = '0;
+      pkt_tkeep = '0;
+      pkt_tlast = 0;
+      pkt_tuser = '0;
+      return;
+    end
+    pkt_tvalid = 1;
+    pkt_tlast = streaming.beats_accepted == streaming.beats() - 1;
+    pkt_tuser = {8'(streaming.seq), 12'(streaming.flow)};
+    for (int index = 0; index < 32; index++) begin
+      int at;
+      at = 32 * streaming.beats_accepted + index;
+      pkt_tkeep[index] = at < streaming.length;
+      pkt_tdata[8 * index +: 8] = (at < streaming.length) ? streaming.data[at] : 8'h00;
+    end
+  endfunction
+
+  // a packet is offered only once the earlier packet in its slot has ended
+  function automatic bit place(packet_plan plan);
+    int seq;
+    if (plan.flow < 0)
+      if (!choose_flow(plan))
+        return 0;
+    seq = (plan.seq < 0) ? seq_next[plan.flow] : plan.seq;
+    if (slot_taken[plan.flow][seq & 1])
+      return 0;
+    plan.seq = seq;
+    seq_next[plan.flow] = (seq + 1) & 255;
+    slot_taken[plan.flow][seq & 1] = 1;
+    plan.half = plan.flow & 1;
+    last_start_half = plan.half;
+    flows_in_flight[plan.flow]++;
+    plan.count_load();
+    return 1;
+  endfunction
+
+  // flow for a packet of the sustained workload, picked when its first beat is offered
+  function automatic bit choose_flow(packet_plan plan);
+    longint remaining[2];
+    int progress[4];
+    int half;
+    int slice;
+    int best;
+    remaining = '{0, 0};
+    progress = '{default: 0};
+    foreach (started[index]) begin
+      remaining[started[index].half] += longint'(started[index].match_list.size() -
+                                                 started[index].next_match + 1);
+      if (started[index].slice >= 0)
+        progress[started[index].slice]++;
+    end
+    if (remaining[0] != remaining[1])
+      half = (remaining[0] < remaining[1]) ? 0 : 1;
+    else
+      half = 1 - last_start_half;
+    slice = -1;
+    for (int step = 0; step < 4; step++) begin
+      int candidate;
+      candidate = (next_slice + step) & 3;
+      if (pool[half][candidate].size() == 0)
+        continue;
+      if (slice < 0 || progress[candidate] < progress[slice])
+        slice = candidate;
+    end
+    if (slice < 0) begin
+      half = 1 - half;
+      for (int candidate = 0; candidate < 4; candidate++)
+        if (slice < 0 && pool[half][candidate].size() != 0)
+          slice = candidate;
+    end
+    next_slice = (slice + 1) & 3;
+    best = -1;
+    for (int step = 0; step < pool[half][slice].size(); step++) begin
+      int index;
+      int flow;
+      index = (pool_turn[half][slice] + step) % pool[half][slice].size();
+      flow = pool[half][slice][index];
+      if (flows_in_flight[flow] == 0) begin
+        best = index;
+        break;
+      end
+      if (best < 0 && !slot_taken[flow][seq_next[flow] & 1])
+        best = index;
+    end
+    if (best < 0)
+      return 0;
+    pool_turn[half][slice] = (best + 1) % pool[half][slice].size();
+    plan.flow = pool[half][slice][best];
+    plan.slice = slice;
+    return 1;
+  endfunction
+
+  // event side
+  function automatic void advance_events();
+    if (evt_fire && event_kind == EVENT_RAW) begin
+      void'(injected.pop_front());
+      event_offered = 0;
+    end
+    else if (evt_fire) begin
+      if (event_plan.quick_event && !event_plan.opened && event_kind != EVENT_END &&
+          cycle != event_plan.start_cycle + 1)
+        fail($sformatf("first event of flow %0d seq %0d taken %0d cycles after its first beat",
+                       event_plan.flow, event_plan.seq, cycle - event_plan.start_cycle));
+      case (event_kind)
+        EVENT_MATCH: begin
+          event_plan.next_match++;
+          open(event_plan);
+        end
+        EVENT_FILLER: begin
+          open(event_plan);
+          fillers_sent++;
+        end
+        default: begin
+          void'(started.pop_front());
+          if (event_plan.opened)
+            open_count--;
+          flows_in_flight[event_plan.flow]--;
+          slot_taken[event_plan.flow][event_plan.seq & 1] = 0;
+          event_plan.finished = 1;
+        end
+      endcase
+      last_half = event_plan.half;
+      event_offered = 0;
+    end
+    if (!event_offered)
+      pick_event();
+    if (!event_offered) begin
+      evt_valid = 0;
+      evt_data = '0;
+    end
+  endfunction
+
+  function automatic void open(packet_plan plan);
+    if (!plan.opened) begin
+      plan.opened = 1;
+      open_count++;
+    end
+  endfunction
+
+  function automatic logic [63:0] match_word(packet_plan plan, match_t match);
+    logic [63:0] word;
+    word = '0;
+    word[11:0] = 12'(match.offset);
+    word[13:12] = 2'(match.content);
+    word[21:14] = 8'(match.rule);
+    word[29:22] = 8'(plan.seq);
+    word[41:30] = 12'(plan.flow);
+    return word;
+  endfunction
+
+  function automatic void pick_event();
+    int target;
+    packet_plan chosen;
+    packet_plan fallback;
+    int chosen_kind;
+    int fallback_kind;
+    bit earlier_open;
+    chosen = null;
+    fallback = null;
+    chosen_kind = EVENT_MATCH;
+    fallback_kind = EVENT_MATCH;
+    if (injected.size() != 0) begin
+      event_kind = EVENT_RAW;
+      event_offered = 1;
+      evt_valid = 1;
+      evt_data = injected[0];
+      return;
+    end
+    target = 1 - last_half;
+    if (streaming != null)
+      if (streaming.beats_accepted == 0)
+        target = 1 - streaming.half;
+    // packets open on evt_ in start order, so the oldest can always be closed
+    earlier_open = 1;
+    foreach (started[index]) begin
+      packet_plan plan;
+      int kind;
+      plan = started[index];
+      kind = -1;
+      if (plan.next_match < plan.match_list.size()) begin
+        if (plan.opened || (earlier_open && open_count < 4))
+          kind = EVENT_MATCH;
+      end
+      else if (index == 0 && plan.beats_done && !plan.hold_eop)
+        kind = EVENT_END;
+      if (!plan.opened)
+        earlier_open = 0;
+      if (kind < 0)
+        continue;
+      if (plan.half == target) begin
+        chosen = plan;
+        chosen_kind = kind;
+        break;
+      end
+      if (fallback == null) begin
+        fallback = plan;
+        fallback_kind = kind;
+      end
+    end
+    if (chosen == null) begin
+      chosen = fallback;
+      chosen_kind = fallback_kind;
+    end
+    if (chosen == null) begin
+      if (keep_busy)
+        offer_filler();
+      return;
+    end
+    event_plan = chosen;
+    event_kind = chosen_kind;
+    event_offered = 1;
+    evt_valid = 1;
+    if (chosen_kind == EVENT_MATCH)
+      evt_data = match_word(chosen, chosen.match_list[chosen.next_match]);
+    else begin
+      match_t ignored;
+      ignored.offset = chosen.last_offset();
+      ignored.rule = source.below(256);
+      ignored.content = source.below(4);
+      evt_data = match_word(chosen, ignored);
+      evt_data[42] = 1;
+    end
+  endfunction
+
+  // a match of a disabled rule, placed in a quarter that still has room
+  function automatic void offer_filler();
+    bit earlier_open;
+    earlier_open = 1;
+    foreach (started[index]) begin
+      packet_plan plan;
+      plan = started[index];
+      if (!plan.opened && !(earlier_open && open_count < 4))
+        break;
+      if (!plan.opened)
+        earlier_open = 0;
+      for (int quarter = 0; quarter < 4; quarter++)
+        if (1024 * quarter < plan.length && plan.load[quarter] < 64) begin
+          match_t filler;
+          int high;
+          high = (plan.length - 1 < 1024 * quarter + 1023) ? plan.length - 1 :
+                 1024 * quarter + 1023;
+          filler.rule = filler_rule;
+          filler.content = 0;
+          filler.offset = source.range(1024 * quarter, high);
+          plan.load[quarter]++;
+          event_plan = plan;
+          event_kind = EVENT_FILLER;
+          event_offered = 1;
+          evt_valid = 1;
+          evt_data = match_word(plan, filler);
+          return;
+        end
+    end
+  endfunction
+
+  function automatic void submit(packet_plan plan);
+    plan.slice = -1;
+    waiting.push_back(plan);
+  endfunction
+
+  function automatic void inject(logic [63:0] word);
+    injected.push_back(word);
+  endfunction
+
+  function automatic bit idle();
+    bit streaming_done;
+    streaming_done = streaming == null;
+    return streaming_done && waiting.size() == 0 && started.size() == 0 && !event_offered &&
+           injected.size() == 0;
+  endfunction
+
+  function automatic void release_ends();
+    foreach (started[index])
+      started[index].hold_eop = 0;
+    foreach (waiting[index])
+      waiting[index].hold_eop = 0;
+    if (streaming != null)
+      streaming.hold_eop = 0;
+  endfunction
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_strobe);
+  endtask
+
+  task automatic drain(int limit, string when);
+    longint deadline;
+    deadline = cycle + limit;
+    while (!(idle() && golden.expected.size() == 0) && cycle < deadline)
+      @(posedge core_strobe);
+    if (!idle() || golden.expected.size() != 0) begin
+      fail($sformatf("%s: traffic did not drain in %0d cycles (%0d packets waiting, %0d started or streaming, %0d alerts expected, evt_ready %b pkt_tready %b)",
+                     when, limit, waiting.size(), started.size(),
+                     golden.expected.size(), evt_ready, pkt_tready));
+      if (golden.expected.size() != 0)
+        $display("  next expected %s", show_alert(golden.expected[0]));
+    end
+    cycles(64);
+    if (golden.expected.size() != 0)
+      fail($sformatf("%s: %0d alerts missing", when, golden.expected.size()));
+  endtask
+
+endmodule

@@ -1,0 +1,575 @@
+package src_model;
+
+  int unsigned errors;
+  int unsigned error_limit = 40;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= error_limit)
+      $display("MISMATCH at %0t ps: %s", $time, text);
+  endfunction
+
+  class rng;
+    longint unsigned state;
+
+    function new(longint unsigned seed);
+      state = seed ^ 64'h9e37_79b9_7f4a_7c15;
+      if (state == 0)
+        state = 1;
+      void'(next());
+    endfunction
+
+    function longint unsigned next();
+      state ^= state >> 12;
+      state ^= state << 25;
+      state ^= state >> 27;
+      return state * 64'h2545_f491_4f6c_dd1d;
+    endfunction
+
+    function int below(int limit);
+      if (limit <= 1)
+        return 0;
+      return int'((next() >> 20) % longint'(limit));
+    endfunction
+
+    function int range(int low, int high);
+      return low + below(high - low + 1);
+    endfunction
+
+    function bit chance(int percent);
+      return below(100) < percent;
+    endfunction
+
+    function logic [31:0] word();
+      return 32'(next() >> 16);
+    endfunction
+  endclass
+
+  typedef struct {
+    int rule;
+    int content;
+    int offset;
+  } match_t;
+
+  // rule word fields
+  typedef struct packed {
+    logic [4:0]  prio;
+    logic [31:0] value;
+    logic [2:0]  op;
+    logic [1:0]  width;
+    logic [11:0] test_offset;
+    logic [11:0] within3;
+    logic [11:0] distance3;
+    logic [11:0] within2;
+    logic [11:0] distance2;
+    logic [11:0] within1;
+    logic [11:0] distance1;
+    logic [1:0]  count;
+  } rule_t;
+
+  localparam logic [2:0] OP_NONE = 3'd0;
+  localparam logic [2:0] OP_EQUAL = 3'd1;
+  localparam logic [2:0] OP_NOT_EQUAL = 3'd2;
+  localparam logic [2:0] OP_LESS = 3'd3;
+  localparam logic [2:0] OP_GREATER = 3'd4;
+  localparam logic [2:0] OP_ANY_BIT = 3'd5;
+  localparam logic [2:0] OP_FAIL = 3'd6;
+  localparam logic [2:0] OP_DISABLED = 3'd7;
+
+  localparam int KIND_HIT = 0;
+  localparam int KIND_RULE = 1;
+  localparam int KIND_PACKET = 2;
+
+  function automatic logic [127:0] make_rule(int contents, int distance[3], int span[3],
+                                             int test_offset, int width, logic [2:0] op,
+                                             logic [31:0] value, int prio);
+    rule_t rule;
+    rule = '0;
+    rule.count = 2'(contents - 1);
+    rule.distance1 = 12'(distance[0]);
+    rule.within1 = 12'(span[0]);
+    rule.distance2 = 12'(distance[1]);
+    rule.within2 = 12'(span[1]);
+    rule.distance3 = 12'(distance[2]);
+    rule.within3 = 12'(span[2]);
+    rule.test_offset = 12'(test_offset);
+    rule.width = 2'(width);
+    rule.op = op;
+    rule.value = value;
+    rule.prio = 5'(prio);
+    return rule;
+  endfunction
+
+  function automatic logic [63:0] make_alert(int kind, bit overflow, int prio, int flow, int seq,
+                                             int rule, int offset);
+    logic [63:0] alert;
+    alert = '0;
+    alert[11:0] = 12'(offset);
+    alert[19:12] = 8'(rule);
+    alert[27:20] = 8'(seq);
+    alert[39:28] = 12'(flow);
+    alert[44:40] = 5'(prio);
+    alert[45] = overflow;
+    alert[47:46] = 2'(kind);
+    return alert;
+  endfunction
+
+  function automatic string show_alert(logic [63:0] alert);
+    return $sformatf("%h (kind %0d flow %0d seq %0d rule %0d offset %0d prio %0d overflow %0d)",
+                     alert, alert[47:46], alert[39:28], alert[27:20], alert[19:12], alert[11:0],
+                     alert[44:40], alert[45]);
+  endfunction
+
+  typedef struct {
+    logic [15:0] flit[4];
+    longint      cycle;
+  } ring_message_t;
+
+  class packet;
+    int flow;
+    int seq;
+    int slice;
+    bit dropped;
+    byte unsigned data[$];
+    match_t match_list[$];
+    int serial;
+  endclass
+
+  class reference;
+    // flow table
+    bit flow_known[4096];
+    bit flow_valid[4096];
+    int flow_slice[4096];
+    bit slot_busy[4096][2];
+    int slot_seq[4096][2];
+    bit slot_seq_known[4096][2];
+    packet slot_packet[4096][2];
+
+    // rule stores
+    logic [127:0] rules[4][256];
+    bit rule_known[4][256];
+
+    // top counters
+    longint unsigned events;
+    longint unsigned packets;
+    longint unsigned alerts;
+    longint unsigned events_dropped;
+    longint unsigned packets_dropped;
+
+    // slice counters
+    longint unsigned slice_events[4];
+    longint unsigned region_drops[4];
+    longint unsigned candidates_lost[4];
+    longint unsigned records[4];
+    longint unsigned records_most[4];
+
+    // statistics of the run
+    longint unsigned hits_seen;
+    longint unsigned rule_records_seen;
+    longint unsigned packet_records_seen;
+    longint unsigned packets_judged;
+
+    logic [63:0] expected[$];
+    logic [63:0] hand[int][$];
+    packet stream_packet;
+    int serial;
+
+    function new();
+      foreach (rule_known[slice, rule])
+        rule_known[slice][rule] = 0;
+      clear_counters();
+    endfunction
+
+    function void clear_top_counters();
+      events = 0;
+      packets = 0;
+      alerts = 0;
+      events_dropped = 0;
+      packets_dropped = 0;
+    endfunction
+
+    function void clear_slice_counters(int slice);
+      slice_events[slice] = 0;
+      region_drops[slice] = 0;
+      candidates_lost[slice] = 0;
+      records[slice] = 0;
+      records_most[slice] = 0;
+    endfunction
+
+    function void clear_counters();
+      clear_top_counters();
+      for (int slice = 0; slice < 4; slice++)
+        clear_slice_counters(slice);
+    endfunction
+
+    // configuration seen on the ring
+    function void write_flow(int flow, logic [31:0] value);
+      flow_known[flow] = 1;
+      flow_valid[flow] = value[0];
+      flow_slice[flow] = int'(value[2:1]);
+    endfunction
+
+    function void write_rule(int slice, int rule, logic [127:0] word);
+      rules[slice][rule] = word;
+      rule_known[slice][rule] = 1;
+    endfunction
+
+    function logic [31:0] flow_register(int flow, output logic [31:0] mask);
+      logic [31:0] value;
+      value = '0;
+      mask = 32'h1fff_ffff;
+      value[0] = flow_valid[flow];
+      value[2:1] = 2'(flow_slice[flow]);
+      value[3] = slot_busy[flow][0];
+      value[11:4] = 8'(slot_seq[flow][0]);
+      value[12] = slot_busy[flow][1];
+      value[20:13] = 8'(slot_seq[flow][1]);
+      if (!slot_seq_known[flow][0])
+        mask[11:4] = '0;
+      if (!slot_seq_known[flow][1])
+        mask[20:13] = '0;
+      if (!flow_known[flow])
+        mask = '0;
+      return value;
+    endfunction
+
+    // top BIST leaves every flow-table word at 0
+    function void top_bist_done();
+      for (int flow = 0; flow < 4096; flow++) begin
+        flow_known[flow] = 1;
+        flow_valid[flow] = 0;
+        flow_slice[flow] = 0;
+        for (int slot = 0; slot < 2; slot++) begin
+          slot_busy[flow][slot] = 0;
+          slot_seq[flow][slot] = 0;
+          slot_seq_known[flow][slot] = 1;
+        end
+      end
+    endfunction
+
+    function void slice_bist_done(int slice);
+      for (int rule = 0; rule < 256; rule++)
+        write_rule(slice, rule, '0);
+    endfunction
+
+    function void core_reset();
+      for (int flow = 0; flow < 4096; flow++)
+        for (int slot = 0; slot < 2; slot++) begin
+          slot_busy[flow][slot] = 0;
+          slot_seq_known[flow][slot] = 0;
+          slot_packet[flow][slot] = null;
+        end
+      stream_packet = null;
+      expected.delete();
+      clear_counters();
+    endfunction
+
+    function void expect_by_hand(int flow, int seq, logic [63:0] alerts_by_hand[$]);
+      hand[flow * 256 + seq] = alerts_by_hand;
+    endfunction
+
+    // port transfers
+    function void beat(logic [255:0] data, logic [31:0] keep, bit last, logic [19:0] user);
+      if (stream_packet == null) begin
+        int flow;
+        int seq;
+        int slot;
+        flow = int'(user[11:0]);
+        seq = int'(user[19:12]);
+        slot = seq & 1;
+        stream_packet = new;
+        stream_packet.flow = flow;
+        stream_packet.seq = seq;
+        stream_packet.serial = serial;
+        serial++;
+        if (!flow_known[flow])
+          fail($sformatf("bench sent a packet of flow %0d, which was never programmed", flow));
+        if (!flow_valid[flow]) begin
+          stream_packet.dropped = 1;
+          packets_dropped++;
+        end
+        else begin
+          stream_packet.slice = flow_slice[flow];
+          if (slot_busy[flow][slot])
+            fail($sformatf("first beat of flow %0d seq %0d taken while slot %0d holds seq %0d",
+                           flow, seq, slot, slot_seq[flow][slot]));
+          slot_busy[flow][slot] = 1;
+          slot_seq[flow][slot] = seq;
+          slot_seq_known[flow][slot] = 1;
+          slot_packet[flow][slot] = stream_packet;
+        end
+      end
+      else if (user != {8'(stream_packet.seq), 12'(stream_packet.flow)})
+        fail($sformatf("pkt_tuser changed inside a packet: %h against flow %0d seq %0d, %0d bytes so far", user, stream_packet.flow, stream_packet.seq, stream_packet.data.size()));
+      for (int index = 0; index < 32; index++)
+        stream_packet.data.push_back(keep[index] ? data[8 * index +: 8] : 8'h00);
+      if (last) begin
+        packets++;
+        stream_packet = null;
+      end
+    endfunction
+
+    function void event_transfer(logic [63:0] data);
+      int flow;
+      int seq;
+      int slot;
+      packet target;
+      events++;
+      flow = int'(data[41:30]);
+      seq = int'(data[29:22]);
+      slot = seq & 1;
+      if (!flow_valid[flow] || !slot_busy[flow][slot] || slot_seq[flow][slot] != seq) begin
+        events_dropped++;
+        return;
+      end
+      target = slot_packet[flow][slot];
+      if (data[42]) begin
+        slot_busy[flow][slot] = 0;
+        slot_packet[flow][slot] = null;
+        judge(target, int'(data[11:0]));
+      end
+      else begin
+        match_t match;
+        match.offset = int'(data[11:0]);
+        match.content = int'(data[13:12]);
+        match.rule = int'(data[21:14]);
+        target.match_list.push_back(match);
+      end
+    endfunction
+
+    function void alert_transfer(logic [63:0] data);
+      logic [63:0] wanted;
+      alerts++;
+      case (data[47:46])
+        2'd0: hits_seen++;
+        2'd1: rule_records_seen++;
+        default: packet_records_seen++;
+      endcase
+      if (expected.size() == 0) begin
+        fail($sformatf("unexpected alert %s", show_alert(data)));
+        return;
+      end
+      wanted = expected.pop_front();
+      if (data !== wanted)
+        fail($sformatf("alert %s, expected %s", show_alert(data), show_alert(wanted)));
+    endfunction
+
+    // byte test of one report
+    function bit byte_test(packet target, rule_t rule, int end_offset, int last_byte);
+      int position;
+      longint unsigned field;
+      longint unsigned value;
+      if (rule.op == OP_NONE)
+        return 1;
+      if (rule.op == OP_FAIL)
+        return 0;
+      position = end_offset + int'(rule.test_offset);
+      if (position + int'(rule.width) > last_byte)
+        return 0;
+      field = 0;
+      for (int index = 0; index <= int'(rule.width); index++) begin
+        int at;
+        at = position + index;
+        field = (field << 8) | ((at < target.data.size()) ? longint'(target.data[at]) : 0);
+      end
+      value = longint'(rule.value);
+      case (rule.op)
+        OP_EQUAL: return field == value;
+        OP_NOT_EQUAL: return field != value;
+        OP_LESS: return field < value;
+        OP_GREATER: return field > value;
+        OP_ANY_BIT: return (field & value) != 0;
+        default: return 0;
+      endcase
+    endfunction
+
+    function bit link_holds(rule_t rule, int link, int from, int to);
+      int difference;
+      int low;
+      int high;
+      difference = to - from;
+      case (link)
+        1: begin
+          low = int'(rule.distance1);
+          high = int'(rule.within1);
+        end
+        2: begin
+          low = int'(rule.distance2);
+          high = int'(rule.within2);
+        end
+        default: begin
+          low = int'(rule.distance3);
+          high = int'(rule.within3);
+        end
+      endcase
+      return difference >= low && difference <= high;
+    endfunction
+
+    // depth-first search to the end, each report byte-tested in search order
+    function bit search(packet target, rule_t rule, int candidates[4][$], int last_byte,
+                        output int hit_offset, output int passes);
+      int contents;
+      bit dead[4][$];
+      int path[4];
+      int depth;
+      contents = int'(rule.count) + 1;
+      hit_offset = 0;
+      passes = 0;
+      for (int content = 0; content < 4; content++)
+        foreach (candidates[content][index])
+          dead[content].push_back(1'b0);
+      for (int start = 0; start < candidates[0].size(); start++) begin
+        if (dead[0][start])
+          continue;
+        depth = 0;
+        path[0] = start;
+        while (depth >= 0) begin
+          int anchor;
+          int found;
+          anchor = candidates[depth][path[depth]];
+          if (depth == contents - 1) begin
+            if (byte_test(target, rule, anchor, last_byte)) begin
+              if (passes == 0)
+                hit_offset = anchor;
+              passes++;
+            end
+            dead[depth][path[depth]] = 1;
+            depth--;
+            continue;
+          end
+          found = -1;
+          for (int index = 0; index < candidates[depth + 1].size(); index++)
+            if (!dead[depth + 1][index] &&
+                link_holds(rule, depth + 1, anchor, candidates[depth + 1][index])) begin
+              found = index;
+              break;
+            end
+          if (found >= 0) begin
+            depth++;
+            path[depth] = found;
+          end
+          else begin
+            dead[depth][path[depth]] = 1;
+            depth--;
+          end
+        end
+      end
+      return passes != 0;
+    endfunction
+
+    function void judge(packet target, int last_byte);
+      int slice;
+      int in_quarter[4];
+      match_t ordered[4][$];
+      bit incomplete;
+      int candidates[int][4][$];
+      bit overflow[int];
+      logic [63:0] produced[$];
+      int key;
+
+      slice = target.slice;
+      incomplete = 0;
+      in_quarter = '{default: 0};
+      packets_judged++;
+
+      // reorder regions
+      foreach (target.match_list[index]) begin
+        int quarter;
+        quarter = (target.match_list[index].offset >> 10) & 3;
+        if (in_quarter[quarter] == 64) begin
+          incomplete = 1;
+          region_drops[slice]++;
+          continue;
+        end
+        in_quarter[quarter]++;
+        slice_events[slice]++;
+        ordered[quarter].push_back(target.match_list[index]);
+      end
+
+      // candidate shares
+      for (int quarter = 0; quarter < 4; quarter++)
+        foreach (ordered[quarter][index]) begin
+          match_t match;
+          rule_t rule;
+          int contents;
+          int share;
+          int kept[$];
+          bit duplicate;
+          match = ordered[quarter][index];
+          rule = rules[slice][match.rule];
+          if (!rule_known[slice][match.rule])
+            fail($sformatf("bench sent a match of rule %0d, never written in slice %0d",
+                           match.rule, slice));
+          if (rule.op == OP_DISABLED)
+            continue;
+          contents = int'(rule.count) + 1;
+          if (match.content >= contents)
+            continue;
+          share = 16 / contents;
+          if (match.content == 0)
+            share += 16 % contents;
+          if (!overflow.exists(match.rule))
+            overflow[match.rule] = 0;
+          kept = candidates[match.rule][match.content];
+          duplicate = 0;
+          foreach (kept[position])
+            if (kept[position] == match.offset)
+              duplicate = 1;
+          if (duplicate)
+            continue;
+          if (kept.size() < share)
+            kept.push_back(match.offset);
+          else begin
+            overflow[match.rule] = 1;
+            candidates_lost[slice]++;
+            if (match.offset < kept[kept.size() - 1])
+              kept[kept.size() - 1] = match.offset;
+          end
+          kept.sort();
+          candidates[match.rule][match.content] = kept;
+        end
+
+      // searches in ascending rule order
+      foreach (candidates[rule_number]) begin
+        rule_t rule;
+        int hit_offset;
+        int passes;
+        rule = rules[slice][rule_number];
+        if (search(target, rule, candidates[rule_number], last_byte, hit_offset, passes))
+          produced.push_back(make_alert(KIND_HIT, overflow[rule_number], int'(rule.prio),
+                                        target.flow, target.seq, rule_number, hit_offset));
+        else if (overflow[rule_number])
+          produced.push_back(make_alert(KIND_RULE, 1'b1, int'(rule.prio), target.flow,
+                                        target.seq, rule_number, 0));
+        records_most[slice] += (passes != 0) ? longint'(passes) : longint'(overflow[rule_number]);
+      end
+      records[slice] += longint'(produced.size()) + 1;
+      records_most[slice] += 1;
+      if (incomplete)
+        produced.push_back(make_alert(KIND_PACKET, 1'b0, 0, target.flow, target.seq, 0, 0));
+
+      key = target.flow * 256 + target.seq;
+      if (hand.exists(key)) begin
+        bit same;
+        same = hand[key].size() == produced.size();
+        foreach (produced[index])
+          if (same && hand[key][index] !== produced[index])
+            same = 0;
+        if (!same) begin
+          fail($sformatf("model gives %0d records for flow %0d seq %0d against %0d by hand",
+                         produced.size(), target.flow, target.seq, hand[key].size()));
+          foreach (produced[index])
+            $display("  model %s", show_alert(produced[index]));
+          foreach (hand[key][index])
+            $display("  hand  %s", show_alert(hand[key][index]));
+        end
+        hand.delete(key);
+      end
+      foreach (produced[index])
+        expected.push_back(produced[index]);
+    endfunction
+  endclass
+
+  reference golden;
+
+endpackage

@@ -1,0 +1,1530 @@
+module src_tb;
+
+  import src_model::*;
+  import src_stimulus::*;
+
+  localparam int CORE_LEAD = 40;
+  localparam int RING_LEAD = 300;
+  localparam int RING_PERIOD = 4000;
+  localparam int SWEEP_LIMIT = 4200;
+  localparam int RING_SETTLE = 18;
+
+  localparam int TOP = 0;
+  localparam int ID = 'h0000;
+  localparam int CONTROL = 'h0001;
+  localparam int STATUS = 'h0002;
+  localparam int BIST_FAIL = 'h0003;
+  localparam int EVENTS = 'h0004;
+  localparam int PACKETS = 'h0005;
+  localparam int ALERTS = 'h0006;
+  localparam int EVENTS_DROPPED = 'h0007;
+  localparam int PACKETS_DROPPED = 'h0008;
+  localparam int REGION_DROPS = 'h0005;
+  localparam int CANDIDATES_LOST = 'h0006;
+  localparam int RECORDS = 'h0007;
+  localparam int FLOW_BASE = 'h1000;
+  localparam int RULE_BASE = 'h1000;
+
+  real period_ns = 0.9009;
+  int unsigned seed = 1;
+  string test_name = "review";
+  bit running = 1;
+  rng source;
+
+  logic core_clk = 0;
+  logic core_strobe = 0;
+  logic ring_clk = 0;
+  logic ring_strobe = 0;
+  logic core_rst_n = 0;
+  logic ring_rst_n = 0;
+
+  logic         evt_valid;
+  logic         evt_ready;
+  logic [63:0]  evt_data;
+  logic         pkt_tvalid;
+  logic         pkt_tready;
+  logic [255:0] pkt_tdata;
+  logic [31:0]  pkt_tkeep;
+  logic         pkt_tlast;
+  logic [19:0]  pkt_tuser;
+  logic         alert_valid;
+  logic         alert_ready;
+  logic [63:0]  alert_data;
+  logic         ring_in_valid;
+  logic [15:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [15:0]  ring_out_data;
+  logic [15:0]  scan_out;
+
+  src_top dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .evt_valid      (evt_valid),
+    .evt_ready      (evt_ready),
+    .evt_data       (evt_data),
+    .pkt_tvalid     (pkt_tvalid),
+    .pkt_tready     (pkt_tready),
+    .pkt_tdata      (pkt_tdata),
+    .pkt_tkeep      (pkt_tkeep),
+    .pkt_tlast      (pkt_tlast),
+    .pkt_tuser      (pkt_tuser),
+    .alert_valid    (alert_valid),
+    .alert_ready    (alert_ready),
+    .alert_data     (alert_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (16'h0000),
+    .scan_out       (scan_out)
+  );
+
+  src_driver_stream u_stream (
+    .core_clk    (core_clk),
+    .core_strobe (core_strobe),
+    .core_rst_n  (core_rst_n),
+    .evt_valid   (evt_valid),
+    .evt_ready   (evt_ready),
+    .evt_data    (evt_data),
+    .pkt_tvalid  (pkt_tvalid),
+    .pkt_tready  (pkt_tready),
+    .pkt_tdata   (pkt_tdata),
+    .pkt_tkeep   (pkt_tkeep),
+    .pkt_tlast   (pkt_tlast),
+    .pkt_tuser   (pkt_tuser),
+    .alert_valid (alert_valid),
+    .alert_ready (alert_ready),
+    .alert_data  (alert_data)
+  );
+
+  src_driver_ring u_ring (
+    .ring_clk       (ring_clk),
+    .ring_strobe    (ring_strobe),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // clocks, with a sampling strobe shortly before each rising edge
+  initial begin
+    real period_ps;
+    longint count;
+    longint moment;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      ;
+    period_ps = period_ns * 1000.0;
+    count = 1;
+    while (running) begin
+      moment = longint'(period_ps * real'(count));
+      #(moment - $time);
+      core_strobe = 0;
+      core_clk = 1;
+      moment = longint'(period_ps * (real'(count) + 0.5));
+      #(moment - $time);
+      core_clk = 0;
+      moment = longint'(period_ps * real'(count + 1)) - CORE_LEAD;
+      #(moment - $time);
+      core_strobe = 1;
+      count++;
+    end
+  end
+
+  initial begin
+    longint phase;
+    phase = 0;
+    if ($value$plusargs("seed=%d", seed))
+      ;
+    phase = 400 + longint'((seed * 2654435761) % 3600);
+    #(phase);
+    while (running) begin
+      ring_strobe = 0;
+      ring_clk = 1;
+      #(RING_PERIOD / 2);
+      ring_clk = 0;
+      #(RING_PERIOD / 2 - RING_LEAD);
+      ring_strobe = 1;
+      #(RING_LEAD);
+    end
+  end
+
+  // reset bookkeeping and sweep length after each core reset
+  longint core_released_cycle;
+  longint sweep_cycles;
+  bit ready_after_reset;
+  int core_resets;
+
+  initial begin
+    forever begin
+      wait (core_rst_n === 1'b0);
+      ready_after_reset = 0;
+      wait (core_rst_n === 1'b1);
+      core_released_cycle = u_stream.cycle;
+      while (core_rst_n === 1'b1 && !ready_after_reset) begin
+        @(posedge core_strobe);
+        if (core_rst_n === 1'b1 && evt_ready === 1'b1 && pkt_tready === 1'b1) begin
+          ready_after_reset = 1;
+          sweep_cycles = u_stream.cycle - core_released_cycle;
+          if (sweep_cycles > SWEEP_LIMIT + 8)
+            fail($sformatf("evt_ready rose %0d cycles after core_rst_n", sweep_cycles));
+        end
+        else if (core_rst_n === 1'b1 && u_stream.cycle - core_released_cycle > SWEEP_LIMIT + 8 &&
+                 u_stream.cycle - core_released_cycle < SWEEP_LIMIT + 10)
+          fail($sformatf("evt_ready %b pkt_tready %b still 0 %0d cycles after core_rst_n",
+                         evt_ready, pkt_tready, u_stream.cycle - core_released_cycle));
+      end
+    end
+  end
+
+  // ring register access
+
+  task automatic top_read(int address, output logic [31:0] value);
+    u_ring.read(TOP, address, value);
+  endtask
+
+  task automatic top_write(int address, logic [31:0] value);
+    u_ring.write(TOP, address, value);
+  endtask
+
+  task automatic slice_read(int slice, int address, output logic [31:0] value);
+    u_ring.read(slice + 1, address, value);
+  endtask
+
+  task automatic slice_write(int slice, int address, logic [31:0] value);
+    u_ring.write(slice + 1, address, value);
+  endtask
+
+  task automatic program_flow(int flow, bit valid, int slice);
+    logic [31:0] value;
+    value = {29'b0, 2'(slice), valid};
+    top_write(FLOW_BASE + flow, value);
+    golden.write_flow(flow, value);
+  endtask
+
+  task automatic program_rule(int slice, int rule, logic [127:0] word);
+    for (int part = 0; part < 4; part++)
+      slice_write(slice, RULE_BASE + 4 * rule + part, word[32 * part +: 32]);
+    golden.write_rule(slice, rule, word);
+  endtask
+
+  // the flow table takes writes only while the top is paused and empty
+  task automatic pause_level();
+    top_write(CONTROL, 1);
+    poll(TOP, STATUS, 1, 1, 2000, "paused and empty");
+  endtask
+
+  task automatic resume_level();
+    top_write(CONTROL, 0);
+  endtask
+
+  task automatic check_flow(int flow);
+    logic [31:0] wanted;
+    logic [31:0] mask;
+    wanted = golden.flow_register(flow, mask);
+    u_ring.check(TOP, FLOW_BASE + flow, wanted, mask, $sformatf("FLOW %0d", flow));
+  endtask
+
+  task automatic check_rule(int slice, int rule);
+    logic [127:0] word;
+    word = golden.rules[slice][rule];
+    for (int part = 0; part < 4; part++)
+      u_ring.check(slice + 1, RULE_BASE + 4 * rule + part, word[32 * part +: 32], '1,
+                   $sformatf("RULE %0d word %0d of slice %0d", rule, part, slice));
+  endtask
+
+  task automatic check_counters(string when);
+    logic [31:0] value;
+    u_ring.check(TOP, EVENTS, 32'(golden.events), '1, {"EVENTS ", when});
+    u_ring.check(TOP, PACKETS, 32'(golden.packets), '1, {"PACKETS ", when});
+    u_ring.check(TOP, ALERTS, 32'(golden.alerts), '1, {"ALERTS ", when});
+    u_ring.check(TOP, EVENTS_DROPPED, 32'(golden.events_dropped), '1,
+                 {"EVENTS_DROPPED ", when});
+    u_ring.check(TOP, PACKETS_DROPPED, 32'(golden.packets_dropped), '1,
+                 {"PACKETS_DROPPED ", when});
+    for (int slice = 0; slice < 4; slice++) begin
+      u_ring.check(slice + 1, EVENTS, 32'(golden.slice_events[slice]), '1,
+                   $sformatf("slice %0d EVENTS %s", slice, when));
+      u_ring.check(slice + 1, REGION_DROPS, 32'(golden.region_drops[slice]), '1,
+                   $sformatf("slice %0d REGION_DROPS %s", slice, when));
+      u_ring.check(slice + 1, CANDIDATES_LOST, 32'(golden.candidates_lost[slice]), '1,
+                   $sformatf("slice %0d CANDIDATES_LOST %s", slice, when));
+      // a slice may repeat a hit record of one rule, which the merger drops
+      slice_read(slice, RECORDS, value);
+      if (value < 32'(golden.records[slice]) || value > 32'(golden.records_most[slice]))
+        fail($sformatf("slice %0d RECORDS %s reads %0d, expected %0d to %0d", slice, when, value,
+                       golden.records[slice], golden.records_most[slice]));
+    end
+  endtask
+
+  task automatic ring_cycles(int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  task automatic poll(int hop, int address, logic [31:0] mask, logic [31:0] wanted, int limit,
+                      string what);
+    logic [31:0] value;
+    longint deadline;
+    deadline = u_ring.cycle + limit;
+    value = ~wanted;
+    while ((value & mask) != wanted && u_ring.cycle < deadline) begin
+      u_ring.read(hop, address, value);
+      if ((value & mask) != wanted)
+        ring_cycles(16);
+    end
+    if ((value & mask) != wanted)
+      fail($sformatf("%s: hop %0d address %h reads %h after %0d ring cycles", what, hop, address,
+                     value, limit));
+  endtask
+
+  // resets
+
+  task automatic power_on();
+    int hold;
+    int skew;
+    hold = 50000 + source.below(40000);
+    skew = source.below(8000);
+    #(hold);
+    if (source.chance(50)) begin
+      ring_rst_n = 1;
+      #(skew);
+      core_rst_n = 1;
+    end
+    else begin
+      core_rst_n = 1;
+      #(skew);
+      ring_rst_n = 1;
+    end
+    ring_cycles(RING_SETTLE);
+  endtask
+
+  // resets fall between sampling points, at a random place in the core cycle
+  task automatic reset_moment();
+    @(posedge core_strobe);
+    #(100 + source.below(int'(period_ns * 1000.0) - 300));
+  endtask
+
+  task automatic core_reset(int hold_ps);
+    reset_moment();
+    core_rst_n = 0;
+    golden.core_reset();
+    core_resets++;
+    #(hold_ps);
+    core_rst_n = 1;
+  endtask
+
+  task automatic check_sweep_running();
+    u_ring.check(TOP, STATUS, 32'h0000_0020, 32'h0000_0020, "STATUS sweep bit after reset");
+  endtask
+
+  task automatic wait_ready();
+    longint deadline;
+    deadline = u_stream.cycle + SWEEP_LIMIT + 100;
+    while (!ready_after_reset && u_stream.cycle < deadline)
+      @(posedge core_strobe);
+    if (!ready_after_reset)
+      fail("evt_ready never rose after the reset");
+  endtask
+
+  // workload helpers
+
+  int sustained_rules[$] = '{5, 17, 42, 99, 200};
+  localparam int FILLER_RULE = 250;
+
+  function automatic void fill_matches(packet_plan plan, int slice, int rule_list[$],
+                                       int total, int pass_percent, int noise_percent);
+    int guard;
+    guard = 0;
+    while (plan.match_list.size() < total && guard < 4 * total + 8) begin
+      int rule;
+      logic [127:0] word;
+      int end_offset;
+      guard++;
+      rule = rule_list[source.below(rule_list.size())];
+      word = golden.rules[slice][rule];
+      if (source.chance(noise_percent) ||
+          total - plan.match_list.size() < rule_contents(word)) begin
+        int contents;
+        contents = rule_contents(word);
+        plan.add(rule, source.chance(90) ? source.below(contents) : source.below(4),
+                 source.below(plan.length));
+      end
+      else
+        void'(plant_chain(plan, rule, word, source.below(plan.length), 40,
+                          source.chance(pass_percent), source, end_offset));
+    end
+    while (plan.match_list.size() > total)
+      void'(plan.match_list.pop_back());
+    plan.shuffle(source);
+  endfunction
+
+  function automatic packet_plan random_packet(int flow, int length, int slice, int rule_list[$],
+                                               int total, int pass_percent, int noise_percent);
+    packet_plan plan;
+    plan = new(length);
+    plan.flow = flow;
+    plan.fill(source);
+    fill_matches(plan, slice, rule_list, total, pass_percent, noise_percent);
+    return plan;
+  endfunction
+
+  // keeps every quarter of a packet span the 64 match_list of a reorder region
+  function automatic void trim_regions(packet_plan plan);
+    int count[4];
+    match_t kept[$];
+    count = '{default: 0};
+    foreach (plan.match_list[index]) begin
+      int quarter;
+      quarter = (plan.match_list[index].offset >> 10) & 3;
+      if (count[quarter] < 64) begin
+        count[quarter]++;
+        kept.push_back(plan.match_list[index]);
+      end
+    end
+    plan.match_list = kept;
+  endfunction
+
+  function automatic int packet_length_mix();
+    int pick;
+    pick = source.below(12);
+    if (pick < 7)
+      return 64;
+    if (pick < 11)
+      return 576;
+    return 1500;
+  endfunction
+
+  task automatic program_sustained_rules(int slice);
+    int distance[3];
+    int span[3];
+    distance = '{0, 0, 0};
+    span = '{0, 0, 0};
+    program_rule(slice, 5, make_rule(1, distance, span, 0, 0, OP_NONE, 0, 3));
+    distance = '{1, 0, 0};
+    span = '{64, 0, 0};
+    program_rule(slice, 17, make_rule(2, distance, span, 1, 0, OP_EQUAL, 32'h5a, 9));
+    distance = '{0, 1, 0};
+    span = '{100, 40, 0};
+    program_rule(slice, 42, make_rule(3, distance, span, 0, 1, OP_NOT_EQUAL, 32'h1234, 17));
+    distance = '{1, 1, 1};
+    span = '{30, 30, 30};
+    program_rule(slice, 99, make_rule(4, distance, span, 2, 3, OP_GREATER, 32'h8000_0000, 30));
+    distance = '{2, 0, 0};
+    span = '{200, 0, 0};
+    program_rule(slice, 200, make_rule(2, distance, span, 4, 2, OP_ANY_BIT, 32'h0080_0001, 1));
+    distance = '{0, 0, 0};
+    span = '{0, 0, 0};
+    program_rule(slice, FILLER_RULE, make_rule(1, distance, span, 0, 0, OP_DISABLED, 0, 0));
+  endtask
+
+  // flows spread over both flow-table halves and all slices
+  function automatic void pick_flows(int per_group, ref int flows[2][4][$]);
+    bit used[4096];
+    for (int half = 0; half < 2; half++)
+      for (int slice = 0; slice < 4; slice++)
+        for (int index = 0; index < per_group; index++) begin
+          int flow;
+          do
+            flow = 2 * source.below(2048) + half;
+          while (used[flow]);
+          used[flow] = 1;
+          flows[half][slice].push_back(flow);
+        end
+  endfunction
+
+  task automatic program_pools(ref int flows[2][4][$]);
+    pause_level();
+    for (int half = 0; half < 2; half++)
+      for (int slice = 0; slice < 4; slice++)
+        foreach (flows[half][slice][index]) begin
+          program_flow(flows[half][slice][index], 1, slice);
+          u_stream.seq_next[flows[half][slice][index]] = source.below(256);
+        end
+    resume_level();
+  endtask
+
+  // sustained workload
+
+  task automatic run_sustained();
+    int flows[2][4][$];
+    longint start_cycle;
+    longint start_events;
+    longint start_bytes;
+    longint start_low;
+    longint start_idle;
+    longint start_fillers;
+    longint window;
+    real events_per_kcycle;
+    real gbps;
+    int packets;
+
+    power_on();
+    check_sweep_running();
+    for (int slice = 0; slice < 4; slice++)
+      program_sustained_rules(slice);
+    wait_ready();
+    $display("INFO sweep took %0d cycles", sweep_cycles);
+    pick_flows(32, flows);
+    program_pools(flows);
+    u_stream.pool = flows;
+    u_stream.keep_busy = 1;
+    u_stream.filler_rule = FILLER_RULE;
+    u_stream.alert_percent = 100;
+
+    packets = 420;
+    for (int index = 0; index < packets; index++) begin
+      packet_plan plan;
+      int length;
+      length = packet_length_mix();
+      plan = random_packet(-1, length, 0, sustained_rules, (length + 31) / 32 + 2, 50, 30);
+      trim_regions(plan);
+      u_stream.submit(plan);
+    end
+
+    while (u_stream.packets_started < 40)
+      @(posedge core_strobe);
+    start_cycle = u_stream.cycle;
+    start_events = u_stream.events_accepted;
+    start_bytes = u_stream.bytes_accepted;
+    start_low = u_stream.ready_low_cycles;
+    start_idle = u_stream.valid_low_cycles;
+    start_fillers = u_stream.fillers_sent;
+    u_stream.cycles(4096);
+    window = u_stream.cycle - start_cycle;
+    if (u_stream.waiting.size() < 16)
+      fail("sustained workload ran short before the end of the window");
+    events_per_kcycle = 1000.0 * real'(u_stream.events_accepted - start_events) / real'(window);
+    gbps = 8.0 * real'(u_stream.bytes_accepted - start_bytes) / (real'(window) * period_ns);
+    $display("INFO window %0d cycles, %0d events, %0d bytes, evt_ready low %0d cycles, evt_valid low %0d cycles, %0d fillers",
+             window, u_stream.events_accepted - start_events, u_stream.bytes_accepted - start_bytes,
+             u_stream.ready_low_cycles - start_low, u_stream.valid_low_cycles - start_idle,
+             u_stream.fillers_sent - start_fillers);
+    $display("FIGURE sustained_events_per_kcycle %0.1f", events_per_kcycle);
+    $display("FIGURE sustained_packet_gbps %0.1f", gbps);
+    $display("FIGURE sustained_evt_ready_low_cycles %0d", u_stream.ready_low_cycles - start_low);
+
+    u_stream.drain(40000, "sustained");
+    check_counters("after the sustained workload");
+    for (int index = 0; index < 8; index++)
+      check_flow(flows[index & 1][(index >> 1) & 3][index]);
+  endtask
+
+  // power virus
+
+  task automatic run_virus();
+    int flows[2][4][$];
+    int rule_list[$];
+    logic [127:0] words[$];
+    int packets;
+
+    power_on();
+    check_sweep_running();
+    for (int lane = 0; lane < 8; lane++) begin
+      int distance[3];
+      int span[3];
+      rule_list.push_back(9 * lane + 8 * source.below(4));
+      for (int link = 0; link < 3; link++) begin
+        distance[link] = source.below(3);
+        span[link] = 150 + source.below(250);
+      end
+      words.push_back(make_rule(2 + (lane % 3), distance, span, source.below(6),
+                                1 + source.below(3), OP_EQUAL, source.word(), lane + 1));
+    end
+    for (int slice = 0; slice < 4; slice++)
+      foreach (rule_list[index])
+        program_rule(slice, rule_list[index], words[index]);
+    wait_ready();
+    pick_flows(1, flows);
+    program_pools(flows);
+    u_stream.pool = flows;
+    u_stream.keep_busy = 1;
+    u_stream.filler_rule = rule_list[0];
+    u_stream.alert_percent = 100;
+
+    packets = 125;
+    for (int index = 0; index < packets; index++) begin
+      packet_plan plan;
+      plan = new(4096);
+      plan.fill(source);
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        packet_plan part;
+        part = new(1024);
+        for (int at = 0; at < 1024; at++)
+          part.data[at] = plan.data[1024 * quarter + at];
+        fill_matches(part, 0, rule_list, (index % 16 == 5 && quarter == 2) ? 70 : 33, 10, 20);
+        foreach (part.match_list[match_index]) begin
+          match_t match;
+          match = part.match_list[match_index];
+          plan.add(match.rule, match.content, match.offset + 1024 * quarter);
+        end
+        for (int at = 0; at < 1024; at++)
+          plan.data[1024 * quarter + at] = part.data[at];
+      end
+      plan.shuffle(source);
+      u_stream.submit(plan);
+    end
+    u_stream.drain(60000, "virus");
+    check_counters("after the power virus");
+    $display("INFO virus: %0d hits, %0d rule records, %0d packet records, evt_ready low %0d cycles",
+             golden.hits_seen, golden.rule_records_seen, golden.packet_records_seen,
+             u_stream.ready_low_cycles);
+  endtask
+
+  // register map, ring topology and counters
+
+  task automatic run_ring();
+    logic [31:0] value;
+    bit found;
+    ring_message_t message;
+    int tag;
+    int tag_second;
+    longint ready_cycle;
+    longint answered_cycle;
+    int flows[$];
+    int top_unmapped[6];
+    int slice_unmapped[6];
+    int far_hops[4];
+
+    power_on();
+    check_sweep_running();
+    u_ring.check(TOP, ID, 32'h5352_0001, '1, "top ID");
+    for (int slice = 0; slice < 4; slice++)
+      u_ring.check(slice + 1, ID, 32'h5352_0002, '1, $sformatf("slice %0d ID", slice));
+
+    // a flow-table access waits for the sweep
+    fork
+      begin
+        tag = u_ring.take_tag();
+        u_ring.send(TOP, 1, tag, FLOW_BASE + 12, 32'h0);
+        u_ring.await(tag, 3000, found, message);
+        answered_cycle = u_stream.cycle;
+      end
+      begin
+        wait_ready();
+        ready_cycle = u_stream.cycle;
+      end
+    join
+    if (!found || message.flit[0] != {8'h09, 8'(tag)})
+      fail("FLOW read during the sweep was not answered");
+    else if (answered_cycle + 10 < ready_cycle)
+      fail($sformatf("FLOW read answered at cycle %0d, before the sweep ended at %0d",
+                     answered_cycle, ready_cycle));
+    pause_level();
+    program_flow(12, 1, 2);
+    resume_level();
+    check_flow(12);
+    top_write(FLOW_BASE + 12, 32'h0000_0007);
+    check_flow(12);
+
+    // control and status
+    u_ring.check(TOP, CONTROL, 0, '1, "top CONTROL after reset");
+    u_ring.check(TOP, STATUS, 0, '1, "top STATUS after the sweep");
+    for (int slice = 0; slice < 4; slice++) begin
+      u_ring.check(slice + 1, CONTROL, 0, '1, $sformatf("slice %0d CONTROL", slice));
+      u_ring.check(slice + 1, STATUS, 1, '1, $sformatf("slice %0d STATUS", slice));
+    end
+    top_write(CONTROL, 32'hffff_fff8);
+    u_ring.check(TOP, CONTROL, 0, '1, "top CONTROL reserved bits");
+    top_write(CONTROL, 1);
+    u_ring.check(TOP, CONTROL, 1, '1, "top CONTROL pause");
+    poll(TOP, STATUS, 1, 1, 200, "paused and empty");
+    u_stream.cycles(4);
+    if (evt_ready !== 1'b0)
+      fail("evt_ready is 1 while the top is paused");
+    top_write(CONTROL, 5);
+    u_ring.check(TOP, CONTROL, 1, '1, "top CONTROL after clear counters");
+    top_write(CONTROL, 0);
+    u_stream.cycles(8);
+    if (evt_ready !== 1'b1)
+      fail("evt_ready stays 0 after the pause ends");
+    slice_write(2, CONTROL, 32'hffff_fff9);
+    u_ring.check(3, CONTROL, 0, '1, "slice 2 CONTROL reserved bits");
+    top_write(ID, 32'h1234_5678);
+    u_ring.check(TOP, ID, 32'h5352_0001, '1, "top ID after a write");
+    slice_write(1, ID, 32'h0);
+    u_ring.check(2, ID, 32'h5352_0002, '1, "slice 1 ID after a write");
+
+    // unmapped addresses
+    top_unmapped = '{'h0009, 'h00ff, 'h0fff, 'h2000, 'h8001, 'hffff};
+    slice_unmapped = '{'h0008, 'h0100, 'h0fff, 'h1400, 'h2000, 'hffff};
+    foreach (top_unmapped[index]) begin
+      top_write(top_unmapped[index], 32'hdead_beef);
+      u_ring.check(TOP, top_unmapped[index], 0, '1,
+                   $sformatf("top address %h", top_unmapped[index]));
+    end
+    foreach (slice_unmapped[index]) begin
+      slice_write(index & 3, slice_unmapped[index], 32'hcafe_f00d);
+      u_ring.check((index & 3) + 1, slice_unmapped[index], 0, '1,
+                   $sformatf("slice %0d address %h", index & 3, slice_unmapped[index]));
+    end
+
+    // rule words are held until word 3
+    begin
+      logic [127:0] first;
+      logic [127:0] second;
+      first = {source.word(), source.word(), source.word(), source.word()};
+      second = {source.word(), source.word(), source.word(), source.word()};
+      program_rule(2, 77, first);
+      check_rule(2, 77);
+      slice_write(2, RULE_BASE + 4 * 77, second[31:0]);
+      u_ring.check(3, RULE_BASE + 4 * 77, first[31:0], '1, "RULE word 0 before word 3");
+      slice_write(2, RULE_BASE + 4 * 77 + 3, second[127:96]);
+      golden.write_rule(2, 77, {second[127:96], first[95:32], second[31:0]});
+      check_rule(2, 77);
+      program_rule(0, 255, second);
+      program_rule(3, 0, first);
+      check_rule(0, 255);
+      check_rule(3, 0);
+      check_rule(2, 77);
+    end
+
+    // flows
+    pause_level();
+    for (int index = 0; index < 12; index++) begin
+      int flow;
+      flow = (index == 0) ? 4095 : (index == 1) ? 0 : 1 + source.below(4094);
+      if (flow == 12)
+        flow = 13;
+      flows.push_back(flow);
+      program_flow(flow, index != 5, index & 3);
+    end
+    foreach (flows[index])
+      check_flow(flows[index]);
+    program_flow(flows[3], 1, 2);
+    resume_level();
+    check_flow(flows[3]);
+
+    // hops past the last stop come back as requests
+    far_hops = '{5, 6, 9, 15};
+    foreach (far_hops[index]) begin
+      int hop;
+      hop = far_hops[index];
+      tag = u_ring.take_tag();
+      u_ring.send(hop, 1, tag, 16'h0002, 32'h1357_9bdf);
+      u_ring.await(tag, 200, found, message);
+      if (!found)
+        fail($sformatf("request with hop %0d vanished", hop));
+      else if (message.flit[0] != {4'(hop - 5), 4'h1, 8'(tag)} || message.flit[1] != 16'h0002 ||
+               message.flit[2] != 16'h1357 || message.flit[3] != 16'h9bdf)
+        fail($sformatf("request with hop %0d came back as %s", hop, u_ring.show(message)));
+    end
+
+    // a request that meets a busy stop passes it
+    tag = u_ring.take_tag();
+    tag_second = u_ring.take_tag();
+    u_ring.post(4, 1, tag, ID, 32'h0);
+    u_ring.post(4, 2, tag_second, CONTROL, 32'h0000_0004);
+    u_ring.await(tag, 200, found, message);
+    if (!found || message.flit[0] != {8'h09, 8'(tag)} || message.flit[1] != 16'(ID) ||
+        {message.flit[2], message.flit[3]} != 32'h5352_0002)
+      fail($sformatf("first of two requests to a slice answered with %s",
+                     found ? u_ring.show(message) : "nothing"));
+    u_ring.await(tag_second, 200, found, message);
+    if (!found || message.flit[0] != {8'hf2, 8'(tag_second)} || message.flit[1] != 16'(CONTROL) ||
+        {message.flit[2], message.flit[3]} != 32'h0000_0004)
+      fail($sformatf("request that met a busy stop came back as %s",
+                     found ? u_ring.show(message) : "nothing"));
+    u_ring.quiet(40, "after the busy-stop request");
+
+    // counters
+    run_counter_traffic(flows);
+    check_counters("after the counter traffic");
+    foreach (flows[index])
+      check_flow(flows[index]);
+    top_write(CONTROL, 4);
+    golden.clear_top_counters();
+    for (int slice = 0; slice < 4; slice++) begin
+      slice_write(slice, CONTROL, 4);
+      golden.clear_slice_counters(slice);
+    end
+    check_counters("after clearing the counters");
+    u_ring.check(TOP, CONTROL, 0, '1, "top CONTROL after clear counters");
+    $display("INFO ring: %0d accesses, %0.1f ring cycles each", u_ring.accesses,
+             real'(u_ring.access_cycles) / real'(u_ring.accesses));
+  endtask
+
+  // traffic with dropped events, dropped packets, region drops and lost candidates
+  task automatic run_counter_traffic(int flows[$]);
+    int distance[3];
+    int span[3];
+    int rule_list[$];
+    distance = '{1, 0, 0};
+    span = '{300, 0, 0};
+    for (int slice = 0; slice < 4; slice++) begin
+      program_rule(slice, 3, make_rule(2, distance, span, 0, 0, OP_NONE, 0, 4));
+      program_rule(slice, 130, make_rule(1, distance, span, 1, 1, OP_LESS, 32'h8000, 11));
+    end
+    rule_list = '{3, 130};
+    for (int index = 0; index < 40; index++) begin
+      packet_plan plan;
+      int flow;
+      int slice;
+      flow = flows[source.below(flows.size())];
+      slice = golden.flow_slice[flow];
+      plan = random_packet(flow, 1 + source.below(1400), slice, rule_list, source.range(1, 30),
+                           50, 20);
+      if (index % 9 == 4)
+        for (int extra = 0; extra < 70; extra++)
+          plan.add(3, extra & 1, source.below(plan.length < 1024 ? plan.length : 1024));
+      u_stream.submit(plan);
+    end
+    u_stream.drain(30000, "counter traffic");
+    begin
+      packet_plan plan;
+      plan = new(100);
+      plan.flow = flows[0];
+      plan.fill(source);
+      plan.add(3, 0, 10);
+      u_stream.submit(plan);
+      u_stream.drain(2000, "counter traffic");
+    end
+    // events with no packet in flight
+    begin
+      packet_plan plan;
+      plan = new(64);
+      plan.flow = flows[1];
+      plan.add(3, 0, 5);
+      u_stream.submit(plan);
+      u_stream.drain(2000, "counter traffic");
+    end
+    stray_events(flows[2], 3);
+  endtask
+
+  // match_list and an end of packet for a sequence that is not in flight
+  task automatic stray_events(int flow, int count);
+    int seq;
+    seq = (u_stream.seq_next[flow] + 7) & 255;
+    for (int index = 0; index <= count; index++)
+      u_stream.inject({21'b0, index == count, 12'(flow), 8'(seq), 8'd3, 2'd0, 12'(index)});
+    u_stream.drain(2000, "stray events");
+  endtask
+
+  // resets
+
+  task automatic traffic_setup(ref int flows[2][4][$], ref int rule_list[$], input int slices);
+    int distance[3];
+    int span[3];
+    pick_flows(2, flows);
+    rule_list = '{7, 64, 128, 201};
+    for (int slice = 0; slice < slices; slice++) begin
+      distance = '{0, 0, 0};
+      span = '{0, 0, 0};
+      program_rule(slice, 7, make_rule(1, distance, span, 0, 0, OP_NONE, 0, 2));
+      distance = '{1, 1, 0};
+      span = '{120, 60, 0};
+      program_rule(slice, 64, make_rule(3, distance, span, 1, 0, OP_EQUAL, 32'h33, 6));
+      distance = '{0, 0, 0};
+      span = '{40, 0, 0};
+      program_rule(slice, 128, make_rule(2, distance, span, 0, 1, OP_GREATER, 32'h4000, 12));
+      distance = '{1, 1, 1};
+      span = '{50, 50, 50};
+      program_rule(slice, 201, make_rule(4, distance, span, 3, 3, OP_ANY_BIT, 32'h0101_0101, 20));
+    end
+  endtask
+
+  function automatic void random_traffic(ref int flows[2][4][$], input int rule_list[$],
+                                         input int packets, input int max_length);
+    for (int index = 0; index < packets; index++) begin
+      packet_plan plan;
+      int half;
+      int slice;
+      int flow;
+      half = source.below(2);
+      slice = source.below(4);
+      flow = flows[half][slice][source.below(flows[half][slice].size())];
+      plan = random_packet(flow, source.range(1, max_length), slice, rule_list,
+                           source.range(1, 24), 50, 25);
+      trim_regions(plan);
+      u_stream.submit(plan);
+    end
+  endfunction
+
+  task automatic program_all_flows(ref int flows[2][4][$]);
+    pause_level();
+    for (int half = 0; half < 2; half++)
+      for (int slice = 0; slice < 4; slice++)
+        foreach (flows[half][slice][index])
+          program_flow(flows[half][slice][index], 1, slice);
+    resume_level();
+  endtask
+
+  // one request, answered with an error because of a core reset
+  task automatic expect_error(int tag, int address, string when);
+    bit found;
+    ring_message_t message;
+    u_ring.await(tag, 400, found, message);
+    if (!found)
+      fail($sformatf("no response %s", when));
+    else if (message.flit[0] != {8'h0c, 8'(tag)} || message.flit[1] != 16'(address))
+      fail($sformatf("response %s is %s, expected an error", when, u_ring.show(message)));
+  endtask
+
+  task automatic run_reset_core();
+    int flows[2][4][$];
+    int rule_list[$];
+    int tag;
+    int tag_second;
+    int tag_third;
+    packet_plan held;
+    logic [31:0] value;
+    int errors_seen;
+    int normal_seen;
+
+    power_on();
+    check_sweep_running();
+    traffic_setup(flows, rule_list, 4);
+    wait_ready();
+    program_all_flows(flows);
+    u_stream.alert_percent = 60;
+
+    // core reset in traffic, with a packet held in flight and a ring access under way
+    random_traffic(flows, rule_list, 20, 1500);
+    held = random_packet(flows[1][2][0], 300, 2, rule_list, 10, 60, 10);
+    held.hold_eop = 1;
+    u_stream.submit(held);
+    random_traffic(flows, rule_list, 10, 800);
+    wait (held.started);
+    u_stream.cycles(200 + source.below(300));
+    top_write(CONTROL, 32'h1);
+    tag = u_ring.take_tag();
+    u_ring.post(TOP, 1, tag, STATUS, 0);
+    wait (ring_in_valid === 1'b1);
+    ring_cycles(1);
+    #(source.below(3000));
+    reset_moment();
+    core_rst_n = 0;
+    golden.core_reset();
+    core_resets++;
+    ring_cycles(4);
+    tag_second = u_ring.take_tag();
+    u_ring.post(2, 1, tag_second, ID, 0);
+    ring_cycles(10);
+    core_rst_n = 1;
+    @(posedge ring_clk);
+    #(RING_PERIOD / 4);
+    tag_third = u_ring.take_tag();
+    u_ring.post(TOP, 1, tag_third, ID, 0);
+    expect_error(tag, STATUS, "to a request that met a core reset");
+    expect_error(tag_second, ID, "to a request that arrived in a core reset");
+    expect_error(tag_third, ID, "to a request in the first ring cycle after the core reset");
+    ring_cycles(RING_SETTLE);
+    u_ring.check(TOP, ID, 32'h5352_0001, '1, "top ID after a core reset");
+    check_sweep_running();
+    u_ring.check(TOP, CONTROL, 0, '1, "top CONTROL after a core reset");
+    u_ring.check(TOP, EVENTS, 0, '1, "EVENTS after a core reset");
+    wait_ready();
+    $display("INFO sweep took %0d cycles", sweep_cycles);
+    check_counters("after a core reset");
+    check_flow(held.flow);
+    for (int slice = 0; slice < 4; slice++)
+      check_rule(slice, rule_list[slice]);
+
+    // the same flows again, the held one first
+    begin
+      packet_plan again;
+      again = random_packet(held.flow, 200, 2, rule_list, 12, 60, 10);
+      again.seq = held.seq;
+      u_stream.submit(again);
+    end
+    random_traffic(flows, rule_list, 20, 1500);
+    u_stream.drain(20000, "traffic after a core reset");
+    check_counters("traffic after a core reset");
+
+    // core reset swept over the lifetime of a ring access
+    for (int hop = 0; hop < 5; hop += 4) begin
+      int latency;
+      longint begun;
+      u_ring.read(hop, ID, value);
+      latency = int'(u_ring.access_cycles) / int'(u_ring.accesses);
+      errors_seen = 0;
+      normal_seen = 0;
+      for (int step = 0; step < (latency + 2) * 9 / 2; step += (hop == 0) ? 1 : 3) begin
+        bit found;
+        ring_message_t message;
+        tag = u_ring.take_tag();
+        u_ring.post(hop, 1, tag, ID, 0);
+        wait (ring_in_valid === 1'b1);
+        begun = u_stream.cycle;
+        while (u_stream.cycle < begun + step - 1)
+          @(posedge core_strobe);
+        core_reset(40000);
+        u_ring.await(tag, 400, found, message);
+        if (!found)
+          fail($sformatf("no response to a read of hop %0d with a core reset %0d cycles in", hop,
+                         step));
+        else if (message.flit[0] == {8'h0c, 8'(tag)} && message.flit[1] == 16'(ID))
+          errors_seen++;
+        else if (message.flit[0] == {8'h09, 8'(tag)} && message.flit[1] == 16'(ID) &&
+                 {message.flit[2], message.flit[3]} == ((hop == 0) ? 32'h5352_0001 :
+                                                                     32'h5352_0002) &&
+                 step >= 4 * (hop + 4))
+          normal_seen++;
+        else
+          fail($sformatf("read of hop %0d with a core reset %0d cycles in answered with %s", hop,
+                         step, u_ring.show(message)));
+        ring_cycles(RING_SETTLE);
+      end
+      $display("INFO core reset over a hop %0d read: %0d errors, %0d normal answers", hop,
+               errors_seen, normal_seen);
+      u_ring.quiet(20, "after the reset sweep");
+    end
+    wait_ready();
+    check_flow(held.flow);
+    random_traffic(flows, rule_list, 15, 1000);
+    u_stream.drain(20000, "traffic after the reset sweep");
+    check_counters("after the reset sweep");
+  endtask
+
+  task automatic run_reset_ring();
+    int flows[2][4][$];
+    int rule_list[$];
+    int tag;
+    ring_message_t message;
+
+    power_on();
+    check_sweep_running();
+    traffic_setup(flows, rule_list, 4);
+    wait_ready();
+    program_all_flows(flows);
+    u_stream.alert_percent = 80;
+    for (int round = 0; round < 4; round++) begin
+      random_traffic(flows, rule_list, 30, 1500);
+      u_stream.cycles(200 + source.below(400));
+      if (u_stream.idle())
+        fail("no traffic at the ring reset");
+      tag = u_ring.take_tag();
+      if (round == 1)
+        u_ring.post(2, 2, tag, RULE_BASE + 4 * 250, 32'h5);
+      else
+        u_ring.post(round, 1, tag, (round == 3) ? RULE_BASE + 4 * 64 + 1 : STATUS, 0);
+      wait (ring_in_valid === 1'b1);
+      ring_cycles(source.below(8));
+      #(source.below(3000));
+      reset_moment();
+      ring_rst_n = 0;
+      if (u_ring.claim(tag, message))
+        $display("INFO request answered before the ring reset");
+      #(40000 + source.below(20000));
+      ring_rst_n = 1;
+      @(posedge ring_clk);
+      #(RING_PERIOD / 4);
+      u_ring.post(source.below(3), 1, u_ring.take_tag(), ID, 0);
+      u_ring.quiet(60, "after a ring reset");
+      u_ring.check(round, ID, (round == 0) ? 32'h5352_0001 : 32'h5352_0002, '1,
+                   "ID after a ring reset");
+    end
+    u_stream.drain(60000, "traffic across ring resets");
+    check_counters("after the ring resets");
+  endtask
+
+  task automatic run_reset_both();
+    int flows[2][4][$];
+    int rule_list[$];
+    int tag;
+    ring_message_t message;
+
+    power_on();
+    check_sweep_running();
+    traffic_setup(flows, rule_list, 4);
+    wait_ready();
+    program_all_flows(flows);
+    u_stream.alert_percent = 90;
+    for (int round = 0; round < 2; round++) begin
+      random_traffic(flows, rule_list, 25, 1200);
+      u_stream.cycles(200 + source.below(800));
+      tag = u_ring.take_tag();
+      u_ring.post(source.below(5), 1, tag, STATUS, 0);
+      wait (ring_in_valid === 1'b1);
+      ring_cycles(source.below(8));
+      #(source.below(3000));
+      reset_moment();
+      ring_rst_n = 0;
+      core_rst_n = 0;
+      golden.core_reset();
+      core_resets++;
+      if (u_ring.claim(tag, message))
+        $display("INFO request answered before both resets");
+      #(40000);
+      ring_rst_n = 1;
+      core_rst_n = 1;
+      @(posedge ring_clk);
+      #(RING_PERIOD / 4);
+      u_ring.post(TOP, 1, u_ring.take_tag(), ID, 0);
+      u_ring.quiet(40, "after both resets");
+      check_sweep_running();
+      u_ring.check(1 + source.below(4), ID, 32'h5352_0002, '1, "slice ID after both resets");
+      wait_ready();
+      u_ring.check(TOP, EVENTS, 0, '1, "EVENTS after both resets");
+      check_flow(flows[round & 1][round][0]);
+      check_rule(round, 128);
+    end
+    random_traffic(flows, rule_list, 30, 1500);
+    u_stream.drain(40000, "traffic after both resets");
+    check_counters("after both resets");
+  endtask
+
+  // BIST
+
+  task automatic run_bist(bit stuck);
+    int flows[2][4][$];
+    int rule_list[$];
+    logic [31:0] value;
+    logic [127:0] words[4][2];
+
+    if (stuck != $test$plusargs("stuck_fakeram_256x128"))
+      fail("bist_stuck runs with +stuck_fakeram_256x128 and bist without it");
+    power_on();
+    check_sweep_running();
+    traffic_setup(flows, rule_list, 4);
+    for (int slice = 0; slice < 4; slice++) begin
+      words[slice][0] = golden.rules[slice][64];
+      words[slice][1] = golden.rules[slice][128];
+    end
+    wait_ready();
+    program_all_flows(flows);
+    u_stream.alert_percent = 85;
+
+    // starts refused in traffic, and a pause in traffic
+    random_traffic(flows, rule_list, stuck ? 20 : 30, 1500);
+    u_stream.cycles(300);
+    top_write(CONTROL, 2);
+    u_ring.check(TOP, STATUS, 32'h10, 32'h1e, "top STATUS after a start in traffic");
+    slice_write(1, CONTROL, 2);
+    u_ring.check(2, STATUS, 32'h10, 32'h1e, "slice 1 STATUS after a start in traffic");
+    top_write(CONTROL, 1);
+    u_stream.cycles(20);
+    for (int count = 0; count < 200; count++) begin
+      @(posedge core_strobe);
+      if (evt_ready !== 1'b0) begin
+        fail("evt_ready is 1 while the top is paused");
+        break;
+      end
+    end
+    top_write(CONTROL, 0);
+    u_stream.drain(40000, "traffic before BIST");
+    check_counters("before BIST");
+
+    // memory tests
+    top_write(CONTROL, 1);
+    poll(TOP, STATUS, 1, 1, 400, "paused and empty before BIST");
+    for (int slice = 0; slice < 4; slice++)
+      slice_write(slice, CONTROL, 2);
+    u_ring.check(4, STATUS, 32'h2, 32'h1e, "slice 3 STATUS while its BIST runs");
+    for (int slice = 0; slice < 4; slice++)
+      poll(slice + 1, STATUS, 32'h6, 32'h4, 2000, $sformatf("slice %0d BIST done", slice));
+    top_write(CONTROL, 3);
+    u_ring.check(TOP, STATUS, 32'h2, 32'h1e, "top STATUS while its BIST runs");
+    poll(TOP, STATUS, 32'h6, 32'h4, 8000, "top BIST done");
+    u_ring.check(TOP, STATUS, 32'h5, 32'h1f, "top STATUS after its BIST");
+    u_ring.check(TOP, BIST_FAIL, 0, '1, "top BIST_FAIL");
+    for (int slice = 0; slice < 4; slice++) begin
+      if (stuck) begin
+        u_ring.check(slice + 1, STATUS, 32'hd, 32'h1f, $sformatf("slice %0d STATUS", slice));
+        slice_read(slice, BIST_FAIL, value);
+        if (value[7:6] != 2'b11)
+          fail($sformatf("slice %0d BIST_FAIL reads %h without bits 7:6", slice, value));
+        $display("INFO slice %0d BIST_FAIL %h", slice, value);
+      end
+      else begin
+        u_ring.check(slice + 1, STATUS, 32'h5, 32'h1f, $sformatf("slice %0d STATUS", slice));
+        u_ring.check(slice + 1, BIST_FAIL, 0, '1, $sformatf("slice %0d BIST_FAIL", slice));
+      end
+      golden.slice_bist_done(slice);
+    end
+    golden.top_bist_done();
+
+    // every tested word ends at 0, then flows and rules are loaded again
+    for (int slice = 0; slice < 4; slice++)
+      check_rule(slice, (slice == 0) ? 255 : rule_list[slice]);
+    check_flow(flows[0][1][0]);
+    check_flow(4095);
+    if (stuck) begin
+      int distance[3];
+      int span[3];
+      distance = '{0, 0, 0};
+      span = '{300, 300, 300};
+      rule_list = '{7, 130};
+      for (int slice = 0; slice < 4; slice++)
+        foreach (rule_list[index])
+          program_rule(slice, rule_list[index],
+                       make_rule(1 + 2 * index, distance, span, 0, 0, OP_NONE, 0, index + 1));
+    end
+    else begin
+      rule_list = '{64, 128};
+      for (int slice = 0; slice < 4; slice++)
+        foreach (rule_list[index])
+          program_rule(slice, rule_list[index], words[slice][index]);
+    end
+    program_all_flows(flows);
+    for (int slice = 0; slice < 4; slice++)
+      check_rule(slice, rule_list[slice & 1]);
+    for (int half = 0; half < 2; half++)
+      for (int slice = 0; slice < 4; slice++)
+        check_flow(flows[half][slice][0]);
+    top_write(CONTROL, 0);
+    random_traffic(flows, rule_list, stuck ? 20 : 30, 1500);
+    u_stream.drain(40000, "traffic after BIST");
+    check_counters("after BIST");
+  endtask
+
+  // directed cases
+
+  task automatic run_review();
+    int flows[2][4][$];
+    int distance[3];
+    int span[3];
+    logic [31:0] value;
+    int flow;
+    int seq;
+
+    power_on();
+    check_sweep_running();
+    for (int slice = 0; slice < 4; slice++) begin
+      distance = '{0, 0, 0};
+      span = '{0, 0, 0};
+      program_rule(slice, 1, make_rule(1, distance, span, 0, 0, OP_NONE, 0, 5));
+    end
+    distance = '{0, 1, 0};
+    span = '{100, 10, 0};
+    program_rule(1, 20, make_rule(3, distance, span, 0, 0, OP_NONE, 0, 7));
+    distance = '{1, 0, 0};
+    span = '{20, 0, 0};
+    program_rule(1, 21, make_rule(2, distance, span, 0, 0, OP_NONE, 0, 8));
+    distance = '{1, 0, 0};
+    span = '{40, 0, 0};
+    program_rule(1, 22, make_rule(2, distance, span, 1, 0, OP_EQUAL, 32'h90, 9));
+    distance = '{0, 0, 0};
+    span = '{0, 0, 0};
+    program_rule(1, 255, make_rule(1, distance, span, 0, 0, OP_NONE, 0, 31));
+    wait_ready();
+    pick_flows(2, flows);
+    program_all_flows(flows);
+
+    // back-to-back packets of one flow
+    flow = flows[0][1][0];
+    for (int index = 0; index < 5; index++) begin
+      packet_plan plan;
+      plan = new(64);
+      plan.flow = flow;
+      plan.fill(source);
+      plan.add(1, 0, 3 + index);
+      u_stream.submit(plan);
+    end
+    u_stream.drain(3000, "back-to-back packets");
+
+    // event in the cycle after the first beat, three contents with one hit
+    begin
+      packet_plan plan;
+      logic [63:0] hand[$];
+      plan = new(300);
+      plan.flow = flows[1][1][0];
+      plan.seq = 40;
+      plan.fill(source);
+      plan.quick_event = 1;
+      plan.add(20, 0, 10);
+      plan.add(20, 0, 30);
+      plan.add(20, 1, 100);
+      plan.add(20, 2, 105);
+      hand.push_back(make_alert(KIND_HIT, 0, 7, plan.flow, 40, 20, 105));
+      golden.expect_by_hand(plan.flow, 40, hand);
+      u_stream.submit(plan);
+      u_stream.drain(3000, "three-content rule");
+    end
+
+    // rule-incomplete: 16 early starts and one late second content
+    begin
+      packet_plan plan;
+      logic [63:0] hand[$];
+      plan = new(400);
+      plan.flow = flows[1][1][1];
+      plan.seq = 3;
+      plan.fill(source);
+      for (int index = 1; index <= 16; index++)
+        plan.add(21, 0, 10 * index);
+      plan.add(21, 1, 170);
+      plan.add(255, 0, 399);
+      hand.push_back(make_alert(KIND_RULE, 1, 8, plan.flow, 3, 21, 0));
+      hand.push_back(make_alert(KIND_HIT, 0, 31, plan.flow, 3, 255, 399));
+      golden.expect_by_hand(plan.flow, 3, hand);
+      u_stream.submit(plan);
+      u_stream.drain(3000, "rule-incomplete record");
+    end
+
+    // a byte test decides between two chains
+    begin
+      packet_plan plan;
+      logic [63:0] hand[$];
+      plan = new(64);
+      plan.flow = flows[0][1][1];
+      plan.seq = 200;
+      plan.fill(source);
+      plan.data[21] = 8'h00;
+      plan.data[31] = 8'h90;
+      plan.add(22, 0, 10);
+      plan.add(22, 1, 20);
+      plan.add(22, 1, 30);
+      hand.push_back(make_alert(KIND_HIT, 0, 9, plan.flow, 200, 22, 30));
+      golden.expect_by_hand(plan.flow, 200, hand);
+      u_stream.submit(plan);
+      u_stream.drain(3000, "byte test");
+    end
+
+    // a full reorder region
+    begin
+      packet_plan plan;
+      logic [63:0] hand[$];
+      plan = new(1100);
+      plan.flow = flows[0][1][0];
+      plan.seq = 17;
+      plan.fill(source);
+      for (int index = 0; index < 72; index++)
+        plan.add(1, 0, 1000 - 10 * index);
+      plan.add(1, 0, 1050);
+      hand.push_back(make_alert(KIND_HIT, 1, 5, plan.flow, 17, 1, 370));
+      hand.push_back(make_alert(KIND_PACKET, 0, 0, plan.flow, 17, 0, 0));
+      golden.expect_by_hand(plan.flow, 17, hand);
+      u_stream.submit(plan);
+      u_stream.drain(3000, "full reorder region");
+    end
+
+    // several flows on one slice, packets under 1 KB
+    for (int index = 0; index < 24; index++) begin
+      packet_plan plan;
+      int slice_rules[$];
+      slice_rules = '{1, 20, 21, 22, 255};
+      plan = random_packet(flows[index & 1][1][(index >> 1) & 1], source.range(1, 1023), 1,
+                           slice_rules, source.range(1, 20), 60, 20);
+      u_stream.submit(plan);
+    end
+    u_stream.drain(8000, "several flows on one slice");
+
+    // both slots of one flow close together
+    begin
+      packet_plan first;
+      packet_plan second;
+      flow = flows[1][3][0];
+      seq = 2 * source.below(128);
+      first = new(64);
+      first.flow = flow;
+      first.seq = seq;
+      first.hold_eop = 1;
+      first.add(1, 0, 9);
+      second = new(64);
+      second.flow = flow;
+      second.seq = seq + 1;
+      second.hold_eop = 1;
+      second.add(1, 0, 11);
+      u_stream.submit(first);
+      u_stream.submit(second);
+      wait (second.started);
+      u_stream.cycles(40);
+      check_flow(flow);
+      top_read(FLOW_BASE + flow, value);
+      if (value[3] !== 1'b1 || value[12] !== 1'b1)
+        fail($sformatf("FLOW %0d reads %h with both slots in flight", flow, value));
+      u_stream.release_ends();
+      u_stream.drain(3000, "both slots");
+      check_flow(flow);
+    end
+
+    // a packet in flight at a core reset, then the same flow again
+    begin
+      packet_plan held;
+      packet_plan again;
+      held = new(700);
+      held.flow = flows[0][2][0];
+      held.fill(source);
+      held.hold_eop = 1;
+      held.add(1, 0, 650);
+      u_stream.submit(held);
+      wait (held.started);
+      u_stream.cycles(60);
+      core_reset(45000);
+      ring_cycles(RING_SETTLE);
+      wait_ready();
+      again = new(90);
+      again.flow = held.flow;
+      again.seq = held.seq;
+      again.fill(source);
+      again.add(1, 0, 80);
+      u_stream.submit(again);
+      u_stream.drain(3000, "after a core reset");
+      check_flow(held.flow);
+    end
+    check_counters("after the directed cases");
+  endtask
+
+  // random rules and match_list
+
+  task automatic run_random();
+    int flows[2][4][$];
+    int rule_list[4][$];
+    int slice_rules[$];
+    int invalid_flow;
+
+    power_on();
+    check_sweep_running();
+    for (int slice = 0; slice < 4; slice++) begin
+      slice_rules = rule_list[slice];
+      random_rules(slice, 4, slice_rules);
+      rule_list[slice] = slice_rules;
+    end
+    wait_ready();
+    pick_flows(2, flows);
+    invalid_flow = 1 + 2 * source.below(2047);
+    while (flows[1][1][0] == invalid_flow || flows[1][1][1] == invalid_flow)
+      invalid_flow = (invalid_flow + 2) & 4095;
+    pause_level();
+    program_flow(invalid_flow, 0, 1);
+    resume_level();
+    program_all_flows(flows);
+    for (int round = 0; round < 3; round++) begin
+      if (round != 0)
+        for (int slice = 0; slice < 4; slice++) begin
+          slice_rules = rule_list[slice];
+          random_rules(slice, 2, slice_rules);
+          rule_list[slice] = slice_rules;
+        end
+      u_stream.alert_percent = (round == 1) ? 100 : 40 + source.below(50);
+      for (int index = 0; index < 60; index++) begin
+        packet_plan plan;
+        int half;
+        int slice;
+        int length;
+        half = source.below(2);
+        slice = source.below(4);
+        length = source.chance(70) ? source.range(1, 400) : source.range(401, 4096);
+        plan = random_packet(flows[half][slice][source.below(2)], length, slice,
+                             rule_list[slice], source.range(1, source.chance(10) ? 90 : 30),
+                             50, 30);
+        if (source.chance(10))
+          plan.flow = invalid_flow;
+        if (source.chance(10) && plan.match_list.size() != 0)
+          for (int copy = 0; copy < 3; copy++)
+            plan.match_list.push_back(plan.match_list[source.below(plan.match_list.size())]);
+        if (source.chance(8))
+          for (int extra = 0; extra < 40; extra++)
+            plan.add(rule_list[slice][0], source.below(2), source.below(length));
+        u_stream.submit(plan);
+      end
+      u_stream.drain(60000, $sformatf("random round %0d", round));
+      check_counters($sformatf("after random round %0d", round));
+    end
+    $display("INFO random: %0d packets, %0d hits, %0d rule records, %0d packet records",
+             golden.packets_judged, golden.hits_seen, golden.rule_records_seen,
+             golden.packet_records_seen);
+  endtask
+
+  // replaces the oldest rules of a slice with new random ones
+  task automatic random_rules(int slice, int count, inout int rule_list[$]);
+    for (int index = 0; index < count; index++) begin
+      int rule;
+      logic [2:0] op;
+      rule = source.below(256);
+      op = source.chance(8) ? OP_DISABLED : 3'(source.below(7));
+      if (rule_list.size() >= 4)
+        void'(rule_list.pop_front());
+      rule_list.push_back(rule);
+      program_rule(slice, rule, random_rule(source, source.range(1, 4), op, source.below(32)));
+    end
+  endtask
+
+  // every flow in one flow-table half, short packets
+
+  task automatic run_adversarial();
+    int flows[2][4][$];
+    int rule_list[$];
+    power_on();
+    check_sweep_running();
+    traffic_setup(flows, rule_list, 4);
+    wait_ready();
+    for (int slice = 0; slice < 4; slice++)
+      flows[1][slice] = flows[0][slice];
+    program_all_flows(flows);
+    u_stream.pool = flows;
+    u_stream.alert_percent = 70;
+    for (int index = 0; index < 500; index++) begin
+      packet_plan plan;
+      int slice;
+      slice = source.below(4);
+      if (index % 2 == 0)
+        plan = random_packet(-1, 64, 0, rule_list, source.range(1, 4), 50, 20);
+      else
+        plan = random_packet(flows[0][slice][source.below(2)], 64, slice, rule_list,
+                             source.range(1, 4), 50, 20);
+      u_stream.submit(plan);
+    end
+    u_stream.drain(40000, "adversarial");
+    check_counters("after the adversarial traffic");
+    $display("INFO adversarial: evt_ready low %0d of %0d cycles", u_stream.ready_low_cycles,
+             u_stream.cycle);
+  endtask
+
+  // run control
+
+  longint watchdog_ns;
+
+  initial begin
+    if ($value$plusargs("seed=%d", seed))
+      ;
+    if ($value$plusargs("test=%s", test_name))
+      ;
+    source = new(longint'(seed));
+    golden = new;
+    u_stream.source = new(longint'(seed) * 7919 + 17);
+    case (test_name)
+      "sustained": watchdog_ns = 120000;
+      "virus": watchdog_ns = 120000;
+      "bist", "bist_stuck": watchdog_ns = 160000;
+      default: watchdog_ns = 100000;
+    endcase
+    fork
+      begin
+        longint limit;
+        limit = watchdog_ns * 1000;
+        while (running && $time < limit)
+          #(1000000);
+        if (running) begin
+          fail($sformatf("watchdog: test %s still running after %0d ns", test_name, watchdog_ns));
+          conclude();
+        end
+      end
+    join_none
+    $display("INFO test %s seed %0d period %0.4f ns", test_name, seed, period_ns);
+    case (test_name)
+      "sustained": run_sustained();
+      "virus": run_virus();
+      "ring": run_ring();
+      "reset_core": run_reset_core();
+      "reset_ring": run_reset_ring();
+      "reset_both": run_reset_both();
+      "bist": run_bist(0);
+      "bist_stuck": run_bist(1);
+      "review": run_review();
+      "random": run_random();
+      "adversarial": run_adversarial();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    conclude();
+  end
+
+  task automatic conclude();
+    if (golden.expected.size() != 0)
+      fail($sformatf("%0d alerts never came", golden.expected.size()));
+    if (golden.hand.size() != 0)
+      fail($sformatf("%0d directed packets were never judged", golden.hand.size()));
+    u_ring.leftovers();
+    $display("INFO %0d core cycles, %0d packets judged, %0d alerts, %0d core resets",
+             u_stream.cycle, golden.packets_judged, golden.alerts, core_resets);
+    running = 0;
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+  endtask
+
+endmodule
