@@ -1,6 +1,9 @@
 GATESYN := gatesyn
 EQCHECK := eqcheck
 
+# the testbench is built by the simulator's Verilator-compatible front end
+BENCH_SIMULATOR := poppy verilate
+
 # synthesis
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
