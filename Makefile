@@ -39,7 +39,7 @@ equiv: $(EQUIV_REPORTS)
 BENCH_JOBS ?= 4
 
 bench:
-	BENCH_JOBS=$(BENCH_JOBS) python3 scripts/run_bench.py designs/src_top.json build/ci_scratch/bench
+	BENCH_SIMULATOR='$(BENCH_SIMULATOR)' BENCH_JOBS=$(BENCH_JOBS) python3 scripts/run_bench.py designs/src_top.json build/ci_scratch/bench
 
 check:
 	status=0; \

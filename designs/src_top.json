@@ -12,6 +12,7 @@
   ],
   "bench": {
     "top": "src_tb",
+    "timescale": "1ps/1ps",
     "files": ["tb/src_model.sv", "tb/src_stimulus.sv", "tb/src_driver_ring.sv", "tb/src_driver_stream.sv", "tb/src_tb.sv"],
     "inc": [],
     "plusargs": [

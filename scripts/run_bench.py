@@ -45,7 +45,7 @@ def main():
     folder.mkdir(parents=True, exist_ok=True)
 
     # the same unknowns, splitting and optimisation as the sign-off's own build of the bench
-    build = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    build = shlex.split(os.environ.get("BENCH_SIMULATOR", "verilator")) + ["--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
              "--timescale", bench.get("timescale") or "1ns/1ps", "--top-module", bench["top"],
              "--x-initial", "unique", "--x-assign", "unique", "--output-split-cfuncs", "1000",
              "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1", "-j", os.environ.get("BENCH_JOBS", "2"),
