@@ -16,9 +16,9 @@ SLICE_MACROS := fakeram_256x64 fakeram_256x128 fakeram7_64x256
 TOP_MACROS := fakeram7_2048x39 fakeram_256x64
 export SYNTH_THREADS SYNTH_DONT_USE
 
-# the top reads the slice as its timing view once the slice is laid out, and as an empty box before that
-SLICE_VIEW ?= build/src_slice/views/src_slice_slow.lib
-SLICE_BOX := $(if $(wildcard $(SLICE_VIEW)),,src_slice)
+# the top is synthesized around the slice as an empty box, so that its netlist does not depend on whether the slice
+# has been laid out yet; the slice's ports are budgeted by the top's constraints
+SLICE_BOX := src_slice
 
 # at most 32% of the cells may be SLVT
 define vt_share
@@ -36,11 +36,11 @@ build/src_slice/synth/src_slice.v: $(SLICE_RTL) constraints/src_slice_func.sdc c
 	grep -h "FLOW-040" $(@D)/synth.log
 	$(call vt_share,$@)
 
-build/src_top/synth/src_top.v: $(TOP_RTL) constraints/src_top_func.sdc constraints/src_top.sdc tools/synth.tcl $(wildcard $(SLICE_VIEW))
+build/src_top/synth/src_top.v: $(TOP_RTL) constraints/src_top_func.sdc constraints/src_top.sdc tools/synth.tcl
 	rm -rf $(@D)/eqcheck
 	mkdir -p $(@D)
 	SYNTH_TOP=src_top SYNTH_OUT=$(@D) SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=constraints/src_top_func.sdc \
-	SYNTH_LIBERTY="$(SYNTH_CELLS) $(TOP_MACROS:%=$(ASAP7_LIBRARY)/%.lib) $(wildcard $(SLICE_VIEW))" SYNTH_BLACKBOX="$(SLICE_BOX)" \
+	SYNTH_LIBERTY="$(SYNTH_CELLS) $(TOP_MACROS:%=$(ASAP7_LIBRARY)/%.lib)" SYNTH_BLACKBOX="$(SLICE_BOX)" \
 	SYNTH_STAGES=$(@D)/eqcheck/inputs/stages \
 	$(GATESYN) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
 	grep -h "FLOW-040" $(@D)/synth.log
@@ -64,5 +64,4 @@ endef
 
 $(eval $(call eqcheck_level,src_slice,$(SYNTH_CELLS) $(SLICE_MACROS:%=$(ASAP7_LIBRARY)/%.lib),,$(SLICE_RTL)))
 
-# eqcheck reads the job in its own folder, so the slice view goes in by its real path
-$(eval $(call eqcheck_level,src_top,$(SYNTH_CELLS) $(TOP_MACROS:%=$(ASAP7_LIBRARY)/%.lib) $(realpath $(SLICE_VIEW)),$(SLICE_BOX),$(TOP_RTL)))
+$(eval $(call eqcheck_level,src_top,$(SYNTH_CELLS) $(TOP_MACROS:%=$(ASAP7_LIBRARY)/%.lib),$(SLICE_BOX),$(TOP_RTL)))
