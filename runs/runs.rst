@@ -1,0 +1,262 @@
+Run table
+=========
+
+One line per level and run. WNS and TNS are setup at the slow corner in mode func, hold WNS is the worst over both
+corners, all with ideal clocks at placement and in ps. Utilization counts the macros, as the floorplan check does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Date
+     - Commit or state
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC count
+     - Utilization
+   * - 001
+     - 2026-12-23 22:33
+     - stand-in netlists
+     - src_slice
+     - placed
+     - -77.3
+     - -656.5
+     - -5.7
+     - not routed
+     - not routed
+     - 64.1%
+   * - 001
+     - 2026-12-23 22:33
+     - stand-in netlists
+     - src_top
+     - placed
+     - -288.8
+     - -58,031.5
+     - 16.0
+     - not routed
+     - not routed
+     - 63.2%
+   * - 002
+     - 2026-12-23 22:45
+     - first synthesis of the RTL
+     - src_slice
+     - placed
+     - +37.4
+     - 0.0
+     - -5.2
+     - not routed
+     - not routed
+     - 64.1%
+   * - 002
+     - 2026-12-23 22:43
+     - first synthesis of the RTL
+     - src_top
+     - placed
+     - -317.4
+     - -66,879.1
+     - 15.8
+     - not routed
+     - not routed
+     - 63.2%
+   * - 003
+     - 2026-12-23 22:43 to 23:26
+     - trial trees, placed and post-tree slice views
+     - src_top
+     - trial clock tree
+     - not used
+     - not used
+     - not used
+     - not routed
+     - not routed
+     - 63.2% to 63.5%
+   * - 004
+     - 2026-12-23 23:25
+     - end of round 1
+     - src_slice
+     - placed
+     - -60
+     - not kept
+     - not kept
+     - not routed
+     - not routed
+     - 64.0%
+   * - 004
+     - 2026-12-23 23:26
+     - end of round 1
+     - src_top
+     - placed
+     - -369
+     - not kept
+     - not kept
+     - not routed
+     - not routed
+     - 63.2%
+   * - 004
+     - 2026-12-23 23:41
+     - 2b8e800 with the ticket head registered
+     - src_slice
+     - placed
+     - +49.4
+     - 0.0
+     - -4.8
+     - not routed
+     - not routed
+     - 64.1%
+   * - 004
+     - 2026-12-23 23:44
+     - 2b8e800 with the ticket head registered
+     - src_top
+     - placed
+     - -530.1
+     - -73,394.3
+     - 11.7
+     - not routed
+     - not routed
+     - 63.2%
+   * - 005
+     - 2026-12-23 23:59
+     - fbd7218 netlists of 23:43, scan order, repair, register-only regions
+     - src_slice
+     - placed
+     - -226.3
+     - -1,036.2
+     - -10.3
+     - not routed
+     - not routed
+     - 64.5%
+   * - 005
+     - 2026-12-24 00:00
+     - as above
+     - src_top
+     - placed
+     - -2,926.8
+     - -20,983.4
+     - 8.4
+     - not routed
+     - not routed
+     - 63.2%
+   * - 006
+     - 2026-12-24 00:02
+     - as above, gates grouped by vote
+     - src_slice
+     - placed
+     - -322.4
+     - -2,190.7
+     - -12.0
+     - not routed
+     - not routed
+     - 64.3%
+   * - 006
+     - 2026-12-24 00:03
+     - as above
+     - src_top
+     - placed
+     - -2,154.8
+     - -20,240.4
+     - 9.0
+     - not routed
+     - not routed
+     - 63.2%
+   * - 007
+     - 2026-12-24 00:06
+     - as above, gates grouped by fanout
+     - src_slice
+     - placed
+     - +32.3
+     - 0.0
+     - -10.5
+     - not routed
+     - not routed
+     - 64.4%
+   * - 007
+     - 2026-12-24 00:07
+     - as above
+     - src_top
+     - placed
+     - -46.8
+     - -220.5
+     - 9.1
+     - not routed
+     - not routed
+     - 63.2%
+   * - 008
+     - 2026-12-24 00:24
+     - as above, regions for global placement only
+     - src_slice
+     - placed
+     - +85.5
+     - 0.0
+     - -10.4
+     - not routed
+     - not routed
+     - 64.3%
+   * - 008
+     - 2026-12-24 00:25
+     - as above
+     - src_top
+     - placed
+     - -107.9
+     - -7,339.8
+     - -6.4
+     - not routed
+     - not routed
+     - 63.2%
+   * - 009
+     - 2026-12-24 00:30
+     - as above, ticket queue and alert compare held, reset pin west
+     - src_slice
+     - placed
+     - +85.5
+     - 0.0
+     - -10.4
+     - not routed
+     - not routed
+     - 64.3%
+   * - 009
+     - 2026-12-24 00:31
+     - as above
+     - src_top
+     - placed
+     - -34.9
+     - -34.9
+     - -0.1
+     - not routed
+     - not routed
+     - 63.2%
+   * - 010
+     - 2026-12-24 01:20
+     - 814f158 and c26cd0b, synthesis only
+     - src_slice
+     - synthesized, 64,797 cells
+     - not placed
+     - not placed
+     - not placed
+     - not routed
+     - not routed
+     - not placed
+   * - 011
+     - 2026-12-24 00:58
+     - ad65371 with c26cd0b's RTL
+     - src_slice
+     - placed
+     - +85.5
+     - 0.0
+     - -10.4
+     - not routed
+     - not routed
+     - 64.1%
+   * - 011
+     - 2026-12-24 00:59
+     - as above
+     - src_top
+     - placed
+     - +14.5 at flip-flops, 0.0 at lockup latches
+     - 0.0
+     - 11.4
+     - not routed
+     - not routed
+     - 63.2%
