@@ -183,7 +183,13 @@ module src_lane_search (
       live <= '0;
       depth <= '0;
     end else if (bound) begin
-      live[4*bound_group +: 4] <= group_live;
+      // each group is written at a fixed place, because a variable base comes out of yosys as a part-select
+      // with a negative base, which verilator misreads
+      for (int g = 0; g < 4; g++) begin
+        if (bound_group == 2'(g)) begin
+          live[4*g +: 4] <= group_live;
+        end
+      end
       depth <= '0;
     end else if (step) begin
       live <= live & ~kill;
