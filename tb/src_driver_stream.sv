@@ -24,6 +24,7 @@ module src_driver_stream
   localparam int EVENT_END = 1;
   localparam int EVENT_FILLER = 2;
   localparam int EVENT_RAW = 3;
+  localparam int EVENT_STRAY = 4;
 
   packet_plan waiting[$];
   packet_plan started[$];
@@ -38,14 +39,16 @@ module src_driver_stream
 
   int alert_percent = 100;
   bit keep_busy;
+  bit alternate;
   int filler_rule;
+  int stray_flow = -1;
   bit hold_packets;
   rng source;
 
   int pool[2][4][$];
   int pool_turn[2][4];
   int flows_in_flight[4096];
-  bit slot_taken[4096][2];
+  int slot_taken[4096][2];
   int seq_next[4096];
   int next_slice;
 
@@ -56,6 +59,12 @@ module src_driver_stream
   longint valid_low_cycles;
   longint fillers_sent;
   longint packets_started;
+  longint strays_sent;
+  longint half_repeats;
+  int previous_half = -1;
+  longint quick_on_time;
+  longint quick_late;
+  int open_most;
   bit armed;
   int reset_cycles;
   bit alert_stalled;
@@ -63,6 +72,16 @@ module src_driver_stream
   bit pkt_fire;
   bit evt_fire;
   bit alert_fire;
+
+  // port history for the evt_ready reports
+  localparam int HISTORY = 16;
+  localparam int REPORT_DELAY = 3;
+  int event_history[HISTORY];
+  int packet_history[HISTORY];
+  bit watch_ready;
+  int reports_left = 40;
+  longint low_cycles[$];
+  longint ring_seen_cycle = -1;
 
   initial begin
     source = new(1);
@@ -123,9 +142,95 @@ module src_driver_stream
     if (evt_fire) begin
       golden.event_transfer(evt_data);
       events_accepted++;
+      if (int'(evt_data[30]) == previous_half)
+        half_repeats++;
+      previous_half = int'(evt_data[30]);
     end
     if (alert_fire)
       golden.alert_transfer(alert_data);
+    record_history();
+    if (watch_ready && !evt_ready)
+      low_cycles.push_back(cycle);
+    if (low_cycles.size() != 0)
+      if (cycle == low_cycles[0] + REPORT_DELAY) begin
+        if (reports_left > 0)
+          report_low(low_cycles[0]);
+        reports_left--;
+        void'(low_cycles.pop_front());
+      end
+  endfunction
+
+  // event code: 0 idle, 1 offered, 2 taken, plus 4 for half 1 and 8 for an end of packet
+  // packet code: 0 idle, 1 offered, 2 taken, plus 4 for a first beat and 8 for half 1
+  function automatic void record_history();
+    int slot;
+    int event_code;
+    int packet_code;
+    slot = int'(cycle % HISTORY);
+    event_code = 0;
+    if (evt_valid) begin
+      event_code = evt_fire ? 2 : 1;
+      event_code += evt_data[30] ? 4 : 0;
+      event_code += evt_data[42] ? 8 : 0;
+    end
+    packet_code = 0;
+    if (streaming != null)
+      if (pkt_tvalid) begin
+        packet_code = pkt_fire ? 2 : 1;
+        packet_code += (streaming.beats_accepted == 0) ? 4 : 0;
+        packet_code += pkt_tuser[0] ? 8 : 0;
+      end
+    event_history[slot] = event_code;
+    packet_history[slot] = packet_code;
+  endfunction
+
+  function automatic string event_symbol(int code);
+    string symbol;
+    if (code == 0)
+      return ".";
+    symbol = (code & 8) ? ((code & 4) ? "E" : "D") : ((code & 4) ? "1" : "0");
+    return ((code & 3) == 2) ? symbol : symbol.tolower();
+  endfunction
+
+  function automatic string packet_symbol(int code);
+    string symbol;
+    if (code == 0)
+      return ".";
+    symbol = (code & 4) ? ((code & 8) ? "T" : "S") : "B";
+    return ((code & 3) == 2) ? symbol : symbol.tolower();
+  endfunction
+
+  // the cycles before and after a low evt_ready, with the posted writes that the ports imply
+  function automatic void report_low(longint low);
+    string events;
+    string packets;
+    int starts[2];
+    int ends[2];
+    starts = '{0, 0};
+    ends = '{0, 0};
+    events = "";
+    packets = "";
+    for (longint at = cycle - HISTORY + 1; at <= cycle; at++) begin
+      int event_code;
+      int packet_code;
+      event_code = event_history[int'(at % HISTORY)];
+      packet_code = packet_history[int'(at % HISTORY)];
+      if (at == low) begin
+        events = {events, "[", event_symbol(event_code), "]"};
+        packets = {packets, "[", packet_symbol(packet_code), "]"};
+      end
+      else begin
+        events = {events, event_symbol(event_code)};
+        packets = {packets, packet_symbol(packet_code)};
+      end
+      if (at <= low && (event_code & 11) == 10)
+        ends[(event_code >> 2) & 1]++;
+      if (at <= low && (packet_code & 7) == 6)
+        starts[(packet_code >> 3) & 1]++;
+    end
+    $display("INFO evt_ready low at cycle %0d: evt %s pkt %s from cycle %0d, first beats %0d/%0d and ends %0d/%0d by half up to it, ring last active %0d cycles before",
+             low, events, packets, cycle - HISTORY + 1, starts[0], starts[1], ends[0], ends[1],
+             (ring_seen_cycle < 0) ? -1 : low - ring_seen_cycle);
   endfunction
 
   function automatic void forget();
@@ -136,6 +241,7 @@ module src_driver_stream
     event_plan = null;
     event_offered = 0;
     open_count = 0;
+    low_cycles.delete();
     foreach (flows_in_flight[flow]) begin
       flows_in_flight[flow] = 0;
       slot_taken[flow][0] = 0;
@@ -195,18 +301,18 @@ module src_driver_stream
     end
   endfunction
 
-  // a packet is offered only once the earlier packet in its slot has ended
+  // a packet is offered only once the earlier packet in its slot has ended, unless it is early
   function automatic bit place(packet_plan plan);
     int seq;
     if (plan.flow < 0)
       if (!choose_flow(plan))
         return 0;
     seq = (plan.seq < 0) ? seq_next[plan.flow] : plan.seq;
-    if (slot_taken[plan.flow][seq & 1])
+    if (slot_taken[plan.flow][seq & 1] != 0 && !plan.early)
       return 0;
     plan.seq = seq;
     seq_next[plan.flow] = (seq + 1) & 255;
-    slot_taken[plan.flow][seq & 1] = 1;
+    slot_taken[plan.flow][seq & 1]++;
     plan.half = plan.flow & 1;
     last_start_half = plan.half;
     flows_in_flight[plan.flow]++;
@@ -229,7 +335,9 @@ module src_driver_stream
       if (started[index].slice >= 0)
         progress[started[index].slice]++;
     end
-    if (remaining[0] != remaining[1])
+    if (plan.want_half >= 0)
+      half = plan.want_half;
+    else if (remaining[0] != remaining[1])
       half = (remaining[0] < remaining[1]) ? 0 : 1;
     else
       half = 1 - last_start_half;
@@ -259,7 +367,7 @@ module src_driver_stream
         best = index;
         break;
       end
-      if (best < 0 && !slot_taken[flow][seq_next[flow] & 1])
+      if (best < 0 && slot_taken[flow][seq_next[flow] & 1] == 0)
         best = index;
     end
     if (best < 0)
@@ -276,11 +384,18 @@ module src_driver_stream
       void'(injected.pop_front());
       event_offered = 0;
     end
+    else if (evt_fire && event_kind == EVENT_STRAY) begin
+      strays_sent++;
+      last_half = stray_flow & 1;
+      event_offered = 0;
+    end
     else if (evt_fire) begin
-      if (event_plan.quick_event && !event_plan.opened && event_kind != EVENT_END &&
-          cycle != event_plan.start_cycle + 1)
-        fail($sformatf("first event of flow %0d seq %0d taken %0d cycles after its first beat",
-                       event_plan.flow, event_plan.seq, cycle - event_plan.start_cycle));
+      if (event_plan.quick_event && !event_plan.opened && event_kind != EVENT_END) begin
+        if (cycle == event_plan.start_cycle + 1)
+          quick_on_time++;
+        else
+          quick_late++;
+      end
       case (event_kind)
         EVENT_MATCH: begin
           event_plan.next_match++;
@@ -295,7 +410,7 @@ module src_driver_stream
           if (event_plan.opened)
             open_count--;
           flows_in_flight[event_plan.flow]--;
-          slot_taken[event_plan.flow][event_plan.seq & 1] = 0;
+          slot_taken[event_plan.flow][event_plan.seq & 1]--;
           event_plan.finished = 1;
         end
       endcase
@@ -314,6 +429,8 @@ module src_driver_stream
     if (!plan.opened) begin
       plan.opened = 1;
       open_count++;
+      if (open_count > open_most)
+        open_most = open_count;
     end
   endfunction
 
@@ -332,11 +449,13 @@ module src_driver_stream
     int target;
     packet_plan chosen;
     packet_plan fallback;
+    packet_plan quick;
     int chosen_kind;
     int fallback_kind;
     bit earlier_open;
     chosen = null;
     fallback = null;
+    quick = null;
     chosen_kind = EVENT_MATCH;
     fallback_kind = EVENT_MATCH;
     if (injected.size() != 0) begin
@@ -347,9 +466,10 @@ module src_driver_stream
       return;
     end
     target = 1 - last_half;
-    if (streaming != null)
-      if (streaming.beats_accepted == 0)
-        target = 1 - streaming.half;
+    if (!alternate)
+      if (streaming != null)
+        if (streaming.beats_accepted == 0)
+          target = 1 - streaming.half;
     // packets open on evt_ in start order, so the oldest can always be closed
     earlier_open = 1;
     foreach (started[index]) begin
@@ -367,23 +487,37 @@ module src_driver_stream
         earlier_open = 0;
       if (kind < 0)
         continue;
-      if (plan.half == target) begin
-        chosen = plan;
-        chosen_kind = kind;
-        break;
-      end
+      if (quick == null)
+        if (kind == EVENT_MATCH && plan.quick_event && !plan.opened)
+          quick = plan;
+      if (chosen == null)
+        if (plan.half == target) begin
+          chosen = plan;
+          chosen_kind = kind;
+        end
       if (fallback == null) begin
         fallback = plan;
         fallback_kind = kind;
       end
     end
+    if (quick != null) begin
+      chosen = quick;
+      chosen_kind = EVENT_MATCH;
+    end
+    // a filler keeps the halves alternating while real events wait for their turn
+    if (chosen == null)
+      if (alternate && keep_busy)
+        if (offer_filler(target))
+          return;
     if (chosen == null) begin
       chosen = fallback;
       chosen_kind = fallback_kind;
     end
     if (chosen == null) begin
-      if (keep_busy)
-        offer_filler();
+      if (stray_flow >= 0 && !idle_packets())
+        offer_stray();
+      else if (keep_busy)
+        void'(offer_filler(-1));
       return;
     end
     event_plan = chosen;
@@ -402,17 +536,33 @@ module src_driver_stream
     end
   endfunction
 
+  // a match of a flow with no packet in flight, which the top looks up and drops
+  function automatic void offer_stray();
+    event_kind = EVENT_STRAY;
+    event_offered = 1;
+    evt_valid = 1;
+    evt_data = '0;
+    evt_data[11:0] = 12'(source.below(4096));
+    evt_data[21:14] = 8'(source.below(256));
+    evt_data[29:22] = 8'(source.below(256));
+    evt_data[41:30] = 12'(stray_flow);
+  endfunction
+
   // a match of a disabled rule, placed in a quarter that still has room
-  function automatic void offer_filler();
+  function automatic bit offer_filler(int half);
     bit earlier_open;
     earlier_open = 1;
     foreach (started[index]) begin
       packet_plan plan;
+      bit may_open;
       plan = started[index];
-      if (!plan.opened && !(earlier_open && open_count < 4))
-        break;
+      may_open = plan.opened || (earlier_open && open_count < 4);
       if (!plan.opened)
         earlier_open = 0;
+      if (!may_open)
+        break;
+      if (half >= 0 && plan.half != half)
+        continue;
       for (int quarter = 0; quarter < 4; quarter++)
         if (1024 * quarter < plan.length && plan.load[quarter] < 64) begin
           match_t filler;
@@ -428,9 +578,10 @@ module src_driver_stream
           event_offered = 1;
           evt_valid = 1;
           evt_data = match_word(plan, filler);
-          return;
+          return 1;
         end
     end
+    return 0;
   endfunction
 
   function automatic void submit(packet_plan plan);
@@ -442,11 +593,14 @@ module src_driver_stream
     injected.push_back(word);
   endfunction
 
-  function automatic bit idle();
+  function automatic bit idle_packets();
     bit streaming_done;
     streaming_done = streaming == null;
-    return streaming_done && waiting.size() == 0 && started.size() == 0 && !event_offered &&
-           injected.size() == 0;
+    return streaming_done && waiting.size() == 0 && started.size() == 0;
+  endfunction
+
+  function automatic bit idle();
+    return idle_packets() && !event_offered && injected.size() == 0;
   endfunction
 
   function automatic void release_ends();

@@ -168,10 +168,12 @@ package src_model;
     longint unsigned rule_records_seen;
     longint unsigned packet_records_seen;
     longint unsigned packets_judged;
+    longint unsigned dead_ends;
 
     logic [63:0] expected[$];
     logic [63:0] hand[int][$];
     packet stream_packet;
+    packet pending_packet;
     int serial;
 
     function new();
@@ -260,6 +262,7 @@ package src_model;
           slot_packet[flow][slot] = null;
         end
       stream_packet = null;
+      pending_packet = null;
       expected.delete();
       clear_counters();
     endfunction
@@ -290,17 +293,26 @@ package src_model;
         end
         else begin
           stream_packet.slice = flow_slice[flow];
-          if (slot_busy[flow][slot])
-            fail($sformatf("first beat of flow %0d seq %0d taken while slot %0d holds seq %0d",
-                           flow, seq, slot, slot_seq[flow][slot]));
-          slot_busy[flow][slot] = 1;
-          slot_seq[flow][slot] = seq;
-          slot_seq_known[flow][slot] = 1;
-          slot_packet[flow][slot] = stream_packet;
+          // a start whose slot is busy waits after its first beat until the slot's packet ends
+          if (slot_busy[flow][slot]) begin
+            if (pending_packet != null)
+              fail($sformatf("first beat of flow %0d seq %0d taken while the start of flow %0d seq %0d waits",
+                             flow, seq, pending_packet.flow, pending_packet.seq));
+            pending_packet = stream_packet;
+          end
+          else
+            take_slot(stream_packet);
         end
       end
-      else if (user != {8'(stream_packet.seq), 12'(stream_packet.flow)})
-        fail($sformatf("pkt_tuser changed inside a packet: %h against flow %0d seq %0d, %0d bytes so far", user, stream_packet.flow, stream_packet.seq, stream_packet.data.size()));
+      else begin
+        if (user != {8'(stream_packet.seq), 12'(stream_packet.flow)})
+          fail($sformatf("pkt_tuser changed inside a packet: %h against flow %0d seq %0d, %0d bytes so far", user, stream_packet.flow, stream_packet.seq, stream_packet.data.size()));
+        if (pending_packet != null)
+          if (pending_packet == stream_packet)
+            fail($sformatf("beat %0d of flow %0d seq %0d taken while slot %0d holds seq %0d",
+                           stream_packet.data.size() / 32, stream_packet.flow, stream_packet.seq,
+                           stream_packet.seq & 1, slot_seq[stream_packet.flow][stream_packet.seq & 1]));
+      end
       for (int index = 0; index < 32; index++)
         stream_packet.data.push_back(keep[index] ? data[8 * index +: 8] : 8'h00);
       if (last) begin
@@ -309,24 +321,50 @@ package src_model;
       end
     endfunction
 
+    function void take_slot(packet target);
+      slot_busy[target.flow][target.seq & 1] = 1;
+      slot_seq[target.flow][target.seq & 1] = target.seq;
+      slot_seq_known[target.flow][target.seq & 1] = 1;
+      slot_packet[target.flow][target.seq & 1] = target;
+    endfunction
+
     function void event_transfer(logic [63:0] data);
       int flow;
       int seq;
       int slot;
+      bit waiting;
       packet target;
       events++;
       flow = int'(data[41:30]);
       seq = int'(data[29:22]);
       slot = seq & 1;
-      if (!flow_valid[flow] || !slot_busy[flow][slot] || slot_seq[flow][slot] != seq) begin
+      target = null;
+      waiting = 0;
+      if (flow_valid[flow] && slot_busy[flow][slot] && slot_seq[flow][slot] == seq)
+        target = slot_packet[flow][slot];
+      else if (pending_packet != null)
+        if (flow_valid[flow] && pending_packet.flow == flow && pending_packet.seq == seq) begin
+          target = pending_packet;
+          waiting = 1;
+        end
+      if (target == null) begin
         events_dropped++;
         return;
       end
-      target = slot_packet[flow][slot];
-      if (data[42]) begin
+      if (data[42] && waiting) begin
+        // its start writes the slot free once the slot's packet has ended
+        pending_packet = null;
+        judge(target, int'(data[11:0]));
+      end
+      else if (data[42]) begin
         slot_busy[flow][slot] = 0;
         slot_packet[flow][slot] = null;
         judge(target, int'(data[11:0]));
+        if (pending_packet != null)
+          if (pending_packet.flow == flow && (pending_packet.seq & 1) == slot) begin
+            take_slot(pending_packet);
+            pending_packet = null;
+          end
       end
       else begin
         match_t match;
@@ -449,6 +487,8 @@ package src_model;
             path[depth] = found;
           end
           else begin
+            if (depth > 0)
+              dead_ends++;
             dead[depth][path[depth]] = 1;
             depth--;
           end
@@ -550,18 +590,20 @@ package src_model;
 
       key = target.flow * 256 + target.seq;
       if (hand.exists(key)) begin
+        logic [63:0] by_hand[$];
         bit same;
-        same = hand[key].size() == produced.size();
+        by_hand = hand[key];
+        same = by_hand.size() == produced.size();
         foreach (produced[index])
-          if (same && hand[key][index] !== produced[index])
+          if (same && by_hand[index] !== produced[index])
             same = 0;
         if (!same) begin
           fail($sformatf("model gives %0d records for flow %0d seq %0d against %0d by hand",
-                         produced.size(), target.flow, target.seq, hand[key].size()));
+                         produced.size(), target.flow, target.seq, by_hand.size()));
           foreach (produced[index])
             $display("  model %s", show_alert(produced[index]));
-          foreach (hand[key][index])
-            $display("  hand  %s", show_alert(hand[key][index]));
+          foreach (by_hand[index])
+            $display("  hand  %s", show_alert(by_hand[index]));
         end
         hand.delete(key);
       end

@@ -11,6 +11,8 @@ package src_stimulus;
     int eop_offset = -1;
     bit hold_eop;
     bit quick_event;
+    bit early;
+    int want_half = -1;
 
     // driver state
     int half;

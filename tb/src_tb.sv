@@ -153,6 +153,11 @@ module src_tb;
     end
   end
 
+  // ring activity for the evt_ready reports
+  always @(posedge core_strobe)
+    if (ring_in_valid === 1'b1 || ring_out_valid === 1'b1)
+      u_stream.ring_seen_cycle = u_stream.cycle;
+
   // reset bookkeeping and sweep length after each core reset
   longint core_released_cycle;
   longint sweep_cycles;
@@ -388,16 +393,6 @@ module src_tb;
     plan.match_list = kept;
   endfunction
 
-  function automatic int packet_length_mix();
-    int pick;
-    pick = source.below(12);
-    if (pick < 7)
-      return 64;
-    if (pick < 11)
-      return 576;
-    return 1500;
-  endfunction
-
   task automatic program_sustained_rules(int slice);
     int distance[3];
     int span[3];
@@ -457,6 +452,8 @@ module src_tb;
     longint start_low;
     longint start_idle;
     longint start_fillers;
+    longint start_repeats;
+    longint start_packets;
     longint window;
     real events_per_kcycle;
     real gbps;
@@ -472,17 +469,39 @@ module src_tb;
     program_pools(flows);
     u_stream.pool = flows;
     u_stream.keep_busy = 1;
+    u_stream.alternate = 1;
     u_stream.filler_rule = FILLER_RULE;
     u_stream.alert_percent = 100;
 
-    packets = 420;
-    for (int index = 0; index < packets; index++) begin
-      packet_plan plan;
-      int length;
-      length = packet_length_mix();
-      plan = random_packet(-1, length, 0, sustained_rules, (length + 31) / 32 + 2, 50, 30);
-      trim_regions(plan);
-      u_stream.submit(plan);
+    // pairs of equal packets, one in each flow-table half, drawn from a shuffled 7:4:1 deck
+    packets = 0;
+    while (packets < 420) begin
+      int deck[$];
+      for (int index = 0; index < 12; index++)
+        deck.push_back((index < 7) ? 64 : (index < 11) ? 576 : 1500);
+      for (int index = 11; index > 0; index--) begin
+        int other;
+        int swap;
+        other = source.below(index + 1);
+        swap = deck[index];
+        deck[index] = deck[other];
+        deck[other] = swap;
+      end
+      foreach (deck[index]) begin
+        packet_plan pair[2];
+        for (int half = 0; half < 2; half++) begin
+          pair[half] = random_packet(-1, deck[index], 0, sustained_rules,
+                                     (deck[index] + 31) / 32 + 2, 50, 30);
+          trim_regions(pair[half]);
+          pair[half].want_half = half;
+        end
+        for (int half = 0; half < 2; half++)
+          while (pair[half].match_list.size() < pair[1 - half].match_list.size())
+            pair[half].add(5, 0, source.below(deck[index]));
+        u_stream.submit(pair[0]);
+        u_stream.submit(pair[1]);
+        packets += 2;
+      end
     end
 
     while (u_stream.packets_started < 40)
@@ -493,16 +512,22 @@ module src_tb;
     start_low = u_stream.ready_low_cycles;
     start_idle = u_stream.valid_low_cycles;
     start_fillers = u_stream.fillers_sent;
+    start_repeats = u_stream.half_repeats;
+    start_packets = u_stream.packets_started;
+    $display("INFO evt_ready reports: evt 0 and 1 are matches and D and E ends of packet of flow-table halves 0 and 1, pkt S and T first beats of halves 0 and 1 and B other beats, lower case offered and not taken, the low cycle in brackets");
+    u_stream.watch_ready = 1;
     u_stream.cycles(4096);
+    u_stream.watch_ready = 0;
     window = u_stream.cycle - start_cycle;
     if (u_stream.waiting.size() < 16)
       fail("sustained workload ran short before the end of the window");
     events_per_kcycle = 1000.0 * real'(u_stream.events_accepted - start_events) / real'(window);
     gbps = 8.0 * real'(u_stream.bytes_accepted - start_bytes) / (real'(window) * period_ns);
-    $display("INFO window %0d cycles, %0d events, %0d bytes, evt_ready low %0d cycles, evt_valid low %0d cycles, %0d fillers",
+    $display("INFO window %0d cycles, %0d events, %0d bytes, %0d packets started, evt_ready low %0d cycles, evt_valid low %0d cycles, %0d of the events fillers, %0d events in the half of the one before",
              window, u_stream.events_accepted - start_events, u_stream.bytes_accepted - start_bytes,
-             u_stream.ready_low_cycles - start_low, u_stream.valid_low_cycles - start_idle,
-             u_stream.fillers_sent - start_fillers);
+             u_stream.packets_started - start_packets, u_stream.ready_low_cycles - start_low,
+             u_stream.valid_low_cycles - start_idle, u_stream.fillers_sent - start_fillers,
+             u_stream.half_repeats - start_repeats);
     $display("FIGURE sustained_events_per_kcycle %0.1f", events_per_kcycle);
     $display("FIGURE sustained_packet_gbps %0.1f", gbps);
     $display("FIGURE sustained_evt_ready_low_cycles %0d", u_stream.ready_low_cycles - start_low);
@@ -1173,13 +1198,19 @@ module src_tb;
 
   // directed cases
 
+  localparam int TEST_RULE = 60;
+  localparam logic [31:0] TEST_VALUE = 32'ha5c3_0f96;
+  localparam int RESET_FLOW = 5;
+
   task automatic run_review();
     int flows[2][4][$];
     int distance[3];
     int span[3];
+    int test_rules[$];
     logic [31:0] value;
     int flow;
     int seq;
+    int stray;
 
     power_on();
     check_sweep_running();
@@ -1187,6 +1218,7 @@ module src_tb;
       distance = '{0, 0, 0};
       span = '{0, 0, 0};
       program_rule(slice, 1, make_rule(1, distance, span, 0, 0, OP_NONE, 0, 5));
+      program_rule(slice, TEST_RULE, make_rule(1, distance, span, 1, 3, OP_EQUAL, TEST_VALUE, 12));
     end
     distance = '{0, 1, 0};
     span = '{100, 10, 0};
@@ -1202,24 +1234,52 @@ module src_tb;
     program_rule(1, 255, make_rule(1, distance, span, 0, 0, OP_NONE, 0, 31));
     wait_ready();
     pick_flows(2, flows);
+    for (int half = 0; half < 2; half++)
+      for (int slice = 0; slice < 4; slice++)
+        foreach (flows[half][slice][index])
+          if (flows[half][slice][index] == RESET_FLOW)
+            flows[half][slice][index] = spare_flow(flows, 1);
+    stray = spare_flow(flows, 0);
     program_all_flows(flows);
+    pause_level();
+    program_flow(RESET_FLOW, 1, 2);
+    program_flow(stray, 1, 3);
+    resume_level();
+    test_rules = '{1, TEST_RULE};
 
-    // back-to-back packets of one flow
-    flow = flows[0][1][0];
-    for (int index = 0; index < 5; index++) begin
-      packet_plan plan;
-      plan = new(64);
-      plan.flow = flow;
-      plan.fill(source);
-      plan.add(1, 0, 3 + index);
-      u_stream.submit(plan);
+    // R1: the third packet of one flow is offered while the first is in flight
+    begin
+      packet_plan plans[5];
+      flow = flows[0][1][0];
+      for (int index = 0; index < 5; index++) begin
+        plans[index] = new(64);
+        plans[index].flow = flow;
+        plans[index].fill(source);
+        plans[index].add(1, 0, 3 + index);
+        plans[index].early = index >= 2;
+        u_stream.submit(plans[index]);
+      end
+      plans[0].hold_eop = 1;
+      while (!plans[1].started)
+        @(posedge core_strobe);
+      u_stream.cycles(60);
+      if (plans[0].finished || plans[2].beats_accepted > 1 || pkt_tvalid !== 1'b1 ||
+          pkt_tready !== 1'b0)
+        fail($sformatf("R1: third packet of flow %0d has %0d beats taken, pkt_tready %b, while the first is in flight",
+                       flow, plans[2].beats_accepted, pkt_tready));
+      check_flow(flow);
+      $display("INFO case R1 back-to-back packets: flow %0d, third packet held after %0d beat while the first was in flight, errors %0d",
+               flow, plans[2].beats_accepted, errors);
+      u_stream.release_ends();
+      u_stream.drain(3000, "R1 back-to-back packets");
     end
-    u_stream.drain(3000, "back-to-back packets");
 
-    // event in the cycle after the first beat, three contents with one hit
+    // R2 and R3: event in the cycle after the first beat, three contents with one hit
     begin
       packet_plan plan;
       logic [63:0] hand[$];
+      longint on_time;
+      on_time = u_stream.quick_on_time;
       plan = new(300);
       plan.flow = flows[1][1][0];
       plan.seq = 40;
@@ -1233,9 +1293,13 @@ module src_tb;
       golden.expect_by_hand(plan.flow, 40, hand);
       u_stream.submit(plan);
       u_stream.drain(3000, "three-content rule");
+      if (u_stream.quick_on_time != on_time + 1)
+        fail("R2: first event of an idle link not taken in the cycle after its first beat");
+      $display("INFO case R3 chain 10/30, 100, 105 with the first event one cycle after the first beat, errors %0d",
+               errors);
     end
 
-    // rule-incomplete: 16 early starts and one late second content
+    // R7 and R5: 16 early starts and one late second content, then rule 255
     begin
       packet_plan plan;
       logic [63:0] hand[$];
@@ -1252,9 +1316,12 @@ module src_tb;
       golden.expect_by_hand(plan.flow, 3, hand);
       u_stream.submit(plan);
       u_stream.drain(3000, "rule-incomplete record");
+      $display("INFO case R7 16 early content-0 candidates give a rule-incomplete record, errors %0d",
+               errors);
+      $display("INFO case R5 rule 255 hit after rule 21, errors %0d", errors);
     end
 
-    // a byte test decides between two chains
+    // S1: a byte test decides between two chains of one start
     begin
       packet_plan plan;
       logic [63:0] hand[$];
@@ -1271,9 +1338,10 @@ module src_tb;
       golden.expect_by_hand(plan.flow, 200, hand);
       u_stream.submit(plan);
       u_stream.drain(3000, "byte test");
+      $display("INFO case S1 byte test fails at 20 and passes at 30, errors %0d", errors);
     end
 
-    // a full reorder region
+    // R6: a full reorder region
     begin
       packet_plan plan;
       logic [63:0] hand[$];
@@ -1289,20 +1357,217 @@ module src_tb;
       golden.expect_by_hand(plan.flow, 17, hand);
       u_stream.submit(plan);
       u_stream.drain(3000, "full reorder region");
+      $display("INFO case R6 72 matches into one region, errors %0d", errors);
     end
 
-    // several flows on one slice, packets under 1 KB
-    for (int index = 0; index < 24; index++) begin
+    // R4: several flows on one slice, packets under 1 KB, the first end held until four are open
+    begin
+      packet_plan first;
+      longint events;
+      longint begun;
+      u_stream.open_most = 0;
+      events = u_stream.events_accepted;
+      begun = u_stream.cycle;
+      for (int index = 0; index < 24; index++) begin
+        packet_plan plan;
+        int slice_rules[$];
+        slice_rules = '{1, 20, 21, 22, 255};
+        plan = random_packet(flows[index & 1][1][(index >> 1) & 1], source.range(1, 1023), 1,
+                             slice_rules, source.range(1, 20), 60, 20);
+        if (index == 0) begin
+          plan.hold_eop = 1;
+          first = plan;
+        end
+        u_stream.submit(plan);
+      end
+      while (u_stream.open_count < 4 && u_stream.cycle < begun + 2000)
+        @(posedge core_strobe);
+      first.hold_eop = 0;
+      u_stream.drain(8000, "several flows on one slice");
+      if (u_stream.open_most < 4)
+        fail($sformatf("R4: at most %0d packets open at once on slice 1", u_stream.open_most));
+      $display("INFO case R4 24 packets of 4 flows on slice 1, up to %0d open at once, %0d events in %0d cycles, errors %0d",
+               u_stream.open_most, u_stream.events_accepted - events, u_stream.cycle - begun,
+               errors);
+    end
+
+    // R2: every event on one flow-table SRAM, 64-byte packets, first events one cycle after the first beat
+    begin
+      longint on_time;
+      longint late;
+      longint strays;
+      longint low;
+      longint idle;
+      longint begun;
+      on_time = u_stream.quick_on_time;
+      idle = u_stream.valid_low_cycles;
+      late = u_stream.quick_late;
+      strays = u_stream.strays_sent;
+      low = u_stream.ready_low_cycles;
+      begun = u_stream.cycle;
+      u_stream.stray_flow = stray;
+      for (int index = 0; index < 48; index++) begin
+        packet_plan plan;
+        int slice;
+        slice = source.below(4);
+        plan = random_packet(flows[0][slice][index & 1], 64, slice, test_rules, source.range(1, 3),
+                             50, 10);
+        plan.quick_event = index % 3 == 1;
+        u_stream.submit(plan);
+      end
+      sent_out(12000);
+      if (u_stream.quick_on_time == on_time)
+        fail("R2: no first event taken in the cycle after its first beat under load");
+      $display("INFO case R2 48 packets of 64 bytes on even flows, %0d stray events, evt_valid low %0d and evt_ready low %0d of %0d cycles, %0d first events in the next cycle and %0d later, errors %0d",
+               u_stream.strays_sent - strays, u_stream.valid_low_cycles - idle,
+               u_stream.ready_low_cycles - low, u_stream.cycle - begun,
+               u_stream.quick_on_time - on_time,
+               u_stream.quick_late - late, errors);
+      u_stream.stray_flow = -1;
+      u_stream.drain(12000, "R2 one flow-table SRAM");
+    end
+
+    // S3: both slots of one flow back to back while other flows keep its SRAM busy
+    begin
+      packet_plan plans[4];
+      longint low;
+      longint idle;
+      longint begun;
+      low = u_stream.ready_low_cycles;
+      idle = u_stream.valid_low_cycles;
+      begun = u_stream.cycle;
+      flow = flows[0][2][1];
+      u_stream.stray_flow = stray;
+      for (int index = 0; index < 4; index++) begin
+        int slice;
+        slice = source.below(4);
+        u_stream.submit(random_packet(flows[0][slice][0], 64, slice, test_rules, 3, 50, 10));
+      end
+      // each packet passes its test at its own place and fails at the other three
+      for (int index = 0; index < 4; index++) begin
+        logic [63:0] hand[$];
+        plans[index] = new(64);
+        plans[index].flow = flow;
+        plans[index].seq = index;
+        plans[index].early = index >= 2;
+        plans[index].quick_event = index < 2;
+        plans[index].fill(source);
+        for (int place = 0; place < 4; place++) begin
+          logic [31:0] field;
+          field = (place == index) ? TEST_VALUE : ~TEST_VALUE;
+          for (int part = 0; part < 4; part++)
+            plans[index].data[9 + 12 * place + part] = field[31 - 8 * part -: 8];
+        end
+        plans[index].add(TEST_RULE, 0, 8 + 12 * ((index + 1) % 4));
+        plans[index].add(TEST_RULE, 0, 8 + 12 * index);
+        hand.push_back(make_alert(KIND_HIT, 0, 12, flow, index, TEST_RULE, 8 + 12 * index));
+        golden.expect_by_hand(flow, index, hand);
+        u_stream.submit(plans[index]);
+      end
+      for (int index = 0; index < 4; index++) begin
+        int slice;
+        slice = source.below(4);
+        u_stream.submit(random_packet(flows[0][slice][0], 64, slice, test_rules, 3, 50, 10));
+      end
+      sent_out(6000);
+      $display("INFO case S3 flow %0d sequences 0 to 3 back to back on a busy SRAM, evt_valid low %0d and evt_ready low %0d of %0d cycles, errors %0d",
+               flow, u_stream.valid_low_cycles - idle, u_stream.ready_low_cycles - low,
+               u_stream.cycle - begun, errors);
+      u_stream.stray_flow = -1;
+      u_stream.drain(6000, "S3 both slots under load");
+      check_flow(flow);
+    end
+
+    // R3: random three- and four-content rules with candidates around each chain
+    begin
+      int rule_numbers[4];
+      longint hits;
+      longint incomplete;
+      longint dead_ends;
+      rule_numbers = '{40, 41, 42, 43};
+      for (int index = 0; index < 4; index++) begin
+        int width;
+        logic [2:0] op;
+        logic [31:0] compare;
+        for (int link = 0; link < 3; link++) begin
+          distance[link] = source.range(1, 8);
+          span[link] = distance[link] + source.range(4, 24);
+        end
+        width = source.below(2);
+        op = (index == 1) ? OP_EQUAL : (index == 3) ? OP_ANY_BIT : OP_NONE;
+        compare = (source.word() & ((32'd1 << (8 * (width + 1))) - 1)) | 32'd1;
+        program_rule(3, rule_numbers[index], make_rule(3 + index / 2, distance, span,
+                                                       source.range(0, 6), width, op, compare,
+                                                       10 + index));
+      end
+      hits = golden.hits_seen;
+      incomplete = golden.rule_records_seen;
+      dead_ends = golden.dead_ends;
+      for (int index = 0; index < 16; index++) begin
+        packet_plan plan;
+        plan = new(source.range(200, 900));
+        plan.flow = flows[index & 1][3][(index >> 1) & 1];
+        plan.fill(source);
+        for (int chain = 0; chain < 2; chain++) begin
+          int rule;
+          int first;
+          int last;
+          int end_offset;
+          rule = rule_numbers[source.below(4)];
+          first = plan.match_list.size();
+          void'(plant_chain(plan, rule, golden.rules[3][rule], source.below(plan.length / 2), 16,
+                            source.chance(60), source, end_offset));
+          last = plan.match_list.size();
+          for (int at = first; at < last; at++) begin
+            match_t element;
+            int copies;
+            element = plan.match_list[at];
+            copies = source.range(0, 2);
+            for (int copy = 0; copy < copies; copy++) begin
+              int offset;
+              offset = element.offset + source.range(-12, 12);
+              if (offset >= 0 && offset < plan.length)
+                plan.add(rule, element.content, offset);
+            end
+          end
+        end
+        plan.shuffle(source);
+        u_stream.submit(plan);
+      end
+      u_stream.drain(8000, "R3 random rules");
+      if (golden.dead_ends == dead_ends)
+        fail("R3: no search met a dead end");
+      $display("INFO case R3 random rules of 3 and 4 contents: %0d hits, %0d rule-incomplete records, %0d dead ends, errors %0d",
+               golden.hits_seen - hits, golden.rule_records_seen - incomplete,
+               golden.dead_ends - dead_ends, errors);
+    end
+
+    // S4: a hit with overflow, a rule-incomplete record and a packet-incomplete record last
+    begin
       packet_plan plan;
-      int slice_rules[$];
-      slice_rules = '{1, 20, 21, 22, 255};
-      plan = random_packet(flows[index & 1][1][(index >> 1) & 1], source.range(1, 1023), 1,
-                           slice_rules, source.range(1, 20), 60, 20);
+      logic [63:0] hand[$];
+      plan = new(1100);
+      plan.flow = flows[1][1][0];
+      plan.seq = 77;
+      plan.fill(source);
+      for (int index = 1; index <= 16; index++)
+        plan.add(21, 0, 10 * index);
+      plan.add(21, 1, 170);
+      for (int index = 0; index < 55; index++)
+        plan.add(1, 0, 200 + 10 * index);
+      plan.add(255, 0, 1030);
+      hand.push_back(make_alert(KIND_HIT, 1, 5, plan.flow, 77, 1, 200));
+      hand.push_back(make_alert(KIND_RULE, 1, 8, plan.flow, 77, 21, 0));
+      hand.push_back(make_alert(KIND_HIT, 0, 31, plan.flow, 77, 255, 1030));
+      hand.push_back(make_alert(KIND_PACKET, 0, 0, plan.flow, 77, 0, 0));
+      golden.expect_by_hand(plan.flow, 77, hand);
       u_stream.submit(plan);
+      u_stream.drain(3000, "S4 record kinds");
+      $display("INFO case S4 hit, rule-incomplete and packet-incomplete records of one packet, errors %0d",
+               errors);
     end
-    u_stream.drain(8000, "several flows on one slice");
 
-    // both slots of one flow close together
+    // both slots of one flow held together
     begin
       packet_plan first;
       packet_plan second;
@@ -1330,33 +1595,70 @@ module src_tb;
       u_stream.drain(3000, "both slots");
       check_flow(flow);
     end
+    check_counters("before the core reset");
 
-    // a packet in flight at a core reset, then the same flow again
+    // S2: flow 5 sequence 0 in flight at a core reset, then flow 5 with an even sequence
     begin
       packet_plan held;
       packet_plan again;
+      logic [63:0] hand[$];
       held = new(700);
-      held.flow = flows[0][2][0];
+      held.flow = RESET_FLOW;
+      held.seq = 0;
       held.fill(source);
       held.hold_eop = 1;
       held.add(1, 0, 650);
       u_stream.submit(held);
       wait (held.started);
       u_stream.cycles(60);
+      check_flow(RESET_FLOW);
+      top_read(FLOW_BASE + RESET_FLOW, value);
+      if (value[3] !== 1'b1 || value[11:4] !== 8'd0)
+        fail($sformatf("S2: FLOW %0d reads %h with sequence 0 in flight", RESET_FLOW, value));
       core_reset(45000);
       ring_cycles(RING_SETTLE);
       wait_ready();
+      check_flow(RESET_FLOW);
       again = new(90);
-      again.flow = held.flow;
-      again.seq = held.seq;
+      again.flow = RESET_FLOW;
+      again.seq = 2;
       again.fill(source);
       again.add(1, 0, 80);
+      hand.push_back(make_alert(KIND_HIT, 0, 5, RESET_FLOW, 2, 1, 80));
+      golden.expect_by_hand(RESET_FLOW, 2, hand);
       u_stream.submit(again);
-      u_stream.drain(3000, "after a core reset");
-      check_flow(held.flow);
+      u_stream.drain(3000, "S2 after a core reset");
+      check_flow(RESET_FLOW);
+      $display("INFO case S2 flow %0d sequence 2 taken after a core reset with sequence 0 in flight, errors %0d",
+               RESET_FLOW, errors);
     end
     check_counters("after the directed cases");
   endtask
+
+  // every submitted packet has ended on evt_
+  task automatic sent_out(int limit);
+    longint deadline;
+    deadline = u_stream.cycle + limit;
+    while (!u_stream.idle_packets() && u_stream.cycle < deadline)
+      @(posedge core_strobe);
+  endtask
+
+  // a flow of one half that no pool holds
+  function automatic int spare_flow(ref int flows[2][4][$], input int half);
+    int flow;
+    bit taken;
+    flow = 4096 + half;
+    do begin
+      flow -= 2;
+      taken = flow == RESET_FLOW;
+      for (int group = 0; group < 2; group++)
+        for (int slice = 0; slice < 4; slice++)
+          foreach (flows[group][slice][index])
+            if (flows[group][slice][index] == flow)
+              taken = 1;
+    end while (taken);
+    return flow;
+  endfunction
 
   // random rules and match_list
 
