@@ -58,6 +58,7 @@ module src_driver_stream
   longint ready_low_cycles;
   longint valid_low_cycles;
   longint fillers_sent;
+  longint ends_sent;
   longint packets_started;
   longint strays_sent;
   longint half_repeats;
@@ -82,6 +83,16 @@ module src_driver_stream
   int reports_left = 40;
   longint low_cycles[$];
   longint ring_seen_cycle = -1;
+
+  // why evt_valid was 0 in the watched cycles, as the ports show it
+  longint dry_first_beat;
+  longint dry_beat;
+  longint dry_no_packet;
+  longint dry_other;
+  longint dry_all_ended;
+  longint first_beat_waits;
+  longint second_beat_waits;
+  longint beat_waits;
 
   initial begin
     source = new(1);
@@ -151,6 +162,8 @@ module src_driver_stream
     record_history();
     if (watch_ready && !evt_ready)
       low_cycles.push_back(cycle);
+    if (watch_ready)
+      classify_idle();
     if (low_cycles.size() != 0)
       if (cycle == low_cycles[0] + REPORT_DELAY) begin
         if (reports_left > 0)
@@ -158,6 +171,33 @@ module src_driver_stream
         reports_left--;
         void'(low_cycles.pop_front());
       end
+  endfunction
+
+  function automatic void classify_idle();
+    bit first_beat;
+    first_beat = 0;
+    if (streaming != null)
+      first_beat = streaming.beats_accepted == 0;
+    if (pkt_tvalid && !pkt_tready) begin
+      if (first_beat)
+        first_beat_waits++;
+      else if (streaming.beats_accepted == 1)
+        second_beat_waits++;
+      else
+        beat_waits++;
+    end
+    if (evt_valid)
+      return;
+    if (started.size() == 0)
+      dry_all_ended++;
+    if (!pkt_tvalid)
+      dry_no_packet++;
+    else if (!pkt_tready && first_beat)
+      dry_first_beat++;
+    else if (!pkt_tready)
+      dry_beat++;
+    else
+      dry_other++;
   endfunction
 
   // event code: 0 idle, 1 offered, 2 taken, plus 4 for half 1 and 8 for an end of packet
@@ -412,6 +452,7 @@ module src_driver_stream
           flows_in_flight[event_plan.flow]--;
           slot_taken[event_plan.flow][event_plan.seq & 1]--;
           event_plan.finished = 1;
+          ends_sent++;
         end
       endcase
       last_half = event_plan.half;

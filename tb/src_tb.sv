@@ -337,8 +337,8 @@ module src_tb;
 
   // workload helpers
 
-  int sustained_rules[$] = '{5, 17, 42, 99, 200};
   localparam int FILLER_RULE = 250;
+  localparam int RULES_PER_LANE = 8;
 
   function automatic void fill_matches(packet_plan plan, int slice, int rule_list[$],
                                        int total, int pass_percent, int noise_percent);
@@ -393,27 +393,67 @@ module src_tb;
     plan.match_list = kept;
   endfunction
 
-  task automatic program_sustained_rules(int slice);
+  // a rule base like a deployed one, with as many rules in every lane on random rows and the
+  // same words in every slice
+  task automatic program_sustained_rules(ref int rule_list[$]);
+    logic [127:0] words[$];
+    int contents_seen[4];
+    int ops_seen[8];
+    int rows_used[32];
+    int lane_count[8];
+    int rows;
     int distance[3];
     int span[3];
+
+    contents_seen = '{default: 0};
+    ops_seen = '{default: 0};
+    rows_used = '{default: 0};
+    lane_count = '{default: 0};
+    for (int lane = 0; lane < 8; lane++) begin
+      int row_list[$];
+      for (int row = 0; row < 32; row++)
+        if (8 * row + lane != FILLER_RULE)
+          row_list.push_back(row);
+      for (int pick = 0; pick < RULES_PER_LANE; pick++) begin
+        int index;
+        int contents;
+        logic [2:0] op;
+        index = source.below(row_list.size());
+        rule_list.push_back(8 * row_list[index] + lane);
+        rows_used[row_list[index]]++;
+        lane_count[lane]++;
+        row_list.delete(index);
+        case (source.below(20))
+          0, 1, 2, 3, 4, 5: contents = 1;
+          6, 7, 8, 9, 10, 11: contents = 2;
+          12, 13, 14, 15: contents = 3;
+          default: contents = 4;
+        endcase
+        op = source.chance(25) ? OP_NONE : 3'(source.range(1, 5));
+        contents_seen[contents - 1]++;
+        ops_seen[op]++;
+        words.push_back(random_rule(source, contents, op, source.below(32)));
+      end
+    end
+
     distance = '{0, 0, 0};
     span = '{0, 0, 0};
-    program_rule(slice, 5, make_rule(1, distance, span, 0, 0, OP_NONE, 0, 3));
-    distance = '{1, 0, 0};
-    span = '{64, 0, 0};
-    program_rule(slice, 17, make_rule(2, distance, span, 1, 0, OP_EQUAL, 32'h5a, 9));
-    distance = '{0, 1, 0};
-    span = '{100, 40, 0};
-    program_rule(slice, 42, make_rule(3, distance, span, 0, 1, OP_NOT_EQUAL, 32'h1234, 17));
-    distance = '{1, 1, 1};
-    span = '{30, 30, 30};
-    program_rule(slice, 99, make_rule(4, distance, span, 2, 3, OP_GREATER, 32'h8000_0000, 30));
-    distance = '{2, 0, 0};
-    span = '{200, 0, 0};
-    program_rule(slice, 200, make_rule(2, distance, span, 4, 2, OP_ANY_BIT, 32'h0080_0001, 1));
-    distance = '{0, 0, 0};
-    span = '{0, 0, 0};
-    program_rule(slice, FILLER_RULE, make_rule(1, distance, span, 0, 0, OP_DISABLED, 0, 0));
+    for (int slice = 0; slice < 4; slice++) begin
+      foreach (rule_list[index])
+        program_rule(slice, rule_list[index], words[index]);
+      program_rule(slice, FILLER_RULE, make_rule(1, distance, span, 0, 0, OP_DISABLED, 0, 0));
+    end
+
+    rows = 0;
+    foreach (rows_used[row])
+      if (rows_used[row] != 0)
+        rows++;
+    $display("INFO sustained rules: %0d rules, lanes 0 to 7 hold %0d %0d %0d %0d %0d %0d %0d %0d, %0d of 32 rows in use, %0d/%0d/%0d/%0d of 1/2/3/4 contents, byte tests none %0d, equal %0d, not equal %0d, less %0d, greater %0d, any bit %0d, and the filler rule %0d disabled",
+             rule_list.size(), lane_count[0], lane_count[1], lane_count[2],
+             lane_count[3], lane_count[4], lane_count[5], lane_count[6], lane_count[7], rows,
+             contents_seen[0], contents_seen[1], contents_seen[2], contents_seen[3],
+             ops_seen[OP_NONE], ops_seen[OP_EQUAL], ops_seen[OP_NOT_EQUAL], ops_seen[OP_LESS],
+             ops_seen[OP_GREATER], ops_seen[OP_ANY_BIT], FILLER_RULE);
   endtask
 
   // flows spread over both flow-table halves and all slices
@@ -442,6 +482,31 @@ module src_tb;
     resume_level();
   endtask
 
+  // rules and lanes that the matches of one packet reach
+  function automatic void count_spread(packet_plan plan, inout int rules, inout int lanes,
+                                       inout int busiest);
+    bit seen[256];
+    int per_lane[8];
+    int most;
+    per_lane = '{default: 0};
+    foreach (plan.match_list[index]) begin
+      int rule;
+      rule = plan.match_list[index].rule;
+      if (!seen[rule]) begin
+        seen[rule] = 1;
+        rules++;
+        if (per_lane[rule % 8] == 0)
+          lanes++;
+        per_lane[rule % 8]++;
+      end
+    end
+    most = 0;
+    foreach (per_lane[lane])
+      if (per_lane[lane] > most)
+        most = per_lane[lane];
+    busiest += most;
+  endfunction
+
   // sustained workload
 
   task automatic run_sustained();
@@ -454,15 +519,22 @@ module src_tb;
     longint start_fillers;
     longint start_repeats;
     longint start_packets;
+    longint start_ends;
     longint window;
+    longint events;
+    longint fillers;
+    longint ends;
     real events_per_kcycle;
     real gbps;
     int packets;
+    int rule_list[$];
+    int rules_touched;
+    int lanes_touched;
+    int busiest_lane;
 
     power_on();
     check_sweep_running();
-    for (int slice = 0; slice < 4; slice++)
-      program_sustained_rules(slice);
+    program_sustained_rules(rule_list);
     wait_ready();
     $display("INFO sweep took %0d cycles", sweep_cycles);
     pick_flows(32, flows);
@@ -490,14 +562,20 @@ module src_tb;
       foreach (deck[index]) begin
         packet_plan pair[2];
         for (int half = 0; half < 2; half++) begin
-          pair[half] = random_packet(-1, deck[index], 0, sustained_rules,
+          pair[half] = random_packet(-1, deck[index], 0, rule_list,
                                      (deck[index] + 31) / 32 + 2, 50, 30);
           trim_regions(pair[half]);
           pair[half].want_half = half;
         end
         for (int half = 0; half < 2; half++)
-          while (pair[half].match_list.size() < pair[1 - half].match_list.size())
-            pair[half].add(5, 0, source.below(deck[index]));
+          while (pair[half].match_list.size() < pair[1 - half].match_list.size()) begin
+            int rule;
+            rule = rule_list[source.below(rule_list.size())];
+            pair[half].add(rule, source.below(rule_contents(golden.rules[0][rule])),
+                           source.below(deck[index]));
+          end
+        for (int half = 0; half < 2; half++)
+          count_spread(pair[half], rules_touched, lanes_touched, busiest_lane);
         u_stream.submit(pair[0]);
         u_stream.submit(pair[1]);
         packets += 2;
@@ -514,6 +592,10 @@ module src_tb;
     start_fillers = u_stream.fillers_sent;
     start_repeats = u_stream.half_repeats;
     start_packets = u_stream.packets_started;
+    start_ends = u_stream.ends_sent;
+    $display("INFO sustained packets: %0d planned, matches of %0.1f rules in %0.1f lanes each on average, %0.1f rules in the busiest lane",
+             packets, real'(rules_touched) / real'(packets), real'(lanes_touched) / real'(packets),
+             real'(busiest_lane) / real'(packets));
     $display("INFO evt_ready reports: evt 0 and 1 are matches and D and E ends of packet of flow-table halves 0 and 1, pkt S and T first beats of halves 0 and 1 and B other beats, lower case offered and not taken, the low cycle in brackets");
     u_stream.watch_ready = 1;
     u_stream.cycles(4096);
@@ -521,13 +603,25 @@ module src_tb;
     window = u_stream.cycle - start_cycle;
     if (u_stream.waiting.size() < 16)
       fail("sustained workload ran short before the end of the window");
-    events_per_kcycle = 1000.0 * real'(u_stream.events_accepted - start_events) / real'(window);
+    events = u_stream.events_accepted - start_events;
+    fillers = u_stream.fillers_sent - start_fillers;
+    ends = u_stream.ends_sent - start_ends;
+    events_per_kcycle = 1000.0 * real'(events) / real'(window);
     gbps = 8.0 * real'(u_stream.bytes_accepted - start_bytes) / (real'(window) * period_ns);
-    $display("INFO window %0d cycles, %0d events, %0d bytes, %0d packets started, evt_ready low %0d cycles, evt_valid low %0d cycles, %0d of the events fillers, %0d events in the half of the one before",
-             window, u_stream.events_accepted - start_events, u_stream.bytes_accepted - start_bytes,
+    $display("INFO window %0d cycles from cycle %0d, %0d events, %0d bytes, %0d packets started, evt_ready low %0d cycles, evt_valid low %0d cycles, %0d of the events fillers, %0d events in the half of the one before",
+             window, start_cycle, u_stream.events_accepted - start_events,
+             u_stream.bytes_accepted - start_bytes,
              u_stream.packets_started - start_packets, u_stream.ready_low_cycles - start_low,
              u_stream.valid_low_cycles - start_idle, u_stream.fillers_sent - start_fillers,
              u_stream.half_repeats - start_repeats);
+    $display("INFO window events: %0d accepted, %0d matches of enabled rules, %0d fillers (matches of disabled rule %0d), %0d ends of packet, %0.1f per kcycle without the fillers",
+             events, events - fillers - ends, fillers, FILLER_RULE, ends,
+             1000.0 * real'(events - fillers) / real'(window));
+    $display("INFO window ports: evt_valid 0 in %0d cycles with every admitted packet ended in %0d of them, a first beat offered and pkt_tready 0 in %0d, a later beat waiting in %0d, no beat offered in %0d, a beat taken in %0d, and pkt_tready 0 at a first beat %0d, a second beat %0d and a later beat %0d cycles",
+             u_stream.valid_low_cycles - start_idle, u_stream.dry_all_ended,
+             u_stream.dry_first_beat, u_stream.dry_beat, u_stream.dry_no_packet,
+             u_stream.dry_other, u_stream.first_beat_waits, u_stream.second_beat_waits,
+             u_stream.beat_waits);
     $display("FIGURE sustained_events_per_kcycle %0.1f", events_per_kcycle);
     $display("FIGURE sustained_packet_gbps %0.1f", gbps);
     $display("FIGURE sustained_evt_ready_low_cycles %0d", u_stream.ready_low_cycles - start_low);
@@ -1779,7 +1873,7 @@ module src_tb;
     golden = new;
     u_stream.source = new(longint'(seed) * 7919 + 17);
     case (test_name)
-      "sustained": watchdog_ns = 120000;
+      "sustained": watchdog_ns = 200000;
       "virus": watchdog_ns = 120000;
       "bist", "bist_stuck": watchdog_ns = 160000;
       default: watchdog_ns = 100000;
