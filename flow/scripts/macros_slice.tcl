@@ -38,7 +38,9 @@ foreach group {candidates windows reorder_banks rule_stores} {
   puts "macros: [llength [set $group]] $group: [lmap inst [set $group] {$inst getName}]"
 }
 
-# candidate lists in pairs, the west one MY and the east one R0, so both pin edges face the two lanes between them
+# candidate lists in pairs, the west one MY and the east one R0, so both pin edges face the two lanes between them.
+# Neighbouring macros stand two sites apart: their widths are off the site grid, and the sliver that rounding left
+# between their obstructions broke the 72 nm spacing of wide metal on M1 to M4
 set pair_count [expr {([llength $candidates] + 1) / 2}]
 set pair_width [expr {($core_right - $core_left) / max(1, $pair_count)}]
 set index 0
@@ -54,6 +56,9 @@ foreach inst $candidates {
     set orientation R0
   }
   set x [expr {$core_left + floor(($x - $core_left) / $site_width + 1e-6) * $site_width}]
+  if {$orientation eq "R0"} {
+    set x [expr {$x - 2 * $site_width}]
+  }
   set y [expr {$core_bottom + floor(($core_top - $height - $core_bottom) / $row_height + 1e-6) * $row_height}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   incr index
@@ -69,7 +74,7 @@ set east_banks [lrange $reorder_banks $half_banks end]
 set west_rules [lrange $rule_stores 0 [expr {$half_rules - 1}]]
 set east_rules [lrange $rule_stores $half_rules end]
 set bank_width [expr {[[[ord::get_db] findMaster fakeram_256x64] getWidth] / double($dbu)}]
-set bank_width [expr {ceil($bank_width / $site_width - 1e-6) * $site_width}]
+set bank_width [expr {ceil($bank_width / $site_width - 1e-6) * $site_width + 2 * $site_width}]
 
 set x $core_left
 foreach {outer inner} $west_banks {
@@ -99,15 +104,18 @@ foreach inst [lreverse $east_rules] {
   place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation R0
 }
 
+# the byte test takes all 256 read bits of the pair and the ports enter beside it, so the window pair stands further
+# apart: at the banks' spacing the read bits of the west window ran back over it to logic that did not fit between
+set window_gap 32.4
 set middle [expr {($core_left + $core_right) / 2}]
 set index 0
 foreach inst $windows {
   set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
   if {$index % 2 == 0} {
-    set x [expr {$middle - $facing_gap / 2 - $width}]
+    set x [expr {$middle - $window_gap / 2 - $width}]
     set orientation MY
   } else {
-    set x [expr {$middle + $facing_gap / 2}]
+    set x [expr {$middle + $window_gap / 2}]
     set orientation R0
   }
   set x [expr {$core_left + floor(($x - $core_left) / $site_width + 1e-6) * $site_width}]

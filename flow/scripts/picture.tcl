@@ -5,4 +5,8 @@ foreach lef [read $channel] {
 }
 close $channel
 read_def $::env(PICTURE_DEF)
-save_image -width 2400 $::env(PICTURE_PNG)
+
+# supply straps and fill hide the cells at this scale
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 2400}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/Fill\ cell false} $::env(PICTURE_PNG)

@@ -30,7 +30,9 @@ export POST_FLOORPLAN_TCL = $(SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(SCRIPTS)/macros_slice.tcl
 export POST_MACRO_PLACE_TCL = $(SCRIPTS)/lanes_slice.tcl
 export MACRO_PLACE_HALO = 2 2
-export MACRO_ROWS_HALO_X = 1
+# two microns beside each macro keep its pin edge and its back clear of cells; at one micron the router's
+# capacity ran out along the edges of the lists' channels and of the windows
+export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(SCRIPTS)/pdn_slice.tcl
 
@@ -40,8 +42,21 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(SCRIPTS)/repair_placed.tcl
 export POST_DETAIL_PLACE_TCL = $(SCRIPTS)/placed.tcl
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.63
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
 export SKIP_REPORT_METRICS = 1
+
+# clock tree, with setup and hold repaired after the SDC is read again behind it
+export POST_CTS_TCL = $(SCRIPTS)/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(SCRIPTS)/global_routed.tcl
+
+# final
+export POST_FINAL_REPORT_TCL = $(SCRIPTS)/final_timing.tcl

@@ -18,6 +18,8 @@ export CORNERS = slow fast
 MACRO_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(SLICE_VIEWS)/src_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(SLICE_VIEWS)/src_slice_fast.lib
+# typical views are written for sign-off only
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS) $(SLICE_VIEWS)/src_slice_typical.lib
 export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(SLICE_VIEWS)/src_slice.lef
 export ADDITIONAL_LIBS = $(MACRO_LIBS) $(SLICE_VIEWS)/src_slice_slow.lib
 
@@ -50,5 +52,18 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export SKIP_REPORT_METRICS = 1
 
-# trial clock tree
-export POST_CTS_TCL = $(SCRIPTS)/clock_report.tcl
+# clock tree, balanced against the insertion delay that the slices' views carry, with setup and hold repaired after
+# the SDC is read again behind it
+export POST_CTS_TCL = $(SCRIPTS)/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(SCRIPTS)/global_routed.tcl
+
+# final, with the slices' own layout merged into the GDS
+export ADDITIONAL_GDS = $(SLICE_VIEWS)/src_slice.gds
+export PRE_FINAL_REPORT_TCL = $(SCRIPTS)/final_prepare.tcl
+export POST_FINAL_REPORT_TCL = $(SCRIPTS)/final_timing.tcl
