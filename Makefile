@@ -11,11 +11,11 @@ include tools/tools.mk
 
 SIGNOFF := signoff
 SIGNOFF_OUT ?= build/signoff
-PLACE_TARGETS ?= place-src_slice place-src_top
+LAYOUT_TARGETS ?= $(foreach level,$(LEVELS),place-$(level) final-$(level) abstract-$(level))
 
-.PHONY: all synth place bench check early equiv ci clean
+.PHONY: all synth place layout handoff bench check early equiv signoff ci clean
 
-all: synth
+all: handoff
 
 # synthesis, with the constraints beside each netlist for the layout flow
 synth: $(foreach level,$(LEVELS),build/$(level)/synth/$(level).v build/$(level)/synth/$(level).sdc)
@@ -27,12 +27,22 @@ build/$(1)/synth/$(1).sdc: constraints/$(1)_func.sdc constraints/$(1).sdc
 endef
 $(foreach level,$(LEVELS),$(eval $(call constraints_copy,$(level))))
 
-place:
-ifneq ($(wildcard flow/flow.mk),)
-	$(MAKE) $(PLACE_TARGETS)
-else
-	@echo "flow/flow.mk is not there yet, so nothing is placed"
-endif
+# the top is laid out around the routed slice's views, so placing the top routes the slice first
+place: $(foreach level,$(LEVELS),place-$(level))
+
+layout:
+	$(MAKE) $(LAYOUT_TARGETS)
+
+# hand-off views of each level: GDS, LEF and Liberty for each corner from the routed layout, netlist, SPEF and SDC
+handoff: layout
+	for level in $(LEVELS); do \
+	  results=build/$$level/flow/results/asap7/$$level/base; \
+	  mkdir -p build/handoff/$$level; \
+	  cp build/$$level/views/* build/handoff/$$level/; \
+	  cp $$results/6_final.v build/handoff/$$level/$$level.v; \
+	  cp $$results/6_final.spef build/handoff/$$level/$$level.spef; \
+	  cp $$results/6_final.sdc build/handoff/$$level/$$level.sdc; \
+	done
 
 equiv: $(EQUIV_REPORTS)
 
@@ -44,7 +54,7 @@ bench:
 check:
 	status=0; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$$level.check || status=1; \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$$level.check || status=1; \
 	done; \
 	exit $$status
 
@@ -57,7 +67,15 @@ early: synth
 	done; \
 	exit $$status
 
-ci: synth equiv bench check place early
+# every check of the sign-off at each level, the slice first, since the top's levels check reads the slice's run
+signoff: handoff
+	status=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
+	done; \
+	exit $$status
+
+ci: synth equiv bench check layout early
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level)/synth $(SIGNOFF_OUT)/$(level).check $(SIGNOFF_OUT)/$(level).early) build/ci_scratch/bench

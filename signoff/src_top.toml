@@ -90,6 +90,28 @@ lib = { slow = "$slice_views/src_slice_slow.lib", typical = "$slice_views/src_sl
 
 [power]
 workload = "test=virus"
+# the bump array at 50 um pitch, columns of VDD and VSS alternating: one bump every 50 um along each M9 strap,
+# VDD on the straps at x = 76.36 + 100k um and VSS at x = 26.36 + 100k um, as the top's grid script lays them
+sources.VDD = [
+  ["M9", 76.36, 25.0], ["M9", 76.36, 75.0], ["M9", 76.36, 125.0], ["M9", 76.36, 175.0], ["M9", 76.36, 225.0], ["M9", 76.36, 275.0], ["M9", 76.36, 325.0], ["M9", 76.36, 375.0],
+  ["M9", 176.36, 25.0], ["M9", 176.36, 75.0], ["M9", 176.36, 125.0], ["M9", 176.36, 175.0], ["M9", 176.36, 225.0], ["M9", 176.36, 275.0], ["M9", 176.36, 325.0], ["M9", 176.36, 375.0],
+  ["M9", 276.36, 25.0], ["M9", 276.36, 75.0], ["M9", 276.36, 125.0], ["M9", 276.36, 175.0], ["M9", 276.36, 225.0], ["M9", 276.36, 275.0], ["M9", 276.36, 325.0], ["M9", 276.36, 375.0],
+  ["M9", 376.36, 25.0], ["M9", 376.36, 75.0], ["M9", 376.36, 125.0], ["M9", 376.36, 175.0], ["M9", 376.36, 225.0], ["M9", 376.36, 275.0], ["M9", 376.36, 325.0], ["M9", 376.36, 375.0],
+  ["M9", 476.36, 25.0], ["M9", 476.36, 75.0], ["M9", 476.36, 125.0], ["M9", 476.36, 175.0], ["M9", 476.36, 225.0], ["M9", 476.36, 275.0], ["M9", 476.36, 325.0], ["M9", 476.36, 375.0],
+  ["M9", 576.36, 25.0], ["M9", 576.36, 75.0], ["M9", 576.36, 125.0], ["M9", 576.36, 175.0], ["M9", 576.36, 225.0], ["M9", 576.36, 275.0], ["M9", 576.36, 325.0], ["M9", 576.36, 375.0],
+  ["M9", 676.36, 25.0], ["M9", 676.36, 75.0], ["M9", 676.36, 125.0], ["M9", 676.36, 175.0], ["M9", 676.36, 225.0], ["M9", 676.36, 275.0], ["M9", 676.36, 325.0], ["M9", 676.36, 375.0],
+  ["M9", 776.36, 25.0], ["M9", 776.36, 75.0], ["M9", 776.36, 125.0], ["M9", 776.36, 175.0], ["M9", 776.36, 225.0], ["M9", 776.36, 275.0], ["M9", 776.36, 325.0], ["M9", 776.36, 375.0],
+]
+sources.VSS = [
+  ["M9", 26.36, 25.0], ["M9", 26.36, 75.0], ["M9", 26.36, 125.0], ["M9", 26.36, 175.0], ["M9", 26.36, 225.0], ["M9", 26.36, 275.0], ["M9", 26.36, 325.0], ["M9", 26.36, 375.0],
+  ["M9", 126.36, 25.0], ["M9", 126.36, 75.0], ["M9", 126.36, 125.0], ["M9", 126.36, 175.0], ["M9", 126.36, 225.0], ["M9", 126.36, 275.0], ["M9", 126.36, 325.0], ["M9", 126.36, 375.0],
+  ["M9", 226.36, 25.0], ["M9", 226.36, 75.0], ["M9", 226.36, 125.0], ["M9", 226.36, 175.0], ["M9", 226.36, 225.0], ["M9", 226.36, 275.0], ["M9", 226.36, 325.0], ["M9", 226.36, 375.0],
+  ["M9", 326.36, 25.0], ["M9", 326.36, 75.0], ["M9", 326.36, 125.0], ["M9", 326.36, 175.0], ["M9", 326.36, 225.0], ["M9", 326.36, 275.0], ["M9", 326.36, 325.0], ["M9", 326.36, 375.0],
+  ["M9", 426.36, 25.0], ["M9", 426.36, 75.0], ["M9", 426.36, 125.0], ["M9", 426.36, 175.0], ["M9", 426.36, 225.0], ["M9", 426.36, 275.0], ["M9", 426.36, 325.0], ["M9", 426.36, 375.0],
+  ["M9", 526.36, 25.0], ["M9", 526.36, 75.0], ["M9", 526.36, 125.0], ["M9", 526.36, 175.0], ["M9", 526.36, 225.0], ["M9", 526.36, 275.0], ["M9", 526.36, 325.0], ["M9", 526.36, 375.0],
+  ["M9", 626.36, 25.0], ["M9", 626.36, 75.0], ["M9", 626.36, 125.0], ["M9", 626.36, 175.0], ["M9", 626.36, 225.0], ["M9", 626.36, 275.0], ["M9", 626.36, 325.0], ["M9", 626.36, 375.0],
+  ["M9", 726.36, 25.0], ["M9", 726.36, 75.0], ["M9", 726.36, 125.0], ["M9", 726.36, 175.0], ["M9", 726.36, 225.0], ["M9", 726.36, 275.0], ["M9", 726.36, 325.0], ["M9", 726.36, 375.0],
+]
 
 [[inserted]]
 hold = { scan_en = 0 }
