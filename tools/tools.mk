@@ -4,6 +4,9 @@ EQCHECK := eqcheck
 # the testbench is built by the simulator's Verilator-compatible front end
 BENCH_SIMULATOR := poppy verilate
 
+# four-state simulation of the final netlists for the scan shift and reset tests; the runner fills in the braces
+SCAN_SIMULATOR := poppy sim --timescale 1ps/1ps --threads 4 --build-threads 4 --seed {seed} -f {files} --top {top}
+
 # synthesis
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
