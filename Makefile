@@ -13,7 +13,7 @@ SIGNOFF := signoff
 SIGNOFF_OUT ?= build/signoff
 LAYOUT_TARGETS ?= $(foreach level,$(LEVELS),place-$(level) final-$(level) abstract-$(level))
 
-.PHONY: all synth place layout handoff bench check early equiv signoff ci clean
+.PHONY: all synth place layout handoff bench check early equiv scan signoff ci clean
 
 all: handoff
 
@@ -67,15 +67,20 @@ early: synth
 	done; \
 	exit $$status
 
+# scan shift through every chain and a four-state reset, on the final netlists of both levels
+scan: layout
+	SCAN_SIMULATOR='$(SCAN_SIMULATOR)' python3 scripts/scan_sim.py shift
+	SCAN_SIMULATOR='$(SCAN_SIMULATOR)' python3 scripts/scan_sim.py reset
+
 # every check of the sign-off at each level, the slice first, since the top's levels check reads the slice's run
-signoff: handoff
+signoff: handoff scan
 	status=0; \
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
 	exit $$status
 
-ci: synth equiv bench check layout early
+ci: synth equiv bench check layout scan early
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level)/synth $(SIGNOFF_OUT)/$(level).check $(SIGNOFF_OUT)/$(level).early) build/ci_scratch/bench
