@@ -9,6 +9,7 @@ module src_drain (
   input  logic         fill_ready,
   input  logic         fill_buffer,
   output logic         fill_end,
+  output logic         end_buffer,
   output logic         release_valid,
   output logic [1:0]   release_context,
   output logic         read_valid,
@@ -22,6 +23,7 @@ module src_drain (
   input  logic [127:0] rule_word,
   output logic         fill_start,
   output logic         lane_buffer,
+  output logic         insert_buffer,
   output logic [7:0]   insert_valid,
   input  logic [7:0]   insert_ready,
   output logic [4:0]   insert_row,
@@ -38,54 +40,75 @@ module src_drain (
   logic        active;
   logic        reads_done;
   logic        released;
+  logic [3:0]  regions_left;
   logic [1:0]  region;
   logic [6:0]  entry;
   logic [6:0]  region_counts [4];
   logic [6:0]  current_count;
-  logic        region_left;
+  logic        region_last;
   logic        read_room;
   logic        issue;
-  logic        advance_region;
+  logic        last_issue;
+  logic        reads_ending;
   logic        start;
   logic        returning;
-  logic        reads_quiet;
+  logic [1:0]  context_bank;
+  logic        read_buffer;
+  logic [1:0]  return_bank;
+  logic        return_buffer;
+  logic [1:0]  fill_open;
+  logic [4:0]  in_flight [2];
+  logic        leave_drop;
+  logic        leave_insert;
 
-  logic [21:0] event_entry [EVENT_DEPTH];
+  logic [22:0] event_entry [EVENT_DEPTH];
   logic [1:0]  event_write_pointer;
   logic [1:0]  event_read_pointer;
   logic [2:0]  event_count;
-  logic [21:0] event_head;
+  logic [22:0] event_head;
 
   logic [2:0]  stage_valid;
-  logic [21:0] stage_event [3];
+  logic [22:0] stage_event [3];
   logic [1:0]  stages_busy;
   logic        keep;
 
-  logic [23:0] insert_entry [INSERT_DEPTH];
+  logic [24:0] insert_entry [INSERT_DEPTH];
   logic [2:0]  insert_write_pointer;
   logic [2:0]  insert_read_pointer;
   logic [3:0]  insert_fifo_count;
-  logic [23:0] insert_head;
+  logic [24:0] insert_head;
   logic        insert_push;
   logic        insert_pop;
   logic        insert_taken;
-  logic [23:0] insert_out;
+  logic [24:0] insert_out;
 
   // drain of one closed context
-  assign start = !active && close_valid && fill_ready;
+  // the next one starts with the last bank read of this one, while the last events of this one still go to the lanes
+  assign reads_ending = reads_done || last_issue;
+  assign start = (!active || reads_ending) && close_valid && fill_ready;
   assign close_pop = start;
 
+  // empty regions are skipped, and the next region follows the last read of a region without a gap
+  always_comb begin
+    region = 2'd0;
+    for (int r = 3; r >= 0; r--) begin
+      if (regions_left[r]) begin
+        region = 2'(r);
+      end
+    end
+  end
+
   assign current_count = region_counts[region];
-  assign region_left = (entry != current_count);
+  assign region_last = (entry == (current_count - 7'd1));
+  assign reads_done = (regions_left == '0);
   assign read_room = (event_count + 3'(read_valid) + 3'(returning)) < 3'(EVENT_DEPTH);
-  assign issue = active && !reads_done && region_left && read_room;
-  assign advance_region = active && !reads_done && !region_left;
-  assign reads_quiet = reads_done && !read_valid && !returning;
+  assign issue = active && !reads_done && read_room;
+  assign last_issue = issue && region_last && ((regions_left & ~(4'd1 << region)) == '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
-      reads_done <= 1'b0;
+      regions_left <= '0;
       released <= 1'b0;
       fill_start <= 1'b0;
       read_valid <= 1'b0;
@@ -96,16 +119,18 @@ module src_drain (
       returning <= read_valid;
       if (start) begin
         active <= 1'b1;
-        reads_done <= 1'b0;
+        for (int r = 0; r < 4; r++) begin
+          regions_left[r] <= (close_counts[r*7 +: 7] != 7'd0);
+        end
         released <= close_orphan;
       end else begin
-        if (advance_region && (region == 2'd3)) begin
-          reads_done <= 1'b1;
+        if (issue && region_last) begin
+          regions_left[region] <= 1'b0;
         end
         if (release_valid) begin
           released <= 1'b1;
         end
-        if (fill_end) begin
+        if (reads_ending) begin
           active <= 1'b0;
         end
       end
@@ -114,15 +139,13 @@ module src_drain (
 
   always_ff @(posedge clk) begin
     if (start) begin
-      region <= 2'd0;
       entry <= 7'd0;
-      read_bank <= close_context;
+      context_bank <= close_context;
       lane_buffer <= fill_buffer;
       for (int r = 0; r < 4; r++) begin
         region_counts[r] <= close_counts[r*7 +: 7];
       end
-    end else if (advance_region) begin
-      region <= region + 2'd1;
+    end else if (issue && region_last) begin
       entry <= 7'd0;
     end else if (issue) begin
       entry <= entry + 7'd1;
@@ -132,15 +155,56 @@ module src_drain (
   always_ff @(posedge clk) begin
     if (issue) begin
       read_address <= {region, entry[5:0]};
+      read_bank <= context_bank;
+      read_buffer <= lane_buffer;
+    end
+    if (read_valid) begin
+      return_bank <= read_bank;
+      return_buffer <= read_buffer;
     end
   end
 
-  // the bank is free for its next packet once its last word has come back
-  assign release_valid = active && reads_quiet && !released;
-  assign release_context = read_bank;
+  // the bank is released as its last read is issued, because a new packet can reach it only after the credit has gone
+  // round the top
+  assign release_valid = active && reads_ending && !released;
+  assign release_context = context_bank;
 
-  assign fill_end = active && reads_quiet && released && (event_count == '0) && (stage_valid == '0)
-                 && (insert_fifo_count == '0) && (insert_valid == '0);
+  // events of each buffer on the way to the lanes, because two fills can overlap
+  assign leave_drop = stage_valid[2] && !keep;
+  assign leave_insert = insert_taken;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_flight[0] <= '0;
+      in_flight[1] <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        in_flight[b] <= in_flight[b] + 5'(issue && (lane_buffer == 1'(b)))
+                      - 5'(leave_drop && (stage_event[2][22] == 1'(b)))
+                      - 5'(leave_insert && (insert_out[24] == 1'(b)));
+      end
+    end
+  end
+
+  assign fill_end = fill_open[end_buffer] && !(active && (lane_buffer == end_buffer)) && (in_flight[end_buffer] == '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_open <= '0;
+      end_buffer <= 1'b0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (start && (fill_buffer == 1'(b))) begin
+          fill_open[b] <= 1'b1;
+        end else if (fill_end && (end_buffer == 1'(b))) begin
+          fill_open[b] <= 1'b0;
+        end
+      end
+      if (fill_end) begin
+        end_buffer <= !end_buffer;
+      end
+    end
+  end
 
   // bank words
   always_ff @(posedge clk) begin
@@ -161,7 +225,7 @@ module src_drain (
 
   always_ff @(posedge clk) begin
     if (returning) begin
-      event_entry[event_write_pointer] <= bank_read_data[read_bank*64 +: 22];
+      event_entry[event_write_pointer] <= {return_buffer, bank_read_data[return_bank*64 +: 22]};
     end
   end
 
@@ -213,8 +277,8 @@ module src_drain (
 
   always_ff @(posedge clk) begin
     if (insert_push) begin
-      insert_entry[insert_write_pointer] <= {stage_event[2][16:14], stage_event[2][21:17], stage_event[2][13:0],
-                                             rule_word[1:0]};
+      insert_entry[insert_write_pointer] <= {stage_event[2][22], stage_event[2][16:14], stage_event[2][21:17],
+                                             stage_event[2][13:0], rule_word[1:0]};
     end
   end
 
@@ -239,7 +303,9 @@ module src_drain (
   assign insert_offset = insert_out[13:2];
   assign insert_count = insert_out[1:0];
 
-  assign idle = !active;
+  assign insert_buffer = insert_out[24];
+
+  assign idle = !active && (fill_open == '0);
 
   assert property (@(posedge clk) disable iff (!rst_n) stage_valid[2] == rule_valid);
 

@@ -13,6 +13,8 @@ module src_lane #(
   input  logic [1:0]   insert_count,
   input  logic         fill_start,
   input  logic         fill_buffer,
+  input  logic         fill_end,
+  input  logic         filled_buffer,
   input  logic         solve_start,
   input  logic         solve_buffer,
   output logic         solve_busy,
@@ -49,13 +51,16 @@ module src_lane #(
     ROW_LOAD,
     ROW_BOUND,
     ROW_START,
-    ROW_SEARCH,
-    ROW_END
+    ROW_SEARCH
   } row_state_t;
 
   localparam logic [1:0] KIND_START = 2'd0;
   localparam logic [1:0] KIND_CHAIN = 2'd1;
   localparam logic [1:0] KIND_END = 2'd2;
+  localparam int RECORD_POINTER_BITS = 3;
+  localparam int RECORD_DEPTH = 2 ** RECORD_POINTER_BITS;
+  localparam int FIELD_POINTER_BITS = 2;
+  localparam int FIELD_DEPTH = 2 ** FIELD_POINTER_BITS;
 
   logic         sram_ce;
   logic         sram_we;
@@ -76,6 +81,14 @@ module src_lane #(
   logic [53:0]  rule_fields;
   logic         rule_clk;
   logic [4:0]   next_row;
+  logic         rule_ahead;
+  logic         rule_stale;
+  logic         ahead_armed;
+  logic         ahead_buffer;
+  logic [31:0]  ahead_touched;
+  logic [4:0]   ahead_row;
+  logic [4:0]   start_row;
+  logic         ahead_match;
 
   row_state_t   row_state;
   logic [1:0]   bound_group;
@@ -91,18 +104,24 @@ module src_lane #(
   logic         row_done;
   logic         row_overflow;
 
-  logic [1:0]   entry_kind [2];
-  logic [4:0]   entry_row [2];
-  logic         entry_overflow [2];
-  logic [11:0]  entry_offset [2];
-  logic         write_pointer;
-  logic         read_pointer;
-  logic [1:0]   fifo_count;
+  logic [1:0]   entry_kind [RECORD_DEPTH];
+  logic [4:0]   entry_row [RECORD_DEPTH];
+  logic         entry_overflow [RECORD_DEPTH];
+  logic [11:0]  entry_offset [RECORD_DEPTH];
+  logic [53:0]  field_entry [FIELD_DEPTH];
+  logic [FIELD_POINTER_BITS-1:0] field_write_pointer;
+  logic [FIELD_POINTER_BITS-1:0] field_read_pointer;
+  logic [FIELD_POINTER_BITS:0]   field_count;
+  logic         field_full;
+  logic         field_pop;
+  logic [RECORD_POINTER_BITS-1:0] write_pointer;
+  logic [RECORD_POINTER_BITS-1:0] read_pointer;
+  logic [RECORD_POINTER_BITS:0]   fifo_count;
+  logic         fifo_full;
   logic         push_start;
   logic         push_end;
   logic         push;
   logic         pop;
-  logic         start_pending;
 
   sram_64x256 u_sram (
     .clk(clk),
@@ -135,6 +154,8 @@ module src_lane #(
     .fill_buffer(fill_buffer),
     .start_buffer(solve_buffer),
     .start_touched(start_touched),
+    .peek_buffer(ahead_buffer),
+    .peek_touched(ahead_touched),
     .solve_read_request(solve_read_request),
     .solve_read_addr({solve_buffer_held, rule_row}),
     .solve_settled(solve_settled),
@@ -158,37 +179,64 @@ module src_lane #(
       busy <= 1'b1;
       solve_buffer_held <= solve_buffer;
       solve_touched <= start_touched;
-    end else if (busy && (pending == '0) && (rule_state == RULE_IDLE) && (row_state == ROW_IDLE) && (fifo_count == 2'd0)) begin
+    end else if (busy && (pending == '0) && ((rule_state == RULE_IDLE) || rule_ahead) && (row_state == ROW_IDLE)) begin
       busy <= 1'b0;
     end
   end
 
   always_comb begin
     next_row = '0;
+    ahead_row = '0;
+    start_row = '0;
     for (int r = 31; r >= 0; r--) begin
       if (pending[r]) begin
         next_row = 5'(r);
       end
+      if (ahead_touched[r]) begin
+        ahead_row = 5'(r);
+      end
+      if (start_touched[r]) begin
+        start_row = 5'(r);
+      end
     end
   end
+
+  // once a buffer is filled, an idle rule word fetches the first row of the next solve early. The start keeps the word
+  // only if that row is still the first one, and a word still on its way is dropped when it arrives.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ahead_armed <= 1'b0;
+    end else if (fill_end) begin
+      ahead_armed <= 1'b1;
+    end else if (solve_start) begin
+      ahead_armed <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_end) begin
+      ahead_buffer <= filled_buffer;
+    end
+  end
+
+  assign ahead_match = rule_ahead && !rule_stale && (start_touched != '0) && (rule_row == start_row);
 
   // rule word of the next touched row
   assign rule_request = (rule_state == RULE_ASK);
   assign rule_index = {rule_row, 3'(LANE)};
   assign rule_capture = rule_valid && ((rule_state == RULE_WAIT) || ((rule_state == RULE_ASK) && rule_grant));
 
-  // the word stays until the bounds are set and its row start record has left
+  // the word stays until the bounds are set and its fields have gone into the row start record
   assign rule_free = (rule_state == RULE_IDLE)
                   || ((rule_state == RULE_USED) && (row_state != ROW_LOAD) && (row_state != ROW_BOUND)
-                      && (row_state != ROW_START) && !start_pending);
+                      && (row_state != ROW_START));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rule_state <= RULE_IDLE;
+      rule_ahead <= 1'b0;
+      rule_stale <= 1'b0;
       pending <= '0;
-    end else if (solve_start) begin
-      rule_state <= RULE_IDLE;
-      pending <= start_touched;
     end else begin
       case (rule_state)
         RULE_ASK: begin
@@ -209,20 +257,45 @@ module src_lane #(
           end
         end
         default: begin
-          if (rule_free && busy && (pending != '0)) begin
+          if (solve_start) begin
+            rule_state <= RULE_IDLE;
+          end else if (rule_free && busy && (pending != '0)) begin
             rule_state <= RULE_ASK;
             pending[next_row] <= 1'b0;
+          end else if (rule_free && ahead_armed && (ahead_touched != '0)) begin
+            rule_state <= RULE_ASK;
+            rule_ahead <= 1'b1;
           end else if (rule_free) begin
             rule_state <= RULE_IDLE;
           end
         end
       endcase
+
+      // a word fetched ahead is kept, dropped now, or dropped when it arrives
+      if (solve_start) begin
+        pending <= start_touched;
+        if (ahead_match) begin
+          rule_ahead <= 1'b0;
+          pending[rule_row] <= 1'b0;
+        end else if (rule_ahead && ((rule_state == RULE_HELD) || rule_capture)) begin
+          rule_state <= RULE_IDLE;
+          rule_ahead <= 1'b0;
+        end else if (rule_ahead) begin
+          rule_stale <= 1'b1;
+        end
+      end else if (rule_stale && rule_capture) begin
+        rule_state <= RULE_IDLE;
+        rule_ahead <= 1'b0;
+        rule_stale <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rule_free) begin
+    if (rule_free && busy && (pending != '0)) begin
       rule_row <= next_row;
+    end else if (rule_free) begin
+      rule_row <= ahead_row;
     end
   end
 
@@ -238,8 +311,9 @@ module src_lane #(
     rule_fields <= rule_word[127:74];
   end
 
-  // row sequence: read, load, bounds, row start, search, row end
-  assign solve_read_request = (row_state == ROW_IDLE) && (rule_state == RULE_HELD) && solve_settled;
+  // row sequence: read, load, bounds with the row start record in the last one, search with the row end record in
+  // the last check
+  assign solve_read_request = (row_state == ROW_IDLE) && (rule_state == RULE_HELD) && !rule_ahead && solve_settled;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -255,7 +329,9 @@ module src_lane #(
           row_state <= ROW_BOUND;
         end
         ROW_BOUND: begin
-          if (bound_group == 2'd3) begin
+          if (push_start) begin
+            row_state <= ROW_SEARCH;
+          end else if (bound_group == 2'd3) begin
             row_state <= ROW_START;
           end
         end
@@ -264,13 +340,8 @@ module src_lane #(
             row_state <= ROW_SEARCH;
           end
         end
-        ROW_SEARCH: begin
-          if (row_done) begin
-            row_state <= ROW_END;
-          end
-        end
         default: begin
-          if (push_end) begin
+          if (row_done) begin
             row_state <= ROW_IDLE;
           end
         end
@@ -309,65 +380,107 @@ module src_lane #(
   );
 
   // records
-  assign push_start = (row_state == ROW_START) && (fifo_count != 2'd2);
-  assign push_end = (row_state == ROW_END) && (fifo_count != 2'd2);
+  assign fifo_full = (fifo_count == (RECORD_POINTER_BITS + 1)'(RECORD_DEPTH));
+  assign field_full = (field_count == (FIELD_POINTER_BITS + 1)'(FIELD_DEPTH));
+  assign push_start = ((row_state == ROW_START) || ((row_state == ROW_BOUND) && (bound_group == 2'd3))) && !fifo_full
+                   && !field_full;
+  assign push_end = row_done;
   assign push = push_start || push_end || chain_valid;
   assign pop = record_valid && record_ready;
   assign step = (row_state == ROW_SEARCH) && room;
 
-  // a check may complete a chain, so it runs only with a free entry counted as if the last check took one
+  // a check may complete a chain or end the row, so it runs only with a free entry counted as if the last check
+  // took one
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       room <= 1'b0;
     end else begin
-      room <= (3'(fifo_count) + 3'(push_start || push_end || step) - 3'(pop)) <= 3'd1;
+      room <= ((RECORD_POINTER_BITS + 2)'(fifo_count) + (RECORD_POINTER_BITS + 2)'(push_start || step)
+               - (RECORD_POINTER_BITS + 2)'(pop)) < (RECORD_POINTER_BITS + 2)'(RECORD_DEPTH);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fifo_count <= '0;
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
-      start_pending <= 1'b0;
+      write_pointer <= '0;
+      read_pointer <= '0;
     end else begin
-      fifo_count <= fifo_count + 2'(push) - 2'(pop);
+      fifo_count <= fifo_count + (RECORD_POINTER_BITS + 1)'(push) - (RECORD_POINTER_BITS + 1)'(pop);
       if (push) begin
-        write_pointer <= !write_pointer;
+        write_pointer <= write_pointer + 1'b1;
       end
       if (pop) begin
-        read_pointer <= !read_pointer;
-      end
-      if (push_start) begin
-        start_pending <= 1'b1;
-      end else if (pop && (record_kind == KIND_START)) begin
-        start_pending <= 1'b0;
+        read_pointer <= read_pointer + 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      entry_row[write_pointer] <= solve_row;
-      entry_overflow[write_pointer] <= row_overflow;
-      entry_offset[write_pointer] <= chain_offset;
+    if (!rst_n) begin
+      field_count <= '0;
+      field_write_pointer <= '0;
+      field_read_pointer <= '0;
+    end else begin
+      field_count <= field_count + (FIELD_POINTER_BITS + 1)'(push_start) - (FIELD_POINTER_BITS + 1)'(field_pop);
       if (push_start) begin
-        entry_kind[write_pointer] <= KIND_START;
-      end else if (push_end) begin
-        entry_kind[write_pointer] <= KIND_END;
-      end else begin
-        entry_kind[write_pointer] <= KIND_CHAIN;
+        field_write_pointer <= field_write_pointer + 1'b1;
+      end
+      if (field_pop) begin
+        field_read_pointer <= field_read_pointer + 1'b1;
       end
     end
   end
 
-  assign record_valid = (fifo_count != 2'd0);
+  for (genvar e = 0; e < RECORD_DEPTH; e++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(push && (write_pointer == RECORD_POINTER_BITS'(e))),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_row[e] <= solve_row;
+      entry_overflow[e] <= row_overflow;
+      entry_offset[e] <= chain_offset;
+      if (push_start) begin
+        entry_kind[e] <= KIND_START;
+      end else if (push_end) begin
+        entry_kind[e] <= KIND_END;
+      end else begin
+        entry_kind[e] <= KIND_CHAIN;
+      end
+    end
+  end
+
+  // the rule fields of row start records wait beside the records, so the rule word can be replaced meanwhile
+  for (genvar e = 0; e < FIELD_DEPTH; e++) begin : g_field
+    logic field_clk;
+
+    clock_gate u_field_gate (
+      .clk(clk),
+      .enable(push_start && (field_write_pointer == FIELD_POINTER_BITS'(e))),
+      .test_enable(test_enable),
+      .gated_clk(field_clk)
+    );
+
+    always_ff @(posedge field_clk) begin
+      field_entry[e] <= rule_fields;
+    end
+  end
+
+  assign field_pop = pop && (record_kind == KIND_START);
+
+  assign record_valid = (fifo_count != '0);
   assign record_kind = entry_kind[read_pointer];
   assign record_row = entry_row[read_pointer];
 
   always_comb begin
     case (record_kind)
-      KIND_START: record_payload = {entry_overflow[read_pointer], rule_fields};
+      KIND_START: record_payload = {entry_overflow[read_pointer], field_entry[field_read_pointer]};
       KIND_CHAIN: record_payload = {43'd0, entry_offset[read_pointer]};
       default: record_payload = {54'd0, entry_overflow[read_pointer]};
     endcase

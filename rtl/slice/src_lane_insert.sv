@@ -13,6 +13,8 @@ module src_lane_insert (
   input  logic         fill_buffer,
   input  logic         start_buffer,
   output logic [31:0]  start_touched,
+  input  logic         peek_buffer,
+  output logic [31:0]  peek_touched,
   input  logic         solve_read_request,
   input  logic [5:0]   solve_read_addr,
   output logic         solve_settled,
@@ -138,6 +140,10 @@ module src_lane_insert (
     start_touched = touched[start_buffer];
     if (lookup_valid && (lookup_buffer == start_buffer)) begin
       start_touched[lookup_row] = 1'b1;
+    end
+    peek_touched = touched[peek_buffer];
+    if (lookup_valid && (lookup_buffer == peek_buffer)) begin
+      peek_touched[lookup_row] = 1'b1;
     end
   end
 

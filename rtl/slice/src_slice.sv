@@ -69,8 +69,10 @@ module src_slice (
   logic         fill_ready;
   logic         fill_buffer;
   logic         fill_end;
+  logic         filled_buffer;
   logic         fill_start;
   logic         lane_buffer;
+  logic         insert_buffer;
   logic [7:0]   insert_valid;
   logic [7:0]   insert_ready;
   logic [4:0]   insert_row;
@@ -268,6 +270,7 @@ module src_slice (
     .fill_ready(fill_ready),
     .fill_buffer(fill_buffer),
     .fill_end(fill_end),
+    .end_buffer(filled_buffer),
     .release_valid(release_valid),
     .release_context(release_context),
     .read_valid(bank_read),
@@ -281,6 +284,7 @@ module src_slice (
     .rule_word(rule_word),
     .fill_start(fill_start),
     .lane_buffer(lane_buffer),
+    .insert_buffer(insert_buffer),
     .insert_valid(insert_valid),
     .insert_ready(insert_ready),
     .insert_row(insert_row),
@@ -354,13 +358,15 @@ module src_slice (
       .test_enable(scan_en),
       .insert_valid(insert_valid[lane]),
       .insert_ready(insert_ready[lane]),
-      .insert_buffer(lane_buffer),
+      .insert_buffer(insert_buffer),
       .insert_row(insert_row),
       .insert_content(insert_content),
       .insert_offset(insert_offset),
       .insert_count(insert_count),
       .fill_start(fill_start),
       .fill_buffer(lane_buffer),
+      .fill_end(fill_end),
+      .filled_buffer(filled_buffer),
       .solve_start(solve_start),
       .solve_buffer(solve_buffer),
       .solve_busy(solve_busy[lane]),

@@ -50,6 +50,7 @@ module src_solve_control (
   assign solve_finished = (buffer_state[solving] == BUFFER_SOLVING) && lanes_idle && !holdoff;
 
   // buffers are filled and solved in turn, which keeps the close order
+  // two fills can overlap, and they end in the order they began
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_state[0] <= BUFFER_FREE;
@@ -67,11 +68,11 @@ module src_solve_control (
       packet_valid <= solve_go;
       if (fill_begin) begin
         buffer_state[fill_buffer] <= BUFFER_FILLING;
-        filling <= fill_buffer;
         fill_buffer <= !fill_buffer;
       end
       if (fill_end) begin
         buffer_state[filling] <= BUFFER_FILLED;
+        filling <= !filling;
       end
       if (solve_finished) begin
         buffer_state[solving] <= BUFFER_FREE;
