@@ -1,13 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. They worked concrete
-cases through it and reported the faults that they could show. R1 to R13 come from that round, and S1 to S4 from a
-second reading of the plan. The changes that followed (packet contexts reserved by the packet writer, the base taken from
-the writer, the window release one packet late and the new search rule) went through the same kind of review, and its
-faults are T1 to T12. Every row was accepted and fixed in the plan or the interface specification, except where the row
-says why not, and no requirement was eased. The last column names the bench run that covers the case. Runs are named by
-their ``+test=`` plusarg in the top-level testbench.
+Each row is a failing case found in the plan, with its severity, the fix and the bench run that covers it. R1 to R13
+come from the review of the plan before design work, S1 to S4 from a second reading of the plan, and T1 to T12 from a
+review of the changes that followed (packet contexts reserved by the packet writer, the base taken from the writer, the
+window release one packet late and the new search rule). U1 was found by the sustained run. Every row was fixed in the
+plan, the interface specification or the RTL, except where the row says why not, and no requirement was eased. Runs are
+named by their ``+test=`` plusarg in the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -198,3 +197,12 @@ their ``+test=`` plusarg in the top-level testbench.
      - low
      - The outlines are recomputed, and the ones in use are set from the measured areas.
      - the floorplan check script
+   * - U1
+     - With a rule base spread over all eight lanes, a slice solved one packet in 55 to 63 cycles, because the lanes
+       waited for the rule-ordered merge and for the rule store, so all four contexts stayed busy, first beats waited
+       and the sustained run measured 842.5 events per 1000 cycles and 180.6 Gbit/s.
+     - high
+     - Deeper record queues in the lanes, the next fill and its first rule word taken during a solve, empty quarters
+       skipped and the bank freed at its last read. About 30 cycles a packet remain; the event rate is still short
+       when one slice drains a long packet while its other contexts wait.
+     - ``sustained``

@@ -78,8 +78,8 @@ Packet contexts and windows
 
 Each slice has four packet contexts, one reorder bank each. The packet writer accepts a first beat only while every slice
 has a free context, and takes the context of the flow's slice when the start is resolved. The slice opens the context at
-whichever comes first of the first beat on ``win_`` and the first event on ``dist_``, and frees it when the bank has been
-drained, with a ``dist_credit`` pulse. The first beat is accepted before the flow table is read, so the writer cannot yet
+whichever comes first of the first beat on ``win_`` and the first event on ``dist_``, and frees it when the last read of
+its bank has been issued, with a ``dist_credit`` pulse. The first beat is accepted before the flow table is read, so the writer cannot yet
 tell which slice the packet needs, and it asks every slice for a free context. This costs throughput only while one slice
 holds all four of its contexts. The writer also accepts a first beat only while fewer than 47 packets wait in the ticket
 queue, which is 64 deep, because done records held in the alert buffers keep their tickets while ``alert_ready`` is 0.
@@ -135,13 +135,15 @@ Units
      - one bank per context in four 64-entry regions by offset bits 11:10
      - 4 x ``sram_256x64``
    * - drain and dispatch
-     - drains a closed context in quarter order, reads each event's rule, sends it to its lane
+     - drains a closed context in quarter order, skipping empty quarters, reads each event's rule, sends it to its lane;
+       the next packet's drain starts with the last bank read of the one before
      -
    * - rule store
      - 256 rules of 128 bits, one arbiter for the ring, the dispatch and the lanes
      - 2 x ``sram_256x64``
    * - solver lanes, 8
-     - sorted candidate rows and the depth-first search, one chain-element check per cycle
+     - sorted candidate rows and the depth-first search, one chain-element check per cycle, a queue of 8 records and
+       4 row starts toward the merge
      - 1 x ``sram_64x256`` each
    * - hit output
      - merge of the lanes' records in rule order, byte test, records to the merger, window release
@@ -163,6 +165,14 @@ are computed when the row is loaded, so the loop holds sixteen pairs of 13-bit c
 content masks, a 16-way first-hit select and a 12-bit one-hot mux back into the anchor. A check either advances, reports a
 chain and marks its last candidate dead, or marks the anchor dead and backs up. Each slot is advanced into at most once
 and marked dead at most once, so a row of 16 slots takes at most 48 checks, starts included.
+
+A slice takes a new packet only when one of its four contexts is free, and a context is held until its packet has been
+drained into the lanes. With a rule base spread over all lanes, a packet of the sustained workload touches about seven
+rules in four to five lanes. Each lane therefore queues 8 records and 4 row starts, so that it searches ahead of the
+merge, which takes records in rule order, and the next packet's fill and the rule word of its first row are taken while
+the current packet is solved. The solve then takes about 30 cycles a packet, where the sustained mix at one event a
+cycle brings each slice a packet about every 56 cycles. Where one slice drains a packet of about 50 events while its other
+contexts wait, first beats still wait and the event stream can run dry for a few cycles.
 
 Sizes
 -----
