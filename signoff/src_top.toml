@@ -115,9 +115,15 @@ sources.VSS = [
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched by location after global placement, with a lockup latch at each slice boundary"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+to = ["u_slice*"]
+reason = "each slice takes both raw resets and releases them through its own reset_sync, which the slice's own run checks"
 
 [[crossing]]
 scheme = "reset"
@@ -140,3 +146,18 @@ reason = "the toggles of the ring handshake each enter a two-flop synchronizer"
 scheme = "qualified"
 from = ["u_ring_stop.address", "u_ring_stop.write", "u_ring_stop.data", "u_ring_stop.u_core_end.read_data_hold"]
 reason = "request and read words of the ring stop are held until the other side has seen the toggle"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch ahead of each slice on every scan chain holds the bit through the high phase across the slice's clock skew"
+
+[[allow]]
+what = "constant_output"
+names = ["alert_data[48]", "alert_data[49]", "alert_data[50]", "alert_data[51]", "alert_data[52]", "alert_data[53]", "alert_data[54]", "alert_data[55]", "alert_data[56]", "alert_data[57]", "alert_data[58]", "alert_data[59]", "alert_data[60]", "alert_data[61]", "alert_data[62]", "alert_data[63]"]
+reason = "alert_data[63:48] are reserved and driven at 0"
+
+[[allow]]
+what = "unread_input"
+names = ["evt_data[43]", "evt_data[44]", "evt_data[45]", "evt_data[46]", "evt_data[47]", "evt_data[48]", "evt_data[49]", "evt_data[50]", "evt_data[51]", "evt_data[52]", "evt_data[53]", "evt_data[54]", "evt_data[55]", "evt_data[56]", "evt_data[57]", "evt_data[58]", "evt_data[59]", "evt_data[60]", "evt_data[61]", "evt_data[62]", "evt_data[63]"]
+reason = "evt_data[63:43] are reserved and ignored"

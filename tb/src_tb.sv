@@ -35,8 +35,8 @@ module src_tb;
   logic core_strobe = 0;
   logic ring_clk = 0;
   logic ring_strobe = 0;
-  logic core_rst_n = 0;
-  logic ring_rst_n = 0;
+  logic core_rst_n = 1;
+  logic ring_rst_n = 1;
 
   logic         evt_valid;
   logic         evt_ready;
@@ -55,6 +55,13 @@ module src_tb;
   logic         ring_out_valid;
   logic [15:0]  ring_out_data;
   logic [15:0]  scan_out;
+
+  // both resets fall just after time 0, so that the reset flops see an edge whatever state they start in
+  initial begin
+    #1;
+    core_rst_n = 0;
+    ring_rst_n = 0;
+  end
 
   src_top dut (
     .core_clk       (core_clk),
