@@ -442,18 +442,29 @@ module src_lane #(
       .gated_clk(entry_clk)
     );
 
+    logic [4:0]  row;
+    logic        overflow;
+    logic [11:0] offset;
+    logic [1:0]  kind;
+
+    // each entry is a register of its own, on its own gated clock
     always_ff @(posedge entry_clk) begin
-      entry_row[e] <= solve_row;
-      entry_overflow[e] <= row_overflow;
-      entry_offset[e] <= chain_offset;
+      row <= solve_row;
+      overflow <= row_overflow;
+      offset <= chain_offset;
       if (push_start) begin
-        entry_kind[e] <= KIND_START;
+        kind <= KIND_START;
       end else if (push_end) begin
-        entry_kind[e] <= KIND_END;
+        kind <= KIND_END;
       end else begin
-        entry_kind[e] <= KIND_CHAIN;
+        kind <= KIND_CHAIN;
       end
     end
+
+    assign entry_row[e] = row;
+    assign entry_overflow[e] = overflow;
+    assign entry_offset[e] = offset;
+    assign entry_kind[e] = kind;
   end
 
   // the rule fields of row start records wait beside the records, so the rule word can be replaced meanwhile
@@ -467,9 +478,13 @@ module src_lane #(
       .gated_clk(field_clk)
     );
 
+    logic [53:0] fields;
+
     always_ff @(posedge field_clk) begin
-      field_entry[e] <= rule_fields;
+      fields <= rule_fields;
     end
+
+    assign field_entry[e] = fields;
   end
 
   assign field_pop = pop && (record_kind == KIND_START);
