@@ -383,8 +383,10 @@ The ring carries 16-bit flits on ``ring_clk``. It runs from ``ring_in`` through 
 A stop that receives a request with hop 0 takes it and, once the access is done, sends the response in its place. It
 passes every other request with the hop decreased by 1, and every response unchanged. A request that reaches a stop which
 is still busy with another request is passed on as a request with its hop decreased by 1, so that no later stop takes it,
-and it comes out of ``ring_out`` as a request. The ring master therefore sends one request at a time. A request that meets a core reset at any time, or that arrives while the core is in reset, is answered
-with an error. A request with a hop over 4 comes out of ``ring_out`` with its hop decreased by 5. A stop sends its
+and it comes out of ``ring_out`` as a request. The ring master therefore has at most one request in flight to each
+stop. Requests to different stops may be in flight together, since a stop passes requests for later stops while it
+is busy. A request that meets a core reset at any time, or that arrives while the core is in reset, is answered with
+an error. A request with a hop over 4 comes out of ``ring_out`` with its hop decreased by 5. A stop sends its
 response in a gap between messages, and holds a message that arrives meanwhile for up to four cycles.
 
 Registers of src_top

@@ -179,6 +179,25 @@ module src_driver_ring
                      data, show(response)));
   endtask
 
+  // a write that shares the ring with requests to other stops, at most one at each stop
+  task automatic write_beside(int hop, int address, logic [31:0] data);
+    bit found;
+    int tag;
+    ring_message_t response;
+    tag = take_tag();
+    post(hop, OP_WRITE, tag, address, data);
+    await(tag, timeout, found, response);
+    if (!found) begin
+      fail($sformatf("no response to a write of hop %0d address %h beside other requests", hop,
+                     address));
+      return;
+    end
+    if (response.flit[0][15:8] != 8'(OP_WRITE_DONE) || response.flit[1] != 16'(address) ||
+        {response.flit[2], response.flit[3]} != data)
+      fail($sformatf("write of hop %0d address %h data %h beside other requests answered with %s",
+                     hop, address, data, show(response)));
+  endtask
+
   task automatic check(int hop, int address, logic [31:0] wanted, logic [31:0] mask, string name);
     logic [31:0] value;
     read(hop, address, value);

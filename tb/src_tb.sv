@@ -37,6 +37,7 @@ module src_tb;
   logic ring_strobe = 0;
   logic core_rst_n = 1;
   logic ring_rst_n = 1;
+  logic test_mode = 0;
 
   logic         evt_valid;
   logic         evt_ready;
@@ -85,7 +86,7 @@ module src_tb;
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (16'h0000),
     .scan_out       (scan_out)
   );
@@ -400,6 +401,44 @@ module src_tb;
     plan.match_list = kept;
   endfunction
 
+  // the four slices take their rules side by side, with one request in flight at each stop
+  int beside_rules[4][$];
+  logic [127:0] beside_words[4][$];
+  int beside_finished;
+
+  task automatic program_slice_beside(int slice);
+    foreach (beside_rules[slice][index])
+      for (int part = 0; part < 4; part++)
+        u_ring.write_beside(slice + 1, RULE_BASE + 4 * beside_rules[slice][index] + part,
+                            beside_words[slice][index][32 * part +: 32]);
+    beside_finished++;
+  endtask
+
+  task automatic program_slices_beside(int rule_lists[4][$], logic [127:0] word_lists[4][$]);
+    beside_rules = rule_lists;
+    beside_words = word_lists;
+    beside_finished = 0;
+    for (int slice = 0; slice < 4; slice++)
+      fork
+        automatic int hop_slice = slice;
+        program_slice_beside(hop_slice);
+      join_none
+    wait (beside_finished == 4);
+    for (int slice = 0; slice < 4; slice++)
+      foreach (rule_lists[slice][index])
+        golden.write_rule(slice, rule_lists[slice][index], word_lists[slice][index]);
+  endtask
+
+  task automatic program_rules_beside(int rule_list[$], logic [127:0] words[$]);
+    int rule_lists[4][$];
+    logic [127:0] word_lists[4][$];
+    for (int slice = 0; slice < 4; slice++) begin
+      rule_lists[slice] = rule_list;
+      word_lists[slice] = words;
+    end
+    program_slices_beside(rule_lists, word_lists);
+  endtask
+
   // a rule base like a deployed one, with as many rules in every lane on random rows and the
   // same words in every slice
   task automatic program_sustained_rules(ref int rule_list[$]);
@@ -445,11 +484,10 @@ module src_tb;
 
     distance = '{0, 0, 0};
     span = '{0, 0, 0};
-    for (int slice = 0; slice < 4; slice++) begin
-      foreach (rule_list[index])
-        program_rule(slice, rule_list[index], words[index]);
-      program_rule(slice, FILLER_RULE, make_rule(1, distance, span, 0, 0, OP_DISABLED, 0, 0));
-    end
+    rule_list.push_back(FILLER_RULE);
+    words.push_back(make_rule(1, distance, span, 0, 0, OP_DISABLED, 0, 0));
+    program_rules_beside(rule_list, words);
+    void'(rule_list.pop_back());
 
     rows = 0;
     foreach (rows_used[row])
@@ -660,9 +698,7 @@ module src_tb;
       words.push_back(make_rule(2 + (lane % 3), distance, span, source.below(6),
                                 1 + source.below(3), OP_EQUAL, source.word(), lane + 1));
     end
-    for (int slice = 0; slice < 4; slice++)
-      foreach (rule_list[index])
-        program_rule(slice, rule_list[index], words[index]);
+    program_rules_beside(rule_list, words);
     wait_ready();
     pick_flows(1, flows);
     program_pools(flows);
@@ -1145,6 +1181,22 @@ module src_tb;
     end
     u_stream.drain(60000, "traffic across ring resets");
     check_counters("after the ring resets");
+
+    // test mode takes the resets straight from the pins, past the synchronizers
+    test_mode = 1;
+    for (int hop = 0; hop < 5; hop++)
+      u_ring.check(hop, ID, (hop == 0) ? 32'h5352_0001 : 32'h5352_0002, '1, "ID in test mode");
+    reset_moment();
+    ring_rst_n = 0;
+    #(50000);
+    ring_rst_n = 1;
+    ring_cycles(RING_SETTLE);
+    for (int hop = 0; hop < 5; hop++)
+      u_ring.check(hop, ID, (hop == 0) ? 32'h5352_0001 : 32'h5352_0002, '1,
+                   "ID after a ring reset in test mode");
+    test_mode = 0;
+    u_ring.check(1, ID, 32'h5352_0002, '1, "ID after test mode");
+    $display("INFO ring reset and register access in test mode, errors %0d", errors);
   endtask
 
   task automatic run_reset_both();
@@ -1666,6 +1718,269 @@ module src_tb;
       u_stream.drain(3000, "S4 record kinds");
       $display("INFO case S4 hit, rule-incomplete and packet-incomplete records of one packet, errors %0d",
                errors);
+    end
+
+    // L1: every lane of every slice, two rows each, with crowded shares
+    begin
+      int rows[8];
+      int slice_rules[4][$];
+      logic [127:0] slice_words[4][$];
+      int lane_contents[8];
+      longint hits;
+      longint incomplete;
+      longint lost;
+      longint drops;
+      rows = '{6, 22, 3, 25, 10, 27, 14, 29};
+      lane_contents = '{1, 2, 3, 4, 2, 4, 2, 3};
+      hits = golden.hits_seen;
+      incomplete = golden.rule_records_seen;
+      lost = 0;
+      drops = 0;
+      for (int slice = 0; slice < 4; slice++) begin
+        lost -= golden.candidates_lost[slice];
+        drops -= golden.region_drops[slice];
+      end
+      for (int slice = 0; slice < 4; slice++)
+        for (int pass = 0; pass < 2; pass++)
+          for (int lane = 0; lane < 8; lane++) begin
+            int width;
+            logic [2:0] op;
+            // the links take bounds that never overlap, so a mixed-up link cannot pass a chain
+            for (int link = 0; link < 3; link++) begin
+              distance[link] = 1 + 12 * link + source.below(4);
+              span[link] = distance[link] + source.range(2, 8);
+            end
+            width = source.below(2);
+            op = (lane % 3 == 0) ? OP_NONE : (lane % 3 == 1) ? OP_ANY_BIT : OP_NOT_EQUAL;
+            slice_rules[slice].push_back(8 * rows[2 * slice + pass] + lane);
+            slice_words[slice].push_back(make_rule(lane_contents[lane], distance, span,
+                                                   source.range(0, 6), width, op,
+                                                   source.word() | 32'd1, 10 + lane));
+          end
+      program_slices_beside(slice_rules, slice_words);
+      for (int slice = 0; slice < 4; slice++) begin
+        int lane_rules[$];
+        packet_plan plans[7];
+        lane_rules = slice_rules[slice];
+        for (int index = 0; index < 6; index++) begin
+          plans[index] = new(source.range(300, 900));
+          plans[index].flow = flows[index & 1][slice][(index >> 1) & 1];
+          plans[index].fill(source);
+          for (int chain = 0; chain < 10; chain++) begin
+            int rule;
+            int first;
+            int last;
+            int end_offset;
+            rule = lane_rules[(chain < 8) ? chain : source.below(16)];
+            first = plans[index].match_list.size();
+            void'(plant_chain(plans[index], rule, golden.rules[slice][rule],
+                              source.below(plans[index].length / 2), 16, source.chance(60), source,
+                              end_offset));
+            last = plans[index].match_list.size();
+            for (int at = first; at < last; at++) begin
+              int offset;
+              offset = plans[index].match_list[at].offset + source.range(-12, 12);
+              if (source.chance(50) && offset >= 0 && offset < plans[index].length)
+                plans[index].add(rule, plans[index].match_list[at].content, offset);
+            end
+          end
+          // more candidates than the shares of two rules hold
+          for (int crowd = 0; crowd < 2; crowd++) begin
+            int rule;
+            int center;
+            rule = lane_rules[(crowd == 0) ? (index + 5) % 8 : source.below(16)];
+            center = source.below(plans[index].length - 40);
+            repeat (source.range(14, 22))
+              plans[index].add(rule, source.below(lane_contents[rule % 8]),
+                               center + source.below(40));
+          end
+          plans[index].shuffle(source);
+        end
+
+        // chains of the two rows of lane 7 side by side, in offset order, so that the lane
+        // leaves each row and comes back to it
+        for (int pair = 0; pair < 3; pair++) begin
+          int start;
+          int end_offset;
+          start = source.below(plans[5].length / 2);
+          void'(plant_chain(plans[5], lane_rules[7], golden.rules[slice][lane_rules[7]], start, 16,
+                            1, source, end_offset));
+          void'(plant_chain(plans[5], lane_rules[15], golden.rules[slice][lane_rules[15]],
+                            start + 1, 16, 1, source, end_offset));
+        end
+        plans[5].match_list.sort(match) with (match.offset);
+
+        // eight second contents of lane 6 in rising order, of which only the last two follow
+        // the first content within its bounds
+        begin
+          int low;
+          int high;
+          int base;
+          link_bounds(golden.rules[slice][lane_rules[6]], 1, low, high);
+          plans[6] = new(source.range(200, 400));
+          plans[6].flow = flows[1][slice][1];
+          plans[6].fill(source);
+          base = 20 + source.below(plans[6].length - 40);
+          plans[6].add(lane_rules[6], 0, base + 6 - low);
+          for (int step = 0; step < 8; step++)
+            plans[6].add(lane_rules[6], 1, base + step);
+        end
+
+        // a third content of lane 5 just past its link's bound, behind two earlier ones, must
+        // not complete the chain
+        begin
+          logic [127:0] word;
+          int low;
+          int high;
+          int start;
+          int second;
+          int third;
+          word = golden.rules[slice][lane_rules[5]];
+          start = plans[6].length - 100;
+          link_bounds(word, 1, low, high);
+          second = start + low;
+          link_bounds(word, 2, low, high);
+          third = second + high + 1;
+          link_bounds(word, 3, low, high);
+          plans[6].add(lane_rules[5], 0, start);
+          plans[6].add(lane_rules[5], 1, second);
+          plans[6].add(lane_rules[5], 2, start - 3);
+          plans[6].add(lane_rules[5], 2, start - 2);
+          plans[6].add(lane_rules[5], 2, third);
+          plans[6].add(lane_rules[5], 3, third + low);
+          void'(shape_test(plans[6], word, third + low, 1, source));
+        end
+
+        // the later packets meet their first events at once in the contexts left beside the held
+        // one, and the second fills its region
+        plans[0].hold_eop = 1;
+        for (int index = 1; index < 7; index++)
+          plans[index].quick_event = 1;
+        repeat (70)
+          plans[1].add(lane_rules[0], 0, source.below(plans[1].length));
+        foreach (plans[index])
+          u_stream.submit(plans[index]);
+        while (!plans[1].finished && !plans[1].beats_done)
+          @(posedge core_strobe);
+        u_stream.cycles(200);
+        u_stream.release_ends();
+        u_stream.drain(12000, $sformatf("every lane of slice %0d", slice));
+      end
+      for (int slice = 0; slice < 4; slice++) begin
+        lost += golden.candidates_lost[slice];
+        drops += golden.region_drops[slice];
+      end
+      $display("INFO case L1 every lane of every slice at rows 6 and 22, 3 and 25, 10 and 27, 14 and 29: %0d hits, %0d rule-incomplete records, %0d candidates lost, %0d region drops, errors %0d",
+               golden.hits_seen - hits, golden.rule_records_seen - incomplete, lost, drops, errors);
+    end
+
+    // J1: packets of slice 0 whose first event, in the last region, follows the first beat at
+    // once, while a held packet keeps the lowest context and stray lookups delay the starts
+    begin
+      packet_plan held;
+      longint drops;
+      drops = golden.region_drops[0];
+      held = random_packet(flows[0][0][0], 700, 0, test_rules, 3, 50, 10);
+      held.hold_eop = 1;
+      u_stream.submit(held);
+      u_stream.stray_flow = stray;
+      for (int index = 0; index < 24; index++) begin
+        packet_plan plan;
+        plan = new(3200);
+        plan.flow = (index % 3 == 0) ? flows[0][0][1] : flows[1][0][index % 3 - 1];
+        plan.fill(source);
+        plan.quick_event = 1;
+        repeat (66 + source.below(4))
+          plan.add(1, 0, 3072 + source.below(128));
+        plan.add(TEST_RULE, 0, source.below(3072));
+        u_stream.submit(plan);
+      end
+      wait (held.beats_done);
+      u_stream.cycles(400);
+      u_stream.stray_flow = -1;
+      u_stream.release_ends();
+      u_stream.drain(12000, "J1 first events beside a held packet");
+      $display("INFO case J1 24 packets of slice 0 with full last regions and first events at once beside a held packet, %0d region drops, errors %0d",
+               golden.region_drops[0] - drops, errors);
+    end
+
+    // H1: starts and ends of many even flows while stray lookups keep their SRAM busy, so the
+    // posted writes pile up and evt_ready must fall before the buffer overflows
+    begin
+      int even_flows[$];
+      bit taken[4096];
+      longint low;
+      longint begun;
+      for (int half = 0; half < 2; half++)
+        for (int slice = 0; slice < 4; slice++)
+          foreach (flows[half][slice][index])
+            taken[flows[half][slice][index]] = 1;
+      taken[RESET_FLOW] = 1;
+      taken[stray] = 1;
+      pause_level();
+      while (even_flows.size() < 24) begin
+        flow = 2 * source.below(2048);
+        if (!taken[flow]) begin
+          taken[flow] = 1;
+          program_flow(flow, 1, even_flows.size() % 4);
+          even_flows.push_back(flow);
+        end
+      end
+      resume_level();
+      low = u_stream.ready_low_cycles;
+      begun = u_stream.cycle;
+      u_stream.stray_flow = stray;
+      for (int index = 0; index < 96; index++)
+        u_stream.submit(random_packet(even_flows[index % 24], 64, index % 4, test_rules,
+                                      source.range(1, 3), 50, 10));
+      sent_out(6000);
+      if (!u_stream.idle_packets())
+        fail($sformatf("H1: packets still unsent %0d cycles into the stray lookups, evt_ready low %0d cycles",
+                       u_stream.cycle - begun, u_stream.ready_low_cycles - low));
+      $display("INFO case H1 96 packets of 24 even flows under stray lookups, evt_ready low %0d of %0d cycles, errors %0d",
+               u_stream.ready_low_cycles - low, u_stream.cycle - begun, errors);
+      u_stream.stray_flow = -1;
+      u_stream.drain(12000, "H1 posted writes of many flows");
+      foreach (even_flows[index])
+        check_flow(even_flows[index]);
+    end
+
+    // C1: with alert_ready held at 0, slice 0 must spend all 256 of its credits
+    begin
+      int credit_rules[$];
+      logic [127:0] credit_words[$];
+      logic [31:0] sent;
+      distance = '{0, 0, 0};
+      span = '{0, 0, 0};
+      for (int index = 0; index < 16; index++) begin
+        credit_rules.push_back(160 + index);
+        credit_words.push_back(make_rule(1, distance, span, 0, 0, OP_NONE, 0, 20 + index));
+      end
+      program_rules_beside(credit_rules, credit_words);
+      u_stream.alert_percent = 0;
+      for (int index = 0; index < 24; index++) begin
+        packet_plan plan;
+        plan = new(128);
+        plan.flow = flows[index & 1][0][(index >> 1) & 1];
+        plan.fill(source);
+        foreach (credit_rules[rule])
+          plan.add(credit_rules[rule], 0, source.below(128));
+        plan.shuffle(source);
+        u_stream.submit(plan);
+      end
+      slice_read(0, RECORDS, value);
+      sent = value;
+      sent_out(6000);
+      u_stream.cycles(2000);
+      slice_read(0, RECORDS, value);
+      sent = value - sent;
+      if (sent < 32'd256)
+        fail($sformatf("C1: slice 0 sent %0d records with 408 ready and alert_ready at 0, fewer than its 256 credits",
+                       sent));
+      u_stream.alert_percent = 100;
+      u_stream.drain(12000, "C1 credits");
+      $display("INFO case C1 slice 0 sent %0d records before the first alert was taken, errors %0d",
+               sent, errors);
     end
 
     // both slots of one flow held together
