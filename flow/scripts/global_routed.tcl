@@ -4,7 +4,9 @@
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+# the extracted slew on the slice's scan-enable tree came out about a fifth above the global-route estimate (355 ps
+# against the 320 ps limit with a 10% margin), so the margin is 25%
+repair_design -slew_margin 25 -cap_margin 10
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 estimate_parasitics -global_routing
