@@ -7,6 +7,7 @@ TOP_RTL := $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
 LEVELS := src_slice src_top
 
 include tools/tools.mk
+include scripts/checks.mk
 -include flow/flow.mk
 
 SIGNOFF := signoff
@@ -72,8 +73,8 @@ scan: layout
 	SCAN_SIMULATOR='$(SCAN_SIMULATOR)' python3 scripts/scan_sim.py shift
 	SCAN_SIMULATOR='$(SCAN_SIMULATOR)' python3 scripts/scan_sim.py reset
 
-# every check of the sign-off at each level, the slice first, since the top's levels check reads the slice's run
-signoff: handoff scan
+# every check of the sign-off at each level and the project's own checks, the slice first, since the top's levels check reads the slice's run
+signoff: handoff scan slvt flat
 	status=0; \
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
