@@ -1,8 +1,10 @@
 Run table
 =========
 
-One line per level and run. WNS and TNS are setup at the slow corner in mode func, hold WNS is the worst over both
-corners, all with ideal clocks at placement and in ps. Utilization counts the macros, as the floorplan check does.
+One line per level and run. WNS and TNS are setup at the slow corner in mode func and hold WNS is the worst over both
+corners, in ps, with ideal clocks up to placement and from the flow's final report with extracted parasitics for a
+routed run. Utilization counts the macros, as the floorplan check does, and is taken at placement. Overflow is the
+global router's total in tracks.
 
 .. list-table::
    :header-rows: 1
@@ -259,4 +261,48 @@ corners, all with ideal clocks at placement and in ps. Utilization counts the ma
      - 11.4
      - not routed
      - not routed
+     - 63.2%
+   * - 012
+     - 2026-12-24 02:30
+     - 05936e2 with the RTL of d4df7e7
+     - src_slice
+     - routed, GDS
+     - +68.8
+     - 0.0
+     - +8.1
+     - 855
+     - 0
+     - 66%
+   * - 012
+     - 2026-12-24 02:30
+     - as above
+     - src_top
+     - routed, GDS
+     - +64.0 at flip-flops
+     - 0.0
+     - +7.6
+     - 6
+     - 0
+     - 63%
+   * - 013
+     - 2026-12-24 04:12
+     - c556b4b with the RTL of ee366e5
+     - src_slice
+     - routed, GDS
+     - -21.4
+     - -21.4
+     - +9.8
+     - 12,669
+     - 0
+     - 64.5%
+   * - 013
+     - 2026-12-24 04:12
+     - as above
+     - src_top
+     - routed, GDS
+     - +48.4 at flip-flops
+     - 0.0
+     - +10.7
+     - 9
+     - 0
      - 63.2%
