@@ -114,10 +114,10 @@ sources.VSS = [
 ]
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flops are swapped in after the floorplan and stitched by location after global placement, with a lockup latch at each slice boundary"
+reason = "the scan flops are swapped in after the floorplan and stitched by location after global placement, with a lockup latch ahead of each slice; with scan_en at 0 a slice's scan inputs reach only unselected scan-mux inputs, so they are held at 0 in the comparison"
 
 [[crossing]]
 scheme = "other"
