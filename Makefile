@@ -78,6 +78,10 @@ signoff: handoff scan slvt flat
 	status=0; \
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
+	  for net in VDD VSS; do \
+	    python3 scripts/ir_map.py $(SIGNOFF_OUT)/$$level/ir/$$net.voltage.csv 0.7 $(SIGNOFF_OUT)/$$level/ir_$$net.png \
+	      || status=1; \
+	  done; \
 	done; \
 	exit $$status
 
