@@ -12,7 +12,7 @@ VSS against 0.8%, and its virus power 91.4 mW at TT, with the SRAMs at the requi
 
 The top passed 24 checks, among them gate-level runs, mutants (28 of 30 and 17 of 20), coverage (99.4% of lines and
 98.9% of branches), DRC, LVS, routing, clocks and slack (0 ps at the lockup latches, +10.6 ps hold). Its ``levels``
-check failed on the slice's verdict and its ``goals`` check on the event rate, which stands in ``tb/pending``. It
+check failed on the slice's verdict and its ``goals`` check on the event rate, which stands in ``signoff/pending``. It
 failed ``ir`` and could not run ``rtl`` and ``equiv``, whose configuration listed the slices' scan inputs as
 inserted ports; they are pins, and held at 0 instead (dd5f8fd) both checks passed, 6 of 6 items each, in a separate
 run on the same layout. Fed at the 50 um bump array, the top's static drop was 18.7% on VDD and 11.5% on VSS, both
