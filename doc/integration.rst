@@ -8,7 +8,8 @@ specification, and this note covers what chip integration needs beyond them.
 Views
 -----
 
-``make`` builds every view from the committed sources. Each lies in ``build/`` after the run, and none is committed.
+``make`` builds every view of both levels from the committed sources into ``build/handoff/src_top`` and
+``build/handoff/src_slice``. None is committed.
 
 .. list-table::
    :header-rows: 1
@@ -24,10 +25,11 @@ Views
        carries fast clock-to-output figures
    * - netlist
      - the final netlist with scan
-   * - SPEF, one file for each corner
-     - parasitics extracted from the routed layout
+   * - SPEF
+     - parasitics extracted from the routed layout, with one set of RC rules for the slow and the fast corner
    * - SDC
-     - the constraints of each mode, ``func`` and ``shift``
+     - the constraints of mode ``func`` as the layout used them; both modes, ``func`` and ``shift``, are in
+       ``constraints/``
 
 Clocks and resets
 -----------------
@@ -45,7 +47,8 @@ Configuration
 
 After power-up the flow table and the rule stores hold whatever the SRAMs held, so every flow entry and every rule of
 each slice must be written over the ring before traffic. A BIST run ends with these memories at 0, so they are loaded again
-after it. A core reset alone keeps them.
+after it. A core reset alone keeps them. The ring master may have one request in flight to each of the five stops at a
+time, so the four slices can be loaded side by side.
 
 Power
 -----
@@ -58,4 +61,6 @@ Test
 
 ``test_mode`` bypasses the reset synchronizers, and ``scan_en`` shifts the 16 chains. Chain 15 is on ``ring_clk``. Every
 chain of the top runs through the top's own segment and then through the same chain of u_slice0 to u_slice3, with a
-lockup latch at each boundary.
+lockup latch at each boundary. The chains of ``core_clk`` hold 4,094 to 4,099 flops and the chain of ``ring_clk`` 832,
+and some chains invert, because the kit's scan flops have only an inverted output: the scan shift test
+(``tests/scan``) gives each chain's length and inversion.
