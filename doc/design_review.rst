@@ -4,7 +4,7 @@ Design review
 Each row is a failing case found in the plan, with its severity, the fix and the bench run that covers it. R1 to R13
 come from the review of the plan before design work, S1 to S4 from a second reading of the plan, and T1 to T12 from a
 review of the changes that followed (packet contexts reserved by the packet writer, the base taken from the writer, the
-window release one packet late and the new search rule). U1 was found by the sustained run. Every row was fixed in the
+window release one packet late and the new search rule). U1 and U2 were found by the sustained run. Every row was fixed in the
 plan, the interface specification or the RTL, except where the row says why not, and no requirement was eased. Runs are
 named by their ``+test=`` plusarg in the top-level testbench.
 
@@ -206,3 +206,13 @@ named by their ``+test=`` plusarg in the top-level testbench.
        skipped and the bank freed at its last read. About 30 cycles a packet remain; the event rate is still short
        when one slice drains a long packet while its other contexts wait.
      - ``sustained``
+   * - U2
+     - At seed 1 a slice could not start draining a closed packet while the buffer that it would fill was still being
+       solved, so the packet after next waited for a whole solve across all eight lanes, the slice held all four
+       contexts for 29 cycles of the window and the sustained run measured 992.9 events per 1000 cycles.
+     - medium
+     - The next fill may begin while its buffer is being solved, and each lane holds its inserts for that buffer until
+       its own part of the solve ends. Seeds 1 to 4 then give 1000.0. Of seeds 1 to 24, 8 still give 996.6 to 999.0,
+       when one slice drains long packets back to back at one event a cycle. Only a two-wide drain or more contexts
+       would remove that, and neither is in the plan.
+     - ``sustained``, ``random``

@@ -156,7 +156,9 @@ Lane solve
 ~~~~~~~~~~
 
 Rule ``r`` belongs to lane ``r mod 8``, row ``r div 8`` of the buffer. A buffer holds 32 rows, so one lane's
-``sram_64x256`` holds two buffers, one filling while the other is solved. With 8 lanes every slice holds all 256 rules.
+``sram_64x256`` holds two buffers, one filling while the other is solved. A buffer can take its next fill while the
+lanes are still solving it, and each lane then holds the inserts for that buffer until its own rows are solved, so a
+slow lane delays only its own inserts. With 8 lanes every slice holds all 256 rules.
 LANES = 9 would also hold them, but rule numbers would no longer split on bits, so the plan uses 8. The accepted range
 of 3 to 9 lanes is met at 8.
 

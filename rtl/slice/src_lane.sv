@@ -70,6 +70,8 @@ module src_lane #(
 
   logic         busy;
   logic         solve_buffer_held;
+  logic         insert_held;
+  logic         insert_room;
   logic [31:0]  pending;
   logic [31:0]  start_touched;
 
@@ -139,12 +141,16 @@ module src_lane #(
 
   assign bist_rd = sram_rd;
 
+  // the next fill of the buffer being solved waits here until this lane's solve is done
+  assign insert_held = busy && (solve_buffer_held == insert_buffer);
+  assign insert_ready = insert_room && !insert_held;
+
   src_lane_insert u_insert (
     .clk(clk),
     .rst_n(rst_n),
     .test_enable(test_enable),
-    .insert_valid(insert_valid),
-    .insert_ready(insert_ready),
+    .insert_valid(insert_valid && !insert_held),
+    .insert_ready(insert_room),
     .insert_buffer(insert_buffer),
     .insert_row(insert_row),
     .insert_content(insert_content),

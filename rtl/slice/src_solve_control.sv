@@ -43,7 +43,9 @@ module src_solve_control (
   logic        packet_clk;
 
   assign lanes_idle = (solve_busy == '0);
-  assign fill_ready = (buffer_state[fill_buffer] == BUFFER_FREE);
+
+  // a buffer still being solved takes the next fill, and each lane holds the inserts until its own part is solved
+  assign fill_ready = (buffer_state[fill_buffer] == BUFFER_FREE) || (buffer_state[fill_buffer] == BUFFER_SOLVING);
 
   // solve_busy and packet_ready answer a solve one cycle after solve_start, so they are not looked at before then
   assign solve_go = (buffer_state[solve_pointer] == BUFFER_FILLED) && lanes_idle && packet_ready && !holdoff;
@@ -66,6 +68,11 @@ module src_solve_control (
       holdoff <= solve_go;
       solve_start <= solve_go;
       packet_valid <= solve_go;
+
+      // a fill that begins as the solve of its buffer finishes must win, so it is assigned after the release
+      if (solve_finished) begin
+        buffer_state[solving] <= BUFFER_FREE;
+      end
       if (fill_begin) begin
         buffer_state[fill_buffer] <= BUFFER_FILLING;
         fill_buffer <= !fill_buffer;
@@ -73,9 +80,6 @@ module src_solve_control (
       if (fill_end) begin
         buffer_state[filling] <= BUFFER_FILLED;
         filling <= !filling;
-      end
-      if (solve_finished) begin
-        buffer_state[solving] <= BUFFER_FREE;
       end
       if (solve_go) begin
         buffer_state[solve_pointer] <= BUFFER_SOLVING;
