@@ -32,7 +32,7 @@ $(1)_ABSTRACT_STAGE ?= 6_final
 $(1)_VIEWS ?= $$($(1)_OUT)/views
 $(1)_MAKE = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$$($(1)_WORK) \
   SYNTH_NETLIST_FILES=$$($(2)_NETLIST) SDC_FILE=$$($(2)_SDC) LEVEL_SDC=$$($(2)_SDC) NUM_CORES=$(LAYOUT_CORES) \
-  DONT_USE_CELLS='$(LAYOUT_DONT_USE)' OPENROAD_EXE=$(LAYOUT_EXE) \
+  DONT_USE_CELLS='$(LAYOUT_DONT_USE)' OPENROAD_EXE=$(LAYOUT_EXE) $(LAYOUT_HOOKS) \
   -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 $(1)_PICTURE = PICTURE_LEFS=$$($(1)_RESULTS)/3_place.lefs QT_QPA_PLATFORM=offscreen \
   openroad -exit -no_init -threads 2 $(FLOW_DIR)/scripts/picture.tcl
@@ -62,7 +62,7 @@ $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
 	rm -f $$($(1)_RESULTS)/[5-6]_*
 	$$($(1)_MAKE) grt
 
-$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb $(ROUTED_REPAIR)
 	rm -f $$($(1)_RESULTS)/5_[2-9]_* $$($(1)_RESULTS)/5_route.* $$($(1)_RESULTS)/6_*
 	$$($(1)_MAKE) route
 
