@@ -52,6 +52,10 @@ export SKIP_REPORT_METRICS = 1
 export POST_CTS_TCL = $(SCRIPTS)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+# leaf clusters of at most 20 registers within 20 um: left to itself the tree hung registers up to 40 um apart on one
+# leaf, which gave 216 ps of clock slew at the touched flags and 30 to 45 ps of late wire at the window input flops
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 20
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 
