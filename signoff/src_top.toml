@@ -90,27 +90,148 @@ lib = { slow = "$slice_views/src_slice_slow.lib", typical = "$slice_views/src_sl
 
 [power]
 workload = "test=virus"
-# the bump array at 50 um pitch, columns of VDD and VSS alternating: one bump every 50 um along each M9 strap,
-# VDD on the straps at x = 76.36 + 100k um and VSS at x = 26.36 + 100k um, as the top's grid script lays them
+# the bump array at 50 um pitch, columns of VSS and VDD alternating from x = 26.36 um, rows from y = 25 um; each bump
+# is a 20 um pad fed at three points on each of the three M9 straps of its net under it. The lists below are written by
+# scripts/bump_sources.py.
 sources.VDD = [
-  ["M9", 76.36, 25.0], ["M9", 76.36, 75.0], ["M9", 76.36, 125.0], ["M9", 76.36, 175.0], ["M9", 76.36, 225.0], ["M9", 76.36, 275.0], ["M9", 76.36, 325.0], ["M9", 76.36, 375.0],
-  ["M9", 176.36, 25.0], ["M9", 176.36, 75.0], ["M9", 176.36, 125.0], ["M9", 176.36, 175.0], ["M9", 176.36, 225.0], ["M9", 176.36, 275.0], ["M9", 176.36, 325.0], ["M9", 176.36, 375.0],
-  ["M9", 276.36, 25.0], ["M9", 276.36, 75.0], ["M9", 276.36, 125.0], ["M9", 276.36, 175.0], ["M9", 276.36, 225.0], ["M9", 276.36, 275.0], ["M9", 276.36, 325.0], ["M9", 276.36, 375.0],
-  ["M9", 376.36, 25.0], ["M9", 376.36, 75.0], ["M9", 376.36, 125.0], ["M9", 376.36, 175.0], ["M9", 376.36, 225.0], ["M9", 376.36, 275.0], ["M9", 376.36, 325.0], ["M9", 376.36, 375.0],
-  ["M9", 476.36, 25.0], ["M9", 476.36, 75.0], ["M9", 476.36, 125.0], ["M9", 476.36, 175.0], ["M9", 476.36, 225.0], ["M9", 476.36, 275.0], ["M9", 476.36, 325.0], ["M9", 476.36, 375.0],
-  ["M9", 576.36, 25.0], ["M9", 576.36, 75.0], ["M9", 576.36, 125.0], ["M9", 576.36, 175.0], ["M9", 576.36, 225.0], ["M9", 576.36, 275.0], ["M9", 576.36, 325.0], ["M9", 576.36, 375.0],
-  ["M9", 676.36, 25.0], ["M9", 676.36, 75.0], ["M9", 676.36, 125.0], ["M9", 676.36, 175.0], ["M9", 676.36, 225.0], ["M9", 676.36, 275.0], ["M9", 676.36, 325.0], ["M9", 676.36, 375.0],
-  ["M9", 776.36, 25.0], ["M9", 776.36, 75.0], ["M9", 776.36, 125.0], ["M9", 776.36, 175.0], ["M9", 776.36, 225.0], ["M9", 776.36, 275.0], ["M9", 776.36, 325.0], ["M9", 776.36, 375.0],
+  ["M9", 69.693, 19.0], ["M9", 69.693, 25.0], ["M9", 69.693, 31.0], ["M9", 76.360, 19.0], ["M9", 76.360, 25.0], ["M9", 76.360, 31.0], ["M9", 83.027, 19.0], ["M9", 83.027, 25.0], ["M9", 83.027, 31.0],
+  ["M9", 69.693, 69.0], ["M9", 69.693, 75.0], ["M9", 69.693, 81.0], ["M9", 76.360, 69.0], ["M9", 76.360, 75.0], ["M9", 76.360, 81.0], ["M9", 83.027, 69.0], ["M9", 83.027, 75.0], ["M9", 83.027, 81.0],
+  ["M9", 69.693, 119.0], ["M9", 69.693, 125.0], ["M9", 69.693, 131.0], ["M9", 76.360, 119.0], ["M9", 76.360, 125.0], ["M9", 76.360, 131.0], ["M9", 83.027, 119.0], ["M9", 83.027, 125.0], ["M9", 83.027, 131.0],
+  ["M9", 69.693, 169.0], ["M9", 69.693, 175.0], ["M9", 69.693, 181.0], ["M9", 76.360, 169.0], ["M9", 76.360, 175.0], ["M9", 76.360, 181.0], ["M9", 83.027, 169.0], ["M9", 83.027, 175.0], ["M9", 83.027, 181.0],
+  ["M9", 69.693, 219.0], ["M9", 69.693, 225.0], ["M9", 69.693, 231.0], ["M9", 76.360, 219.0], ["M9", 76.360, 225.0], ["M9", 76.360, 231.0], ["M9", 83.027, 219.0], ["M9", 83.027, 225.0], ["M9", 83.027, 231.0],
+  ["M9", 69.693, 269.0], ["M9", 69.693, 275.0], ["M9", 69.693, 281.0], ["M9", 76.360, 269.0], ["M9", 76.360, 275.0], ["M9", 76.360, 281.0], ["M9", 83.027, 269.0], ["M9", 83.027, 275.0], ["M9", 83.027, 281.0],
+  ["M9", 69.693, 319.0], ["M9", 69.693, 325.0], ["M9", 69.693, 331.0], ["M9", 76.360, 319.0], ["M9", 76.360, 325.0], ["M9", 76.360, 331.0], ["M9", 83.027, 319.0], ["M9", 83.027, 325.0], ["M9", 83.027, 331.0],
+  ["M9", 69.693, 369.0], ["M9", 69.693, 375.0], ["M9", 69.693, 381.0], ["M9", 76.360, 369.0], ["M9", 76.360, 375.0], ["M9", 76.360, 381.0], ["M9", 83.027, 369.0], ["M9", 83.027, 375.0], ["M9", 83.027, 381.0],
+  ["M9", 169.693, 19.0], ["M9", 169.693, 25.0], ["M9", 169.693, 31.0], ["M9", 176.360, 19.0], ["M9", 176.360, 25.0], ["M9", 176.360, 31.0], ["M9", 183.027, 19.0], ["M9", 183.027, 25.0], ["M9", 183.027, 31.0],
+  ["M9", 169.693, 69.0], ["M9", 169.693, 75.0], ["M9", 169.693, 81.0], ["M9", 176.360, 69.0], ["M9", 176.360, 75.0], ["M9", 176.360, 81.0], ["M9", 183.027, 69.0], ["M9", 183.027, 75.0], ["M9", 183.027, 81.0],
+  ["M9", 169.693, 119.0], ["M9", 169.693, 125.0], ["M9", 169.693, 131.0], ["M9", 176.360, 119.0], ["M9", 176.360, 125.0], ["M9", 176.360, 131.0], ["M9", 183.027, 119.0], ["M9", 183.027, 125.0], ["M9", 183.027, 131.0],
+  ["M9", 169.693, 169.0], ["M9", 169.693, 175.0], ["M9", 169.693, 181.0], ["M9", 176.360, 169.0], ["M9", 176.360, 175.0], ["M9", 176.360, 181.0], ["M9", 183.027, 169.0], ["M9", 183.027, 175.0], ["M9", 183.027, 181.0],
+  ["M9", 169.693, 219.0], ["M9", 169.693, 225.0], ["M9", 169.693, 231.0], ["M9", 176.360, 219.0], ["M9", 176.360, 225.0], ["M9", 176.360, 231.0], ["M9", 183.027, 219.0], ["M9", 183.027, 225.0], ["M9", 183.027, 231.0],
+  ["M9", 169.693, 269.0], ["M9", 169.693, 275.0], ["M9", 169.693, 281.0], ["M9", 176.360, 269.0], ["M9", 176.360, 275.0], ["M9", 176.360, 281.0], ["M9", 183.027, 269.0], ["M9", 183.027, 275.0], ["M9", 183.027, 281.0],
+  ["M9", 169.693, 319.0], ["M9", 169.693, 325.0], ["M9", 169.693, 331.0], ["M9", 176.360, 319.0], ["M9", 176.360, 325.0], ["M9", 176.360, 331.0], ["M9", 183.027, 319.0], ["M9", 183.027, 325.0], ["M9", 183.027, 331.0],
+  ["M9", 169.693, 369.0], ["M9", 169.693, 375.0], ["M9", 169.693, 381.0], ["M9", 176.360, 369.0], ["M9", 176.360, 375.0], ["M9", 176.360, 381.0], ["M9", 183.027, 369.0], ["M9", 183.027, 375.0], ["M9", 183.027, 381.0],
+  ["M9", 269.693, 19.0], ["M9", 269.693, 25.0], ["M9", 269.693, 31.0], ["M9", 276.360, 19.0], ["M9", 276.360, 25.0], ["M9", 276.360, 31.0], ["M9", 283.027, 19.0], ["M9", 283.027, 25.0], ["M9", 283.027, 31.0],
+  ["M9", 269.693, 69.0], ["M9", 269.693, 75.0], ["M9", 269.693, 81.0], ["M9", 276.360, 69.0], ["M9", 276.360, 75.0], ["M9", 276.360, 81.0], ["M9", 283.027, 69.0], ["M9", 283.027, 75.0], ["M9", 283.027, 81.0],
+  ["M9", 269.693, 119.0], ["M9", 269.693, 125.0], ["M9", 269.693, 131.0], ["M9", 276.360, 119.0], ["M9", 276.360, 125.0], ["M9", 276.360, 131.0], ["M9", 283.027, 119.0], ["M9", 283.027, 125.0], ["M9", 283.027, 131.0],
+  ["M9", 269.693, 169.0], ["M9", 269.693, 175.0], ["M9", 269.693, 181.0], ["M9", 276.360, 169.0], ["M9", 276.360, 175.0], ["M9", 276.360, 181.0], ["M9", 283.027, 169.0], ["M9", 283.027, 175.0], ["M9", 283.027, 181.0],
+  ["M9", 269.693, 219.0], ["M9", 269.693, 225.0], ["M9", 269.693, 231.0], ["M9", 276.360, 219.0], ["M9", 276.360, 225.0], ["M9", 276.360, 231.0], ["M9", 283.027, 219.0], ["M9", 283.027, 225.0], ["M9", 283.027, 231.0],
+  ["M9", 269.693, 269.0], ["M9", 269.693, 275.0], ["M9", 269.693, 281.0], ["M9", 276.360, 269.0], ["M9", 276.360, 275.0], ["M9", 276.360, 281.0], ["M9", 283.027, 269.0], ["M9", 283.027, 275.0], ["M9", 283.027, 281.0],
+  ["M9", 269.693, 319.0], ["M9", 269.693, 325.0], ["M9", 269.693, 331.0], ["M9", 276.360, 319.0], ["M9", 276.360, 325.0], ["M9", 276.360, 331.0], ["M9", 283.027, 319.0], ["M9", 283.027, 325.0], ["M9", 283.027, 331.0],
+  ["M9", 269.693, 369.0], ["M9", 269.693, 375.0], ["M9", 269.693, 381.0], ["M9", 276.360, 369.0], ["M9", 276.360, 375.0], ["M9", 276.360, 381.0], ["M9", 283.027, 369.0], ["M9", 283.027, 375.0], ["M9", 283.027, 381.0],
+  ["M9", 369.693, 19.0], ["M9", 369.693, 25.0], ["M9", 369.693, 31.0], ["M9", 376.360, 19.0], ["M9", 376.360, 25.0], ["M9", 376.360, 31.0], ["M9", 383.027, 19.0], ["M9", 383.027, 25.0], ["M9", 383.027, 31.0],
+  ["M9", 369.693, 69.0], ["M9", 369.693, 75.0], ["M9", 369.693, 81.0], ["M9", 376.360, 69.0], ["M9", 376.360, 75.0], ["M9", 376.360, 81.0], ["M9", 383.027, 69.0], ["M9", 383.027, 75.0], ["M9", 383.027, 81.0],
+  ["M9", 369.693, 119.0], ["M9", 369.693, 125.0], ["M9", 369.693, 131.0], ["M9", 376.360, 119.0], ["M9", 376.360, 125.0], ["M9", 376.360, 131.0], ["M9", 383.027, 119.0], ["M9", 383.027, 125.0], ["M9", 383.027, 131.0],
+  ["M9", 369.693, 169.0], ["M9", 369.693, 175.0], ["M9", 369.693, 181.0], ["M9", 376.360, 169.0], ["M9", 376.360, 175.0], ["M9", 376.360, 181.0], ["M9", 383.027, 169.0], ["M9", 383.027, 175.0], ["M9", 383.027, 181.0],
+  ["M9", 369.693, 219.0], ["M9", 369.693, 225.0], ["M9", 369.693, 231.0], ["M9", 376.360, 219.0], ["M9", 376.360, 225.0], ["M9", 376.360, 231.0], ["M9", 383.027, 219.0], ["M9", 383.027, 225.0], ["M9", 383.027, 231.0],
+  ["M9", 369.693, 269.0], ["M9", 369.693, 275.0], ["M9", 369.693, 281.0], ["M9", 376.360, 269.0], ["M9", 376.360, 275.0], ["M9", 376.360, 281.0], ["M9", 383.027, 269.0], ["M9", 383.027, 275.0], ["M9", 383.027, 281.0],
+  ["M9", 369.693, 319.0], ["M9", 369.693, 325.0], ["M9", 369.693, 331.0], ["M9", 376.360, 319.0], ["M9", 376.360, 325.0], ["M9", 376.360, 331.0], ["M9", 383.027, 319.0], ["M9", 383.027, 325.0], ["M9", 383.027, 331.0],
+  ["M9", 369.693, 369.0], ["M9", 369.693, 375.0], ["M9", 369.693, 381.0], ["M9", 376.360, 369.0], ["M9", 376.360, 375.0], ["M9", 376.360, 381.0], ["M9", 383.027, 369.0], ["M9", 383.027, 375.0], ["M9", 383.027, 381.0],
+  ["M9", 469.693, 19.0], ["M9", 469.693, 25.0], ["M9", 469.693, 31.0], ["M9", 476.360, 19.0], ["M9", 476.360, 25.0], ["M9", 476.360, 31.0], ["M9", 483.027, 19.0], ["M9", 483.027, 25.0], ["M9", 483.027, 31.0],
+  ["M9", 469.693, 69.0], ["M9", 469.693, 75.0], ["M9", 469.693, 81.0], ["M9", 476.360, 69.0], ["M9", 476.360, 75.0], ["M9", 476.360, 81.0], ["M9", 483.027, 69.0], ["M9", 483.027, 75.0], ["M9", 483.027, 81.0],
+  ["M9", 469.693, 119.0], ["M9", 469.693, 125.0], ["M9", 469.693, 131.0], ["M9", 476.360, 119.0], ["M9", 476.360, 125.0], ["M9", 476.360, 131.0], ["M9", 483.027, 119.0], ["M9", 483.027, 125.0], ["M9", 483.027, 131.0],
+  ["M9", 469.693, 169.0], ["M9", 469.693, 175.0], ["M9", 469.693, 181.0], ["M9", 476.360, 169.0], ["M9", 476.360, 175.0], ["M9", 476.360, 181.0], ["M9", 483.027, 169.0], ["M9", 483.027, 175.0], ["M9", 483.027, 181.0],
+  ["M9", 469.693, 219.0], ["M9", 469.693, 225.0], ["M9", 469.693, 231.0], ["M9", 476.360, 219.0], ["M9", 476.360, 225.0], ["M9", 476.360, 231.0], ["M9", 483.027, 219.0], ["M9", 483.027, 225.0], ["M9", 483.027, 231.0],
+  ["M9", 469.693, 269.0], ["M9", 469.693, 275.0], ["M9", 469.693, 281.0], ["M9", 476.360, 269.0], ["M9", 476.360, 275.0], ["M9", 476.360, 281.0], ["M9", 483.027, 269.0], ["M9", 483.027, 275.0], ["M9", 483.027, 281.0],
+  ["M9", 469.693, 319.0], ["M9", 469.693, 325.0], ["M9", 469.693, 331.0], ["M9", 476.360, 319.0], ["M9", 476.360, 325.0], ["M9", 476.360, 331.0], ["M9", 483.027, 319.0], ["M9", 483.027, 325.0], ["M9", 483.027, 331.0],
+  ["M9", 469.693, 369.0], ["M9", 469.693, 375.0], ["M9", 469.693, 381.0], ["M9", 476.360, 369.0], ["M9", 476.360, 375.0], ["M9", 476.360, 381.0], ["M9", 483.027, 369.0], ["M9", 483.027, 375.0], ["M9", 483.027, 381.0],
+  ["M9", 569.693, 19.0], ["M9", 569.693, 25.0], ["M9", 569.693, 31.0], ["M9", 576.360, 19.0], ["M9", 576.360, 25.0], ["M9", 576.360, 31.0], ["M9", 583.027, 19.0], ["M9", 583.027, 25.0], ["M9", 583.027, 31.0],
+  ["M9", 569.693, 69.0], ["M9", 569.693, 75.0], ["M9", 569.693, 81.0], ["M9", 576.360, 69.0], ["M9", 576.360, 75.0], ["M9", 576.360, 81.0], ["M9", 583.027, 69.0], ["M9", 583.027, 75.0], ["M9", 583.027, 81.0],
+  ["M9", 569.693, 119.0], ["M9", 569.693, 125.0], ["M9", 569.693, 131.0], ["M9", 576.360, 119.0], ["M9", 576.360, 125.0], ["M9", 576.360, 131.0], ["M9", 583.027, 119.0], ["M9", 583.027, 125.0], ["M9", 583.027, 131.0],
+  ["M9", 569.693, 169.0], ["M9", 569.693, 175.0], ["M9", 569.693, 181.0], ["M9", 576.360, 169.0], ["M9", 576.360, 175.0], ["M9", 576.360, 181.0], ["M9", 583.027, 169.0], ["M9", 583.027, 175.0], ["M9", 583.027, 181.0],
+  ["M9", 569.693, 219.0], ["M9", 569.693, 225.0], ["M9", 569.693, 231.0], ["M9", 576.360, 219.0], ["M9", 576.360, 225.0], ["M9", 576.360, 231.0], ["M9", 583.027, 219.0], ["M9", 583.027, 225.0], ["M9", 583.027, 231.0],
+  ["M9", 569.693, 269.0], ["M9", 569.693, 275.0], ["M9", 569.693, 281.0], ["M9", 576.360, 269.0], ["M9", 576.360, 275.0], ["M9", 576.360, 281.0], ["M9", 583.027, 269.0], ["M9", 583.027, 275.0], ["M9", 583.027, 281.0],
+  ["M9", 569.693, 319.0], ["M9", 569.693, 325.0], ["M9", 569.693, 331.0], ["M9", 576.360, 319.0], ["M9", 576.360, 325.0], ["M9", 576.360, 331.0], ["M9", 583.027, 319.0], ["M9", 583.027, 325.0], ["M9", 583.027, 331.0],
+  ["M9", 569.693, 369.0], ["M9", 569.693, 375.0], ["M9", 569.693, 381.0], ["M9", 576.360, 369.0], ["M9", 576.360, 375.0], ["M9", 576.360, 381.0], ["M9", 583.027, 369.0], ["M9", 583.027, 375.0], ["M9", 583.027, 381.0],
+  ["M9", 669.693, 19.0], ["M9", 669.693, 25.0], ["M9", 669.693, 31.0], ["M9", 676.360, 19.0], ["M9", 676.360, 25.0], ["M9", 676.360, 31.0], ["M9", 683.027, 19.0], ["M9", 683.027, 25.0], ["M9", 683.027, 31.0],
+  ["M9", 669.693, 69.0], ["M9", 669.693, 75.0], ["M9", 669.693, 81.0], ["M9", 676.360, 69.0], ["M9", 676.360, 75.0], ["M9", 676.360, 81.0], ["M9", 683.027, 69.0], ["M9", 683.027, 75.0], ["M9", 683.027, 81.0],
+  ["M9", 669.693, 119.0], ["M9", 669.693, 125.0], ["M9", 669.693, 131.0], ["M9", 676.360, 119.0], ["M9", 676.360, 125.0], ["M9", 676.360, 131.0], ["M9", 683.027, 119.0], ["M9", 683.027, 125.0], ["M9", 683.027, 131.0],
+  ["M9", 669.693, 169.0], ["M9", 669.693, 175.0], ["M9", 669.693, 181.0], ["M9", 676.360, 169.0], ["M9", 676.360, 175.0], ["M9", 676.360, 181.0], ["M9", 683.027, 169.0], ["M9", 683.027, 175.0], ["M9", 683.027, 181.0],
+  ["M9", 669.693, 219.0], ["M9", 669.693, 225.0], ["M9", 669.693, 231.0], ["M9", 676.360, 219.0], ["M9", 676.360, 225.0], ["M9", 676.360, 231.0], ["M9", 683.027, 219.0], ["M9", 683.027, 225.0], ["M9", 683.027, 231.0],
+  ["M9", 669.693, 269.0], ["M9", 669.693, 275.0], ["M9", 669.693, 281.0], ["M9", 676.360, 269.0], ["M9", 676.360, 275.0], ["M9", 676.360, 281.0], ["M9", 683.027, 269.0], ["M9", 683.027, 275.0], ["M9", 683.027, 281.0],
+  ["M9", 669.693, 319.0], ["M9", 669.693, 325.0], ["M9", 669.693, 331.0], ["M9", 676.360, 319.0], ["M9", 676.360, 325.0], ["M9", 676.360, 331.0], ["M9", 683.027, 319.0], ["M9", 683.027, 325.0], ["M9", 683.027, 331.0],
+  ["M9", 669.693, 369.0], ["M9", 669.693, 375.0], ["M9", 669.693, 381.0], ["M9", 676.360, 369.0], ["M9", 676.360, 375.0], ["M9", 676.360, 381.0], ["M9", 683.027, 369.0], ["M9", 683.027, 375.0], ["M9", 683.027, 381.0],
+  ["M9", 769.693, 19.0], ["M9", 769.693, 25.0], ["M9", 769.693, 31.0], ["M9", 776.360, 19.0], ["M9", 776.360, 25.0], ["M9", 776.360, 31.0], ["M9", 783.027, 19.0], ["M9", 783.027, 25.0], ["M9", 783.027, 31.0],
+  ["M9", 769.693, 69.0], ["M9", 769.693, 75.0], ["M9", 769.693, 81.0], ["M9", 776.360, 69.0], ["M9", 776.360, 75.0], ["M9", 776.360, 81.0], ["M9", 783.027, 69.0], ["M9", 783.027, 75.0], ["M9", 783.027, 81.0],
+  ["M9", 769.693, 119.0], ["M9", 769.693, 125.0], ["M9", 769.693, 131.0], ["M9", 776.360, 119.0], ["M9", 776.360, 125.0], ["M9", 776.360, 131.0], ["M9", 783.027, 119.0], ["M9", 783.027, 125.0], ["M9", 783.027, 131.0],
+  ["M9", 769.693, 169.0], ["M9", 769.693, 175.0], ["M9", 769.693, 181.0], ["M9", 776.360, 169.0], ["M9", 776.360, 175.0], ["M9", 776.360, 181.0], ["M9", 783.027, 169.0], ["M9", 783.027, 175.0], ["M9", 783.027, 181.0],
+  ["M9", 769.693, 219.0], ["M9", 769.693, 225.0], ["M9", 769.693, 231.0], ["M9", 776.360, 219.0], ["M9", 776.360, 225.0], ["M9", 776.360, 231.0], ["M9", 783.027, 219.0], ["M9", 783.027, 225.0], ["M9", 783.027, 231.0],
+  ["M9", 769.693, 269.0], ["M9", 769.693, 275.0], ["M9", 769.693, 281.0], ["M9", 776.360, 269.0], ["M9", 776.360, 275.0], ["M9", 776.360, 281.0], ["M9", 783.027, 269.0], ["M9", 783.027, 275.0], ["M9", 783.027, 281.0],
+  ["M9", 769.693, 319.0], ["M9", 769.693, 325.0], ["M9", 769.693, 331.0], ["M9", 776.360, 319.0], ["M9", 776.360, 325.0], ["M9", 776.360, 331.0], ["M9", 783.027, 319.0], ["M9", 783.027, 325.0], ["M9", 783.027, 331.0],
+  ["M9", 769.693, 369.0], ["M9", 769.693, 375.0], ["M9", 769.693, 381.0], ["M9", 776.360, 369.0], ["M9", 776.360, 375.0], ["M9", 776.360, 381.0], ["M9", 783.027, 369.0], ["M9", 783.027, 375.0], ["M9", 783.027, 381.0],
 ]
 sources.VSS = [
-  ["M9", 26.36, 25.0], ["M9", 26.36, 75.0], ["M9", 26.36, 125.0], ["M9", 26.36, 175.0], ["M9", 26.36, 225.0], ["M9", 26.36, 275.0], ["M9", 26.36, 325.0], ["M9", 26.36, 375.0],
-  ["M9", 126.36, 25.0], ["M9", 126.36, 75.0], ["M9", 126.36, 125.0], ["M9", 126.36, 175.0], ["M9", 126.36, 225.0], ["M9", 126.36, 275.0], ["M9", 126.36, 325.0], ["M9", 126.36, 375.0],
-  ["M9", 226.36, 25.0], ["M9", 226.36, 75.0], ["M9", 226.36, 125.0], ["M9", 226.36, 175.0], ["M9", 226.36, 225.0], ["M9", 226.36, 275.0], ["M9", 226.36, 325.0], ["M9", 226.36, 375.0],
-  ["M9", 326.36, 25.0], ["M9", 326.36, 75.0], ["M9", 326.36, 125.0], ["M9", 326.36, 175.0], ["M9", 326.36, 225.0], ["M9", 326.36, 275.0], ["M9", 326.36, 325.0], ["M9", 326.36, 375.0],
-  ["M9", 426.36, 25.0], ["M9", 426.36, 75.0], ["M9", 426.36, 125.0], ["M9", 426.36, 175.0], ["M9", 426.36, 225.0], ["M9", 426.36, 275.0], ["M9", 426.36, 325.0], ["M9", 426.36, 375.0],
-  ["M9", 526.36, 25.0], ["M9", 526.36, 75.0], ["M9", 526.36, 125.0], ["M9", 526.36, 175.0], ["M9", 526.36, 225.0], ["M9", 526.36, 275.0], ["M9", 526.36, 325.0], ["M9", 526.36, 375.0],
-  ["M9", 626.36, 25.0], ["M9", 626.36, 75.0], ["M9", 626.36, 125.0], ["M9", 626.36, 175.0], ["M9", 626.36, 225.0], ["M9", 626.36, 275.0], ["M9", 626.36, 325.0], ["M9", 626.36, 375.0],
-  ["M9", 726.36, 25.0], ["M9", 726.36, 75.0], ["M9", 726.36, 125.0], ["M9", 726.36, 175.0], ["M9", 726.36, 225.0], ["M9", 726.36, 275.0], ["M9", 726.36, 325.0], ["M9", 726.36, 375.0],
+  ["M9", 19.693, 19.0], ["M9", 19.693, 25.0], ["M9", 19.693, 31.0], ["M9", 26.360, 19.0], ["M9", 26.360, 25.0], ["M9", 26.360, 31.0], ["M9", 33.027, 19.0], ["M9", 33.027, 25.0], ["M9", 33.027, 31.0],
+  ["M9", 19.693, 69.0], ["M9", 19.693, 75.0], ["M9", 19.693, 81.0], ["M9", 26.360, 69.0], ["M9", 26.360, 75.0], ["M9", 26.360, 81.0], ["M9", 33.027, 69.0], ["M9", 33.027, 75.0], ["M9", 33.027, 81.0],
+  ["M9", 19.693, 119.0], ["M9", 19.693, 125.0], ["M9", 19.693, 131.0], ["M9", 26.360, 119.0], ["M9", 26.360, 125.0], ["M9", 26.360, 131.0], ["M9", 33.027, 119.0], ["M9", 33.027, 125.0], ["M9", 33.027, 131.0],
+  ["M9", 19.693, 169.0], ["M9", 19.693, 175.0], ["M9", 19.693, 181.0], ["M9", 26.360, 169.0], ["M9", 26.360, 175.0], ["M9", 26.360, 181.0], ["M9", 33.027, 169.0], ["M9", 33.027, 175.0], ["M9", 33.027, 181.0],
+  ["M9", 19.693, 219.0], ["M9", 19.693, 225.0], ["M9", 19.693, 231.0], ["M9", 26.360, 219.0], ["M9", 26.360, 225.0], ["M9", 26.360, 231.0], ["M9", 33.027, 219.0], ["M9", 33.027, 225.0], ["M9", 33.027, 231.0],
+  ["M9", 19.693, 269.0], ["M9", 19.693, 275.0], ["M9", 19.693, 281.0], ["M9", 26.360, 269.0], ["M9", 26.360, 275.0], ["M9", 26.360, 281.0], ["M9", 33.027, 269.0], ["M9", 33.027, 275.0], ["M9", 33.027, 281.0],
+  ["M9", 19.693, 319.0], ["M9", 19.693, 325.0], ["M9", 19.693, 331.0], ["M9", 26.360, 319.0], ["M9", 26.360, 325.0], ["M9", 26.360, 331.0], ["M9", 33.027, 319.0], ["M9", 33.027, 325.0], ["M9", 33.027, 331.0],
+  ["M9", 19.693, 369.0], ["M9", 19.693, 375.0], ["M9", 19.693, 381.0], ["M9", 26.360, 369.0], ["M9", 26.360, 375.0], ["M9", 26.360, 381.0], ["M9", 33.027, 369.0], ["M9", 33.027, 375.0], ["M9", 33.027, 381.0],
+  ["M9", 119.693, 19.0], ["M9", 119.693, 25.0], ["M9", 119.693, 31.0], ["M9", 126.360, 19.0], ["M9", 126.360, 25.0], ["M9", 126.360, 31.0], ["M9", 133.027, 19.0], ["M9", 133.027, 25.0], ["M9", 133.027, 31.0],
+  ["M9", 119.693, 69.0], ["M9", 119.693, 75.0], ["M9", 119.693, 81.0], ["M9", 126.360, 69.0], ["M9", 126.360, 75.0], ["M9", 126.360, 81.0], ["M9", 133.027, 69.0], ["M9", 133.027, 75.0], ["M9", 133.027, 81.0],
+  ["M9", 119.693, 119.0], ["M9", 119.693, 125.0], ["M9", 119.693, 131.0], ["M9", 126.360, 119.0], ["M9", 126.360, 125.0], ["M9", 126.360, 131.0], ["M9", 133.027, 119.0], ["M9", 133.027, 125.0], ["M9", 133.027, 131.0],
+  ["M9", 119.693, 169.0], ["M9", 119.693, 175.0], ["M9", 119.693, 181.0], ["M9", 126.360, 169.0], ["M9", 126.360, 175.0], ["M9", 126.360, 181.0], ["M9", 133.027, 169.0], ["M9", 133.027, 175.0], ["M9", 133.027, 181.0],
+  ["M9", 119.693, 219.0], ["M9", 119.693, 225.0], ["M9", 119.693, 231.0], ["M9", 126.360, 219.0], ["M9", 126.360, 225.0], ["M9", 126.360, 231.0], ["M9", 133.027, 219.0], ["M9", 133.027, 225.0], ["M9", 133.027, 231.0],
+  ["M9", 119.693, 269.0], ["M9", 119.693, 275.0], ["M9", 119.693, 281.0], ["M9", 126.360, 269.0], ["M9", 126.360, 275.0], ["M9", 126.360, 281.0], ["M9", 133.027, 269.0], ["M9", 133.027, 275.0], ["M9", 133.027, 281.0],
+  ["M9", 119.693, 319.0], ["M9", 119.693, 325.0], ["M9", 119.693, 331.0], ["M9", 126.360, 319.0], ["M9", 126.360, 325.0], ["M9", 126.360, 331.0], ["M9", 133.027, 319.0], ["M9", 133.027, 325.0], ["M9", 133.027, 331.0],
+  ["M9", 119.693, 369.0], ["M9", 119.693, 375.0], ["M9", 119.693, 381.0], ["M9", 126.360, 369.0], ["M9", 126.360, 375.0], ["M9", 126.360, 381.0], ["M9", 133.027, 369.0], ["M9", 133.027, 375.0], ["M9", 133.027, 381.0],
+  ["M9", 219.693, 19.0], ["M9", 219.693, 25.0], ["M9", 219.693, 31.0], ["M9", 226.360, 19.0], ["M9", 226.360, 25.0], ["M9", 226.360, 31.0], ["M9", 233.027, 19.0], ["M9", 233.027, 25.0], ["M9", 233.027, 31.0],
+  ["M9", 219.693, 69.0], ["M9", 219.693, 75.0], ["M9", 219.693, 81.0], ["M9", 226.360, 69.0], ["M9", 226.360, 75.0], ["M9", 226.360, 81.0], ["M9", 233.027, 69.0], ["M9", 233.027, 75.0], ["M9", 233.027, 81.0],
+  ["M9", 219.693, 119.0], ["M9", 219.693, 125.0], ["M9", 219.693, 131.0], ["M9", 226.360, 119.0], ["M9", 226.360, 125.0], ["M9", 226.360, 131.0], ["M9", 233.027, 119.0], ["M9", 233.027, 125.0], ["M9", 233.027, 131.0],
+  ["M9", 219.693, 169.0], ["M9", 219.693, 175.0], ["M9", 219.693, 181.0], ["M9", 226.360, 169.0], ["M9", 226.360, 175.0], ["M9", 226.360, 181.0], ["M9", 233.027, 169.0], ["M9", 233.027, 175.0], ["M9", 233.027, 181.0],
+  ["M9", 219.693, 219.0], ["M9", 219.693, 225.0], ["M9", 219.693, 231.0], ["M9", 226.360, 219.0], ["M9", 226.360, 225.0], ["M9", 226.360, 231.0], ["M9", 233.027, 219.0], ["M9", 233.027, 225.0], ["M9", 233.027, 231.0],
+  ["M9", 219.693, 269.0], ["M9", 219.693, 275.0], ["M9", 219.693, 281.0], ["M9", 226.360, 269.0], ["M9", 226.360, 275.0], ["M9", 226.360, 281.0], ["M9", 233.027, 269.0], ["M9", 233.027, 275.0], ["M9", 233.027, 281.0],
+  ["M9", 219.693, 319.0], ["M9", 219.693, 325.0], ["M9", 219.693, 331.0], ["M9", 226.360, 319.0], ["M9", 226.360, 325.0], ["M9", 226.360, 331.0], ["M9", 233.027, 319.0], ["M9", 233.027, 325.0], ["M9", 233.027, 331.0],
+  ["M9", 219.693, 369.0], ["M9", 219.693, 375.0], ["M9", 219.693, 381.0], ["M9", 226.360, 369.0], ["M9", 226.360, 375.0], ["M9", 226.360, 381.0], ["M9", 233.027, 369.0], ["M9", 233.027, 375.0], ["M9", 233.027, 381.0],
+  ["M9", 319.693, 19.0], ["M9", 319.693, 25.0], ["M9", 319.693, 31.0], ["M9", 326.360, 19.0], ["M9", 326.360, 25.0], ["M9", 326.360, 31.0], ["M9", 333.027, 19.0], ["M9", 333.027, 25.0], ["M9", 333.027, 31.0],
+  ["M9", 319.693, 69.0], ["M9", 319.693, 75.0], ["M9", 319.693, 81.0], ["M9", 326.360, 69.0], ["M9", 326.360, 75.0], ["M9", 326.360, 81.0], ["M9", 333.027, 69.0], ["M9", 333.027, 75.0], ["M9", 333.027, 81.0],
+  ["M9", 319.693, 119.0], ["M9", 319.693, 125.0], ["M9", 319.693, 131.0], ["M9", 326.360, 119.0], ["M9", 326.360, 125.0], ["M9", 326.360, 131.0], ["M9", 333.027, 119.0], ["M9", 333.027, 125.0], ["M9", 333.027, 131.0],
+  ["M9", 319.693, 169.0], ["M9", 319.693, 175.0], ["M9", 319.693, 181.0], ["M9", 326.360, 169.0], ["M9", 326.360, 175.0], ["M9", 326.360, 181.0], ["M9", 333.027, 169.0], ["M9", 333.027, 175.0], ["M9", 333.027, 181.0],
+  ["M9", 319.693, 219.0], ["M9", 319.693, 225.0], ["M9", 319.693, 231.0], ["M9", 326.360, 219.0], ["M9", 326.360, 225.0], ["M9", 326.360, 231.0], ["M9", 333.027, 219.0], ["M9", 333.027, 225.0], ["M9", 333.027, 231.0],
+  ["M9", 319.693, 269.0], ["M9", 319.693, 275.0], ["M9", 319.693, 281.0], ["M9", 326.360, 269.0], ["M9", 326.360, 275.0], ["M9", 326.360, 281.0], ["M9", 333.027, 269.0], ["M9", 333.027, 275.0], ["M9", 333.027, 281.0],
+  ["M9", 319.693, 319.0], ["M9", 319.693, 325.0], ["M9", 319.693, 331.0], ["M9", 326.360, 319.0], ["M9", 326.360, 325.0], ["M9", 326.360, 331.0], ["M9", 333.027, 319.0], ["M9", 333.027, 325.0], ["M9", 333.027, 331.0],
+  ["M9", 319.693, 369.0], ["M9", 319.693, 375.0], ["M9", 319.693, 381.0], ["M9", 326.360, 369.0], ["M9", 326.360, 375.0], ["M9", 326.360, 381.0], ["M9", 333.027, 369.0], ["M9", 333.027, 375.0], ["M9", 333.027, 381.0],
+  ["M9", 419.693, 19.0], ["M9", 419.693, 25.0], ["M9", 419.693, 31.0], ["M9", 426.360, 19.0], ["M9", 426.360, 25.0], ["M9", 426.360, 31.0], ["M9", 433.027, 19.0], ["M9", 433.027, 25.0], ["M9", 433.027, 31.0],
+  ["M9", 419.693, 69.0], ["M9", 419.693, 75.0], ["M9", 419.693, 81.0], ["M9", 426.360, 69.0], ["M9", 426.360, 75.0], ["M9", 426.360, 81.0], ["M9", 433.027, 69.0], ["M9", 433.027, 75.0], ["M9", 433.027, 81.0],
+  ["M9", 419.693, 119.0], ["M9", 419.693, 125.0], ["M9", 419.693, 131.0], ["M9", 426.360, 119.0], ["M9", 426.360, 125.0], ["M9", 426.360, 131.0], ["M9", 433.027, 119.0], ["M9", 433.027, 125.0], ["M9", 433.027, 131.0],
+  ["M9", 419.693, 169.0], ["M9", 419.693, 175.0], ["M9", 419.693, 181.0], ["M9", 426.360, 169.0], ["M9", 426.360, 175.0], ["M9", 426.360, 181.0], ["M9", 433.027, 169.0], ["M9", 433.027, 175.0], ["M9", 433.027, 181.0],
+  ["M9", 419.693, 219.0], ["M9", 419.693, 225.0], ["M9", 419.693, 231.0], ["M9", 426.360, 219.0], ["M9", 426.360, 225.0], ["M9", 426.360, 231.0], ["M9", 433.027, 219.0], ["M9", 433.027, 225.0], ["M9", 433.027, 231.0],
+  ["M9", 419.693, 269.0], ["M9", 419.693, 275.0], ["M9", 419.693, 281.0], ["M9", 426.360, 269.0], ["M9", 426.360, 275.0], ["M9", 426.360, 281.0], ["M9", 433.027, 269.0], ["M9", 433.027, 275.0], ["M9", 433.027, 281.0],
+  ["M9", 419.693, 319.0], ["M9", 419.693, 325.0], ["M9", 419.693, 331.0], ["M9", 426.360, 319.0], ["M9", 426.360, 325.0], ["M9", 426.360, 331.0], ["M9", 433.027, 319.0], ["M9", 433.027, 325.0], ["M9", 433.027, 331.0],
+  ["M9", 419.693, 369.0], ["M9", 419.693, 375.0], ["M9", 419.693, 381.0], ["M9", 426.360, 369.0], ["M9", 426.360, 375.0], ["M9", 426.360, 381.0], ["M9", 433.027, 369.0], ["M9", 433.027, 375.0], ["M9", 433.027, 381.0],
+  ["M9", 519.693, 19.0], ["M9", 519.693, 25.0], ["M9", 519.693, 31.0], ["M9", 526.360, 19.0], ["M9", 526.360, 25.0], ["M9", 526.360, 31.0], ["M9", 533.027, 19.0], ["M9", 533.027, 25.0], ["M9", 533.027, 31.0],
+  ["M9", 519.693, 69.0], ["M9", 519.693, 75.0], ["M9", 519.693, 81.0], ["M9", 526.360, 69.0], ["M9", 526.360, 75.0], ["M9", 526.360, 81.0], ["M9", 533.027, 69.0], ["M9", 533.027, 75.0], ["M9", 533.027, 81.0],
+  ["M9", 519.693, 119.0], ["M9", 519.693, 125.0], ["M9", 519.693, 131.0], ["M9", 526.360, 119.0], ["M9", 526.360, 125.0], ["M9", 526.360, 131.0], ["M9", 533.027, 119.0], ["M9", 533.027, 125.0], ["M9", 533.027, 131.0],
+  ["M9", 519.693, 169.0], ["M9", 519.693, 175.0], ["M9", 519.693, 181.0], ["M9", 526.360, 169.0], ["M9", 526.360, 175.0], ["M9", 526.360, 181.0], ["M9", 533.027, 169.0], ["M9", 533.027, 175.0], ["M9", 533.027, 181.0],
+  ["M9", 519.693, 219.0], ["M9", 519.693, 225.0], ["M9", 519.693, 231.0], ["M9", 526.360, 219.0], ["M9", 526.360, 225.0], ["M9", 526.360, 231.0], ["M9", 533.027, 219.0], ["M9", 533.027, 225.0], ["M9", 533.027, 231.0],
+  ["M9", 519.693, 269.0], ["M9", 519.693, 275.0], ["M9", 519.693, 281.0], ["M9", 526.360, 269.0], ["M9", 526.360, 275.0], ["M9", 526.360, 281.0], ["M9", 533.027, 269.0], ["M9", 533.027, 275.0], ["M9", 533.027, 281.0],
+  ["M9", 519.693, 319.0], ["M9", 519.693, 325.0], ["M9", 519.693, 331.0], ["M9", 526.360, 319.0], ["M9", 526.360, 325.0], ["M9", 526.360, 331.0], ["M9", 533.027, 319.0], ["M9", 533.027, 325.0], ["M9", 533.027, 331.0],
+  ["M9", 519.693, 369.0], ["M9", 519.693, 375.0], ["M9", 519.693, 381.0], ["M9", 526.360, 369.0], ["M9", 526.360, 375.0], ["M9", 526.360, 381.0], ["M9", 533.027, 369.0], ["M9", 533.027, 375.0], ["M9", 533.027, 381.0],
+  ["M9", 619.693, 19.0], ["M9", 619.693, 25.0], ["M9", 619.693, 31.0], ["M9", 626.360, 19.0], ["M9", 626.360, 25.0], ["M9", 626.360, 31.0], ["M9", 633.027, 19.0], ["M9", 633.027, 25.0], ["M9", 633.027, 31.0],
+  ["M9", 619.693, 69.0], ["M9", 619.693, 75.0], ["M9", 619.693, 81.0], ["M9", 626.360, 69.0], ["M9", 626.360, 75.0], ["M9", 626.360, 81.0], ["M9", 633.027, 69.0], ["M9", 633.027, 75.0], ["M9", 633.027, 81.0],
+  ["M9", 619.693, 119.0], ["M9", 619.693, 125.0], ["M9", 619.693, 131.0], ["M9", 626.360, 119.0], ["M9", 626.360, 125.0], ["M9", 626.360, 131.0], ["M9", 633.027, 119.0], ["M9", 633.027, 125.0], ["M9", 633.027, 131.0],
+  ["M9", 619.693, 169.0], ["M9", 619.693, 175.0], ["M9", 619.693, 181.0], ["M9", 626.360, 169.0], ["M9", 626.360, 175.0], ["M9", 626.360, 181.0], ["M9", 633.027, 169.0], ["M9", 633.027, 175.0], ["M9", 633.027, 181.0],
+  ["M9", 619.693, 219.0], ["M9", 619.693, 225.0], ["M9", 619.693, 231.0], ["M9", 626.360, 219.0], ["M9", 626.360, 225.0], ["M9", 626.360, 231.0], ["M9", 633.027, 219.0], ["M9", 633.027, 225.0], ["M9", 633.027, 231.0],
+  ["M9", 619.693, 269.0], ["M9", 619.693, 275.0], ["M9", 619.693, 281.0], ["M9", 626.360, 269.0], ["M9", 626.360, 275.0], ["M9", 626.360, 281.0], ["M9", 633.027, 269.0], ["M9", 633.027, 275.0], ["M9", 633.027, 281.0],
+  ["M9", 619.693, 319.0], ["M9", 619.693, 325.0], ["M9", 619.693, 331.0], ["M9", 626.360, 319.0], ["M9", 626.360, 325.0], ["M9", 626.360, 331.0], ["M9", 633.027, 319.0], ["M9", 633.027, 325.0], ["M9", 633.027, 331.0],
+  ["M9", 619.693, 369.0], ["M9", 619.693, 375.0], ["M9", 619.693, 381.0], ["M9", 626.360, 369.0], ["M9", 626.360, 375.0], ["M9", 626.360, 381.0], ["M9", 633.027, 369.0], ["M9", 633.027, 375.0], ["M9", 633.027, 381.0],
+  ["M9", 719.693, 19.0], ["M9", 719.693, 25.0], ["M9", 719.693, 31.0], ["M9", 726.360, 19.0], ["M9", 726.360, 25.0], ["M9", 726.360, 31.0], ["M9", 733.027, 19.0], ["M9", 733.027, 25.0], ["M9", 733.027, 31.0],
+  ["M9", 719.693, 69.0], ["M9", 719.693, 75.0], ["M9", 719.693, 81.0], ["M9", 726.360, 69.0], ["M9", 726.360, 75.0], ["M9", 726.360, 81.0], ["M9", 733.027, 69.0], ["M9", 733.027, 75.0], ["M9", 733.027, 81.0],
+  ["M9", 719.693, 119.0], ["M9", 719.693, 125.0], ["M9", 719.693, 131.0], ["M9", 726.360, 119.0], ["M9", 726.360, 125.0], ["M9", 726.360, 131.0], ["M9", 733.027, 119.0], ["M9", 733.027, 125.0], ["M9", 733.027, 131.0],
+  ["M9", 719.693, 169.0], ["M9", 719.693, 175.0], ["M9", 719.693, 181.0], ["M9", 726.360, 169.0], ["M9", 726.360, 175.0], ["M9", 726.360, 181.0], ["M9", 733.027, 169.0], ["M9", 733.027, 175.0], ["M9", 733.027, 181.0],
+  ["M9", 719.693, 219.0], ["M9", 719.693, 225.0], ["M9", 719.693, 231.0], ["M9", 726.360, 219.0], ["M9", 726.360, 225.0], ["M9", 726.360, 231.0], ["M9", 733.027, 219.0], ["M9", 733.027, 225.0], ["M9", 733.027, 231.0],
+  ["M9", 719.693, 269.0], ["M9", 719.693, 275.0], ["M9", 719.693, 281.0], ["M9", 726.360, 269.0], ["M9", 726.360, 275.0], ["M9", 726.360, 281.0], ["M9", 733.027, 269.0], ["M9", 733.027, 275.0], ["M9", 733.027, 281.0],
+  ["M9", 719.693, 319.0], ["M9", 719.693, 325.0], ["M9", 719.693, 331.0], ["M9", 726.360, 319.0], ["M9", 726.360, 325.0], ["M9", 726.360, 331.0], ["M9", 733.027, 319.0], ["M9", 733.027, 325.0], ["M9", 733.027, 331.0],
+  ["M9", 719.693, 369.0], ["M9", 719.693, 375.0], ["M9", 719.693, 381.0], ["M9", 726.360, 369.0], ["M9", 726.360, 375.0], ["M9", 726.360, 381.0], ["M9", 733.027, 369.0], ["M9", 733.027, 375.0], ["M9", 733.027, 381.0],
+  ["M9", 819.693, 19.0], ["M9", 819.693, 25.0], ["M9", 819.693, 31.0], ["M9", 826.360, 19.0], ["M9", 826.360, 25.0], ["M9", 826.360, 31.0], ["M9", 833.027, 19.0], ["M9", 833.027, 25.0], ["M9", 833.027, 31.0],
+  ["M9", 819.693, 69.0], ["M9", 819.693, 75.0], ["M9", 819.693, 81.0], ["M9", 826.360, 69.0], ["M9", 826.360, 75.0], ["M9", 826.360, 81.0], ["M9", 833.027, 69.0], ["M9", 833.027, 75.0], ["M9", 833.027, 81.0],
+  ["M9", 819.693, 119.0], ["M9", 819.693, 125.0], ["M9", 819.693, 131.0], ["M9", 826.360, 119.0], ["M9", 826.360, 125.0], ["M9", 826.360, 131.0], ["M9", 833.027, 119.0], ["M9", 833.027, 125.0], ["M9", 833.027, 131.0],
+  ["M9", 819.693, 169.0], ["M9", 819.693, 175.0], ["M9", 819.693, 181.0], ["M9", 826.360, 169.0], ["M9", 826.360, 175.0], ["M9", 826.360, 181.0], ["M9", 833.027, 169.0], ["M9", 833.027, 175.0], ["M9", 833.027, 181.0],
+  ["M9", 819.693, 219.0], ["M9", 819.693, 225.0], ["M9", 819.693, 231.0], ["M9", 826.360, 219.0], ["M9", 826.360, 225.0], ["M9", 826.360, 231.0], ["M9", 833.027, 219.0], ["M9", 833.027, 225.0], ["M9", 833.027, 231.0],
+  ["M9", 819.693, 269.0], ["M9", 819.693, 275.0], ["M9", 819.693, 281.0], ["M9", 826.360, 269.0], ["M9", 826.360, 275.0], ["M9", 826.360, 281.0], ["M9", 833.027, 269.0], ["M9", 833.027, 275.0], ["M9", 833.027, 281.0],
+  ["M9", 819.693, 319.0], ["M9", 819.693, 325.0], ["M9", 819.693, 331.0], ["M9", 826.360, 319.0], ["M9", 826.360, 325.0], ["M9", 826.360, 331.0], ["M9", 833.027, 319.0], ["M9", 833.027, 325.0], ["M9", 833.027, 331.0],
+  ["M9", 819.693, 369.0], ["M9", 819.693, 375.0], ["M9", 819.693, 381.0], ["M9", 826.360, 369.0], ["M9", 826.360, 375.0], ["M9", 826.360, 381.0], ["M9", 833.027, 369.0], ["M9", 833.027, 375.0], ["M9", 833.027, 381.0],
 ]
 
 [[inserted]]

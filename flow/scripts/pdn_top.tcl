@@ -13,8 +13,16 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.64 -pitch $strap_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$bump_pitch / 4 - 1.6}] -pitch [expr {$bump_pitch / 2}] -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$bump_pitch - 1.6}] -pitch [expr {2 * $bump_pitch}] -offset [expr {$bump_pitch / 2 - 0.8}]
+# M8 and M9 carry the slices' current from the bumps, so both are filled as densely as their 2 um width limit and 1 um
+# wide-metal spacing allow, VDD and VSS alternating. The M9 pair pitch is 100/15 um, so that a VSS strap lies under
+# each VSS bump column and a VDD strap 50 um further east under each VDD column, and every 20 um pad covers three
+# straps of its own net.
+set m8_pitch 6.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing [expr {$m8_pitch / 2 - 2.0}] -pitch $m8_pitch -offset 1.0
+set m9_pitch [expr {round(2000.0 * $bump_pitch / 15) / 1000.0}]
+set vss_column [expr {$bump_pitch / 2 - 0.8}]
+set m9_offset [expr {$vss_column - 3 * $m9_pitch}]
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.33 -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
