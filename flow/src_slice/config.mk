@@ -35,6 +35,13 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(SCRIPTS)/pdn_slice.tcl
+# the top's M7 straps over the slices, as pdn_top.tcl lays them: the slices are placed a whole number of pitches
+# apart, so the VSS straps cross every slice 2 um east of its west edge
+export POST_PDN_TCL = $(SCRIPTS)/supply_pins_slice.tcl
+export TOP_M7_PITCH = 10.368
+export TOP_M7_WIDTH = 0.544
+export TOP_M7_SPACING = 4.64
+export TOP_M7_VSS_OFFSET = 2.0
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(SCRIPTS)/pins_slice.tcl
