@@ -53,8 +53,14 @@ time, so the four slices can be loaded side by side.
 Power
 -----
 
-The block draws from one bump array on M9 at a pitch of 50 um, VDD and VSS alternating. The static drop figures of the
-sign-off rest on estimated SRAM powers and are marked as estimates.
+The block draws from one bump array on M9 at a pitch of 50 um, in columns that alternate VSS and VDD from x = 26.36 um
+of the top's die, with rows from y = 25 um. The top's M9 straps are 2 um wide at a pair pitch of 100/15 um, so a
+bump pad of about 20 um covers three straps of its net. The static drop figures of the sign-off rest on estimated SRAM
+powers and are marked as estimates.
+
+The slice's supply pins in its LEF are the 0.544 x 0.288 um places on its M6 straps where the top's M7 straps land,
+so a slice placed elsewhere must keep the top's M7 pitch of 10.368 um and its VSS straps 2 um east of the slice's west
+edge.
 
 Test
 ----

@@ -277,10 +277,24 @@ The limit is 3% per rail at 1.25 times the power-virus power. Static drop is lin
 virus power itself. It is shared as 1.6% for the top (bump to slice pin and to top cells) and 0.8% for a slice (its pins
 to its cells). The SRAMs are counted at the requirements' estimated powers, so every drop figure is an estimate.
 
-Slices have M1/M2 rails, M5 and M6 straps with their supply pins on M6, and M4/M5 grids over the macros. The top adds M7
-straps at a fixed pitch that land on the slices' M6 pins and an M8/M9 mesh under one bump array at 50 um pitch, VDD and
-VSS alternating. A slice's own IR run is fed only where the top's M7 straps land, so its 0.8% includes the spread along its
-M6 straps.
+Slices have M1/M2 rails, M5 straps at a 2.7 um pair pitch, M6 straps at 5.4 um and M4/M5 grids over the macros. The
+rails end at the macros' halos, and M5 at half the M6 pitch keeps the last cell of a row within 2.7 um of rail from a
+via. The top adds M7 straps (0.544 um, 10.368 um pair pitch) that cross every slice at the same places, because the
+slices stand a whole number of M7 pitches apart. A slice's supply pins are exactly those landings, 930 for VDD and 900
+for VSS, so the slice's own IR run is fed only there and its 0.8% includes the spread along its M6 straps, and the top
+draws each slice's current over the whole slice.
+
+Above M7 the top fills M8 and M9 with 2 um straps, the widest that the layers allow, 1 um apart, VDD and VSS
+alternating. M8 runs east and west at a pair pitch of 6 um. M9 runs north and south at a pair pitch of 100/15 um, so
+that a strap of the right net lies under every bump column. The bumps form one array at 50 um pitch, in columns that
+alternate VSS and VDD from x = 26.36 um and rows from y = 25 um. Each bump is modelled as a 20 um pad over three M9
+straps of its net, fed at three points on each.
+
+The mesh follows from the current that it carries. At the virus power each slice draws about 130 mA, about 2.5 uA per
+um2, and a VDD bump feeds 100 x 50 um. M8 then carries the current up to 50 um east or west at 0.2 ohm/um per strap,
+about 4 mV at a strap every 6 um. The three M9 straps under a bump carry its 12.5 mA up to 25 um north or south, at
+most about 5 mV more, and less where the other M9 straps take a share through M8. Together that is within the 11.2 mV
+of the top's 1.6%.
 
 Timing budgets
 --------------
