@@ -194,7 +194,7 @@ def trace_one(netlist, driver, blocks, chain):
         base = FLAVOR.sub("", cell)
         if base.startswith(("BUF", "HB", "CKBUF")):
             net = netlist.pin_net(pins, "A")
-        elif base.startswith("INV"):
+        elif base.startswith(("INV", "CKINV")):
             inverters += 1
             net = netlist.pin_net(pins, "A")
         elif base.startswith(("DLL", "DHL")):
