@@ -306,3 +306,25 @@ global router's total in tracks.
      - 9
      - 0
      - 63.2%
+   * - 015
+     - 2026-12-24 10:00
+     - 09dac3e (flow of 5c57f2f, RTL of 6505a5c)
+     - src_slice
+     - routed, GDS
+     - +16.0
+     - 0.0
+     - +8.4
+     - 17,117
+     - 0
+     - 64.3%
+   * - 015
+     - 2026-12-24 10:00
+     - as above
+     - src_top
+     - routed, GDS
+     - 0.0 at lockup latches
+     - 0.0
+     - +10.0
+     - 7
+     - 0
+     - 63.2%
