@@ -6,6 +6,7 @@ BENCH_SIMULATOR := poppy verilate
 
 # four-state simulation of the final netlists for the scan shift and reset tests; the runner fills in the braces
 SCAN_SIMULATOR := poppy sim --timescale 1ps/1ps --threads 4 --build-threads 4 --seed {seed} -f {files} --top {top}
+POWER_SIMULATOR := poppy verilate --threads 1 -j 4
 
 # synthesis
 FLOW_HOME ?= /opt/orfs/flow
