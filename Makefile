@@ -74,7 +74,7 @@ scan: layout
 	SCAN_SIMULATOR='$(SCAN_SIMULATOR)' python3 scripts/scan_sim.py reset
 
 # every check of the sign-off at each level and the project's own checks, the slice first, since the top's levels check reads the slice's run
-signoff: handoff scan slvt flat
+signoff: handoff scan slvt flat power-ratio
 	status=0; \
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \

@@ -28,3 +28,10 @@ slvt:
 	awk '{ total += $$1; if ($$2 == "_ASAP7_75t_SL") slvt += $$1 } \
 	  END { if (total == 0) exit 1; printf "SLVT: %d of %d cells, %.1f%% (at most 32%%)\n", slvt, total, 100 * slvt / total; \
 	  exit slvt > 0.32 * total }'
+
+# virus against sustained standard-cell power on each level's final netlist, two gate-level runs a level
+POWER_OUT ?= build/power
+
+.PHONY: power-ratio
+power-ratio:
+	POWER_SIMULATOR='$(POWER_SIMULATOR)' POWER_OUT=$(POWER_OUT) python3 scripts/power_ratio.py $(LEVELS)
