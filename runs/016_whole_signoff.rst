@@ -18,6 +18,7 @@ of run 014 no longer failed; the rows were removed and the run started again.
 
 The project's own checks ran on the same layouts (``make scan slvt flat``): all 16 chains shift with the traced
 length and polarity at both levels, the four-state reset leaves no control output unknown, flat timing meets setup and
-hold in func and shift at SS and FF with insertion 525.6 ps and skew 100.6 ps at SS, and SLVT is 11.6%. Not run: the
-own check of virus against sustained standard-cell power, which is not finished. The slice's drop maps are
+hold in func and shift at SS and FF with insertion 525.6 ps and skew 100.6 ps at SS, and SLVT is 11.6%. The own check of
+virus against sustained standard-cell power (``make power-ratio``, added after this run on the same layouts) fails:
+0.85 at the slice and 0.84 at the top against at least 1.3. The slice's drop maps are
 ``016_src_slice_ir_VDD.png`` and ``016_src_slice_ir_VSS.png``; their figures rest on the SRAMs' estimated powers.
