@@ -679,61 +679,155 @@ module src_tb;
 
   // power virus
 
+  localparam int VIRUS_PACKETS = 2250;
+  localparam int VIRUS_LENGTH = 512;
+  localparam int VIRUS_MATCHES = 17;
+  localparam int VIRUS_RULES_PER_LANE = 2;
+  localparam int VIRUS_PASS_PERCENT = 80;
+  localparam int VIRUS_FLOWS_PER_GROUP = 2;
+
+  int virus_rules[8][$];
+  int virus_lane_turn;
+  int virus_row_turn[8];
+
+  // rules are taken lane by lane, so that every lane gets as many rows and a packet of 16 matches
+  // reuses none
+  function automatic int virus_next_rule();
+    int lane;
+    int rule;
+    lane = virus_lane_turn % 8;
+    virus_lane_turn++;
+    rule = virus_rules[lane][virus_row_turn[lane] % VIRUS_RULES_PER_LANE];
+    virus_row_turn[lane]++;
+    return rule;
+  endfunction
+
+  function automatic packet_plan virus_packet(int half);
+    packet_plan plan;
+    plan = new(VIRUS_LENGTH);
+    plan.fill(source);
+    plan.want_half = half;
+    while (plan.match_list.size() < VIRUS_MATCHES) begin
+      int rule;
+      int reach;
+      int end_offset;
+      rule_t fields;
+      rule = virus_next_rule();
+      fields = golden.rules[0][rule];
+      reach = VIRUS_LENGTH - 1 - int'(fields.test_offset) - int'(fields.width);
+      void'(plant_chain(plan, rule, fields, source.below(reach), 0,
+                        source.chance(VIRUS_PASS_PERCENT), source, end_offset));
+    end
+    plan.shuffle(source);
+    return plan;
+  endfunction
+
+  // counters of the five stops read side by side, one request at each stop
+  logic [31:0] virus_counters[5][4];
+  int virus_reads_done;
+
+  task automatic virus_read_stop(int hop);
+    for (int index = 0; index < 4; index++)
+      u_ring.read(hop, EVENTS + index, virus_counters[hop][index]);
+    virus_reads_done++;
+  endtask
+
+  task automatic virus_check_counters();
+    longint wanted[5][4];
+    virus_reads_done = 0;
+    for (int hop = 0; hop < 5; hop++)
+      fork
+        automatic int stop = hop;
+        virus_read_stop(stop);
+      join_none
+    wait (virus_reads_done == 5);
+    wanted[0] = '{golden.events, golden.packets, golden.alerts, golden.events_dropped};
+    for (int slice = 0; slice < 4; slice++)
+      wanted[slice + 1] = '{golden.slice_events[slice], golden.region_drops[slice],
+                            golden.candidates_lost[slice], golden.records[slice]};
+    for (int hop = 0; hop < 5; hop++)
+      for (int index = 0; index < 4; index++) begin
+        longint most;
+        most = (hop > 0 && index == 3) ? golden.records_most[hop - 1] : wanted[hop][index];
+        if (virus_counters[hop][index] < 32'(wanted[hop][index]) ||
+            virus_counters[hop][index] > 32'(most))
+          fail($sformatf("hop %0d address %h reads %0d after the power virus, expected %0d to %0d",
+                         hop, EVENTS + index, virus_counters[hop][index], wanted[hop][index],
+                         most));
+      end
+  endtask
+
   task automatic run_virus();
     int flows[2][4][$];
     int rule_list[$];
     logic [127:0] words[$];
-    int packets;
+    longint rules_cycle;
+    longint flows_cycle;
+    longint start_cycle;
+    longint start_events;
+    longint start_bytes;
+    longint start_low;
+    longint start_fillers;
 
     power_on();
     check_sweep_running();
+
+    // one-content rules on random rows, the same words in every slice
     for (int lane = 0; lane < 8; lane++) begin
-      int distance[3];
-      int span[3];
-      rule_list.push_back(9 * lane + 8 * source.below(4));
-      for (int link = 0; link < 3; link++) begin
-        distance[link] = source.below(3);
-        span[link] = 150 + source.below(250);
+      int row_list[$];
+      for (int row = 0; row < 32; row++)
+        row_list.push_back(row);
+      virus_rules[lane].delete();
+      for (int pick = 0; pick < VIRUS_RULES_PER_LANE; pick++) begin
+        int index;
+        index = source.below(row_list.size());
+        virus_rules[lane].push_back(8 * row_list[index] + lane);
+        rule_list.push_back(8 * row_list[index] + lane);
+        row_list.delete(index);
+        words.push_back(random_rule(source, 1, 3'(source.range(1, 5)), source.below(32)));
       end
-      words.push_back(make_rule(2 + (lane % 3), distance, span, source.below(6),
-                                1 + source.below(3), OP_EQUAL, source.word(), lane + 1));
     end
-    program_rules_beside(rule_list, words);
-    wait_ready();
-    pick_flows(1, flows);
-    program_pools(flows);
+
+    // rule writes take the ring through the sweep, and the flows share it once the sweep is over
+    pick_flows(VIRUS_FLOWS_PER_GROUP, flows);
+    fork
+      begin
+        program_rules_beside(rule_list, words);
+        rules_cycle = u_stream.cycle;
+      end
+      begin
+        wait_ready();
+        program_pools(flows);
+        flows_cycle = u_stream.cycle;
+      end
+    join
+    $display("INFO virus setup: %0d rules in each slice by cycle %0d, %0d flows by cycle %0d, sweep %0d cycles",
+             rule_list.size(), rules_cycle, 8 * VIRUS_FLOWS_PER_GROUP, flows_cycle, sweep_cycles);
+
     u_stream.pool = flows;
     u_stream.keep_busy = 1;
+    u_stream.alternate = 1;
     u_stream.filler_rule = rule_list[0];
     u_stream.alert_percent = 100;
+    virus_lane_turn = 0;
+    virus_row_turn = '{default: 0};
+    for (int index = 0; index < VIRUS_PACKETS; index++)
+      u_stream.submit(virus_packet(index & 1));
 
-    packets = 125;
-    for (int index = 0; index < packets; index++) begin
-      packet_plan plan;
-      plan = new(4096);
-      plan.fill(source);
-      for (int quarter = 0; quarter < 4; quarter++) begin
-        packet_plan part;
-        part = new(1024);
-        for (int at = 0; at < 1024; at++)
-          part.data[at] = plan.data[1024 * quarter + at];
-        fill_matches(part, 0, rule_list, (index % 16 == 5 && quarter == 2) ? 70 : 33, 10, 20);
-        foreach (part.match_list[match_index]) begin
-          match_t match;
-          match = part.match_list[match_index];
-          plan.add(match.rule, match.content, match.offset + 1024 * quarter);
-        end
-        for (int at = 0; at < 1024; at++)
-          plan.data[1024 * quarter + at] = part.data[at];
-      end
-      plan.shuffle(source);
-      u_stream.submit(plan);
-    end
-    u_stream.drain(60000, "virus");
-    check_counters("after the power virus");
-    $display("INFO virus: %0d hits, %0d rule records, %0d packet records, evt_ready low %0d cycles",
-             golden.hits_seen, golden.rule_records_seen, golden.packet_records_seen,
-             u_stream.ready_low_cycles);
+    start_cycle = u_stream.cycle;
+    start_events = u_stream.events_accepted;
+    start_bytes = u_stream.bytes_accepted;
+    start_low = u_stream.ready_low_cycles;
+    start_fillers = u_stream.fillers_sent;
+    u_stream.drain(50000, "virus");
+    $display("INFO virus traffic: %0d cycles from cycle %0d, %0d packets of %0d bytes, %0d events (%0d fillers), %0d beats, evt_ready low %0d cycles",
+             u_stream.cycle - start_cycle, start_cycle, VIRUS_PACKETS, VIRUS_LENGTH,
+             u_stream.events_accepted - start_events, u_stream.fillers_sent - start_fillers,
+             (u_stream.bytes_accepted - start_bytes) / 32, u_stream.ready_low_cycles - start_low);
+    $display("INFO virus alerts: %0d, of them %0d hits, %0d rule records and %0d packet records",
+             golden.alerts, golden.hits_seen, golden.rule_records_seen, golden.packet_records_seen);
+    virus_check_counters();
+    $display("INFO virus: %0d cycles in all", u_stream.cycle);
   endtask
 
   // register map, ring topology and counters
