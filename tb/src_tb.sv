@@ -1448,6 +1448,10 @@ module src_tb;
   localparam int TEST_RULE = 60;
   localparam logic [31:0] TEST_VALUE = 32'ha5c3_0f96;
   localparam int RESET_FLOW = 5;
+  localparam int AHEAD_FIRST = 110;
+  localparam int AHEAD_LAST = 150;
+  localparam int SLOT_FIRST = 60;
+  localparam int SLOT_LAST = 110;
 
   task automatic run_review();
     int flows[2][4][$];
@@ -1458,6 +1462,7 @@ module src_tb;
     int flow;
     int seq;
     int stray;
+    bit row_lost;
 
     power_on();
     check_sweep_running();
@@ -1586,6 +1591,46 @@ module src_tb;
       u_stream.submit(plan);
       u_stream.drain(3000, "byte test");
       $display("INFO case S1 byte test fails at 20 and passes at 30, errors %0d", errors);
+    end
+
+    // S5: a hit of a rule without a byte test while the next packet of its slice streams in
+    // Operator 0 reads no window line, so its hit never waits for the line writes of the next
+    // packet and must come out long before that packet's 96 beats are written.
+    begin
+      packet_plan first;
+      packet_plan second;
+      logic [63:0] hand[$];
+      longint alerts;
+      longint hit_cycle;
+      first = new(64);
+      first.flow = flows[0][0][0];
+      first.seq = 9;
+      first.fill(source);
+      first.add(1, 0, 40);
+      second = new(3072);
+      second.flow = flows[1][0][0];
+      second.seq = 12;
+      second.fill(source);
+      hand.push_back(make_alert(KIND_HIT, 0, 5, first.flow, 9, 1, 40));
+      golden.expect_by_hand(first.flow, 9, hand);
+      alerts = golden.alerts;
+      u_stream.submit(first);
+      u_stream.submit(second);
+      wait (first.started);
+      hit_cycle = -1;
+      while (hit_cycle < 0 && u_stream.cycle < first.start_cycle + 3000) begin
+        @(posedge core_strobe);
+        if (golden.alerts != alerts)
+          hit_cycle = u_stream.cycle;
+      end
+      if (hit_cycle < 0)
+        fail("S5: hit of rule 1 never came");
+      else if (!second.started || second.beats_done)
+        fail($sformatf("S5: hit of rule 1 came after %0d of the %0d beats of the next packet of slice 0",
+                       second.beats_accepted, second.beats()));
+      $display("INFO case S5 rule without a byte test hit %0d cycles after its packet started, %0d of %0d beats of the next packet written, errors %0d",
+               hit_cycle - first.start_cycle, second.beats_accepted, second.beats(), errors);
+      u_stream.drain(3000, "S5 hit beside line writes");
     end
 
     // R6: a full reorder region
@@ -2143,6 +2188,124 @@ module src_tb;
                RESET_FLOW, errors);
     end
     check_counters("after the directed cases");
+
+    // L2: a packet with no candidates solved between a long solve and a packet whose first rows
+    // are fetched ahead. Its end of packet is swept over the end of the long solve, so that the
+    // words fetched ahead are still on their way at the empty solve and at the next one.
+    begin
+      int long_rules[$];
+      int ahead_rules[$];
+      longint hits;
+      distance = '{0, 0, 0};
+      span = '{0, 0, 0};
+      for (int row = 1; row <= 12; row++) begin
+        long_rules.push_back(8 * row + 5);
+        program_rule(0, 8 * row + 5, make_rule(1, distance, span, 0, 0, OP_NONE, 0, 14));
+      end
+      for (int lane = 0; lane < 8; lane++)
+        if (lane != 5) begin
+          ahead_rules.push_back(160 + lane);
+          program_rule(0, 160 + lane, make_rule(1, distance, span, 0, 0, OP_NONE, 0, 15));
+        end
+      hits = golden.hits_seen;
+      for (int delay = AHEAD_FIRST; delay <= AHEAD_LAST; delay++) begin
+        packet_plan long_solve;
+        packet_plan empty;
+        packet_plan ahead;
+        long_solve = new(64);
+        long_solve.flow = flows[0][0][0];
+        long_solve.fill(source);
+        foreach (long_rules[index])
+          long_solve.add(long_rules[index], 0, source.below(64));
+        empty = new(64);
+        empty.flow = flows[0][0][1];
+        empty.fill(source);
+        ahead = new(64);
+        ahead.flow = flows[1][0][0];
+        ahead.fill(source);
+        foreach (ahead_rules[index])
+          ahead.add(ahead_rules[index], 0, source.below(64));
+        ahead.hold_eop = 1;
+        u_stream.submit(long_solve);
+        u_stream.submit(empty);
+        u_stream.submit(ahead);
+        wait (long_solve.finished);
+        u_stream.cycles(delay);
+        ahead.hold_eop = 0;
+        // a lost row leaves slice 0 waiting for it, so the sweep ends at the first miss
+        begin
+          int errors_before;
+          errors_before = errors;
+          u_stream.drain(3000, $sformatf("L2 end of packet %0d cycles after the long solve's", delay));
+          row_lost = errors != errors_before;
+          if (row_lost)
+            break;
+        end
+      end
+      $display("INFO case L2 empty solve between a long solve and rows fetched ahead, ends swept over %0d to %0d cycles, %0d hits, errors %0d",
+               AHEAD_FIRST, AHEAD_LAST, golden.hits_seen - hits, errors);
+    end
+
+    if (row_lost)
+      $display("INFO case L3 left out, slice 0 still waits for the row lost in L2");
+
+    // L3: as L2, with two packets without candidates. The long solve ends with a byte test that
+    // waits behind the line writes of a held packet, so the second empty solve waits for its
+    // packet slot while the next packet's first rows are fetched ahead, and that packet's solve
+    // follows it at once. The held packet is let go at swept times.
+    if (!row_lost) begin
+      int long_rules[$];
+      int ahead_rules[$];
+      longint hits;
+      for (int row = 1; row <= 12; row++)
+        long_rules.push_back(8 * row + 5);
+      program_rule(0, 101, make_rule(1, distance, span, 0, 0, OP_EQUAL, 32'h5a, 14));
+      ahead_rules = '{160, 161, 162, 163};
+      hits = golden.hits_seen;
+      for (int delay = SLOT_FIRST; delay <= SLOT_LAST; delay++) begin
+        packet_plan long_solve;
+        packet_plan empty[2];
+        packet_plan ahead;
+        packet_plan writes;
+        long_solve = new(64);
+        long_solve.flow = flows[0][0][0];
+        long_solve.fill(source);
+        foreach (long_rules[index])
+          long_solve.add(long_rules[index], 0, source.below(64));
+        for (int index = 0; index < 2; index++) begin
+          empty[index] = new(64);
+          empty[index].flow = flows[0][0][1];
+          empty[index].fill(source);
+        end
+        ahead = new(64);
+        ahead.flow = flows[1][0][0];
+        ahead.fill(source);
+        foreach (ahead_rules[index])
+          ahead.add(ahead_rules[index], 0, source.below(64));
+        writes = new(2048);
+        writes.flow = flows[1][0][1];
+        writes.fill(source);
+        u_stream.submit(long_solve);
+        u_stream.submit(empty[0]);
+        u_stream.submit(empty[1]);
+        u_stream.submit(ahead);
+        wait (ahead.started);
+        u_stream.hold_packets = 1;
+        u_stream.submit(writes);
+        wait (long_solve.finished);
+        u_stream.cycles(delay);
+        u_stream.hold_packets = 0;
+        begin
+          int errors_before;
+          errors_before = errors;
+          u_stream.drain(3000, $sformatf("L3 line writes %0d cycles after the long solve's end of packet", delay));
+          if (errors != errors_before)
+            break;
+        end
+      end
+      $display("INFO case L3 two empty solves between a long solve and rows fetched ahead, line writes swept over %0d to %0d cycles, %0d hits, errors %0d",
+               SLOT_FIRST, SLOT_LAST, golden.hits_seen - hits, errors);
+    end
   endtask
 
   // every submitted packet has ended on evt_
