@@ -286,6 +286,7 @@ module src_lane #(
         end else if (rule_ahead && ((rule_state == RULE_HELD) || rule_capture)) begin
           rule_state <= RULE_IDLE;
           rule_ahead <= 1'b0;
+          rule_stale <= 1'b0;
         end else if (rule_ahead) begin
           rule_stale <= 1'b1;
         end
