@@ -31,7 +31,8 @@ $(foreach level,$(LEVELS),$(eval $(call constraints_copy,$(level))))
 # the top is laid out around the routed slice's views, so placing the top routes the slice first
 place: $(foreach level,$(LEVELS),place-$(level))
 
-layout:
+# the flow names the netlists by absolute path, so synthesis is brought up to date first
+layout: synth
 	$(MAKE) $(LAYOUT_TARGETS)
 
 # hand-off views of each level: GDS, LEF and Liberty for each corner from the routed layout, netlist, SPEF and SDC
