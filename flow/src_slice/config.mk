@@ -58,7 +58,9 @@ export SKIP_REPORT_METRICS = 1
 # clock tree, with setup and hold repaired after the SDC is read again behind it
 export POST_CTS_TCL = $(SCRIPTS)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+# no BUFx4 in the tree: a BUFx4 leaf at the end of a long branch wire took 100 ps with its slow input edge and put
+# four port registers 60 ps after the mean, against the port budgets' 45 ps
+export CTS_BUF_LIST = BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 # leaf clusters of at most 20 registers within 20 um: left to itself the tree hung registers up to 40 um apart on one
 # leaf, which gave 216 ps of clock slew at the touched flags and 30 to 45 ps of late wire at the window input flops
 export CTS_CLUSTER_SIZE = 20
