@@ -296,6 +296,25 @@ about 4 mV at a strap every 6 um. The three M9 straps under a bump carry its 12.
 most about 5 mV more, and less where the other M9 straps take a share through M8. Together that is within the 11.2 mV
 of the top's 1.6%.
 
+Power virus
+-----------
+
+The power virus is the workload of every power and IR figure. It must draw at least 1.3 times the standard-cell power
+of the sustained workload's measured window, over its whole run of under 50,000 cycles. The bench's virus programs 16
+one-content rules (two in each lane, on random rows) while the flow table is swept, and then sends 2,250 packets of 512
+random bytes over 16 flows in both flow-table halves. Each packet carries 17 matches that take the lanes in turn, so
+every match but one lands on a fresh rule row, and 80% of the byte tests are made to pass. Both links then carry a
+transfer in nearly every cycle, ``evt_ready`` stays high and the alert link is busy about 70% of the time.
+
+The ratio is not reached: run 017 measured 17.8 mW against 18.0 mW at the slice (0.99) and 15.2 mW against 17.6 mW
+at the top (0.87). Most of a slice's standard-cell power is drawn whatever the workload, by the clock tree and the
+clock pins of registers that have a load enable but no clock gate. On the layouts of run 015 an almost idle run of the
+bench drew 12.3 mW, against 17.0 mW in the sustained window. The rest followed the beats and alerts per cycle, which
+the sustained workload already holds near the links' limits, while row loads, search depth and byte tests did not
+change the figure measurably. A linear fit over the virus variants that were measured puts both rates at their limits
+at about 1.1 times, an estimate. A higher ratio needs clock gates on those registers or a faster merger, which are
+design changes.
+
 Timing budgets
 --------------
 
