@@ -328,3 +328,36 @@ global router's total in tracks.
      - 7
      - 0
      - 63.2%
+   * - 017
+     - 2026-12-24 18:05
+     - dcd9ed4 (RTL of 84da04e), slice tree with BUFx4
+     - src_slice
+     - routed, GDS
+     - +6.3
+     - 0.0
+     - +10.8
+     - 8,159
+     - 0
+     - 64.2%
+   * - 017
+     - 2026-12-24 19:40
+     - eaac302 (RTL of 84da04e)
+     - src_slice
+     - routed, GDS
+     - +6.5
+     - 0.0
+     - +10.9
+     - 8,347
+     - 0
+     - 64.2%
+   * - 017
+     - 2026-12-24 19:40
+     - as above
+     - src_top
+     - routed, GDS
+     - 0.0 at lockup latches
+     - 0.0
+     - +10.8
+     - 11
+     - 0
+     - 63.2%

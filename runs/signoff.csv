@@ -2,32 +2,32 @@ name,figure,value
 src_slice,bench_sustained_events_per_kcycle,1000
 src_slice,bench_sustained_evt_ready_low_cycles,0
 src_slice,bench_sustained_packet_gbps,219.9
-src_slice,cell_area_um2,13648.4
-src_slice,core_area_um2,50101.3
-src_slice,die_area_um2,52171.4
+src_slice,cell_area_um2,13624.1
+src_slice,core_area_um2,50033
+src_slice,die_area_um2,52101.2
 src_slice,excepted_endpoints,5188
 src_slice,exceptions,9
-src_slice,hold_slack_ns,0.00844
+src_slice,hold_slack_ns,0.010778
 src_slice,max_delays_ns,10.9009
 src_slice,period_ns,0.9009
-src_slice,power_mw,91.5294
-src_slice,setup_slack_ns,0.030455
-src_slice,synth_cells,72910
+src_slice,power_mw,95.2218
+src_slice,setup_slack_ns,0.011917
+src_slice,synth_cells,72753
 src_slice,timed_endpoints,75413
-src_slice,wire_length_um,1.28784e+06
+src_slice,wire_length_um,1.13426e+06
 src_top,bench_sustained_events_per_kcycle,1000
 src_top,bench_sustained_evt_ready_low_cycles,0
 src_top,bench_sustained_packet_gbps,219.9
-src_top,cell_area_um2,3055.3
-src_top,core_area_um2,350375
-src_top,die_area_um2,355818
+src_top,cell_area_um2,3364.66
+src_top,core_area_um2,350013
+src_top,die_area_um2,355453
 src_top,excepted_endpoints,9026
 src_top,exceptions,13
-src_top,hold_slack_ns,0.007377
+src_top,hold_slack_ns,0.010576
 src_top,max_delays_ns,60.9345
 src_top,period_ns,0.9009
-src_top,power_mw,409.619
+src_top,power_mw,426.537
 src_top,setup_slack_ns,0
 src_top,synth_cells,14448
 src_top,timed_endpoints,18225
-src_top,wire_length_um,526240
+src_top,wire_length_um,557621
