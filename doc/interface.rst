@@ -386,8 +386,9 @@ is still busy with another request is passed on as a request with its hop decrea
 and it comes out of ``ring_out`` as a request. The ring master therefore has at most one request in flight to each
 stop. Requests to different stops may be in flight together, since a stop passes requests for later stops while it
 is busy. A request that meets a core reset at any time, or that arrives while the core is in reset, is answered with
-an error. A request with a hop over 4 comes out of ``ring_out`` with its hop decreased by 5. A stop sends its
-response in a gap between messages, and holds a message that arrives meanwhile for up to four cycles.
+an error. An error response carries the request's flits 1 to 3 unchanged, for a read as for a write. A request with a
+hop over 4 comes out of ``ring_out`` with its hop decreased by 5. A stop sends its response in a gap between messages,
+and holds a message that arrives meanwhile for up to four cycles.
 
 Registers of src_top
 ~~~~~~~~~~~~~~~~~~~~
