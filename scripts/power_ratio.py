@@ -38,6 +38,11 @@ LEVELS = {
 ROLES = {"sustained": "window", "virus": "run"}
 
 
+SHARES = {"tree_free": "clock buffers ahead of the clock gates", "tree_gated": "clock buffers behind them",
+          "gate": "clock gates", "register_free": "registers on ungated clocks",
+          "register_gated": "registers behind a clock gate", "other": "other cells"}
+
+
 class Failure(Exception):
     pass
 
@@ -421,6 +426,14 @@ def measure_power(level, design, activity, folder):
         raise Failure(f"the power run of {level} found no macro, pin or power, see {log}")
     figures["cells"] = figures["total"] - figures["macro"]
     figures["seconds"] = seconds
+
+    # standard-cell power by its place on the clock network, as a report beside the ratio
+    figures["shares"] = {name: float(value) for name, value in re.findall(r"^power_ratio share (\S+) (\S+)$", text, re.M)}
+    figures["sinks"] = {name: int(value) for name, value in re.findall(r"^power_ratio sinks (\S+) (\d+)$", text, re.M)}
+    if set(figures["shares"]) != set(SHARES) or set(figures["sinks"]) != {"free", "gated"}:
+        raise Failure(f"the power run of {level} gave no complete split of the cells' power, see {log}")
+    if abs(sum(figures["shares"].values()) - figures["cells"]) > 1e-3 * figures["cells"]:
+        raise Failure(f"the split of {level}'s cell power does not add up to its total, see {log}")
     return figures
 
 
@@ -439,6 +452,9 @@ def measure_workload(level, design, binary, role, workload, folder, reuse):
           f"{share:.1f}% of {found['pins']:.0f} pins annotated (at least {ANNOTATED_LIMIT:g}%), {len(missing)} on nets "
           f"that the trace lacks, total {1e3 * found['total']:.2f} mW with {found['macros']:.0f} macros at "
           f"{1e3 * found['macro']:.2f} mW, power run {found['seconds']:.0f} s", flush=True)
+    shares = ", ".join(f"{text} {1e3 * found['shares'][name]:.2f}" for name, text in SHARES.items())
+    print(f"split {level} {role} (mW): {shares}; {found['sinks']['free']} registers on ungated clocks and "
+          f"{found['sinks']['gated']} behind a clock gate", flush=True)
     if share < ANNOTATED_LIMIT:
         raise Failure(f"the activity of {workload} annotates too few pins of {level}")
     return found["cells"]

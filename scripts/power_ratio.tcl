@@ -56,11 +56,51 @@ dict for {port period} $periods {
   }
 }
 
+# clock network by netlist, from each clock port forward through buffers, inverters and clock gates
+set role [dict create]
+set free_sinks 0
+set gated_sinks 0
+dict for {port period} $periods {
+  # the port and its net share a name in a layout read from DEF
+  set pending [list [list [get_nets $port] free]]
+  while {[llength $pending]} {
+    set pending [lassign $pending item]
+    lassign $item net branch
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] ne "input"} continue
+      set inst [get_cells -of_objects $pin]
+      set name [get_full_name $inst]
+      if {[dict exists $role $name]} continue
+      set cell [get_property $inst ref_name]
+      if {$cell in $::env(POWER_MACROS)} {
+        dict set role $name macro
+        continue
+      } elseif {[regexp {^(BUF|INV|HB)} $cell]} {
+        dict set role $name tree_$branch
+        set next $branch
+      } elseif {[regexp {^ICG} $cell]} {
+        dict set role $name gate
+        set next gated
+      } else {
+        dict set role $name register_$branch
+        incr ${branch}_sinks
+        continue
+      }
+      foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+        lappend pending [list [get_nets -of_objects $output] $next]
+      }
+    }
+  }
+}
+puts "power_ratio sinks free $free_sinks"
+puts "power_ratio sinks gated $gated_sinks"
+
 # power of every cell, and of the macros apart
 set macros [dict create]
 foreach master $::env(POWER_MACROS) {
   dict set macros $master 0
 }
+set shares [dict create tree_free 0.0 tree_gated 0.0 gate 0.0 register_free 0.0 register_gated 0.0 other 0.0]
 set left [open unannotated.txt w]
 set annotated 0
 set total 0.0
@@ -83,6 +123,10 @@ foreach inst [sta::network_leaf_instances] {
   if {[dict exists $macros $cell]} {
     set macro [expr {$macro + $watts}]
     dict incr macros $cell
+  } else {
+    set name [get_full_name $inst]
+    set class [expr {[dict exists $role $name] ? [dict get $role $name] : "other"}]
+    dict set shares $class [expr {[dict get $shares $class] + $watts}]
   }
   foreach pin $connected {
     incr pins
@@ -102,6 +146,9 @@ dict for {master count} $macros {
   if {$count == 0} {
     error "no instance of $master"
   }
+}
+dict for {class watts} $shares {
+  puts "power_ratio share $class $watts"
 }
 puts "power_ratio total $total"
 puts "power_ratio macro $macro"
