@@ -306,14 +306,16 @@ random bytes over 16 flows in both flow-table halves. Each packet carries 17 mat
 every match but one lands on a fresh rule row, and 80% of the byte tests are made to pass. Both links then carry a
 transfer in nearly every cycle, ``evt_ready`` stays high and the alert link is busy about 70% of the time.
 
-The ratio is not reached: run 017 measured 17.8 mW against 18.0 mW at the slice (0.99) and 15.2 mW against 17.6 mW
-at the top (0.87). Most of a slice's standard-cell power is drawn whatever the workload, by the clock tree and the
-clock pins of registers that have a load enable but no clock gate. On the layouts of run 015 an almost idle run of the
-bench drew 12.3 mW, against 17.0 mW in the sustained window. The rest followed the beats and alerts per cycle, which
-the sustained workload already holds near the links' limits, while row loads, search depth and byte tests did not
-change the figure measurably. A linear fit over the virus variants that were measured puts both rates at their limits
-at about 1.1 times, an estimate. A higher ratio needs clock gates on those registers or a faster merger, which are
-design changes.
+The ratio is not reached: run 017 measured 17.8 mW against 18.0 mW at the slice (0.99) and 15.2 mW against 17.6 mW at
+the top (0.87). The power-ratio check splits each level's standard-cell power by its place on the clock network. At the
+slice, the clock tree ahead of the clock gates and the 5,589 registers on ungated clocks draw 13.6 of the 18.0 mW
+sustained and 13.4 of 17.8 mW in the virus. The part that follows the workload (the gates, the 11,722 registers behind
+them and their buffers, and the other cells) draws 4.35 mW in the virus against 4.42 mW sustained. The gated registers
+load rows and inserts, which follow the events, and both workloads deliver events at the link's limit of one a cycle.
+Clock gates on the ungated registers would therefore lower both figures alike and, by this split, leave the ratio near
+1.0. At the top, the other cells draw 2.1 mW less in the virus, probably because its events use 16 flows and 16 rules
+against the sustained run's 256 flows and 64 rules, so fewer event bits toggle. The target stays listed as a miss, with
+these figures.
 
 Timing budgets
 --------------
