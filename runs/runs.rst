@@ -361,3 +361,6 @@ global router's total in tracks.
      - 11
      - 0
      - 63.2%
+
+Run 018 made no new layout. Its record gives the split of the standard-cell power and the sustained seeds, measured
+on the layouts of run 017.
