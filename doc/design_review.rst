@@ -212,7 +212,7 @@ named by their ``+test=`` plusarg in the top-level testbench.
        contexts for 29 cycles of the window and the sustained run measured 992.9 events per 1000 cycles.
      - medium
      - The next fill may begin while its buffer is being solved, and each lane holds its inserts for that buffer until
-       its own part of the solve ends. Seeds 1 to 4 then give 1000.0. Of seeds 1 to 24 on the frozen RTL, 8 still give 996.6 to
-       998.8 (run 018), when one slice drains long packets back to back at one event a cycle. Only a two-wide drain or more contexts
-       would remove that, and neither is in the plan.
+       its own part of the solve ends. Seeds 1 to 4 then give 1000.0. Of seeds 1 to 24 on the frozen RTL, 8 still give
+       996.6 to 998.8 (run 018), when one slice drains long packets back to back at one event a cycle. Only a two-wide
+       drain or more contexts would remove that, and neither is in the plan.
      - ``sustained``, ``random``
