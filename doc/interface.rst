@@ -374,11 +374,11 @@ The ring carries 16-bit flits on ``ring_clk``. It runs from ``ring_in`` through 
      - register address
      - register address
    * - 2
-     - write data ``[31:16]``
-     - read data ``[31:16]``, or the write data
+     - write data ``[31:16]``, any value in a read
+     - read data ``[31:16]``, or the request's flit 2
    * - 3
-     - write data ``[15:0]``
-     - read data ``[15:0]``, or the write data
+     - write data ``[15:0]``, any value in a read
+     - read data ``[15:0]``, or the request's flit 3
 
 A stop that receives a request with hop 0 takes it and, once the access is done, sends the response in its place. It
 passes every other request with the hop decreased by 1, and every response unchanged. A request that reaches a stop which

@@ -108,6 +108,13 @@ module src_driver_ring
     @(posedge ring_clk);
   endtask
 
+  // an error response returns the request's own address and data flits
+  function automatic bit error_echo(ring_message_t message, int tag, int address,
+                                    logic [31:0] data);
+    return message.flit[0] == {8'(OP_ERROR), 8'(tag)} && message.flit[1] == 16'(address) &&
+           {message.flit[2], message.flit[3]} == data;
+  endfunction
+
   // claims a message that already arrived
   function automatic bit claim(int tag, output ring_message_t message);
     foreach (received[index])

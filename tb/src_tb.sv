@@ -196,6 +196,15 @@ module src_tb;
 
   // ring register access
 
+  // data flits of a read, nonzero in both halves, which an error response must return
+  function automatic logic [31:0] read_filler();
+    logic [31:0] word;
+    do
+      word = source.word();
+    while (word[31:16] == 16'h0 || word[15:0] == 16'h0);
+    return word;
+  endfunction
+
   task automatic top_read(int address, output logic [31:0] value);
     u_ring.read(TOP, address, value);
   endtask
@@ -1109,14 +1118,15 @@ module src_tb;
   endtask
 
   // one request, answered with an error because of a core reset
-  task automatic expect_error(int tag, int address, string when);
+  task automatic expect_error(int tag, int address, logic [31:0] data, string when);
     bit found;
     ring_message_t message;
     u_ring.await(tag, 400, found, message);
     if (!found)
       fail($sformatf("no response %s", when));
-    else if (message.flit[0] != {8'h0c, 8'(tag)} || message.flit[1] != 16'(address))
-      fail($sformatf("response %s is %s, expected an error", when, u_ring.show(message)));
+    else if (!u_ring.error_echo(message, tag, address, data))
+      fail($sformatf("response %s is %s, expected an error with address %h and data %h", when,
+                     u_ring.show(message), 16'(address), data));
   endtask
 
   task automatic run_reset_core();
@@ -1125,6 +1135,9 @@ module src_tb;
     int tag;
     int tag_second;
     int tag_third;
+    logic [31:0] data_first;
+    logic [31:0] data_second;
+    logic [31:0] data_third;
     packet_plan held;
     logic [31:0] value;
     int errors_seen;
@@ -1147,7 +1160,8 @@ module src_tb;
     u_stream.cycles(200 + source.below(300));
     top_write(CONTROL, 32'h1);
     tag = u_ring.take_tag();
-    u_ring.post(TOP, 1, tag, STATUS, 0);
+    data_first = read_filler();
+    u_ring.post(TOP, 1, tag, STATUS, data_first);
     wait (ring_in_valid === 1'b1);
     ring_cycles(1);
     #(source.below(3000));
@@ -1157,16 +1171,19 @@ module src_tb;
     core_resets++;
     ring_cycles(4);
     tag_second = u_ring.take_tag();
-    u_ring.post(2, 1, tag_second, ID, 0);
+    data_second = read_filler();
+    u_ring.post(2, 1, tag_second, ID, data_second);
     ring_cycles(10);
     core_rst_n = 1;
     @(posedge ring_clk);
     #(RING_PERIOD / 4);
     tag_third = u_ring.take_tag();
-    u_ring.post(TOP, 1, tag_third, ID, 0);
-    expect_error(tag, STATUS, "to a request that met a core reset");
-    expect_error(tag_second, ID, "to a request that arrived in a core reset");
-    expect_error(tag_third, ID, "to a request in the first ring cycle after the core reset");
+    data_third = read_filler();
+    u_ring.post(TOP, 1, tag_third, ID, data_third);
+    expect_error(tag, STATUS, data_first, "to a request that met a core reset");
+    expect_error(tag_second, ID, data_second, "to a request that arrived in a core reset");
+    expect_error(tag_third, ID, data_third,
+                 "to a request in the first ring cycle after the core reset");
     ring_cycles(RING_SETTLE);
     u_ring.check(TOP, ID, 32'h5352_0001, '1, "top ID after a core reset");
     check_sweep_running();
@@ -1201,8 +1218,10 @@ module src_tb;
       for (int step = 0; step < (latency + 2) * 9 / 2; step += (hop == 0) ? 1 : 3) begin
         bit found;
         ring_message_t message;
+        logic [31:0] data;
         tag = u_ring.take_tag();
-        u_ring.post(hop, 1, tag, ID, 0);
+        data = read_filler();
+        u_ring.post(hop, 1, tag, ID, data);
         wait (ring_in_valid === 1'b1);
         begun = u_stream.cycle;
         while (u_stream.cycle < begun + step - 1)
@@ -1212,7 +1231,7 @@ module src_tb;
         if (!found)
           fail($sformatf("no response to a read of hop %0d with a core reset %0d cycles in", hop,
                          step));
-        else if (message.flit[0] == {8'h0c, 8'(tag)} && message.flit[1] == 16'(ID))
+        else if (u_ring.error_echo(message, tag, ID, data))
           errors_seen++;
         else if (message.flit[0] == {8'h09, 8'(tag)} && message.flit[1] == 16'(ID) &&
                  {message.flit[2], message.flit[3]} == ((hop == 0) ? 32'h5352_0001 :
@@ -1228,6 +1247,62 @@ module src_tb;
                errors_seen, normal_seen);
       u_ring.quiet(20, "after the reset sweep");
     end
+
+    // read arrival swept over the end of a core reset, at every stop
+    for (int hop = 0; hop < 5; hop++) begin
+      int last_error;
+      int first_served;
+      last_error = -1;
+      first_served = -1;
+      for (int lead = 0; lead < 20; lead++) begin
+        bit found;
+        ring_message_t message;
+        logic [31:0] data;
+        int post_slot;
+        tag = u_ring.take_tag();
+        data = read_filler();
+        reset_moment();
+        core_rst_n = 0;
+        golden.core_reset();
+        core_resets++;
+        ring_cycles(12);
+
+        // slot 0 releases the reset, and a read posted in slot s reaches its stop at ring edge
+        // s + hop + 2 after the release, a quarter cycle short of that many ring cycles
+        post_slot = lead - hop - 2;
+        for (int slot = (post_slot < 0) ? post_slot : 0; slot <= ((post_slot > 0) ? post_slot : 0);
+             slot++) begin
+          @(posedge ring_clk);
+          #(RING_PERIOD / 4);
+          if (slot == 0)
+            core_rst_n = 1;
+          if (slot == post_slot)
+            u_ring.post(hop, 1, tag, ID, data);
+        end
+
+        // an error is allowed up to edge 16, a served read from edge 9
+        u_ring.await(tag, 400, found, message);
+        if (!found)
+          fail($sformatf("no response to a read of hop %0d at ring edge %0d after a core reset",
+                         hop, lead));
+        else if (u_ring.error_echo(message, tag, ID, data) && lead <= 16)
+          last_error = lead;
+        else if (message.flit[0] == {8'h09, 8'(tag)} && message.flit[1] == 16'(ID) &&
+                 {message.flit[2], message.flit[3]} == ((hop == 0) ? 32'h5352_0001 :
+                                                                     32'h5352_0002) &&
+                 lead >= 9) begin
+          if (first_served < 0)
+            first_served = lead;
+        end
+        else
+          fail($sformatf("read of hop %0d with data %h at edge %0d after a core reset answered with %s",
+                         hop, data, lead, u_ring.show(message)));
+        ring_cycles(RING_SETTLE);
+      end
+      $display("INFO read of hop %0d after a core reset: errors up to edge %0d, served from %0d",
+               hop, last_error, first_served);
+      u_ring.quiet(20, "after the sweep over the end of a core reset");
+    end
     wait_ready();
     check_flow(held.flow);
     random_traffic(flows, rule_list, 15, 1000);
@@ -1239,6 +1314,8 @@ module src_tb;
     int flows[2][4][$];
     int rule_list[$];
     int tag;
+    int address;
+    logic [31:0] data;
     ring_message_t message;
 
     power_on();
@@ -1253,17 +1330,24 @@ module src_tb;
       if (u_stream.idle())
         fail("no traffic at the ring reset");
       tag = u_ring.take_tag();
+      address = (round == 1) ? RULE_BASE + 4 * 250 :
+                (round == 3) ? RULE_BASE + 4 * 64 + 1 : STATUS;
+      data = (round == 1) ? 32'h5 : read_filler();
       if (round == 1)
-        u_ring.post(2, 2, tag, RULE_BASE + 4 * 250, 32'h5);
+        u_ring.post(2, 2, tag, address, data);
       else
-        u_ring.post(round, 1, tag, (round == 3) ? RULE_BASE + 4 * 64 + 1 : STATUS, 0);
+        u_ring.post(round, 1, tag, address, data);
       wait (ring_in_valid === 1'b1);
       ring_cycles(source.below(8));
       #(source.below(3000));
       reset_moment();
       ring_rst_n = 0;
-      if (u_ring.claim(tag, message))
+      if (u_ring.claim(tag, message)) begin
+        if (message.flit[0][15:8] == 8'h0c && !u_ring.error_echo(message, tag, address, data))
+          fail($sformatf("error response %s before the ring reset, expected address %h data %h",
+                         u_ring.show(message), 16'(address), data));
         $display("INFO request answered before the ring reset");
+      end
       #(40000 + source.below(20000));
       ring_rst_n = 1;
       @(posedge ring_clk);
@@ -1297,6 +1381,7 @@ module src_tb;
     int flows[2][4][$];
     int rule_list[$];
     int tag;
+    logic [31:0] data;
     ring_message_t message;
 
     power_on();
@@ -1309,7 +1394,8 @@ module src_tb;
       random_traffic(flows, rule_list, 25, 1200);
       u_stream.cycles(200 + source.below(800));
       tag = u_ring.take_tag();
-      u_ring.post(source.below(5), 1, tag, STATUS, 0);
+      data = read_filler();
+      u_ring.post(source.below(5), 1, tag, STATUS, data);
       wait (ring_in_valid === 1'b1);
       ring_cycles(source.below(8));
       #(source.below(3000));
@@ -1318,8 +1404,12 @@ module src_tb;
       core_rst_n = 0;
       golden.core_reset();
       core_resets++;
-      if (u_ring.claim(tag, message))
+      if (u_ring.claim(tag, message)) begin
+        if (message.flit[0][15:8] == 8'h0c && !u_ring.error_echo(message, tag, STATUS, data))
+          fail($sformatf("error response %s before both resets, expected address %h data %h",
+                         u_ring.show(message), 16'(STATUS), data));
         $display("INFO request answered before both resets");
+      end
       #(40000);
       ring_rst_n = 1;
       core_rst_n = 1;
