@@ -381,14 +381,14 @@ The ring carries 16-bit flits on ``ring_clk``. It runs from ``ring_in`` through 
      - read data ``[15:0]``, or the request's flit 3
 
 A stop that receives a request with hop 0 takes it and, once the access is done, sends the response in its place. It
-passes every other request with the hop decreased by 1, and every response unchanged. A request that reaches a stop which
-is still busy with another request is passed on as a request with its hop decreased by 1, so that no later stop takes it,
-and it comes out of ``ring_out`` as a request. The ring master therefore has at most one request in flight to each
-stop. Requests to different stops may be in flight together, since a stop passes requests for later stops while it
-is busy. A request that meets a core reset at any time, or that arrives while the core is in reset, is answered with
-an error. An error response carries the request's flits 1 to 3 unchanged, for a read as for a write. A request with a
-hop over 4 comes out of ``ring_out`` with its hop decreased by 5. A stop sends its response in a gap between messages,
-and holds a message that arrives meanwhile for up to four cycles.
+passes every other request with the hop decreased by 1, and every response unchanged. A request that reaches a stop
+which is still busy with another request is passed on as a request with its hop decreased by 1 and its other flits
+unchanged, so that no later stop takes it, and it comes out of ``ring_out`` as a request. The ring master therefore has
+at most one request in flight to each stop. Requests to different stops may be in flight together, since a stop passes
+requests for later stops while it is busy. A request that meets a core reset at any time, or that arrives while the core
+is in reset, is answered with an error. An error response carries the request's flits 1 to 3 unchanged, for a read as
+for a write. A request with a hop over 4 comes out of ``ring_out`` with its hop decreased by 5. A stop sends its
+response in a gap between messages, and holds a message that arrives meanwhile for up to four cycles.
 
 Registers of src_top
 ~~~~~~~~~~~~~~~~~~~~
