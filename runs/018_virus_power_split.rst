@@ -1,5 +1,5 @@
-Run 018, where the standard-cell power goes, and the sustained seeds on the frozen RTL
-=====================================================================================
+Run 018, where the standard-cell power goes, ring error responses and the whole sign-off again
+===============================================================================================
 
 The power virus draws less standard-cell power than the sustained workload (run 017: 0.99 at the slice, 0.87 at the
 top, against at least 1.3). Before any design change was weighed, the power-ratio check was extended (8c111c9) to
@@ -114,3 +114,45 @@ in ``tools/`` (``make bench``) gives 998.8 at seed 1, against 1000.0 in the sign
 build of the same files. Its plan of the sustained packets already differs (7.2 against 7.0 rules matched a packet on
 average), so the stimulus that the bench draws depends on the simulator, probably through the order in which
 concurrent threads draw from the shared random source. This was not pursued further and is listed in the README.
+
+Ring error responses
+--------------------
+
+The mutation check's survivor 111 at the top ('state == WAIT' stuck at 1 in ``u_slice2.u_ring_stop.acknowledged``)
+reloads a stop's reply data from the core end's read register whenever the link is ready and the toggles are equal.
+After a core reset, a read that was taken while the link was still down and is answered with an error then returns
+stale read data in flits 2 and 3. The specification left those flits undefined. It now says (0015234) that an error
+response carries the request's flits 1 to 3 unchanged, as the RTL already did. The bench (5d87f50) sends reads
+with random data flits wherever an error may answer, judges flits 2 and 3 of every error response, and sweeps a
+read's arrival at each of the five stops over the end of a core reset. Every stop answers with an error up to the
+twelfth ring edge after the release and serves the read from the thirteenth. With the mutant applied to a copy of the
+RTL, ``reset_core`` fails at hop 3 with six mismatches, such as::
+
+  MISMATCH at 43593361 ps: read of hop 3 with data 11d06c66 at edge 7 after a core reset answered with 0c36 0000 11d0 001b
+
+The unchanged bench passed every run on that copy.
+
+Whole sign-off
+--------------
+
+The whole sign-off ran again on the layouts of run 017 with the new bench, the slice first, with ``--record``. No
+recorded figure changed.
+
+::
+
+  src_slice  SIGNOFF PASS, 27 passed (28 min)
+             mutants 29 of 30 and 18 of 20; coverage 99.455 %, 98.88 %; bench runs 35.0 s
+             survivors 24, 95 and 101, as in run 017
+  src_top    SIGNOFF PASS, 29 passed (51 min)
+             mutants 28 of 30 and 18 of 20 (17 of 20 in run 017); coverage 99.374 %, 98.878 %; bench runs 38.9 s
+             111,control,caught,test=reset_core
+             survivors 0, 17, 90 and 105
+
+The bench's eleven runs now take under the 40 s that the sign-off asks for at both levels (42 s in the slice's run of
+017). The IR maps match those of run 017 (slice 0.26% and 0.27%, top 1.27% and 0.55%). The scan, SLVT, flat and
+floorplan checks were not run again, because the layouts did not change.
+
+The new sweep accepts an error up to the sixteenth edge and a served read from the ninth. The specification does not
+say from which edge after the release its 8 and 16 cycles count, so both bounds are the loosest reading. The RTL's
+boundary lies well inside them. The checks added after the claims in ``reset_ring`` and ``reset_both`` never ran in
+these runs, since no response arrived there before the reset.
