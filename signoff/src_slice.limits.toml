@@ -32,3 +32,8 @@ top_supply_layer = "M6"
 fakeram_256x64 = 1.6
 fakeram7_64x256 = 1.6
 fakeram_256x128 = 2.8
+
+# outline at RTL freeze: 63% utilization with macros counted, 320.544 x 162.540 um
+[[goal]]
+figure = "die_area_um2"
+max = 52102

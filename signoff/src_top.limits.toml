@@ -88,3 +88,8 @@ min = 1000
 [[goal]]
 figure = "bench_sustained_packet_gbps"
 min = 200
+
+# outline at RTL freeze: 63% utilization with macros counted, 840.672 x 422.820 um
+[[goal]]
+figure = "die_area_um2"
+max = 355453
