@@ -275,7 +275,15 @@ Power grid and IR drop
 
 The limit is 3% per rail at 1.25 times the power-virus power. Static drop is linear in current, so that is 2.4% at the
 virus power itself. It is shared as 1.6% for the top (bump to slice pin and to top cells) and 0.8% for a slice (its pins
-to its cells). The SRAMs are counted at the requirements' estimated powers, so every drop figure is an estimate.
+to its cells). Every drop figure rests on the SRAMs' powers and is an estimate.
+
+The sign-off's power check, whose ``power_mw`` feeds its IR runs, counts each SRAM at the power that the kit's
+Liberty tables give for the simulated accesses and adds the requirements' estimate (3.0 mW for a 2048x39, 2.8 mW for a
+256x128, 1.6 mW for a 256x64 or 64x256) on top. Under the virus of run 018 that was 49.7 mW by Liberty and 28.0 mW of
+estimates in a slice, beside 17.5 mW of standard cells, so ``power_mw`` was 95.2 mW where the requirements' basis
+(standard cells and the estimates) gives 45.5 mW. Static drop falls at every node when any sink current falls, so the
+sign-off's drop is an upper bound of the drop on the requirements' basis, and the limits are judged on it. The
+project's power-ratio check counts standard cells only, as the virus target is defined.
 
 Slices have M1/M2 rails, M5 straps at a 2.7 um pair pitch, M6 straps at 5.4 um and M4/M5 grids over the macros. The
 rails end at the macros' halos, and M5 at half the M6 pitch keeps the last cell of a row within 2.7 um of rail from a

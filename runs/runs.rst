@@ -364,3 +364,6 @@ global router's total in tracks.
 
 Run 018 made no new layout. Its record gives the split of the standard-cell power and the sustained seeds, measured
 on the layouts of run 017.
+
+Run 019 made no new layout either. Its record takes apart the sign-off's power figure and the power-ratio check's
+figure of run 018.
