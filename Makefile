@@ -35,16 +35,7 @@ place: $(foreach level,$(LEVELS),place-$(level))
 layout: synth
 	$(MAKE) $(LAYOUT_TARGETS)
 
-# hand-off views of each level: GDS, LEF and Liberty for each corner from the routed layout, netlist, SPEF and SDC
-handoff: layout
-	for level in $(LEVELS); do \
-	  results=build/$$level/flow/results/asap7/$$level/base; \
-	  mkdir -p build/handoff/$$level; \
-	  cp build/$$level/views/* build/handoff/$$level/; \
-	  cp $$results/6_final.v build/handoff/$$level/$$level.v; \
-	  cp $$results/6_final.spef build/handoff/$$level/$$level.spef; \
-	  cp $$results/6_final.sdc build/handoff/$$level/$$level.sdc; \
-	done
+include scripts/handoff.mk
 
 equiv: $(EQUIV_REPORTS)
 
