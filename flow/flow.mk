@@ -14,7 +14,7 @@ SRC_TOP_SDC ?= $(PROJECT_DIR)/constraints/src_top_func.sdc
 
 # scripts by the stage that first runs them
 CTS_SCRIPTS := $(addprefix $(FLOW_DIR)/scripts/,clock_repair.tcl reports.tcl)
-ROUTE_SCRIPTS := $(addprefix $(FLOW_DIR)/scripts/,global_routed.tcl)
+ROUTE_SCRIPTS := $(addprefix $(FLOW_DIR)/scripts/,route_capacity.tcl global_routed.tcl)
 FINAL_SCRIPTS := $(addprefix $(FLOW_DIR)/scripts/,final_prepare.tcl final_timing.tcl)
 VIEW_SCRIPTS := $(addprefix $(FLOW_DIR)/scripts/,abstract.tcl)
 PLACE_SCRIPTS := $(filter-out $(CTS_SCRIPTS) $(ROUTE_SCRIPTS) $(FINAL_SCRIPTS) $(VIEW_SCRIPTS) $(FLOW_DIR)/scripts/picture.tcl,\

@@ -69,6 +69,11 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 
 # routing
+# the routing reserve is changed for global routing only: placed under it as well, the slice came out with 5% more
+# wire and 250 tracks over
+export PRE_GLOBAL_ROUTE_TCL = $(SCRIPTS)/route_capacity.tcl
+# the router's own limit on rounds, where the stock flow gives 30: with the reserve above it still gained at round 30
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(SCRIPTS)/global_routed.tcl
 
 # final
