@@ -367,3 +367,6 @@ on the layouts of run 017.
 
 Run 019 made no new layout either. Its record takes apart the sign-off's power figure and the power-ratio check's
 figure of run 018.
+
+Run 020 laid out the slice alone on the netlist of run 017 to find the cause of its global-route overflow. Its record
+gives the figures before and after the change of the routing reserve.
