@@ -361,6 +361,17 @@ global router's total in tracks.
      - 11
      - 0
      - 63.2%
+   * - 020
+     - 2026-12-25 03:34
+     - 84da04e netlist, routing reserve of 3e36cfc and b97d410
+     - src_slice
+     - routed, GDS
+     - +42.3
+     - 0.0
+     - +13.0
+     - 6
+     - 0
+     - 64.2%
 
 Run 018 made no new layout. Its record gives the split of the standard-cell power and the sustained seeds, measured
 on the layouts of run 017.
