@@ -94,8 +94,11 @@ module src_driver_stream
   longint second_beat_waits;
   longint beat_waits;
 
+  // the seed goes through a variable, because Verilator passes a function's result to a constructor as 0
   initial begin
-    source = new(1);
+    longint unsigned seed;
+    seed = run_seed();
+    source = new(seed, THREAD_STREAM);
     drive_idle();
     alert_ready = 0;
     forever begin

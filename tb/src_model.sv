@@ -9,11 +9,25 @@ package src_model;
       $display("MISMATCH at %0t ps: %s", $time, text);
   endfunction
 
+  // stimulus threads, each with a generator of its own, so that the traffic does not depend on the order in
+  // which a simulator runs them
+  localparam int THREAD_TEST = 0;
+  localparam int THREAD_STREAM = 1;
+
+  // the run's seed, +seed=N
+  function automatic int unsigned run_seed();
+    int unsigned seed;
+    seed = 1;
+    if ($value$plusargs("seed=%d", seed))
+      ;
+    return seed;
+  endfunction
+
   class rng;
     longint unsigned state;
 
-    function new(longint unsigned seed);
-      state = seed ^ 64'h9e37_79b9_7f4a_7c15;
+    function new(longint unsigned seed, int unsigned thread);
+      state = seed ^ 64'h9e37_79b9_7f4a_7c15 ^ (longint'(thread) * 64'hbf58_476d_1ce4_e5b9);
       if (state == 0)
         state = 1;
       void'(next());

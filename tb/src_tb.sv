@@ -357,6 +357,7 @@ module src_tb;
   localparam int FILLER_RULE = 250;
   localparam int RULES_PER_LANE = 8;
 
+  // no call or operator takes two draws among its operands, because simulators evaluate them in different orders
   function automatic void fill_matches(packet_plan plan, int slice, int rule_list[$],
                                        int total, int pass_percent, int noise_percent);
     int guard;
@@ -365,6 +366,9 @@ module src_tb;
       int rule;
       logic [127:0] word;
       int end_offset;
+      int content;
+      int offset;
+      bit pass;
       guard++;
       rule = rule_list[source.below(rule_list.size())];
       word = golden.rules[slice][rule];
@@ -372,12 +376,15 @@ module src_tb;
           total - plan.match_list.size() < rule_contents(word)) begin
         int contents;
         contents = rule_contents(word);
-        plan.add(rule, source.chance(90) ? source.below(contents) : source.below(4),
-                 source.below(plan.length));
+        offset = source.below(plan.length);
+        content = source.chance(90) ? source.below(contents) : source.below(4);
+        plan.add(rule, content, offset);
       end
-      else
-        void'(plant_chain(plan, rule, word, source.below(plan.length), 40,
-                          source.chance(pass_percent), source, end_offset));
+      else begin
+        pass = source.chance(pass_percent);
+        offset = source.below(plan.length);
+        void'(plant_chain(plan, rule, word, offset, 40, pass, source, end_offset));
+      end
     end
     while (plan.match_list.size() > total)
       void'(plan.match_list.pop_back());
@@ -624,9 +631,12 @@ module src_tb;
         for (int half = 0; half < 2; half++)
           while (pair[half].match_list.size() < pair[1 - half].match_list.size()) begin
             int rule;
+            int content;
+            int offset;
             rule = rule_list[source.below(rule_list.size())];
-            pair[half].add(rule, source.below(rule_contents(golden.rules[0][rule])),
-                           source.below(deck[index]));
+            offset = source.below(deck[index]);
+            content = source.below(rule_contents(golden.rules[0][rule]));
+            pair[half].add(rule, content, offset);
           end
         for (int half = 0; half < 2; half++)
           count_spread(pair[half], rules_touched, lanes_touched, busiest_lane);
@@ -931,8 +941,10 @@ module src_tb;
     begin
       logic [127:0] first;
       logic [127:0] second;
-      first = {source.word(), source.word(), source.word(), source.word()};
-      second = {source.word(), source.word(), source.word(), source.word()};
+      for (int part = 3; part >= 0; part--)
+        first[32 * part +: 32] = source.word();
+      for (int part = 3; part >= 0; part--)
+        second[32 * part +: 32] = source.word();
       program_rule(2, 77, first);
       check_rule(2, 77);
       slice_write(2, RULE_BASE + 4 * 77, second[31:0]);
@@ -1028,10 +1040,13 @@ module src_tb;
       packet_plan plan;
       int flow;
       int slice;
+      int total;
+      int length;
       flow = flows[source.below(flows.size())];
       slice = golden.flow_slice[flow];
-      plan = random_packet(flow, 1 + source.below(1400), slice, rule_list, source.range(1, 30),
-                           50, 20);
+      total = source.range(1, 30);
+      length = 1 + source.below(1400);
+      plan = random_packet(flow, length, slice, rule_list, total, 50, 20);
       if (index % 9 == 4)
         for (int extra = 0; extra < 70; extra++)
           plan.add(3, extra & 1, source.below(plan.length < 1024 ? plan.length : 1024));
@@ -1098,11 +1113,14 @@ module src_tb;
       int half;
       int slice;
       int flow;
+      int total;
+      int length;
       half = source.below(2);
       slice = source.below(4);
       flow = flows[half][slice][source.below(flows[half][slice].size())];
-      plan = random_packet(flow, source.range(1, max_length), slice, rule_list,
-                           source.range(1, 24), 50, 25);
+      total = source.range(1, 24);
+      length = source.range(1, max_length);
+      plan = random_packet(flow, length, slice, rule_list, total, 50, 25);
       trim_regions(plan);
       u_stream.submit(plan);
     end
@@ -1753,9 +1771,13 @@ module src_tb;
       for (int index = 0; index < 24; index++) begin
         packet_plan plan;
         int slice_rules[$];
+        int total;
+        int length;
         slice_rules = '{1, 20, 21, 22, 255};
-        plan = random_packet(flows[index & 1][1][(index >> 1) & 1], source.range(1, 1023), 1,
-                             slice_rules, source.range(1, 20), 60, 20);
+        total = source.range(1, 20);
+        length = source.range(1, 1023);
+        plan = random_packet(flows[index & 1][1][(index >> 1) & 1], length, 1, slice_rules, total,
+                             60, 20);
         if (index == 0) begin
           plan.hold_eop = 1;
           first = plan;
@@ -1895,10 +1917,13 @@ module src_tb;
           int first;
           int last;
           int end_offset;
+          int offset;
+          bit pass;
           rule = rule_numbers[source.below(4)];
           first = plan.match_list.size();
-          void'(plant_chain(plan, rule, golden.rules[3][rule], source.below(plan.length / 2), 16,
-                            source.chance(60), source, end_offset));
+          pass = source.chance(60);
+          offset = source.below(plan.length / 2);
+          void'(plant_chain(plan, rule, golden.rules[3][rule], offset, 16, pass, source, end_offset));
           last = plan.match_list.size();
           for (int at = first; at < last; at++) begin
             match_t element;
@@ -1973,7 +1998,9 @@ module src_tb;
         for (int pass = 0; pass < 2; pass++)
           for (int lane = 0; lane < 8; lane++) begin
             int width;
+            int test_offset;
             logic [2:0] op;
+            logic [31:0] value;
             // the links take bounds that never overlap, so a mixed-up link cannot pass a chain
             for (int link = 0; link < 3; link++) begin
               distance[link] = 1 + 12 * link + source.below(4);
@@ -1981,10 +2008,11 @@ module src_tb;
             end
             width = source.below(2);
             op = (lane % 3 == 0) ? OP_NONE : (lane % 3 == 1) ? OP_ANY_BIT : OP_NOT_EQUAL;
+            value = source.word() | 32'd1;
+            test_offset = source.range(0, 6);
             slice_rules[slice].push_back(8 * rows[2 * slice + pass] + lane);
-            slice_words[slice].push_back(make_rule(lane_contents[lane], distance, span,
-                                                   source.range(0, 6), width, op,
-                                                   source.word() | 32'd1, 10 + lane));
+            slice_words[slice].push_back(make_rule(lane_contents[lane], distance, span, test_offset,
+                                                   width, op, value, 10 + lane));
           end
       program_slices_beside(slice_rules, slice_words);
       for (int slice = 0; slice < 4; slice++) begin
@@ -2000,10 +2028,13 @@ module src_tb;
             int first;
             int last;
             int end_offset;
+            int offset;
+            bit pass;
             rule = lane_rules[(chain < 8) ? chain : source.below(16)];
             first = plans[index].match_list.size();
-            void'(plant_chain(plans[index], rule, golden.rules[slice][rule],
-                              source.below(plans[index].length / 2), 16, source.chance(60), source,
+            pass = source.chance(60);
+            offset = source.below(plans[index].length / 2);
+            void'(plant_chain(plans[index], rule, golden.rules[slice][rule], offset, 16, pass, source,
                               end_offset));
             last = plans[index].match_list.size();
             for (int at = first; at < last; at++) begin
@@ -2019,9 +2050,11 @@ module src_tb;
             int center;
             rule = lane_rules[(crowd == 0) ? (index + 5) % 8 : source.below(16)];
             center = source.below(plans[index].length - 40);
-            repeat (source.range(14, 22))
-              plans[index].add(rule, source.below(lane_contents[rule % 8]),
-                               center + source.below(40));
+            repeat (source.range(14, 22)) begin
+              int offset;
+              offset = center + source.below(40);
+              plans[index].add(rule, source.below(lane_contents[rule % 8]), offset);
+            end
           end
           plans[index].shuffle(source);
         end
@@ -2037,7 +2070,8 @@ module src_tb;
           void'(plant_chain(plans[5], lane_rules[15], golden.rules[slice][lane_rules[15]],
                             start + 1, 16, 1, source, end_offset));
         end
-        plans[5].match_list.sort(match) with (match.offset);
+        // ties are broken by rule and content, because simulators differ in how they sort equal keys
+        plans[5].match_list.sort(match) with ({32'(match.offset), 32'(match.rule), 32'(match.content)});
 
         // eight second contents of lane 6 in rising order, of which only the last two follow
         // the first content within its bounds
@@ -2460,20 +2494,25 @@ module src_tb;
         int half;
         int slice;
         int length;
+        int total;
+        int flow;
         half = source.below(2);
         slice = source.below(4);
         length = source.chance(70) ? source.range(1, 400) : source.range(401, 4096);
-        plan = random_packet(flows[half][slice][source.below(2)], length, slice,
-                             rule_list[slice], source.range(1, source.chance(10) ? 90 : 30),
-                             50, 30);
+        total = source.range(1, source.chance(10) ? 90 : 30);
+        flow = flows[half][slice][source.below(2)];
+        plan = random_packet(flow, length, slice, rule_list[slice], total, 50, 30);
         if (source.chance(10))
           plan.flow = invalid_flow;
         if (source.chance(10) && plan.match_list.size() != 0)
           for (int copy = 0; copy < 3; copy++)
             plan.match_list.push_back(plan.match_list[source.below(plan.match_list.size())]);
         if (source.chance(8))
-          for (int extra = 0; extra < 40; extra++)
-            plan.add(rule_list[slice][0], source.below(2), source.below(length));
+          for (int extra = 0; extra < 40; extra++) begin
+            int offset;
+            offset = source.below(length);
+            plan.add(rule_list[slice][0], source.below(2), offset);
+          end
         u_stream.submit(plan);
       end
       u_stream.drain(60000, $sformatf("random round %0d", round));
@@ -2488,13 +2527,15 @@ module src_tb;
   task automatic random_rules(int slice, int count, inout int rule_list[$]);
     for (int index = 0; index < count; index++) begin
       int rule;
+      int prio;
       logic [2:0] op;
       rule = source.below(256);
       op = source.chance(8) ? OP_DISABLED : 3'(source.below(7));
       if (rule_list.size() >= 4)
         void'(rule_list.pop_front());
       rule_list.push_back(rule);
-      program_rule(slice, rule, random_rule(source, source.range(1, 4), op, source.below(32)));
+      prio = source.below(32);
+      program_rule(slice, rule, random_rule(source, source.range(1, 4), op, prio));
     end
   endtask
 
@@ -2515,12 +2556,13 @@ module src_tb;
     for (int index = 0; index < 500; index++) begin
       packet_plan plan;
       int slice;
+      int total;
       slice = source.below(4);
+      total = source.range(1, 4);
       if (index % 2 == 0)
-        plan = random_packet(-1, 64, 0, rule_list, source.range(1, 4), 50, 20);
+        plan = random_packet(-1, 64, 0, rule_list, total, 50, 20);
       else
-        plan = random_packet(flows[0][slice][source.below(2)], 64, slice, rule_list,
-                             source.range(1, 4), 50, 20);
+        plan = random_packet(flows[0][slice][source.below(2)], 64, slice, rule_list, total, 50, 20);
       u_stream.submit(plan);
     end
     u_stream.drain(40000, "adversarial");
@@ -2538,9 +2580,8 @@ module src_tb;
       ;
     if ($value$plusargs("test=%s", test_name))
       ;
-    source = new(longint'(seed));
+    source = new(longint'(seed), THREAD_TEST);
     golden = new;
-    u_stream.source = new(longint'(seed) * 7919 + 17);
     case (test_name)
       "sustained": watchdog_ns = 200000;
       "virus": watchdog_ns = 120000;
