@@ -33,9 +33,10 @@ LEVELS = {
                 "lefs": [BUILD / "src_slice/views/src_slice.lef"]},
 }
 
-# the sustained workload counts over the cycles that its bench measures, and the virus over its whole run, as the
-# sign-off takes it
-ROLES = {"sustained": "window", "virus": "run"}
+# The sustained workload counts over the cycles that its bench measures. The virus counts over its traffic alone,
+# between the two FIGURE lines that the sign-off's [power] also names, and a flag of the bench marks the same span.
+ROLES = {"sustained": "window", "virus": "figures"}
+FIGURE_WINDOW = ("virus_window_start_ns", "virus_window_end_ns")
 
 
 SHARES = {"tree_free": "clock buffers ahead of the clock gates", "tree_gated": "clock buffers behind them",
@@ -80,15 +81,16 @@ def run_logged(command, log, timeout, **options):
 
 # gate-level bench
 
-# The bench raises watch_ready in its stream driver for exactly the cycles that it measures, so a bound monitor
-# passes the edges to the harness.
+# The bench raises watch_ready in its stream driver for exactly the cycles that it measures, and virus_window for
+# the virus's traffic, so bound monitors pass the edges of each to the harness.
 MONITOR = """\
-module power_window_monitor (input bit watch);
-  import "DPI-C" function void power_window_edge(input bit on);
-  always @(watch) power_window_edge(watch);
+module power_window_monitor #(parameter int SPAN = 0) (input bit watch);
+  import "DPI-C" function void power_window_edge(input int span, input bit on);
+  always @(watch) power_window_edge(SPAN, watch);
 endmodule
 
-bind src_driver_stream power_window_monitor u_power_window_monitor (.watch(watch_ready));
+bind src_driver_stream power_window_monitor #(.SPAN(0)) u_power_window_monitor (.watch(watch_ready));
+bind src_tb power_window_monitor #(.SPAN(1)) u_virus_window_monitor (.watch(virus_window));
 """
 
 # A trace opened at some time counts its first sample as a toggle wherever a net is 1. So a second trace is
@@ -103,10 +105,10 @@ HARNESS = """\
 
 enum Window { waiting, opening, open, closing, shut };
 static Window window = waiting;
-static bool follow_bench;
+static int followed;
 
-extern "C" void power_window_edge(unsigned char on) {
-    if (!follow_bench) return;
+extern "C" void power_window_edge(int span, unsigned char on) {
+    if (span != followed) return;
     if (on && window == waiting) window = opening;
     else if (!on && window == open) window = closing;
 }
@@ -124,12 +126,11 @@ int main(int argc, char** argv) {
     const std::string scope = plusarg("power_scope"), folder = plusarg("power_folder");
     const std::string span = plusarg("power_span");
     FILE* marks = fopen((folder + "/window.txt").c_str(), "w");
-    if (scope.empty() || (span != "window" && span != "run") || !marks) {
+    if (scope.empty() || (span != "window" && span != "figures") || !marks) {
         fprintf(stderr, "%%Error: power_scope, power_span or power_folder is missing\\n");
         return 1;
     }
-    follow_bench = span == "window";
-    if (!follow_bench) window = opening;
+    followed = span == "window" ? 0 : 1;
     VerilatedSaifC activity, first;
     top->trace(&activity, 99);
     top->trace(&first, 99);
@@ -285,14 +286,21 @@ def simulate(level, design, binary, workload, span, folder, reuse):
     if not {"open", "shut", "end"} <= marks.keys():
         raise Failure(f"the bench of {level} marked no measured window on {workload}, see {folder / 'window.txt'}")
     start, stop, end = int(marks["open"]), int(marks["shut"]), int(marks["end"])
+    period_ps = 1000.0 * design["clocks"][0]["period_ns"]
     if span == "window":
         printed = re.search(r"^INFO window (\d+) cycles from cycle \d+", output, re.M)
         if not printed:
             raise Failure(f"the bench of {level} reports no window on {workload}, see {log}")
-        period_ps = 1000.0 * design["clocks"][0]["period_ns"]
         if abs((stop - start) - int(printed.group(1)) * period_ps) > period_ps:
             raise Failure(f"the harness window, {stop - start} ps, is not the bench's {printed.group(1)} cycles of "
                           f"{period_ps:g} ps")
+    else:
+        for name, mark in zip(FIGURE_WINDOW, (start, stop)):
+            printed = re.findall(rf"^FIGURE {name} (\S+)$", output, re.M)
+            if len(printed) != 1:
+                raise Failure(f"the bench of {level} prints no single FIGURE {name} on {workload}, see {log}")
+            if abs(1000.0 * float(printed[0]) - mark) > period_ps:
+                raise Failure(f"the harness window edge at {mark} ps is not the bench's {name} {printed[0]}")
     return start, stop, end
 
 
@@ -460,6 +468,11 @@ def measure_workload(level, design, binary, role, workload, folder, reuse):
     return found["cells"]
 
 
+def run_folder(work, level, role, workload):
+    name = ",".join(word.lstrip("+") for word in shlex.split(workload))
+    return work / level / f"{role}_{name}"
+
+
 def check_level(level, workloads, work, reuse):
     folder = work / level
     design = json.loads((ROOT / f"designs/{level}.json").read_text())
@@ -468,8 +481,8 @@ def check_level(level, workloads, work, reuse):
         build_bench(level, folder)
     cells = {}
     for role, workload in workloads.items():
-        name = ",".join(word.lstrip("+") for word in shlex.split(workload))
-        cells[role] = measure_workload(level, design, binary, role, workload, folder / f"{role}_{name}", reuse)
+        cells[role] = measure_workload(level, design, binary, role, workload, run_folder(work, level, role, workload),
+                                       reuse)
     ratio = cells["virus"] / cells["sustained"] if cells["sustained"] > 0 else 0.0
     passed = ratio >= RATIO_LIMIT
     print(f"power {level} sustained {1e3 * cells['sustained']:.1f} mW virus {1e3 * cells['virus']:.1f} mW "

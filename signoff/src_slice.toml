@@ -69,6 +69,8 @@ model = ["macros/fakeram7_2048x39.sv"]
 
 [power]
 workload = "test=virus"
+from_ns = "virus_window_start_ns"
+to_ns = "virus_window_end_ns"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -90,6 +90,8 @@ lib = { slow = "$slice_views/src_slice_slow.lib", typical = "$slice_views/src_sl
 
 [power]
 workload = "test=virus"
+from_ns = "virus_window_start_ns"
+to_ns = "virus_window_end_ns"
 # the bump array at 50 um pitch, columns of VSS and VDD alternating from x = 26.36 um, rows from y = 25 um; each bump
 # is a 20 um pad fed at three points on each of the three M9 straps of its net under it. The lists below are written by
 # scripts/bump_sources.py.

@@ -698,46 +698,148 @@ module src_tb;
 
   // power virus
 
-  localparam int VIRUS_PACKETS = 2250;
-  localparam int VIRUS_LENGTH = 512;
-  localparam int VIRUS_MATCHES = 17;
-  localparam int VIRUS_RULES_PER_LANE = 2;
-  localparam int VIRUS_PASS_PERCENT = 80;
-  localparam int VIRUS_FLOWS_PER_GROUP = 2;
+  localparam int VIRUS_PACKETS = 220;
+  localparam int VIRUS_LENGTH = 2048;
+  localparam int VIRUS_QUARTERS = VIRUS_LENGTH / 1024;
+  localparam int VIRUS_RULES_PER_LANE = 8;
+  localparam int VIRUS_FLOWS_PER_GROUP = 32;
+  localparam int VIRUS_CHAINS = 4;
+  localparam int VIRUS_BURST = 3;
+  localparam int VIRUS_WARMUP_PACKETS = 8;
+  localparam int VIRUS_CYCLE_LIMIT = 50000;
 
   int virus_rules[8][$];
-  int virus_lane_turn;
   int virus_row_turn[8];
+  int virus_lane_deck[4][$];
+  int virus_flows[2][4][$];
+  int virus_flow_turn[2][4];
+  match_t virus_picked[4][$];
+  bit virus_window;
 
-  // rules are taken lane by lane, so that every lane gets as many rows and a packet of 16 matches
-  // reuses none
-  function automatic int virus_next_rule();
-    int lane;
+  // four-content rules with loose enough links that four chains fit in a packet, and a four-byte test
+  function automatic logic [127:0] virus_rule(int lane, int pick);
+    int distance[3];
+    int upper[3];
+    logic [2:0] op;
+    logic [31:0] value;
+    int priority_level;
+    int test_offset;
+    for (int link = 0; link < 3; link++) begin
+      distance[link] = source.range(1, 24);
+      upper[link] = distance[link] + source.range(16, 120);
+    end
+    op = (pick == lane % VIRUS_RULES_PER_LANE) ? OP_EQUAL : 3'(source.range(2, 5));
+    value = source.word();
+    if (op == OP_ANY_BIT && value == 0)
+      value = 1;
+    if (op == OP_LESS || op == OP_GREATER)
+      value = 32'h4000_0000 + (source.word() & 32'h7fff_ffff);
+    // one draw a statement, in the order in which Verilator took the arguments, so that every simulator plans the
+    // same rules
+    priority_level = source.below(32);
+    test_offset = source.range(0, 12);
+    return make_rule(4, distance, upper, test_offset, 3, op, value, priority_level);
+  endfunction
+
+  // lanes are dealt from a shuffled deck of each slice, so that every lane of every slice takes as many packets
+  function automatic int virus_next_lane(int slice);
+    if (virus_lane_deck[slice].size() == 0) begin
+      for (int lane = 0; lane < 8; lane++)
+        virus_lane_deck[slice].push_back(lane);
+      for (int index = 7; index > 0; index--) begin
+        int other;
+        int swap;
+        other = source.below(index + 1);
+        swap = virus_lane_deck[slice][index];
+        virus_lane_deck[slice][index] = virus_lane_deck[slice][other];
+        virus_lane_deck[slice][other] = swap;
+      end
+    end
+    return virus_lane_deck[slice].pop_front();
+  endfunction
+
+  function automatic int virus_next_rule(int lane);
     int rule;
-    lane = virus_lane_turn % 8;
-    virus_lane_turn++;
     rule = virus_rules[lane][virus_row_turn[lane] % VIRUS_RULES_PER_LANE];
     virus_row_turn[lane]++;
     return rule;
   endfunction
 
-  function automatic packet_plan virus_packet(int half);
+  // Four chains of a rule, each valid on its own, fill the four candidates of every content. The search
+  // then takes every candidate below the last content once and backs out of it again, and completes every
+  // chain, which is 4 * 3 * 2 + 4 + 1 = 29 checks, the most that 16 slots allow once the dead candidates
+  // are skipped. Each chain lies within one quarter of the packet and every quarter holds as many, because
+  // the slice takes the matches quarter by quarter and the rows of a lane must still come in turn.
+  function automatic void virus_chains(int rule, int slot);
+    rule_t fields;
+    int offsets[VIRUS_CHAINS][4];
+    int reach;
+    bit clash;
+    fields = golden.rules[0][rule];
+    reach = int'(fields.within1) + int'(fields.within2) + int'(fields.within3) + int'(fields.test_offset) + 4;
+    do begin
+      clash = 0;
+      for (int chain = 0; chain < VIRUS_CHAINS; chain++) begin
+        offsets[chain][0] = 1024 * (chain % VIRUS_QUARTERS) + source.below(1024 - reach);
+        for (int content = 1; content < 4; content++) begin
+          int low;
+          int high;
+          link_bounds(fields, content, low, high);
+          offsets[chain][content] = offsets[chain][content - 1] + source.range(low, high);
+        end
+        for (int other = 0; other < chain; other++)
+          for (int content = 0; content < 4; content++)
+            if (offsets[other][content] == offsets[chain][content])
+              clash = 1;
+      end
+    end while (clash);
+    for (int quarter = 0; quarter < VIRUS_QUARTERS; quarter++) begin
+      match_t group[$];
+      for (int chain = quarter; chain < VIRUS_CHAINS; chain += VIRUS_QUARTERS)
+        for (int content = 0; content < 4; content++) begin
+          match_t match;
+          match.rule = rule;
+          match.content = content;
+          match.offset = offsets[chain][content];
+          group.push_back(match);
+        end
+      for (int index = group.size() - 1; index > 0; index--) begin
+        int other;
+        match_t swap;
+        other = source.below(index + 1);
+        swap = group[index];
+        group[index] = group[other];
+        group[other] = swap;
+      end
+      foreach (group[index])
+        virus_picked[slot].push_back(group[index]);
+    end
+  endfunction
+
+  // Two rules in each of two lanes, their matches taken in turn, so that every insert of a lane opens the
+  // other row. Packets go to the slices in bursts, so that several are open in a slice at once and the
+  // reorder banks of the other contexts are used too.
+  function automatic packet_plan virus_packet(int index);
     packet_plan plan;
+    int half;
+    int slice;
+    half = index & 1;
+    slice = (index / VIRUS_BURST) % 4;
     plan = new(VIRUS_LENGTH);
     plan.fill(source);
-    plan.want_half = half;
-    while (plan.match_list.size() < VIRUS_MATCHES) begin
-      int rule;
-      int reach;
-      int end_offset;
-      rule_t fields;
-      rule = virus_next_rule();
-      fields = golden.rules[0][rule];
-      reach = VIRUS_LENGTH - 1 - int'(fields.test_offset) - int'(fields.width);
-      void'(plant_chain(plan, rule, fields, source.below(reach), 0,
-                        source.chance(VIRUS_PASS_PERCENT), source, end_offset));
+    plan.flow = virus_flows[half][slice][virus_flow_turn[half][slice]];
+    virus_flow_turn[half][slice] = (virus_flow_turn[half][slice] + 1) % VIRUS_FLOWS_PER_GROUP;
+    foreach (virus_picked[slot])
+      virus_picked[slot].delete();
+    for (int pair = 0; pair < 2; pair++) begin
+      int lane;
+      lane = virus_next_lane(slice);
+      virus_chains(virus_next_rule(lane), pair);
+      virus_chains(virus_next_rule(lane), pair + 2);
     end
-    plan.shuffle(source);
+    for (int position = 0; position < 4 * VIRUS_CHAINS; position++)
+      foreach (virus_picked[slot])
+        plan.match_list.push_back(virus_picked[slot][position]);
     return plan;
   endfunction
 
@@ -780,22 +882,31 @@ module src_tb;
     int flows[2][4][$];
     int rule_list[$];
     logic [127:0] words[$];
+    int distance[3];
     longint rules_cycle;
     longint flows_cycle;
     longint start_cycle;
     longint start_events;
     longint start_bytes;
     longint start_low;
+    longint start_idle;
     longint start_fillers;
+    longint start_ends;
+    longint start_alerts;
+    longint window;
+    int ops_seen[8];
+    rule_t fields;
 
     power_on();
     check_sweep_running();
 
-    // one-content rules on random rows, the same words in every slice
+    // eight rules in every lane on random rows, the same words in every slice
+    ops_seen = '{default: 0};
     for (int lane = 0; lane < 8; lane++) begin
       int row_list[$];
       for (int row = 0; row < 32; row++)
-        row_list.push_back(row);
+        if (8 * row + lane != FILLER_RULE)
+          row_list.push_back(row);
       virus_rules[lane].delete();
       for (int pick = 0; pick < VIRUS_RULES_PER_LANE; pick++) begin
         int index;
@@ -803,9 +914,14 @@ module src_tb;
         virus_rules[lane].push_back(8 * row_list[index] + lane);
         rule_list.push_back(8 * row_list[index] + lane);
         row_list.delete(index);
-        words.push_back(random_rule(source, 1, 3'(source.range(1, 5)), source.below(32)));
+        fields = virus_rule(lane, pick);
+        words.push_back(fields);
+        ops_seen[fields.op]++;
       end
     end
+    distance = '{0, 0, 0};
+    rule_list.push_back(FILLER_RULE);
+    words.push_back(make_rule(1, distance, distance, 0, 0, OP_DISABLED, 0, 0));
 
     // rule writes take the ring through the sweep, and the flows share it once the sweep is over
     pick_flows(VIRUS_FLOWS_PER_GROUP, flows);
@@ -820,33 +936,59 @@ module src_tb;
         flows_cycle = u_stream.cycle;
       end
     join
-    $display("INFO virus setup: %0d rules in each slice by cycle %0d, %0d flows by cycle %0d, sweep %0d cycles",
-             rule_list.size(), rules_cycle, 8 * VIRUS_FLOWS_PER_GROUP, flows_cycle, sweep_cycles);
+    void'(rule_list.pop_back());
+    $display("INFO virus setup: %0d rules of 4 contents in each slice by cycle %0d, byte tests equal %0d, not equal %0d, less %0d, greater %0d, any bit %0d, %0d flows by cycle %0d, sweep %0d cycles",
+             rule_list.size(), rules_cycle, ops_seen[OP_EQUAL], ops_seen[OP_NOT_EQUAL],
+             ops_seen[OP_LESS], ops_seen[OP_GREATER], ops_seen[OP_ANY_BIT],
+             8 * VIRUS_FLOWS_PER_GROUP, flows_cycle, sweep_cycles);
 
-    u_stream.pool = flows;
     u_stream.keep_busy = 1;
     u_stream.alternate = 1;
-    u_stream.filler_rule = rule_list[0];
+    u_stream.filler_rule = FILLER_RULE;
     u_stream.alert_percent = 100;
-    virus_lane_turn = 0;
+    virus_flows = flows;
+    virus_flow_turn = '{default: '{default: 0}};
     virus_row_turn = '{default: 0};
+    foreach (virus_lane_deck[slice])
+      virus_lane_deck[slice].delete();
     for (int index = 0; index < VIRUS_PACKETS; index++)
-      u_stream.submit(virus_packet(index & 1));
+      u_stream.submit(virus_packet(index));
 
+    // power is taken once the pipeline is full, up to the start of the last packet
+    while (u_stream.packets_started < VIRUS_WARMUP_PACKETS)
+      @(posedge core_strobe);
     start_cycle = u_stream.cycle;
     start_events = u_stream.events_accepted;
     start_bytes = u_stream.bytes_accepted;
     start_low = u_stream.ready_low_cycles;
+    start_idle = u_stream.valid_low_cycles;
     start_fillers = u_stream.fillers_sent;
-    u_stream.drain(50000, "virus");
-    $display("INFO virus traffic: %0d cycles from cycle %0d, %0d packets of %0d bytes, %0d events (%0d fillers), %0d beats, evt_ready low %0d cycles",
-             u_stream.cycle - start_cycle, start_cycle, VIRUS_PACKETS, VIRUS_LENGTH,
-             u_stream.events_accepted - start_events, u_stream.fillers_sent - start_fillers,
-             (u_stream.bytes_accepted - start_bytes) / 32, u_stream.ready_low_cycles - start_low);
+    start_ends = u_stream.ends_sent;
+    start_alerts = golden.alerts;
+    virus_window = 1;
+    $display("FIGURE virus_window_start_ns %0.3f", $realtime / 1000.0);
+    while (u_stream.waiting.size() != 0)
+      @(posedge core_strobe);
+    virus_window = 0;
+    $display("FIGURE virus_window_end_ns %0.3f", $realtime / 1000.0);
+    window = u_stream.cycle - start_cycle;
+    $display("INFO virus window: %0d cycles from cycle %0d, %0d events (%0d fillers, %0d ends of packet), %0d beats, %0d alerts, evt_ready low %0d cycles, evt_valid low %0d cycles",
+             window, start_cycle, u_stream.events_accepted - start_events,
+             u_stream.fillers_sent - start_fillers, u_stream.ends_sent - start_ends,
+             (u_stream.bytes_accepted - start_bytes) / 32, golden.alerts - start_alerts,
+             u_stream.ready_low_cycles - start_low, u_stream.valid_low_cycles - start_idle);
+
+    u_stream.drain(20000, "virus");
+    $display("INFO virus traffic: %0d packets of %0d bytes, %0d matches each, %0d events (%0d fillers)",
+             VIRUS_PACKETS, VIRUS_LENGTH, 4 * VIRUS_CHAINS * 4, u_stream.events_accepted,
+             u_stream.fillers_sent);
     $display("INFO virus alerts: %0d, of them %0d hits, %0d rule records and %0d packet records",
              golden.alerts, golden.hits_seen, golden.rule_records_seen, golden.packet_records_seen);
     virus_check_counters();
     $display("INFO virus: %0d cycles in all", u_stream.cycle);
+    if (u_stream.cycle >= VIRUS_CYCLE_LIMIT)
+      fail($sformatf("the power virus took %0d cycles, at most %0d", u_stream.cycle,
+                     VIRUS_CYCLE_LIMIT - 1));
   endtask
 
   // register map, ring topology and counters
