@@ -9,6 +9,7 @@ LEVELS := src_slice src_top
 include tools/tools.mk
 include scripts/checks.mk
 -include flow/flow.mk
+include scripts/ir.mk
 
 SIGNOFF := signoff
 SIGNOFF_OUT ?= build/signoff
@@ -65,16 +66,15 @@ scan: layout
 	SCAN_SIMULATOR='$(SCAN_SIMULATOR)' python3 scripts/scan_sim.py shift
 	SCAN_SIMULATOR='$(SCAN_SIMULATOR)' python3 scripts/scan_sim.py reset
 
-# every check of the sign-off at each level and the project's own checks, the slice first, since the top's levels check reads the slice's run
-signoff: handoff scan slvt flat power-ratio
+# every check of the sign-off at each level and the project's own checks, the slice first, since the top's levels
+# check reads the slice's run; the power ratio runs in the recipe, so that its listed miss does not stop the rest
+signoff: handoff scan slvt flat
 	status=0; \
+	$(MAKE) power-ratio || status=1; \
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
-	  for net in VDD VSS; do \
-	    python3 scripts/ir_map.py $(SIGNOFF_OUT)/$$level/ir/$$net.voltage.csv 0.7 $(SIGNOFF_OUT)/$$level/ir_$$net.png \
-	      || status=1; \
-	  done; \
 	done; \
+	$(MAKE) ir-maps IR_RUN=$(SIGNOFF_OUT) || status=1; \
 	exit $$status
 
 ci: synth equiv bench check layout scan early

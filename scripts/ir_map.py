@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""usage: ir_map.py NET.voltage.csv NOMINAL_VOLTS OUT.png [WIDTH_PIXELS]"""
+"""usage: ir_map.py NET.voltage.csv NOMINAL_VOLTS OUT.png [WIDTH_PIXELS [FULL_SCALE_MV]]"""
 import csv
 import struct
 import sys
@@ -49,10 +49,11 @@ def write_png(path, pixels):
 
 
 def main():
-    if len(sys.argv) not in (4, 5):
+    if len(sys.argv) not in (4, 5, 6):
         sys.exit(__doc__)
     table, nominal, out = sys.argv[1], float(sys.argv[2]), sys.argv[3]
-    width = int(sys.argv[4]) if len(sys.argv) == 5 else 800
+    width = int(sys.argv[4]) if len(sys.argv) >= 5 else 800
+    full_scale = float(sys.argv[5]) / 1000 if len(sys.argv) == 6 else None
     xs, ys, volts = read_pins(table)
 
     # drop from the nominal supply: VDD pins sit below it, VSS pins above 0
@@ -65,7 +66,8 @@ def main():
     order = numpy.argsort(drop)
     worst[row[order], column[order]] = drop[order]
 
-    largest = float(numpy.nanmax(worst))
+    # a fixed full scale lets two runs' maps be compared colour for colour
+    largest = full_scale if full_scale else float(numpy.nanmax(worst))
     pixels = numpy.zeros((height, width, 3), dtype=numpy.uint8)
     known = ~numpy.isnan(worst)
     pixels[known] = colour(worst[known] / largest if largest > 0 else worst[known] * 0)
@@ -73,7 +75,8 @@ def main():
 
     at = int(numpy.argmax(drop))
     print(f"ir_map: {table}: worst drop {1000 * drop[at]:.1f} mV ({100 * drop[at] / nominal:.2f}% of {nominal} V) "
-          f"at ({xs[at]:.1f}, {ys[at]:.1f}) um, {len(volts)} pins, map {width} x {height} in {out}")
+          f"at ({xs[at]:.1f}, {ys[at]:.1f}) um, {len(volts)} pins, map {width} x {height}, red at {1000 * largest:.1f} mV, "
+          f"in {out}")
 
 
 if __name__ == "__main__":
