@@ -13,6 +13,8 @@ include scripts/ir.mk
 
 SIGNOFF := signoff
 SIGNOFF_OUT ?= build/signoff
+# --record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_RECORD ?=
 LAYOUT_TARGETS ?= $(foreach level,$(LEVELS),place-$(level) final-$(level) abstract-$(level))
 
 .PHONY: all synth place layout handoff bench check early equiv scan signoff ci clean
@@ -72,7 +74,7 @@ signoff: handoff scan slvt flat
 	status=0; \
 	$(MAKE) power-ratio || status=1; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
+	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
 	$(MAKE) ir-maps IR_RUN=$(SIGNOFF_OUT) || status=1; \
 	exit $$status
