@@ -308,22 +308,34 @@ Power virus
 -----------
 
 The power virus is the workload of every power and IR figure. It must draw at least 1.3 times the standard-cell power
-of the sustained workload's measured window, over its whole run of under 50,000 cycles. The bench's virus programs 16
-one-content rules (two in each lane, on random rows) while the flow table is swept, and then sends 2,250 packets of 512
-random bytes over 16 flows in both flow-table halves. Each packet carries 17 matches that take the lanes in turn, so
-every match but one lands on a fresh rule row, and 80% of the byte tests are made to pass. Both links then carry a
-transfer in nearly every cycle, ``evt_ready`` stays high and the alert link is busy about 70% of the time.
+of the sustained workload. Both are measured on each level's final netlist at the typical corner with extracted
+parasitics, over a window of each run:
 
-The ratio is not reached: run 017 measured 17.8 mW against 18.0 mW at the slice (0.99) and 15.2 mW against 17.6 mW at
-the top (0.87). The power-ratio check splits each level's standard-cell power by its place on the clock network. At the
-slice, the clock tree ahead of the clock gates and the 5,589 registers on ungated clocks draw 13.6 of the 18.0 mW
-sustained and 13.4 of 17.8 mW in the virus. The part that follows the workload (the gates, the 11,722 registers behind
-them and their buffers, and the other cells) draws 4.35 mW in the virus against 4.42 mW sustained. The gated registers
-load rows and inserts, which follow the events, and both workloads deliver events at the link's limit of one a cycle.
-Clock gates on the ungated registers would therefore lower both figures alike and, by this split, leave the ratio near
-1.0. At the top, the other cells draw 2.1 mW less in the virus, probably because its events use 16 flows and 16 rules
-against the sustained run's 256 flows and 64 rules, so fewer event bits toggle. The target stays listed as a miss, with
-these figures.
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Window
+     - Length
+   * - sustained
+     - the 4,096 cycles that the bench measures for its event and packet figures
+     - 4,096 cycles
+   * - virus
+     - from ``FIGURE virus_window_start_ns`` to ``FIGURE virus_window_end_ns``, after the rules and flows are
+       programmed over the ring
+     - 13,991 cycles of a 46,807-cycle run
+
+The virus programs 64 four-content rules in each slice, 8 in each lane, with three links and four-byte tests of
+every operator, and 256 flows over both flow-table halves. Every rule's row is filled with four chains at random end
+offsets on random packet bytes, so each row takes its whole search, and the event link carries an event in every
+cycle of the window. A row of four contents with four slots each takes at most 29 checks, because the search marks
+a slot dead once it backs out of it or completes on it. With one event a cycle for 32 lanes, a lane can check in at
+most about 6% of the cycles, which the sustained run's small rows nearly reach too.
+
+The ratio is not reached. The clock tree ahead of the clock gates and the registers on ungated clocks draw about
+13.5 of the slice's 18 mW in both workloads, and the part that follows the workload is smaller in the virus than in
+the sustained run, because most switching follows row loads and byte-tested chains per event. The figures are in the
+run records and the target is listed as a miss.
 
 Timing budgets
 --------------
