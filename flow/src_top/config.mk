@@ -59,6 +59,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
+# hold margin of the repair on the extracted routes: at 11 ps its hold buffers on the pkt_ inputs cost up to 24 ps of
+# setup in flat timing at SS (five pkt_ paths, worst -24.1 ps)
+export ROUTED_HOLD_MARGIN = 8
 
 # routing
 export POST_GLOBAL_ROUTE_TCL = $(SCRIPTS)/global_routed.tcl
