@@ -1,7 +1,6 @@
 # timing repair on the extracted routes, after the flow's detailed routing; every repair before it timed estimated
 # wires, and on the slice the window input flops came out up to 14 ps short of hold once the routes were extracted.
-# 11 ps of hold margin covers the 4 to 6 ps by which hold inside a block reads worse in flat timing than alone;
-# at 8 ps the slice's hold at FF landed anywhere from 8.5 to 10.9 ps from one layout to the next.
+# The hold margin is each level's ROUTED_HOLD_MARGIN in ps.
 define_process_corner -ext_model_index 0 X
 set extract_args [list -ext_model_file $::env(RCX_RULES)]
 
@@ -12,4 +11,4 @@ repair_routed_timing -rounds 1 -skip_hold -extract_args $extract_args -design_ar
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 
-repair_routed_timing -rounds 3 -setup_margin 5 -hold_margin 11 -extract_args $extract_args
+repair_routed_timing -rounds 3 -setup_margin 5 -hold_margin $::env(ROUTED_HOLD_MARGIN) -extract_args $extract_args
