@@ -130,3 +130,6 @@ and the ungated registers) is 13.5 of the slice's 18.0 mW, so 1.3 would need the
 The sign-off's power check on the slice, run with this window on the layouts of run 017, took its activity from
 28,819.8 to 41,424.2 ns and gave ``power_mw`` 95.37 mW. Four earlier variants of this virus gave 0.95 or 0.96. A
 virus of small rows that end in byte tests, which the toggle counts favour, was not tried.
+
+On the layouts of run 025 ``make power-ratio`` gave 18.2 against 17.2 mW at the slice (0.94) and 16.6 against 15.7 mW
+at the top (0.95).

@@ -51,11 +51,97 @@ Each netlist was proved equivalent to its own RTL, and the bench passed all elev
 netlists against the RTL of 84da04e ended undecided at both levels, after it had found one real difference in an
 earlier version (a beat taken in a reset cycle, hidden by a reset on the spine's strobes, which were then left
 without reset). The layout of the gated slice, with the routing of run 020, failed at the final report: the
-extraction found 77 places where a net touches another net's metal after the routed repair, and kept no
-parasitics. The cause was not found in this session, so the change was not taken, and neither the power split nor
-the ratio was measured on gated netlists. By the split, the gates would lower the fixed part of both workloads
-alike, and with the virus of run 022 switching less than the sustained run the ratio would stay below 1.0 (an
-estimate).
+extraction found 77 nets touching another net's metal and kept no parasitics.
+
+The shorts came from detailed routing, which ended with 87 violations (46 shorts, 44 of them on M6) at the pin edges
+of lane SRAMs 2 to 5, and the routed repair carried them on. Global routing had ended with 1,114 tracks of overflow
+against 6 for the ungated netlist. In the gated placement the lanes' field FIFO registers spread over the height of
+the SRAMs (mean height 118.0 um against 71.5 um), and the narrow channels between facing SRAM pin edges filled with
+2,715 cells against 2,004, of them 1,253 hold buffers against 366, most on scan inputs, whose hold checks in the
+kit's scan flops have no condition on the scan enable. Why the gated placement moves those registers was not found.
+A halo of 3 um beside the macros' rows, in place of 2 um, routed the gated slice without violations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Ungated, halo 2 um
+     - Gated, halo 2 um
+     - Gated, halo 3 um
+     - Ungated, halo 3 um
+   * - global-route overflow (tracks)
+     - 6
+     - 1,114
+     - 217
+     - 240
+   * - router violations
+     - 0
+     - 87
+     - 0
+     - 0
+   * - routed wire (um)
+     - 1,098,345
+     - 1,268,556
+     - 1,285,940
+     - 1,260,776
+   * - setup at SS / hold at FF, sign-off's slack check
+     - +52.0 / +12.8 ps
+     - not reached
+     - +41.9 / +10.6 ps
+     - +30.1 / +10.2 ps
+
+The wider halo costs the ungated slice 22 ps of setup and 15% more wire, so it was not taken with the frozen RTL.
+
+``scripts/power_ratio.py`` was run on the gated slice with the 3 um halo and the virus of run 022, beside the ungated
+slice of run 025 (typical corner, mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Ungated, sustained
+     - Ungated, virus
+     - Gated, sustained
+     - Gated, virus
+   * - clock buffers ahead of the gates
+     - 5.78
+     - 5.78
+     - 3.50
+     - 3.50
+   * - clock buffers behind them
+     - 0.23
+     - 0.16
+     - 0.83
+     - 0.40
+   * - clock gates
+     - 0.07
+     - 0.07
+     - 0.13
+     - 0.11
+   * - registers on ungated clocks
+     - 7.78
+     - 7.71
+     - 2.68
+     - 2.68
+   * - registers behind a gate
+     - 0.59
+     - 0.40
+     - 1.41
+     - 0.75
+   * - other cells
+     - 3.70
+     - 3.04
+     - 3.72
+     - 3.18
+   * - total
+     - 18.2
+     - 17.2
+     - 12.3
+     - 10.6
+
+The gates take 5.9 mW off the sustained run and 6.6 mW off the virus, so the ratio falls from 0.94 to 0.86, as the
+split of run 018 foretold. The gated RTL and the layout of the gated top were not carried to sign-off in this
+session.
 
 Drain and contexts
 ------------------

@@ -372,6 +372,28 @@ global router's total in tracks.
      - 6
      - 0
      - 64.2%
+   * - 025
+     - 2026-12-25 06:10
+     - 2749d23 (RTL of 84da04e)
+     - src_slice
+     - routed, GDS, whole sign-off
+     - +52.0
+     - 0.0
+     - +12.8
+     - 6
+     - 0
+     - 64.2%
+   * - 025
+     - 2026-12-25 06:10
+     - as above
+     - src_top
+     - routed, GDS, whole sign-off
+     - 0.0 at lockup latches
+     - 0.0
+     - +9.9
+     - not read
+     - 0
+     - 63.2%
 
 Run 018 made no new layout. Its record gives the split of the standard-cell power and the sustained seeds, measured
 on the layouts of run 017.
@@ -381,3 +403,6 @@ figure of run 018.
 
 Run 020 laid out the slice alone on the netlist of run 017 to find the cause of its global-route overflow. Its record
 gives the figures before and after the change of the routing reserve.
+
+Runs 021, 022 and 024 made no layout of the frozen design; 024 laid out trial copies. Run 023's repair is measured on
+the layouts of run 025, which ``make signoff`` built from a clean checkout. Its WNS and hold are the sign-off's.
