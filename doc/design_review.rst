@@ -4,7 +4,7 @@ Design review
 Each row is a failing case found in the plan, with its severity, the fix and the bench run that covers it. R1 to R13
 come from the review of the plan before design work, S1 to S4 from a second reading of the plan, and T1 to T12 from a
 review of the changes that followed (packet contexts reserved by the packet writer, the base taken from the writer, the
-window release one packet late and the new search rule). U1 and U2 were found by the sustained run. Every row was fixed in the
+window release one packet late and the new search rule). U1 and U2 were found by the sustained run, and V1 to V6 by the closure runs 019 to 024. Every row was fixed in the
 plan, the interface specification or the RTL, except where the row says why not, and no requirement was eased. Runs are
 named by their ``+test=`` plusarg in the top-level testbench.
 
@@ -213,6 +213,49 @@ named by their ``+test=`` plusarg in the top-level testbench.
      - medium
      - The next fill may begin while its buffer is being solved, and each lane holds its inserts for that buffer until
        its own part of the solve ends. Seeds 1 to 4 then give 1000.0. Of seeds 1 to 24 on the frozen RTL, 8 still give
-       996.6 to 998.8 (run 018), when one slice drains long packets back to back at one event a cycle. Only a two-wide
-       drain or more contexts would remove that, and neither is in the plan.
+       996.6 to 998.8 (run 018). There ``evt_ready`` stays high and the first beat of the next packet waits because
+       one slice has no free context: it drains a long packet while its other three fill, or its in-order insert
+       queue waits behind a lane that is still solving. A trial of the drain reached 1000.0 at all 24 seeds but was
+       not taken (run 024).
      - ``sustained``, ``random``
+   * - V1
+     - The two simulators planned different sustained traffic at seed 1 (998.8 against 1000.0), because they
+       evaluate the arguments of a call in opposite orders, one sort was not stable, and the stream driver reseeded
+       itself with 1 after the testbench had seeded it.
+     - medium
+     - A generator for each stimulus thread, seeded from the run's seed by the driver itself, one draw a statement
+       and sort ties broken by rule and content (run 021).
+     - ``sustained`` at seeds 1 to 3 in both builds
+   * - V2
+     - The power virus of one-content rules never walks a chain, so the lanes' compare arrays hardly switch, and at
+       the top it used fewer flows and rules than the sustained run.
+     - medium
+     - Four-content rules whose rows take their whole search, 256 flows, and the power taken over the traffic window
+       between two printed figures (run 022). The ratio still misses.
+     - ``virus``, the activity table of run 022
+   * - V3
+     - The sign-off's ``power_mw`` of a slice under the virus was 95.2 mW against 17.8 mW of standard cells, because it
+       counts each SRAM at its Liberty power and adds the estimate to it.
+     - low
+     - The plan states the basis of both figures, and the drop figures are read as upper bounds (run 019).
+     - the sign-off's power and ir checks
+   * - V4
+     - The slice's global route overflowed by 8,347 tracks, mostly on M6 over the window SRAMs, because the routing
+       reserve was applied on top of the tracks that the power straps already take.
+     - medium
+     - M5 and M6 keep only what is left of the reserve once the straps are counted, and global routing gets 50
+       rounds (run 020).
+     - the layout's global-route report
+   * - V5
+     - The top's worst drop, 1.27% of the supply on VDD, lay at the alert buffers' supply pins at the east edge, 45 to
+       60 um from the last VDD bump column, each fed by one M7 strap and the 5.4 um M5 grid.
+     - medium
+     - M5 at 2.7 um as in the slices and a denser macro grid over each alert buffer (run 023).
+     - the sign-off's ir check and the maps of run 023
+   * - V6
+     - Every clock of a lane's search state, queue entry and pipeline record runs while nothing loads, and the
+       clock tree ahead of the gates and the ungated registers draw 13.6 of the slice's 18.0 mW.
+     - medium
+     - Not fixed. Clock gates on those groups were tried and passed equivalence and the bench, but the gated slice's
+       detailed route left shorts at the lane SRAMs' pin edges, which a wider halo cures at a cost in setup (run 024).
+     - none yet

@@ -93,29 +93,29 @@ registers.
      - Run, source
    * - ``core_clk``
      - slice pin, slice registers
-     - 211.1 to 252.8, mean 222.0, skew 41.7
-     - 131.6 to 177.0, mean 141.9, skew 45.4
-     - 017, slice ``6_final_clock.rpt``
+     - 208.8 to 243.0, mean 220.6, skew 34.1
+     - 129.2 to 156.0, mean 140.6, skew 26.8
+     - 025, slice ``6_final_clock.rpt``
    * - ``core_clk``
      - top pin, slice pins
-     - 234.9 to 270.8
-     - 164.6 to 190.3
-     - 017, top ``6_final_clock.rpt``
+     - 243.8 to 278.8
+     - 168.7 to 195.8
+     - 025, top ``6_final_clock.rpt``
    * - ``core_clk``
      - top pin, top registers
-     - 402.9 to 443.4, mean 418.9, skew 40.5
-     - 276.8 to 304.0, mean 287.4, skew 27.2
-     - 017, top ``6_final_clock.rpt``
+     - 413.2 to 457.9, mean 423.6, skew 44.6
+     - 281.6 to 312.0, mean 288.4, skew 30.4
+     - 025, top ``6_final_clock.rpt``
    * - ``core_clk``
      - top pin, every register and SRAM of all levels
-     - insertion 495.8, skew 92.9
-     - insertion 350.7, skew 73.9
-     - 017, ``make flat``
+     - insertion 493.5, skew 80.3
+     - insertion 334.8, skew 53.3
+     - 025, ``make flat``
    * - ``ring_clk``
      - top pin, every register of all levels
-     - insertion 313.8, skew 13.3
-     - insertion 220.8, skew 10.4
-     - 017, ``make flat``
+     - insertion 330.3, skew 14.1
+     - insertion 228.8, skew 9.8
+     - 025, ``make flat``
 
 The port budgets below count from the mean clock arrival at the top's port registers, which sign-off takes from the
 register nearest that mean. For ``core_clk`` this reference is 430.4 ps at SS, 343.0 ps at TT and 297.3 ps at FF after
@@ -228,7 +228,7 @@ specification gives what each one clears and keeps and the ring's windows after 
 
 A request that reaches its stop up to 8 ``ring_clk`` cycles after both resets have risen is answered with an error, and
 one that reaches it 16 or more cycles after is served. The four-state reset test of the final netlists (``make scan``,
-run 017) holds each reset for 41 ns and finds every control output known from then on at both levels. With ``test_mode``
+run 025) holds each reset for 41 ns and finds every control output known from then on at both levels. With ``test_mode``
 at 1 the synchronizers are bypassed, so the tester must hold both resets still while it shifts.
 
 Configuration
@@ -288,7 +288,7 @@ The drop limit is 3% per rail at 1.25 times the virus power, which is 2.4% at th
 the bumps to the slice pins and its own cells, and a slice 0.8% from its pins to its cells. The package and the supply
 above the bumps are outside these shares.
 
-.. list-table:: Static drop at the virus power (run 018, sign-off ``ir`` check)
+.. list-table:: Static drop at the virus power (run 025, sign-off ``ir`` check)
    :header-rows: 1
 
    * - Level
@@ -297,12 +297,12 @@ above the bumps are outside these shares.
      - VSS
    * - ``src_top``
      - 1.6%
-     - 1.268% (8.88 mV at ``u_merger.g_buffer[1]``)
-     - 0.553% (3.87 mV)
+     - 0.92% (6.4 mV at the alert buffers)
+     - 0.35% (2.4 mV)
    * - ``src_slice``
      - 0.8%
-     - 0.262% (1.83 mV)
-     - 0.266% (1.86 mV)
+     - 0.28% (2.0 mV)
+     - 0.27% (1.9 mV)
 
 .. list-table:: Power at TT (mW)
    :header-rows: 1
@@ -313,22 +313,22 @@ above the bumps are outside these shares.
      - SRAMs, estimated
      - All at the virus
    * - ``src_slice``
-     - 18.0
-     - 17.8
-     - 77.7
-     - 95.2
+     - 18.2
+     - 17.2
+     - 78.4
+     - 95.3
    * - ``src_top``, its own cells and SRAMs
-     - 17.6
-     - 15.2
-     - 30.8
-     - 426.5 with the four slices
+     - 16.6
+     - 15.7
+     - 31.2
+     - 427.5 with the four slices
 
-The standard-cell figures are measured on the final netlists with the bench's activity (run 018, ``make power-ratio``).
-The SRAM figures are estimates from sign-off's ``power`` check of run 018. They add the internal power of the SRAMs'
-Liberty (49.7 mW at the slice, 18.4 mW at the top) to the allowance per SRAM that the requirements give (28.0 and 12.4
-mW). Nearly all of it is clocked power and allowance, so it hardly changes with the workload. The sustained workload
+The standard-cell figures are measured on the final netlists with the bench's activity (run 025, ``make power-ratio``).
+The SRAM figures are estimates from sign-off's ``power`` check of run 025, over the virus's traffic window. They add
+the internal power of the SRAMs' Liberty (50.4 mW at the slice, 18.8 mW at the top) to the allowance per SRAM that the
+requirements give (28.0 and 12.4 mW). Nearly all of it is clocked power and allowance, so it hardly changes with the workload. The sustained workload
 draws more standard-cell power than the virus, so a chip power budget should take the sustained figures. The totals
-are sign-off's, whose own run of the virus gives 17.5 mW of standard-cell power at the slice and 14.8 mW at the top.
+are sign-off's, whose own run of the virus gives 16.9 mW of standard-cell power at the slice and 15.3 mW at the top.
 At 0.7 V the block draws about 610 mA at the virus.
 
 Test
@@ -354,7 +354,7 @@ Test
 enable. Top chain ``k`` runs through the top's own segment ``k`` and then through chain ``k`` of u_slice0 to u_slice3,
 with a lockup latch ahead of each slice. Some chains invert, because the kit's scan flops have only an inverted output.
 
-.. list-table:: Scan chains (run 017, ``make scan``)
+.. list-table:: Scan chains (run 025, ``make scan``)
    :header-rows: 1
 
    * - Chains
@@ -396,8 +396,8 @@ with a lockup latch ahead of each slice. Some chains invert, because the kit's s
 Known weaknesses
 ----------------
 
-- The power virus draws 0.99 times the sustained workload's standard-cell power at the slice and 0.87 times at the
-  top, against at least 1.3 (run 018). It does not bound the block's power from above.
+- The power virus draws 0.94 times the sustained workload's standard-cell power at the slice and 0.95 times at the
+  top, against at least 1.3 (run 025). It does not bound the block's power from above.
 - Every SRAM is a placeholder. Its timing is typical only, its layout is empty and its power is estimated, so the
   timing views at SS and FF, the drop figures and the power figures above rest on those estimates.
 - The three SPEF corners hold the same nominal RC, and slow timing with maximum RC has not been run.
@@ -406,7 +406,7 @@ Known weaknesses
   BIST in four states on both final netlists together.
 - The sustained event rate is 1000.0 per 1000 cycles at seed 1 but 996.6 to 998.8 at 8 of 24 seeds (run 018), when one
   slice drains long packets back to back.
-- Mutants that survive the sign-off's draw remain at both levels (run 018). None changes what the specification
-  defines at the ports.
+- Seven mutants that survive the sign-off's draw remain at both levels (runs 021 and 025). None is seen at a port
+  under the specification's resets.
 - The specification does not say from which ``ring_clk`` edge after a reset its windows of 8 and 16 cycles count, so
   the ring master must keep to the loosest reading.

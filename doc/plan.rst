@@ -288,9 +288,11 @@ project's power-ratio check counts standard cells only, as the virus target is d
 Slices have M1/M2 rails, M5 straps at a 2.7 um pair pitch, M6 straps at 5.4 um and M4/M5 grids over the macros. The
 rails end at the macros' halos, and M5 at half the M6 pitch keeps the last cell of a row within 2.7 um of rail from a
 via. The top adds M7 straps (0.544 um, 10.368 um pair pitch) that cross every slice at the same places, because the
-slices stand a whole number of M7 pitches apart. A slice's supply pins are exactly those landings, 930 for VDD and 900
-for VSS, so the slice's own IR run is fed only there and its 0.8% includes the spread along its M6 straps, and the top
-draws each slice's current over the whole slice.
+slices stand a whole number of M7 pitches apart. A slice's supply pins are exactly those landings, 901 for each rail,
+so the slice's own IR run is fed only there and its 0.8% includes the spread along its M6 straps, and the top draws
+each slice's current over the whole slice. The top's own rows have the slices' M1/M2 rails and M5/M6 straps. Each
+alert buffer at the east edge, 45 to 60 um from the last VDD bump column, has a denser grid of its own: M5 0.216 um
+at 1.8 um, M6 0.576 um at 2.7 um and M7 at 2.592 um, joined from M2 up to M8.
 
 Above M7 the top fills M8 and M9 with 2 um straps, the widest that the layers allow, 1 um apart, VDD and VSS
 alternating. M8 runs east and west at a pair pitch of 6 um. M9 runs north and south at a pair pitch of 100/15 um, so
