@@ -9,6 +9,16 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# port buffers
+# repair takes out a buffer that it finds slow, and on the top's packet inputs that left the ports straight on the
+# keep-mask gates, so the buffers that stand between a data port and its logic are kept from here on
+set port_nets [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
+foreach cell [get_cells -of_objects $port_nets] {
+  if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+    set_dont_touch $cell
+  }
+}
+
 # setup repair on the placement: the stock flow buffers long wires for slew alone until the clock tree, at two to
 # five times the delay per millimetre that repeaters of the right size and spacing give
 estimate_parasitics -placement
