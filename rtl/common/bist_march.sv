@@ -6,6 +6,7 @@ module bist_march #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_enable,
   input  logic                   start,
   input  logic [COUNT*WIDTH-1:0] rd,
   output logic                   busy,
@@ -28,6 +29,7 @@ module bist_march #(
   logic                 check_valid;
   logic                 check_value;
   logic                 element_has_write;
+  logic                 march_clk;
 
   assign descending = (element == 3'd3) || (element == 3'd4);
   assign last_address = descending ? (address == '0) : (address == ADDR_BITS'(DEPTH - 1));
@@ -35,7 +37,15 @@ module bist_march #(
   assign read_op = (element != 3'd0) && (phase == 1'b0);
   assign read_value = (element == 3'd2) || (element == 3'd4);
 
-  always_ff @(posedge clk) begin
+  // the march registers stand still between tests
+  clock_gate u_march_gate (
+    .clk(clk),
+    .enable(!rst_n || start || busy || check_valid),
+    .test_enable(test_enable),
+    .gated_clk(march_clk)
+  );
+
+  always_ff @(posedge march_clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
       done <= 1'b0;
@@ -79,7 +89,7 @@ module bist_march #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge march_clk) begin
     if (!rst_n) begin
       fail <= '0;
     end else if (start && !busy) begin

@@ -13,7 +13,8 @@ module ring_stop (
   output logic [15:0] reg_address,
   output logic [31:0] reg_write_data,
   input  logic        reg_done,
-  input  logic [31:0] reg_read_data
+  input  logic [31:0] reg_read_data,
+  input  logic        test_enable
 );
 
   localparam logic [3:0] READ_REQUEST = 4'd1;
@@ -77,6 +78,8 @@ module ring_stop (
   logic        buffer_pop;
   logic        buffer_empty;
   logic [15:0] buffer_head;
+  logic        take_clk;
+  logic        message_clk;
 
   // input framing
   assign hop = ring_in_data[15:12];
@@ -164,15 +167,36 @@ module ring_stop (
     end
   end
 
+  clock_gate u_take_gate (
+    .clk(ring_clk),
+    .enable(take),
+    .test_enable(test_enable),
+    .gated_clk(take_clk)
+  );
+
+  always_ff @(posedge take_clk) begin
+    tag <= ring_in_data[7:0];
+    write <= operation == WRITE_REQUEST;
+  end
+
   always_ff @(posedge ring_clk) begin
     if (take) begin
-      tag <= ring_in_data[7:0];
-      write <= operation == WRITE_REQUEST;
       fail <= !link_ready;
     end
     if (((state == RECEIVE) || (state == WAIT)) && !link_ready) begin
       fail <= 1'b1;
     end
+  end
+
+  // address and data load only while a request is received or served
+  clock_gate u_message_gate (
+    .clk(ring_clk),
+    .enable((state == RECEIVE) || (state == WAIT)),
+    .test_enable(test_enable),
+    .gated_clk(message_clk)
+  );
+
+  always_ff @(posedge message_clk) begin
     if ((state == RECEIVE) && ring_in_valid) begin
       case (in_count)
         2'd1: address <= ring_in_data;
@@ -219,7 +243,8 @@ module ring_stop (
     .read_data_hold(read_data_hold),
     .reg_request(reg_request),
     .reg_done(reg_done),
-    .reg_read_data(reg_read_data)
+    .reg_read_data(reg_read_data),
+    .test_enable(test_enable)
   );
 
   // held by the ring end from the toggle of the request until the acknowledge is seen
@@ -245,6 +270,7 @@ module ring_stop (
   ring_stop_buffer u_buffer (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
+    .test_enable(test_enable),
     .push(buffer_push),
     .push_data(pass_data),
     .pop(buffer_pop),

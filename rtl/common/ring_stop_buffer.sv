@@ -1,6 +1,7 @@
 module ring_stop_buffer (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        test_enable,
   input  logic        push,
   input  logic [15:0] push_data,
   input  logic        pop,
@@ -36,10 +37,22 @@ module ring_stop_buffer (
     end
   end
 
-  always_ff @(posedge ring_clk) begin
-    if (push) begin
-      entries[write_pointer] <= push_data;
+  for (genvar e = 0; e < 4; e++) begin : g_entry
+    logic        entry_clk;
+    logic [15:0] stored;
+
+    clock_gate u_entry_gate (
+      .clk(ring_clk),
+      .enable(push && (write_pointer == 2'(e))),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= push_data;
     end
+
+    assign entries[e] = stored;
   end
 
   // the stop starts a reply only into an empty buffer, and pushes at most once a cycle for the four reply cycles

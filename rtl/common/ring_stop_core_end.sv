@@ -6,13 +6,15 @@ module ring_stop_core_end (
   output logic [31:0] read_data_hold,
   output logic        reg_request,
   input  logic        reg_done,
-  input  logic [31:0] reg_read_data
+  input  logic [31:0] reg_read_data,
+  input  logic        test_enable
 );
 
   logic request_sync;
   logic active;
   logic start;
   logic finish;
+  logic finish_clk;
 
   synchronizer u_request_sync (
     .clk(core_clk),
@@ -43,10 +45,15 @@ module ring_stop_core_end (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (finish) begin
-      read_data_hold <= reg_read_data;
-    end
+  clock_gate u_hold_gate (
+    .clk(core_clk),
+    .enable(finish),
+    .test_enable(test_enable),
+    .gated_clk(finish_clk)
+  );
+
+  always_ff @(posedge finish_clk) begin
+    read_data_hold <= reg_read_data;
   end
 
 endmodule

@@ -164,6 +164,7 @@ module src_hit_output (
   src_hit_output_scan u_scan (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .slot_ready(slot_ready),
     .slot_touched(slot_touched),
     .slot_scanned(scan_finished),
@@ -177,6 +178,7 @@ module src_hit_output (
   src_hit_output_merge u_merge (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .token_valid(token_valid),
     .token_done(token_done),
     .token_slot(token_slot),
@@ -200,6 +202,7 @@ module src_hit_output (
   ) u_byte_test (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .in_valid(merged_valid),
     .in_kind(merged_kind),
     .in_payload(merged_payload),
@@ -229,6 +232,7 @@ module src_hit_output (
   ) u_send (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .out_valid(out_valid),
     .out_data(out_data),
     .out_done(out_done),

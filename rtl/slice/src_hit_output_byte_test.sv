@@ -3,6 +3,7 @@ module src_hit_output_byte_test #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic             in_valid,
   input  logic [1:0]       in_kind,
   input  logic [54:0]      in_payload,
@@ -110,6 +111,14 @@ module src_hit_output_byte_test #(
   logic [4:0]      reserved;
   logic            reserve_open;
 
+  logic            position_clk;
+  logic            rule_clk;
+  logic            locate_clk;
+  logic            read_clk;
+  logic            extract_clk;
+  logic            compare_clk;
+  logic            report_clk;
+
   // position stage, where row starts end after loading the rule context
   assign locate_free = !locate_valid || locate_advance;
   assign position_advance = position_valid && locate_free;
@@ -125,8 +134,17 @@ module src_hit_output_byte_test #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_pop && (in_kind != KIND_START)) begin
+  // a stage is clocked while the stage ahead holds a record and still loads only when that record moves on. The
+  // moves wait on win_valid from the slice pins, too late for a gate's enable, while the valids come from flops.
+  clock_gate u_position_gate (
+    .clk(clk),
+    .enable(in_valid && (in_kind != KIND_START)),
+    .test_enable(test_enable),
+    .gated_clk(position_clk)
+  );
+
+  always_ff @(posedge position_clk) begin
+    if (in_pop) begin
       position_kind <= in_kind;
       position_rule <= in_rule;
       position_slot <= in_slot;
@@ -135,8 +153,15 @@ module src_hit_output_byte_test #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_pop && (in_kind == KIND_START)) begin
+  clock_gate u_rule_gate (
+    .clk(clk),
+    .enable(in_valid && (in_kind == KIND_START)),
+    .test_enable(test_enable),
+    .gated_clk(rule_clk)
+  );
+
+  always_ff @(posedge rule_clk) begin
+    if (in_pop) begin
       rule_offset <= in_payload[11:0];
       rule_width <= in_payload[13:12];
       rule_op <= in_payload[16:14];
@@ -169,7 +194,14 @@ module src_hit_output_byte_test #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_locate_gate (
+    .clk(clk),
+    .enable(position_valid),
+    .test_enable(test_enable),
+    .gated_clk(locate_clk)
+  );
+
+  always_ff @(posedge locate_clk) begin
     if (position_advance) begin
       locate_record <= position_record;
       locate_position <= {1'b0, position_end} + {1'b0, rule_offset};
@@ -208,7 +240,14 @@ module src_hit_output_byte_test #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_read_gate (
+    .clk(clk),
+    .enable(locate_valid),
+    .test_enable(test_enable),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (locate_advance) begin
       read_record <= locate_record;
       read_fail <= too_long && (locate_record.op != 3'd0);
@@ -229,7 +268,14 @@ module src_hit_output_byte_test #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_extract_gate (
+    .clk(clk),
+    .enable(read_valid),
+    .test_enable(test_enable),
+    .gated_clk(extract_clk)
+  );
+
+  always_ff @(posedge extract_clk) begin
     if (read_advance) begin
       extract_record <= read_record;
       extract_fail <= read_fail;
@@ -258,12 +304,17 @@ module src_hit_output_byte_test #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (extract_valid) begin
-      compare_record <= extract_record;
-      compare_fail <= extract_fail;
-      compare_field <= field;
-    end
+  clock_gate u_compare_gate (
+    .clk(clk),
+    .enable(extract_valid),
+    .test_enable(test_enable),
+    .gated_clk(compare_clk)
+  );
+
+  always_ff @(posedge compare_clk) begin
+    compare_record <= extract_record;
+    compare_fail <= extract_fail;
+    compare_field <= field;
   end
 
   always_comb begin
@@ -287,11 +338,16 @@ module src_hit_output_byte_test #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (compare_valid) begin
-      report_record <= compare_record;
-      report_pass <= (compare_record.kind == KIND_CHAIN) && !compare_fail && compare_hold;
-    end
+  clock_gate u_report_gate (
+    .clk(clk),
+    .enable(compare_valid),
+    .test_enable(test_enable),
+    .gated_clk(report_clk)
+  );
+
+  always_ff @(posedge report_clk) begin
+    report_record <= compare_record;
+    report_pass <= (compare_record.kind == KIND_CHAIN) && !compare_fail && compare_hold;
   end
 
   assign report_flow = slot_flow[report_record.slot];

@@ -4,6 +4,7 @@ module src_hit_output_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -23,10 +24,23 @@ module src_hit_output_fifo #(
   assign empty = (count == '0);
   assign full = (count == (POINTER_BITS + 1)'(DEPTH));
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= push_data;
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(push && (write_pointer == POINTER_BITS'(e))),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    logic [WIDTH-1:0] stored;
+
+    always_ff @(posedge entry_clk) begin
+      stored <= push_data;
     end
+
+    assign entries[e] = stored;
   end
 
   always_ff @(posedge clk) begin

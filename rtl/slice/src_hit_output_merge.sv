@@ -1,6 +1,7 @@
 module src_hit_output_merge (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         token_valid,
   input  logic         token_done,
   input  logic         token_slot,
@@ -57,6 +58,7 @@ module src_hit_output_merge (
   ) u_queue (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .push(take || pass_done),
     .push_data({token_done ? KIND_DONE : lane_kind, lane_payload, token_rule, token_slot}),
     .pop(merged_pop),

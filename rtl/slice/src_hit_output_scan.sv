@@ -1,6 +1,7 @@
 module src_hit_output_scan (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic [1:0]       slot_ready,
   input  logic [1:0][255:0] slot_touched,
   output logic [1:0]       slot_scanned,
@@ -33,6 +34,8 @@ module src_hit_output_scan (
   logic         row_free;
   logic         load_row;
   logic [9:0]   queue_head;
+  logic         row_clk;
+  logic         mask_clk;
 
   assign touched = slot_touched[scan_slot];
 
@@ -87,14 +90,10 @@ module src_hit_output_scan (
     if (!rst_n) begin
       scan_active <= 1'b0;
       scan_slot <= 1'b0;
-      row_mask <= '0;
       row_valid <= 1'b0;
     end else begin
       if (start) begin
         scan_active <= 1'b1;
-        row_mask <= row_any;
-      end else if (load_row) begin
-        row_mask <= row_mask & ~row_pick;
       end
       if (emit_done) begin
         scan_active <= 1'b0;
@@ -108,7 +107,31 @@ module src_hit_output_scan (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_mask_gate (
+    .clk(clk),
+    .enable(!rst_n || start || load_row),
+    .test_enable(test_enable),
+    .gated_clk(mask_clk)
+  );
+
+  always_ff @(posedge mask_clk) begin
+    if (!rst_n) begin
+      row_mask <= '0;
+    end else if (start) begin
+      row_mask <= row_any;
+    end else begin
+      row_mask <= row_mask & ~row_pick;
+    end
+  end
+
+  clock_gate u_row_gate (
+    .clk(clk),
+    .enable(load_row || emit_rule),
+    .test_enable(test_enable),
+    .gated_clk(row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
     if (load_row) begin
       row_index <= row_pick_index;
       row_lanes <= row_pick_lanes;
@@ -126,6 +149,7 @@ module src_hit_output_scan (
   ) u_queue (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .push(emit_rule || emit_done),
     .push_data({emit_done, scan_slot, emit_done ? 8'd0 : {row_index, lane_pick_index}}),
     .pop(token_pop),

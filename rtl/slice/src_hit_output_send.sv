@@ -3,6 +3,7 @@ module src_hit_output_send #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        out_valid,
   input  logic [47:0] out_data,
   input  logic        out_done,
@@ -21,6 +22,7 @@ module src_hit_output_send #(
   logic        queue_full;
   logic [8:0]  credits;
   logic        head_done;
+  logic        pop_clk;
 
   src_hit_output_fifo #(
     .WIDTH(57),
@@ -28,6 +30,7 @@ module src_hit_output_send #(
   ) u_queue (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .push(out_valid),
     .push_data({out_done, out_lines, out_data}),
     .pop(out_pop),
@@ -57,11 +60,16 @@ module src_hit_output_send #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_pop) begin
-      hit_data <= queue_head[47:0];
-    end
-    if (out_pop && head_done) begin
+  clock_gate u_pop_gate (
+    .clk(clk),
+    .enable(out_pop),
+    .test_enable(test_enable),
+    .gated_clk(pop_clk)
+  );
+
+  always_ff @(posedge pop_clk) begin
+    hit_data <= queue_head[47:0];
+    if (head_done) begin
       win_release_lines <= queue_head[55:48];
     end
   end

@@ -74,6 +74,7 @@ module src_lane #(
   logic         insert_room;
   logic [31:0]  pending;
   logic [31:0]  start_touched;
+  logic         solve_clk;
 
   rule_state_t  rule_state;
   logic [4:0]   rule_row;
@@ -180,13 +181,41 @@ module src_lane #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      solve_touched <= '0;
     end else if (solve_start) begin
       busy <= 1'b1;
-      solve_buffer_held <= solve_buffer;
-      solve_touched <= start_touched;
     end else if (busy && (pending == '0) && ((rule_state == RULE_IDLE) || rule_ahead) && (row_state == ROW_IDLE)) begin
       busy <= 1'b0;
+    end
+  end
+
+  // the solve's own registers change only at a start or while the lane is busy
+  clock_gate u_solve_gate (
+    .clk(clk),
+    .enable(!rst_n || solve_start || busy),
+    .test_enable(test_enable),
+    .gated_clk(solve_clk)
+  );
+
+  always_ff @(posedge solve_clk) begin
+    if (!rst_n) begin
+      solve_touched <= '0;
+    end else if (solve_start) begin
+      solve_buffer_held <= solve_buffer;
+      solve_touched <= start_touched;
+    end
+  end
+
+  // rows still to fetch. A word fetched ahead that is kept counts as the first row's fetch.
+  always_ff @(posedge solve_clk) begin
+    if (!rst_n) begin
+      pending <= '0;
+    end else if (solve_start) begin
+      pending <= start_touched;
+      if (ahead_match) begin
+        pending[rule_row] <= 1'b0;
+      end
+    end else if (rule_free && busy && (pending != '0)) begin
+      pending[next_row] <= 1'b0;
     end
   end
 
@@ -242,7 +271,6 @@ module src_lane #(
       rule_state <= RULE_IDLE;
       rule_ahead <= 1'b0;
       rule_stale <= 1'b0;
-      pending <= '0;
     end else begin
       case (rule_state)
         RULE_ASK: begin
@@ -267,7 +295,6 @@ module src_lane #(
             rule_state <= RULE_IDLE;
           end else if (rule_free && busy && (pending != '0)) begin
             rule_state <= RULE_ASK;
-            pending[next_row] <= 1'b0;
           end else if (rule_free && ahead_armed && (ahead_touched != '0)) begin
             rule_state <= RULE_ASK;
             rule_ahead <= 1'b1;
@@ -279,10 +306,8 @@ module src_lane #(
 
       // a word fetched ahead is kept, dropped now, or dropped when it arrives
       if (solve_start) begin
-        pending <= start_touched;
         if (ahead_match) begin
           rule_ahead <= 1'b0;
-          pending[rule_row] <= 1'b0;
         end else if (rule_ahead && ((rule_state == RULE_HELD) || rule_capture)) begin
           rule_state <= RULE_IDLE;
           rule_ahead <= 1'b0;

@@ -94,6 +94,8 @@ module src_lane_insert (
   logic         capture;
   logic         capture_writeback;
   logic         spare_write;
+  logic         lookup_clk;
+  logic         merge_clk;
 
   // the touched bit and the open row match are looked up as the insert is taken, with this cycle's updates
   assign insert_addr = {insert_buffer, insert_row};
@@ -164,29 +166,54 @@ module src_lane_insert (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (insert_ready && insert_valid) begin
-      lookup_buffer <= insert_buffer;
-      lookup_row <= insert_row;
-      lookup_content <= insert_content;
-      lookup_offset <= insert_offset;
-      lookup_count <= insert_count;
-      lookup_touched <= insert_touched;
-      lookup_open <= insert_open;
-    end
+  clock_gate u_lookup_gate (
+    .clk(clk),
+    .enable(insert_ready && insert_valid),
+    .test_enable(test_enable),
+    .gated_clk(lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk) begin
+    lookup_buffer <= insert_buffer;
+    lookup_row <= insert_row;
+    lookup_content <= insert_content;
+    lookup_offset <= insert_offset;
+    lookup_count <= insert_count;
+    lookup_touched <= insert_touched;
+    lookup_open <= insert_open;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      touched <= '0;
-    end else begin
-      if (fill_start) begin
-        touched[fill_buffer] <= '0;
-      end
-      if (lookup_advance) begin
-        touched[lookup_buffer][lookup_row] <= 1'b1;
+  // touched bits of each buffer
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_touched
+    logic        clear;
+    logic        mark;
+    logic        buffer_clk;
+    logic [31:0] rows;
+
+    assign clear = fill_start && (fill_buffer == 1'(buffer));
+    assign mark = lookup_advance && (lookup_buffer == 1'(buffer));
+
+    clock_gate u_touched_gate (
+      .clk(clk),
+      .enable(!rst_n || clear || mark),
+      .test_enable(test_enable),
+      .gated_clk(buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+      if (!rst_n) begin
+        rows <= '0;
+      end else begin
+        if (clear) begin
+          rows <= '0;
+        end
+        if (mark) begin
+          rows[lookup_row] <= 1'b1;
+        end
       end
     end
+
+    assign touched[buffer] = rows;
   end
 
   always_ff @(posedge clk) begin
@@ -205,19 +232,22 @@ module src_lane_insert (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lookup_advance) begin
-      merge_buffer <= lookup_buffer;
-      merge_content <= lookup_content;
-      merge_offset <= lookup_offset;
-      merge_count <= lookup_count;
-      merge_writeback <= !lookup_hit && open_valid && open_dirty;
-      merge_writeback_addr <= open_addr;
-      merge_empty <= !lookup_touched;
-    end
-    if (lookup_advance) begin
-      open_addr <= lookup_addr;
-    end
+  clock_gate u_merge_gate (
+    .clk(clk),
+    .enable(lookup_advance),
+    .test_enable(test_enable),
+    .gated_clk(merge_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
+    merge_buffer <= lookup_buffer;
+    merge_content <= lookup_content;
+    merge_offset <= lookup_offset;
+    merge_count <= lookup_count;
+    merge_writeback <= !lookup_hit && open_valid && open_dirty;
+    merge_writeback_addr <= open_addr;
+    merge_empty <= !lookup_touched;
+    open_addr <= lookup_addr;
   end
 
   // merge stage

@@ -27,6 +27,7 @@ module src_lane_search (
   logic [11:0] anchor;
   logic [3:0]  path_slot [3];
   logic [11:0] path_offset [2];
+  logic        search_clk;
 
   // the row is taken as read, and its bounds are worked out in the next four cycles
   clock_gate u_row_gate (
@@ -178,7 +179,16 @@ module src_lane_search (
   assign chain_offset = hit_offset;
   assign row_done = step && !hit_any && (depth == 2'd0);
 
-  always_ff @(posedge clk) begin
+  // the search registers are clocked only for bounds and checks, both decoded from flops. The anchor loop's advance
+  // and back-up stay on the data side, so the gate adds nothing to that loop.
+  clock_gate u_search_gate (
+    .clk(clk),
+    .enable(!rst_n || bound || step),
+    .test_enable(test_enable),
+    .gated_clk(search_clk)
+  );
+
+  always_ff @(posedge search_clk) begin
     if (!rst_n) begin
       live <= '0;
       depth <= '0;
@@ -202,7 +212,7 @@ module src_lane_search (
   end
 
   // the anchor is not used at depth 0, but a defined value keeps the start check free of x in simulation
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     if (bound) begin
       anchor <= '0;
     end else if (step) begin

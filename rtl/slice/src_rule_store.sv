@@ -1,6 +1,7 @@
 module src_rule_store (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         hold,
   input  logic         ring_request,
   input  logic         ring_write,
@@ -44,6 +45,7 @@ module src_rule_store (
   logic                  sram_write;
   logic                  sram_enable;
   logic [127:0]          sram_read_data;
+  logic                  word_clk;
 
   // the BIST hold is registered here, away from the engines' fan-out, and the store is idle when a test starts
   always_ff @(posedge clk) begin
@@ -145,10 +147,15 @@ module src_rule_store (
 
   assign bist_rd = sram_read_data;
 
-  always_ff @(posedge clk) begin
-    if (read_pending != '0) begin
-      rule_word <= sram_read_data;
-    end
+  clock_gate u_word_gate (
+    .clk(clk),
+    .enable(read_pending != '0),
+    .test_enable(test_enable),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    rule_word <= sram_read_data;
   end
 
   assign ring_grant = grant_q[RING];

@@ -324,6 +324,7 @@ module src_slice (
   src_rule_store u_rule_store (
     .clk(core_clk),
     .rst_n(rst_n),
+    .test_enable(scan_en),
     .hold(bist_running),
     .ring_request(ring_rule_request),
     .ring_write(ring_rule_write),
@@ -442,7 +443,8 @@ module src_slice (
     .reg_address(reg_address),
     .reg_write_data(reg_write_data),
     .reg_done(reg_done),
-    .reg_read_data(reg_read_data)
+    .reg_read_data(reg_read_data),
+    .test_enable(scan_en)
   );
 
   assign slice_idle = ingress_idle && drain_idle && solve_idle && !win_valid_q;
@@ -450,6 +452,7 @@ module src_slice (
   src_slice_registers u_registers (
     .clk(core_clk),
     .rst_n(rst_n),
+    .test_enable(scan_en),
     .reg_request(reg_request),
     .reg_write(reg_write),
     .reg_address(reg_address),
@@ -479,6 +482,7 @@ module src_slice (
   src_slice_bist u_bist (
     .clk(core_clk),
     .rst_n(rst_n),
+    .test_enable(scan_en),
     .start_request(bist_start),
     .allowed(dist_paused_q && slice_idle),
     .running(bist_running),

@@ -1,6 +1,7 @@
 module src_slice_bist (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          test_enable,
   input  logic          start_request,
   input  logic          allowed,
   output logic          running,
@@ -54,6 +55,7 @@ module src_slice_bist (
   ) u_store_march (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .start(start),
     .rd(store_bist_rd),
     .busy(busy[0]),
@@ -73,6 +75,7 @@ module src_slice_bist (
   ) u_window_march (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .start(start),
     .rd(window_bist_rd),
     .busy(busy[1]),
@@ -92,6 +95,7 @@ module src_slice_bist (
   ) u_lane_march (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .start(start),
     .rd(lane_bist_rd),
     .busy(busy[2]),

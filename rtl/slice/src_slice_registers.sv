@@ -1,6 +1,7 @@
 module src_slice_registers (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         reg_request,
   input  logic         reg_write,
   input  logic [15:0]  reg_address,
@@ -58,6 +59,12 @@ module src_slice_registers (
   logic [31:0] records;
   logic [7:0]  lost_q;
   logic [3:0]  lost_count;
+
+  logic        word_taken;
+  logic        read_load;
+  logic        read_clk;
+  logic [3:0]  count_step;
+  logic [3:0]  count_clk;
 
   assign rule_access = (reg_address[15:10] == RULE_PAGE);
   assign rule_word_select = reg_address[1:0];
@@ -126,18 +133,37 @@ module src_slice_registers (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if ((state == ACCESS_IDLE) && reg_request && reg_write && rule_access) begin
-      case (rule_word_select)
-        2'd0: held_words[31:0] <= reg_write_data;
-        2'd1: held_words[63:32] <= reg_write_data;
-        2'd2: held_words[95:64] <= reg_write_data;
-        default: ;
-      endcase
+  assign word_taken = (state == ACCESS_IDLE) && reg_request && reg_write && rule_access;
+
+  for (genvar word = 0; word < 3; word++) begin : g_held
+    logic word_clk;
+
+    clock_gate u_word_gate (
+      .clk(clk),
+      .enable(word_taken && (rule_word_select == 2'(word))),
+      .test_enable(test_enable),
+      .gated_clk(word_clk)
+    );
+
+    logic [31:0] held;
+
+    always_ff @(posedge word_clk) begin
+      held <= reg_write_data;
     end
+
+    assign held_words[32*word +: 32] = held;
   end
 
-  always_ff @(posedge clk) begin
+  assign read_load = ((state == ACCESS_IDLE) && reg_request) || ((state == ACCESS_DATA) && rule_valid);
+
+  clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_load),
+    .test_enable(test_enable),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if ((state == ACCESS_IDLE) && reg_request) begin
       reg_read_data <= reg_write ? 32'd0 : simple_read_data;
     end else if ((state == ACCESS_DATA) && rule_valid) begin
@@ -161,16 +187,46 @@ module src_slice_registers (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // each counter is clocked only to count or clear
+  assign count_step = {record_sent, (lost_q != '0), region_drop, event_written};
+
+  for (genvar counter = 0; counter < 4; counter++) begin : g_count
+    clock_gate u_count_gate (
+      .clk(clk),
+      .enable(!rst_n || clear_counters || count_step[counter]),
+      .test_enable(test_enable),
+      .gated_clk(count_clk[counter])
+    );
+  end
+
+  always_ff @(posedge count_clk[0]) begin
     if (!rst_n || clear_counters) begin
       events <= '0;
-      region_drops <= '0;
-      candidates_lost <= '0;
-      records <= '0;
     end else begin
       events <= events + 32'(event_written);
+    end
+  end
+
+  always_ff @(posedge count_clk[1]) begin
+    if (!rst_n || clear_counters) begin
+      region_drops <= '0;
+    end else begin
       region_drops <= region_drops + 32'(region_drop);
+    end
+  end
+
+  always_ff @(posedge count_clk[2]) begin
+    if (!rst_n || clear_counters) begin
+      candidates_lost <= '0;
+    end else begin
       candidates_lost <= candidates_lost + 32'(lost_count);
+    end
+  end
+
+  always_ff @(posedge count_clk[3]) begin
+    if (!rst_n || clear_counters) begin
+      records <= '0;
+    end else begin
       records <= records + 32'(record_sent);
     end
   end

@@ -65,6 +65,7 @@ module src_top (
   logic             beat_done;
   logic             packet_accept;
   logic             packet_accept_last;
+  logic             beat_loaded;
   logic             packet_ended;
   logic             beat_valid;
   logic             beat_first;
@@ -238,6 +239,10 @@ module src_top (
     end
   end
 
+  always_ff @(posedge core_clk) begin
+    beat_loaded <= packet_accept;
+  end
+
   assign running = !sweep_running && !flow_bist_en && !alert_bist_en;
 
   // distributor
@@ -274,6 +279,7 @@ module src_top (
   src_top_flow_table u_flow_table (
     .clk(core_clk),
     .rst_n(rst_n),
+    .test_enable(scan_en),
     .lookup_valid(lookup_valid),
     .lookup_flow(lookup_flow),
     .start_request(start_request),
@@ -320,6 +326,7 @@ module src_top (
   src_top_writer u_writer (
     .clk(core_clk),
     .rst_n(rst_n),
+    .test_enable(scan_en),
     .write_enable(running && !paused),
     .ticket_room(ticket_room),
     .packet_accept(packet_accept),
@@ -371,6 +378,7 @@ module src_top (
   ) u_ticket_queue (
     .clk(core_clk),
     .rst_n(rst_n),
+    .test_enable(scan_en),
     .push(ticket_push),
     .push_slice(ticket_slice),
     .pop(ticket_pop),
@@ -406,10 +414,12 @@ module src_top (
   src_top_spine u_spine (
     .clk(core_clk),
     .rst_n(rst_n),
+    .test_enable(scan_en),
     .dist_valid(steer_valid),
     .dist_data(steer_data),
     .dist_paused(paused_empty),
     .win_valid(win_valid),
+    .win_loaded(beat_loaded),
     .win_start(win_start),
     .win_last(win_last),
     .win_user(win_user),
@@ -497,7 +507,8 @@ module src_top (
     .reg_address(reg_address),
     .reg_write_data(reg_write_data),
     .reg_done(reg_done),
-    .reg_read_data(reg_read_data)
+    .reg_read_data(reg_read_data),
+    .test_enable(scan_en)
   );
 
   // slices, ring hops 1 to 4

@@ -3,6 +3,7 @@ module src_top_flow_table #(
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            test_enable,
 
   input  logic            lookup_valid,
   input  logic [11:0]     lookup_flow,
@@ -56,6 +57,7 @@ module src_top_flow_table #(
   localparam logic [38:0] SWEEP_KEEP = ~((39'd3 << 37) | (39'd1 << 20) | (39'd1 << 3));
 
   logic            normal;
+  logic            consume_clk;
   logic [1:0]      event_read;
   logic [1:0]      start_read;
   logic [1:0]      drain_read;
@@ -226,10 +228,15 @@ module src_top_flow_table #(
   assign ring_urgent = ring_wait == 4'd15;
   assign ring_force = ring_urgent && ring_want && !(|ring_read);
 
-  always_ff @(posedge clk) begin
-    if (ring_consume) begin
-      flow_read_data <= {newest_entry[flow_number[0]][28:20], newest_entry[flow_number[0]][11:0]};
-    end
+  clock_gate u_consume_gate (
+    .clk(clk),
+    .enable(ring_consume),
+    .test_enable(test_enable),
+    .gated_clk(consume_clk)
+  );
+
+  always_ff @(posedge consume_clk) begin
+    flow_read_data <= {newest_entry[flow_number[0]][28:20], newest_entry[flow_number[0]][11:0]};
   end
 
   assign ring_insert = ring_consume && flow_write;
@@ -290,6 +297,7 @@ module src_top_flow_table #(
     ) u_buffer (
       .clk(clk),
       .rst_n(rst_n),
+      .test_enable(test_enable),
       .insert_a_valid(insert_a_valid[k]),
       .insert_a_address(snoop_a_flow[11:1]),
       .insert_a_entry(snoop_a_entry),

@@ -58,6 +58,7 @@ module src_top_merger (
   logic [47:0]      output_entry [OUTPUT_ENTRIES];
   logic [OUTPUT_ENTRIES-1:0] output_load;
   logic [OUTPUT_ENTRIES-1:0] output_clk;
+  logic             record_clk;
 
   // record coming back from the buffer read in the last cycle
   assign record = memory_rd[return_slice][47:0];
@@ -91,24 +92,48 @@ module src_top_merger (
     end
   end
 
+  // a buffer's pointers move only on a hit from its slice or a read for the ticket at the head. The ticket stands in
+  // for the read, which is decided too late for a gate's enable.
+  for (genvar k = 0; k < 4; k++) begin : g_pointers
+    logic       pointer_clk;
+    logic [7:0] writes;
+    logic [7:0] reads;
+    logic [8:0] count;
+    logic       holds;
+
+    clock_gate u_pointer_gate (
+      .clk(clk),
+      .enable(!rst_n || hit_valid[k] || (ticket_valid && (ticket_slice == 2'(k)))),
+      .test_enable(scan_en),
+      .gated_clk(pointer_clk)
+    );
+
+    always_ff @(posedge pointer_clk) begin
+      if (!rst_n) begin
+        writes <= '0;
+        reads <= '0;
+        count <= '0;
+        holds <= 1'b0;
+      end else begin
+        writes <= writes + {7'd0, hit_valid[k]};
+        reads <= reads + {7'd0, read_slice[k]};
+        count <= stored_next[k];
+        holds <= (stored_next[k] != 9'd0);
+      end
+    end
+
+    assign write_pointer[k] = writes;
+    assign read_pointer[k] = reads;
+    assign stored[k] = count;
+    assign holds_records[k] = holds;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int k = 0; k < 4; k++) begin
-        write_pointer[k] <= '0;
-        read_pointer[k] <= '0;
-        stored[k] <= '0;
-        holds_records[k] <= 1'b0;
-      end
       hit_credit <= '0;
       returning <= 1'b0;
       return_slice <= '0;
     end else begin
-      for (int k = 0; k < 4; k++) begin
-        write_pointer[k] <= write_pointer[k] + {7'd0, hit_valid[k]};
-        read_pointer[k] <= read_pointer[k] + {7'd0, read_slice[k]};
-        stored[k] <= stored_next[k];
-        holds_records[k] <= (stored_next[k] != 9'd0);
-      end
       hit_credit <= read_slice;
       returning <= read_issue;
       return_slice <= ticket_slice;
@@ -139,7 +164,14 @@ module src_top_merger (
   assign push = returning && (done_record ? record[45] : !duplicate);
   assign push_data = done_record ? {2'd2, 1'b0, 5'd0, record[39:20], 8'd0, 12'd0} : record;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_record_gate (
+    .clk(clk),
+    .enable(!rst_n || returning),
+    .test_enable(scan_en),
+    .gated_clk(record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
     if (!rst_n) begin
       last_valid <= 1'b0;
       last_rule <= '0;

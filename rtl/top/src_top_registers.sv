@@ -68,6 +68,8 @@ module src_top_registers (
   logic [31:0] read_value;
   logic        read_load;
   logic        read_clk;
+  logic [2:0]  count_step;
+  logic [2:0]  count_clk;
 
   // a ring handshake reset drops the access in progress
   assign access_rst_n = rst_n && link_rst_n;
@@ -117,17 +119,47 @@ module src_top_registers (
   end
 
   // counters
-  always_ff @(posedge clk) begin
+  // the drop counters stay on the free clock, because their steps come late from the flow table's read
+  assign count_step = {alert_sent, packet_ended, event_accepted};
+
+  for (genvar counter = 0; counter < 3; counter++) begin : g_count
+    clock_gate u_count_gate (
+      .clk(clk),
+      .enable(!rst_n || clear_counters || count_step[counter]),
+      .test_enable(scan_en),
+      .gated_clk(count_clk[counter])
+    );
+  end
+
+  always_ff @(posedge count_clk[0]) begin
     if (!rst_n || clear_counters) begin
       events <= '0;
+    end else begin
+      events <= events + {31'd0, event_accepted};
+    end
+  end
+
+  always_ff @(posedge count_clk[1]) begin
+    if (!rst_n || clear_counters) begin
       packets <= '0;
+    end else begin
+      packets <= packets + {31'd0, packet_ended};
+    end
+  end
+
+  always_ff @(posedge count_clk[2]) begin
+    if (!rst_n || clear_counters) begin
       alerts <= '0;
+    end else begin
+      alerts <= alerts + {31'd0, alert_sent};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_counters) begin
       events_dropped <= '0;
       packets_dropped <= '0;
     end else begin
-      events <= events + {31'd0, event_accepted};
-      packets <= packets + {31'd0, packet_ended};
-      alerts <= alerts + {31'd0, alert_sent};
       events_dropped <= events_dropped + {31'd0, event_dropped};
       packets_dropped <= packets_dropped + {31'd0, packet_dropped};
     end
@@ -142,6 +174,7 @@ module src_top_registers (
   ) u_flow_bist (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(scan_en),
     .start(bist_start),
     .rd(flow_bist_rd),
     .busy(flow_bist_en),
@@ -161,6 +194,7 @@ module src_top_registers (
   ) u_alert_bist (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(scan_en),
     .start(bist_start),
     .rd(alert_bist_rd),
     .busy(alert_bist_en),

@@ -1,11 +1,13 @@
 module src_top_spine (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
 
   input  logic [3:0]       dist_valid,
   input  logic [50:0]      dist_data,
   input  logic             dist_paused,
   input  logic [3:0]       win_valid,
+  input  logic             win_loaded,
   input  logic             win_start,
   input  logic             win_last,
   input  logic [19:0]      win_user,
@@ -47,6 +49,9 @@ module src_top_spine (
   logic [7:0]       west_win_line;
   logic [255:0]     west_win_data;
   logic [3:0]       west_hit_credit;
+  logic             west_win_loaded;
+  logic             west_win_clk;
+  logic             slice_win_clk;
 
   logic [3:0]       middle_dist_credit;
   logic [3:0]       middle_release_valid;
@@ -78,17 +83,41 @@ module src_top_spine (
   end
 
   always_ff @(posedge clk) begin
+    west_win_loaded <= win_loaded;
     west_dist_data <= dist_data;
+    west_win_line <= win_line;
+    slice_dist_data <= west_dist_data;
+    slice_win_line <= west_win_line;
+  end
+
+  // the beat fields come from the input register, which changes only at the edge before win_loaded, so each stage
+  // copies them only after the stage ahead has changed. The strobes have no reset, because a beat may still be taken
+  // in a reset cycle, and the copies during a reset set up the stages after power-up.
+  clock_gate u_west_win_gate (
+    .clk(clk),
+    .enable(!rst_n || win_loaded),
+    .test_enable(test_enable),
+    .gated_clk(west_win_clk)
+  );
+
+  always_ff @(posedge west_win_clk) begin
     west_win_start <= win_start;
     west_win_last <= win_last;
     west_win_user <= win_user;
-    west_win_line <= win_line;
     west_win_data <= win_data;
-    slice_dist_data <= west_dist_data;
+  end
+
+  clock_gate u_slice_win_gate (
+    .clk(clk),
+    .enable(!rst_n || west_win_loaded),
+    .test_enable(test_enable),
+    .gated_clk(slice_win_clk)
+  );
+
+  always_ff @(posedge slice_win_clk) begin
     slice_win_start <= west_win_start;
     slice_win_last <= west_win_last;
     slice_win_user <= west_win_user;
-    slice_win_line <= west_win_line;
     slice_win_data <= west_win_data;
   end
 

@@ -4,6 +4,7 @@ module src_top_ticket_queue #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
   input  logic                  push,
   input  logic [1:0]            push_slice,
   input  logic                  pop,
@@ -59,9 +60,28 @@ module src_top_ticket_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (store_write) begin
-      slices[write_pointer] <= push_slice;
+  // entries are two bits wide, so one gate serves a group of eight
+  for (genvar group = 0; group < DEPTH / 8; group++) begin : g_group
+    logic       group_clk;
+    logic [1:0] stored [8];
+
+    clock_gate u_group_gate (
+      .clk(clk),
+      .enable(store_write && (write_pointer[POINTER_BITS-1:3] == (POINTER_BITS - 3)'(group))),
+      .test_enable(test_enable),
+      .gated_clk(group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      for (int entry = 0; entry < 8; entry++) begin
+        if (write_pointer[2:0] == 3'(entry)) begin
+          stored[entry] <= push_slice;
+        end
+      end
+    end
+
+    for (genvar entry = 0; entry < 8; entry++) begin : g_entry
+      assign slices[8*group + entry] = stored[entry];
     end
   end
 

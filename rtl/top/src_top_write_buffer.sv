@@ -3,6 +3,7 @@ module src_top_write_buffer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        insert_a_valid,
   input  logic [10:0] insert_a_address,
@@ -129,16 +130,32 @@ module src_top_write_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < ENTRIES; i++) begin
+  // an entry is clocked while an insert could reach it, by its flow or as the first free one from its end. The
+  // insert valids come from the flow table's read through the slot checks, too late for a gate's enable.
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic        entry_clk;
+    logic [10:0] stored_address;
+    logic [38:0] stored_entry;
+
+    clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(hit_a[i] || hit_b[i] || free_low[i] || free_high[i]),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       if (write_a[i]) begin
-        address[i] <= insert_a_address;
-        entry[i] <= insert_a_entry;
+        stored_address <= insert_a_address;
+        stored_entry <= insert_a_entry;
       end else if (write_b[i]) begin
-        address[i] <= insert_b_address;
-        entry[i] <= insert_b_entry;
+        stored_address <= insert_b_address;
+        stored_entry <= insert_b_entry;
       end
     end
+
+    assign address[i] = stored_address;
+    assign entry[i] = stored_entry;
   end
 
   // inserts of one cycle are of different flows, and there is room for both

@@ -1,6 +1,7 @@
 module src_top_writer (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
 
   input  logic             write_enable,
   input  logic             ticket_room,
@@ -62,6 +63,7 @@ module src_top_writer (
   logic            read_pending;
   logic            held_valid;
   logic [38:0]     held_entry;
+  logic            copy_clk;
   logic            ended;
   logic [3:0]      wait_count;
   logic [3:0][8:0] free_lines;
@@ -156,10 +158,15 @@ module src_top_writer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (have_copy) begin
-      held_entry <= snooped_copy;
-    end
+  clock_gate u_copy_gate (
+    .clk(clk),
+    .enable(have_copy),
+    .test_enable(test_enable),
+    .gated_clk(copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    held_entry <= snooped_copy;
   end
 
   // beats into the window
