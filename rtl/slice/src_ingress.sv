@@ -23,9 +23,11 @@ module src_ingress (
   output logic [11:0] close_last,
   output logic        close_incomplete,
   output logic [27:0] close_counts,
+  output logic [8:0]  close_reads,
   input  logic        close_pop,
   input  logic        release_valid,
   input  logic [1:0]  release_context,
+  input  logic        release_pending,
   output logic        idle
 );
 
@@ -71,6 +73,7 @@ module src_ingress (
   logic [7:0]  context_sequence [CONTEXTS];
   logic [7:0]  context_base [CONTEXTS];
   logic [27:0] context_counts [CONTEXTS];
+  logic [8:0]  context_reads [CONTEXTS];
   logic [3:0]  context_incomplete;
   logic [6:0]  selected_count [CONTEXTS];
   logic [3:0]  selected_full;
@@ -78,6 +81,7 @@ module src_ingress (
   logic [3:0]  dist_match;
   logic [3:0]  win_match;
   logic [3:0]  free_contexts;
+  logic [3:0]  bank_busy;
   logic [3:0]  win_pick;
   logic        win_open;
   logic        same_packet;
@@ -91,6 +95,7 @@ module src_ingress (
   logic        region_full;
   logic        event_match;
   logic        write_next;
+  logic        write_clk;
   logic        drop_next;
   logic        close_now;
   logic [3:0]  open_now;
@@ -104,8 +109,8 @@ module src_ingress (
   logic [3:0]  stale;
   logic [3:0]  free_now;
   logic [3:0]  event_to;
+  logic        context_wanted;
 
-  logic [3:0]  freed;
   logic [2:0]  freed_count;
   logic [2:0]  credit_pending;
   logic        credit_send;
@@ -116,6 +121,7 @@ module src_ingress (
   logic [3:0]  queue_count;
   logic        queue_push;
   logic [42:0] queue_head;
+  logic [42:0] queue_new;
   logic [2:0]  queue_next_pointer;
   logic        head_orphan;
   logic [1:0]  head_context;
@@ -153,7 +159,7 @@ module src_ingress (
   end
 
   // a beat takes the lowest free context and an event the highest, so the two meet only when one is left
-  assign free_contexts = ~context_used;
+  assign free_contexts = ~context_used & ~bank_busy;
   assign win_pick = lowest_one(free_contexts);
   assign win_open = win_start && (win_match == '0) && (free_contexts != '0);
   assign same_packet = win_start && (event_flow == win_flow) && (event_sequence == win_sequence);
@@ -259,6 +265,13 @@ module src_ingress (
     end
   end
 
+  // the drain releases a bank a few reads early, so a freed context is not taken again until those reads are issued
+  always_comb begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      bank_busy[i] = release_pending && (release_context == 2'(i));
+    end
+  end
+
   // last beat of the packet being written
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -284,21 +297,25 @@ module src_ingress (
     end
   end
 
-  // order of first beats
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int i = 0; i < CONTEXTS; i++) begin
-        beat_older[i] <= '0;
-      end
-    end else begin
-      for (int i = 0; i < CONTEXTS; i++) begin
-        for (int j = 0; j < CONTEXTS; j++) begin
-          if (beat_arrives[j]) begin
-            beat_older[i][j] <= context_win_seen[i];
+  // order of first beats, where no context is older than itself
+  for (genvar i = 0; i < CONTEXTS; i++) begin : g_age
+    for (genvar j = 0; j < CONTEXTS; j++) begin : g_pair
+      if (i == j) begin : g_self
+        assign beat_older[i][j] = 1'b0;
+      end else begin : g_other
+        logic older;
+
+        always_ff @(posedge clk) begin
+          if (!rst_n) begin
+            older <= 1'b0;
+          end else if (beat_arrives[j]) begin
+            older <= context_win_seen[i];
           end else if (beat_arrives[i]) begin
-            beat_older[i][j] <= 1'b0;
+            older <= 1'b0;
           end
         end
+
+        assign beat_older[i][j] = older;
       end
     end
   end
@@ -365,6 +382,7 @@ module src_ingress (
     assign context_sequence[i] = sequence_number;
     assign context_base[i] = base;
     assign context_counts[i] = {count[3], count[2], count[1], count[0]};
+    assign context_reads[i] = 9'(count[0]) + 9'(count[1]) + 9'(count[2]) + 9'(count[3]);
     assign context_incomplete[i] = incomplete;
     assign selected_count[i] = dist_match[i] ? count[event_region] : 7'd0;
     assign selected_full[i] = dist_match[i] && full[event_region];
@@ -381,7 +399,15 @@ module src_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the bank write fields are only looked at with bank_write
+  clock_gate u_write_gate (
+    .clk(clk),
+    .enable(write_next),
+    .test_enable(test_enable),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     bank_select <= encode(target);
     bank_address <= {event_region, region_count[5:0]};
     bank_data <= dist_data_q[21:0];
@@ -406,12 +432,24 @@ module src_ingress (
     end
   end
 
-  // written on every end of packet and kept only when the pointer moves
-  always_ff @(posedge clk) begin
-    if (close_now) begin
-      queue_entry[queue_write_pointer] <= {!target_found, encode(target), event_flow, event_sequence, event_base,
-                                           event_offset};
+  assign queue_new = {!target_found, encode(target), event_flow, event_sequence, event_base, event_offset};
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
+    logic        entry_clk;
+    logic [42:0] entry;
+
+    clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(queue_push && (queue_write_pointer == 3'(i))),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= queue_new;
     end
+
+    assign queue_entry[i] = entry;
   end
 
   assign queue_head = queue_entry[queue_read_pointer];
@@ -440,11 +478,14 @@ module src_ingress (
   assign close_incomplete = head_orphan || context_incomplete[head_context];
   assign close_counts = head_orphan ? 28'd0 : context_counts[head_context];
 
-  // credits
+  // each context sums its own counts, so that the adders stay off the path from the head of the queue
+  assign close_reads = head_orphan ? 9'd0 : context_reads[head_context];
+
+  // credits, sent in the cycle after the context is freed
   always_comb begin
     freed_count = '0;
     for (int i = 0; i < CONTEXTS; i++) begin
-      freed_count = freed_count + 3'(freed[i]);
+      freed_count = freed_count + 3'(free_now[i]);
     end
   end
 
@@ -452,18 +493,15 @@ module src_ingress (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      freed <= '0;
       credit_pending <= '0;
       dist_credit <= 1'b0;
     end else begin
-      freed <= free_now;
       credit_pending <= credit_pending + freed_count - 3'(credit_send);
       dist_credit <= credit_send;
     end
   end
 
-  assign idle = (context_used == '0) && (queue_count == '0) && !dist_valid_q && !bank_write && (freed == '0)
-             && !credit_send;
+  assign idle = (context_used == '0) && (queue_count == '0) && !dist_valid_q && !bank_write && !credit_send;
 
   assert property (@(posedge clk) disable iff (!rst_n)
     (dist_valid_q && !dist_data_q[42]) |=> ((bank_write && (bank_data == $past(dist_data_q[21:0]))) || bank_drop));
@@ -473,5 +511,14 @@ module src_ingress (
   assert property (@(posedge clk) disable iff (!rst_n) queue_push |-> (queue_count != 4'(QUEUE_DEPTH)));
 
   assert property (@(posedge clk) disable iff (!rst_n) credit_pending != 3'd7);
+
+  // a context freed early is neither written nor wanted by a new packet before the drain has issued its last reads,
+  // because the top takes longer to admit a packet on the credit than the drain takes to finish
+  assign context_wanted = (win_start && (win_match == '0)) || (dist_valid_q && (dist_match == '0));
+
+  assert property (@(posedge clk) disable iff (!rst_n) bank_write |-> !bank_busy[bank_select]);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    context_wanted |-> ((free_contexts != '0) || ((~context_used & bank_busy) == '0)));
 
 endmodule

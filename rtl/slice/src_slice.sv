@@ -62,9 +62,11 @@ module src_slice (
   logic [11:0]  close_last;
   logic         close_incomplete;
   logic [27:0]  close_counts;
+  logic [8:0]   close_reads;
   logic         close_pop;
   logic         release_valid;
   logic [1:0]   release_context;
+  logic         release_pending;
 
   logic         fill_ready;
   logic         fill_buffer;
@@ -235,9 +237,11 @@ module src_slice (
     .close_last(close_last),
     .close_incomplete(close_incomplete),
     .close_counts(close_counts),
+    .close_reads(close_reads),
     .close_pop(close_pop),
     .release_valid(release_valid),
     .release_context(release_context),
+    .release_pending(release_pending),
     .idle(ingress_idle)
   );
 
@@ -262,10 +266,12 @@ module src_slice (
   src_drain u_drain (
     .clk(core_clk),
     .rst_n(rst_n),
+    .test_enable(scan_en),
     .close_valid(close_valid),
     .close_orphan(close_orphan),
     .close_context(close_context),
     .close_counts(close_counts),
+    .close_reads(close_reads),
     .close_pop(close_pop),
     .fill_ready(fill_ready),
     .fill_buffer(fill_buffer),
@@ -273,6 +279,7 @@ module src_slice (
     .end_buffer(filled_buffer),
     .release_valid(release_valid),
     .release_context(release_context),
+    .release_pending(release_pending),
     .read_valid(bank_read),
     .read_bank(bank_read_select),
     .read_address(bank_read_address),
