@@ -558,7 +558,8 @@ are as at the top. Every other input and output of the slice is a register at th
    * - ``dist_credit``
      - out
      - 1
-     - One pulse for each packet context freed. The slice has 4, and the top counts them
+     - One pulse for each packet context freed. The slice has 4, and the top counts them. A context freed with a pulse
+       can be opened again from the fifth cycle after the pulse at the latest
    * - ``dist_paused``
      - in
      - 1
@@ -590,9 +591,12 @@ are as at the top. Every other input and output of the slice is a register at th
      - One pulse for each record read from the slice's alert buffer. The slice starts with 256 credits
 
 A slice opens a packet context for a flow and sequence at whichever comes first of the packet's first beat on ``win_``
-and its first match or end of packet on ``dist_``. The top reserves a context for a packet before it accepts the packet's
-first beat, so a slice always has one free. A context is closed by its end of packet, or, if that never comes, by the end
-of packet of a packet that started after it in the same slice. Each end of packet that reaches a slice gives exactly one
-done record. The merger turns a done record with bit 45 set into
-a packet-incomplete alert, drops a hit record whose rule equals the last record sent for the same packet, and sends the
-rest.
+and its first match or end of packet on ``dist_``. The top reserves a context for a packet before it accepts the
+packet's first beat, and it accepts no further beat until the slice of that packet is known, so a slice always has one
+free. Every match and end of packet that reaches a slice belongs to a packet whose first beat the top has accepted. The
+slice may send the credit four cycles before the last read of the freed context's bank is issued, so the first beat or
+match of a packet admitted on that credit must reach the slice's ports no sooner than the fourth cycle after the pulse.
+The top's shortest path takes seven. A context is closed by its end of packet, or, if that never comes, by the end of
+packet of a packet that started after it in the same slice. Each end of packet that reaches a slice gives exactly one
+done record. The merger turns a done record with bit 45 set into a packet-incomplete alert, drops a hit record whose
+rule equals the last record sent for the same packet, and sends the rest.

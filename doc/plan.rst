@@ -76,20 +76,111 @@ of its slice, which the packet writer does not move until the start is written, 
 Packet contexts and windows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each slice has four packet contexts, one reorder bank each. The packet writer accepts a first beat only while every slice
-has a free context, and takes the context of the flow's slice when the start is resolved. The slice opens the context at
-whichever comes first of the first beat on ``win_`` and the first event on ``dist_``, and frees it when the last read of
-its bank has been issued, with a ``dist_credit`` pulse. The first beat is accepted before the flow table is read, so the writer cannot yet
-tell which slice the packet needs, and it asks every slice for a free context. This costs throughput only while one slice
+Each slice has four packet contexts, one reorder bank each. The packet writer accepts a first beat only while every
+slice has a free context, and takes the context of the flow's slice when the start is resolved. The slice opens the
+context at whichever comes first of the first beat on ``win_`` and the first event on ``dist_``, and frees it with a
+``dist_credit`` pulse once the drain, which is reading that context, is sure to issue the last reads of its bank in the
+next six cycles (see the drain below). The writer accepts no further beat until the start is resolved, so two packets
+never count on one free context. The first beat is accepted before the flow table is read, so the writer cannot yet tell
+which slice the packet needs, and it asks every slice for a free context. This costs throughput only while one slice
 holds all four of its contexts. The writer also accepts a first beat only while fewer than 47 packets wait in the ticket
-queue, which is 64 deep, because done records held in the alert buffers keep their tickets while ``alert_ready`` is 0.
-A slice drains a closed context only once the packet's last beat has been written into its window (``win_last``), so the
+queue, which is 64 deep, because done records held in the alert buffers keep their tickets while ``alert_ready`` is 0. A
+slice drains a closed context only once the packet's last beat has been written into its window (``win_last``), so the
 byte tests never depend on how long the packet start waited for the flow table.
 
 The window of a slice is 256 lines of 32 bytes, written as a ring. When a slice sends the done record of the packet with
 base ``b``, it frees the lines from its free pointer up to ``b``, so each packet's lines are held until the next packet of
 that slice is finished. Lines of a packet whose end of packet was lost are freed in the same way, and the release never
 depends on the length that an end of packet claims.
+
+Drain
+~~~~~
+
+The drain takes closed contexts in the order of their ends of packet. When it takes a context it copies the four quarter
+counts and their sum, and the solve control copies the flow, sequence, base, last offset and incomplete bit into the
+descriptor of the lane buffer. Nothing that the drain, the lanes or the done record need is read from the context after
+that cycle. The drain reads one event a cycle from the context's bank, quarter by quarter and skipping empty quarters.
+The next context is taken in the cycle of the last read of the one before, so its first read follows in the next cycle.
+A context without events, and an end of packet without a context, still take one cycle of the drain and one fill of a
+lane buffer, and each gives its done record.
+
+Each event waits in a 12-entry queue for its rule word, which comes back three cycles after the rule store's grant.
+The rule store grants the ring, the dispatch and the eight lanes in turn, so the dispatch waits at most nine cycles for
+a grant, and it is granted in every cycle in which no other unit asks. The event is then dropped (disabled rule, or a
+content index past the rule's count) or put into an 8-entry insert queue toward its lane, and one insert a cycle leaves
+for the lanes. A 1,500-byte packet of the sustained mix brings about 49 events, so it holds the drain for 49 cycles.
+
+Because the packet writer needs a free context in every slice, a slice that drains such a packet while its other three
+contexts take packets that started meanwhile stops all first beats, and once every admitted packet has ended the event
+stream runs dry. On the sustained run this, and the lane hold described below, cost 5 to 14 cycles of the 4,096-cycle
+window at 8 of seeds 1 to 24 (996.6 to 998.8 events per 1,000 cycles). The slice therefore hands its context back as
+early as the bank allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Release at the last read
+     - Early release
+   * - bank released, for a 49-event packet
+     - with read 49
+     - with read 44
+   * - ``dist_credit`` after the release
+     - 2 cycles
+     - 1 cycle
+   * - free context seen by the packet writer, after read 49
+     - 5 cycles
+     - 1 cycle before it
+
+Only the context that the drain is reading can be released early, so a closed context that waits for its turn or for its
+last beat keeps its bank. The release comes in the first cycle in which at most six of its reads are left and the event
+queue has room for each of them. The room counts the entries in use and the reads already on their way from the bank
+(``read_valid`` and the cycle after it). From then on only these reads take entries, so each of them finds room whatever
+the lanes and the rule store do, and they are issued in consecutive cycles. Up to four entries in use give the release
+with six reads left, and each entry beyond that moves it one read later. With nine in use it comes with the last read,
+and the credit still leaves one cycle sooner than in the first column of the table above. The drain raises
+``release_pending`` from the cycle after the release until the last read has been issued, and the ingress keeps that
+context out of its free set while the signal is high. Counted from the release, in cycle 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycle
+   * - ``dist_credit`` pulse
+     - 1
+   * - packet writer sees the free context
+     - 4
+   * - last read of the bank issued
+     - 5 at the latest
+   * - context can be opened again
+     - 6 at the latest
+   * - first beat or first event of a packet admitted on the credit at the context lookup
+     - 9 at the earliest
+
+A context holds the drain for at least one cycle, so the drain releases at most one context a cycle. The ingress can
+free a stale context in the same cycle, and it counts every freed context and sends the credits one pulse a cycle, so
+none is lost. It checks the order above with two assertions. One fails if a bank is written while its reads are still
+pending, the other if a packet needs a context while the only free one still waits for its reads.
+
+The insert queue keeps age order but offers the oldest insert whose lane was ready in the cycle before. A lane that is
+still solving a buffer holds the inserts of the next fill of that buffer, and with a plain queue such an insert stopped
+the inserts for every other lane behind it, then the bank reads. At seed 21 a slice held all four contexts for about 60
+cycles that way while lane 7 finished its solve. Inserts for one lane still leave in their order. The next offer is
+worked out from registered state for both outcomes of the handshake, because ``insert_ready`` comes late through the
+lanes, and the handshake only chooses between the two. The queue is shared by the lanes, so once eight inserts for one
+held lane are waiting in it, the rule reads and then the bank reads stop until that lane has finished its solve, as
+with a plain queue.
+
+The end of a fill is a signal of its own (``fill_end``) to every lane. The drain gives it once it has read the last
+event of the buffer's context and every event read for that buffer has been dropped or taken by its lane, and fills
+end in the order in which they began. No lane therefore sees the end of a packet before its last insert of that packet,
+whichever lane's insert was the last to be read and whether or not that event was dropped.
+
+The drain is idle only while it reads no context and no fill is open, and a fill stays open until every event read for
+it has left the drain. A freed context alone does not show that its bank is idle. The BIST of a slice starts only while
+the slice is idle and the top is paused and empty, and the top is empty only once no packet holds a ticket, so a march
+never meets a pending bank read.
 
 Units
 -----
@@ -135,8 +226,8 @@ Units
      - one bank per context in four 64-entry regions by offset bits 11:10
      - 4 x ``sram_256x64``
    * - drain and dispatch
-     - drains a closed context in quarter order, skipping empty quarters, reads each event's rule, sends it to its lane;
-       the next packet's drain starts with the last bank read of the one before
+     - drains a closed context in quarter order, skipping empty quarters, reads each event's rule, sends it to its lane
+       past inserts held by busy lanes; the next context's first read follows the last read of the one before
      -
    * - rule store
      - 256 rules of 128 bits, one arbiter for the ring, the dispatch and the lanes
@@ -267,8 +358,36 @@ synchronous, because no ASAP7 scan flop has an asynchronous reset. Each level ha
 for each end of the ring handshake, which takes both resets so that the two ends always restart equal. The synchronizer
 flops are the only non-scan flops, and ``test_mode`` bypasses them. Each level has 15 ``core_clk`` scan chains and one
 ``ring_clk`` chain, stitched by location. Top chain ``k`` runs through the top's segment ``k`` and then chain ``k`` of
-u_slice0 to u_slice3, with a lockup latch at each partition boundary. Clock gates stand behind the ``clock_gate`` wrapper
-with their test enable on ``scan_en``.
+u_slice0 to u_slice3, with a lockup latch at each partition boundary. Within a column, the second stitch keeps the flops
+of each gated clock together, because a link between two gates meets the skew between their branches on a scan input,
+whose hold check applies in every mode.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every group of registers that loads under a common enable is clocked through a ``clock_gate`` wrapper, with its test
+enable on ``scan_en``. That covers the queue and FIFO entries (the hit queue, ingress and drain queues, merge and scan
+queues), pipeline records, the lanes' insert buffers, search state and pending rows, the rule word, the register files,
+the ring stops and the BIST marches, and at the top the flow-table write buffers, the spine's window stages, the ticket
+queue and the merger's pointers. Registers that take a port or an SRAM output in every cycle stay on the free clock. So
+does the top's input beat register, although it loads under an enable, because that enable comes from ``pkt_tvalid`` in
+the same cycle and would have to reach a gate whose clock arrives about 250 ps before the registers' clock.
+
+.. list-table:: Registers behind a clock gate, at synthesis
+   :header-rows: 1
+
+   * - Level
+     - Registers
+     - Behind a gate
+     - Clock gates
+   * - ``src_slice``
+     - 17,508
+     - 16,502 (94.3%)
+     - 293
+   * - ``src_top``
+     - 3,533
+     - 2,167 (61.3%)
+     - 50
 
 Power grid and IR drop
 ----------------------
