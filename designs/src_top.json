@@ -26,7 +26,8 @@
       "+test=bist_stuck +stuck_fakeram_256x128",
       "+test=review",
       "+test=random",
-      "+test=adversarial"
+      "+test=adversarial",
+      "+test=drain"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2713,6 +2713,632 @@ module src_tb;
              u_stream.cycle);
   endtask
 
+  // drain and context release
+
+  localparam int LAST_RULE = 161;
+  localparam int NEXT_RULE = 162;
+  localparam int CHAIN_RULE = 171;
+  localparam int TAIL_RULE = 173;
+  localparam logic [31:0] NEXT_VALUE = 32'h5a69_f00d;
+
+  int drain_flows[2][4][$];
+  int drain_flow_turn;
+  int drain_stray;
+  int drain_slow[8][$];
+  int drain_hits[$];
+  int drain_lane_hits[8][$];
+  bit drain_watch;
+  longint drain_first_stalls;
+  bit drain_reading;
+  bit drain_reader_done;
+  int drain_reads;
+  string drain_cases;
+
+  // cycles in which a first beat is offered and not taken
+  always @(posedge core_strobe)
+    if (drain_watch && pkt_tvalid === 1'b1 && pkt_tready === 1'b0)
+      if (u_stream.streaming != null)
+        if (u_stream.streaming.beats_accepted == 0)
+          drain_first_stalls++;
+
+  function automatic int drain_flow();
+    int flow;
+    flow = drain_flows[drain_flow_turn & 1][0][(drain_flow_turn >> 1) & 3];
+    drain_flow_turn++;
+    return flow;
+  endfunction
+
+  function automatic int drain_half_flow(int half);
+    int flow;
+    flow = drain_flows[half][0][drain_flow_turn & 3];
+    drain_flow_turn++;
+    return flow;
+  endfunction
+
+  function automatic packet_plan drain_packet(int flow, int length);
+    packet_plan plan;
+    plan = new(length);
+    plan.flow = flow;
+    plan.fill(source);
+    return plan;
+  endfunction
+
+  // matches of one-content rules of lanes 0 to 6, in offset range low to high
+  function automatic void add_hits(packet_plan plan, int count, int low, int high);
+    for (int index = 0; index < count; index++) begin
+      int rule;
+      int offset;
+      rule = drain_hits[source.below(drain_hits.size())];
+      offset = source.range(low, high);
+      plan.add(rule, 0, offset);
+    end
+  endfunction
+
+  function automatic packet_plan drain_holder();
+    packet_plan plan;
+    plan = drain_packet(drain_flow(), 64);
+    add_hits(plan, 1, 0, 63);
+    plan.hold_eop = 1;
+    return plan;
+  endfunction
+
+  // four candidates of every content of three four-content rules of one lane, every path valid and every
+  // byte test failing, so that the lane searches for a long time
+  function automatic packet_plan slow_packet(int lane);
+    packet_plan plan;
+    plan = drain_packet(drain_flow(), 1500);
+    for (int rule = 0; rule < 3; rule++)
+      for (int content = 0; content < 4; content++)
+        for (int copy = 0; copy < 4; copy++)
+          plan.add(drain_slow[lane][rule], content, 300 * rule + 40 * content + 3 * copy + 5);
+    plan.shuffle(source);
+    return plan;
+  endfunction
+
+  // bytes that pass a four-byte equal test one byte past the match
+  function automatic void plant_value(packet_plan plan, int offset, logic [31:0] value);
+    for (int part = 0; part < 4; part++)
+      plan.data[offset + 1 + part] = value[31 - 8 * part -: 8];
+  endfunction
+
+  task automatic wait_started(packet_plan plan, int limit, string what);
+    longint deadline;
+    deadline = u_stream.cycle + limit;
+    while (!plan.started && u_stream.cycle < deadline)
+      @(posedge core_strobe);
+    if (!plan.started)
+      fail($sformatf("%s not taken in %0d cycles", what, limit));
+  endtask
+
+  task automatic wait_finished(packet_plan plan, int limit, string what);
+    longint deadline;
+    deadline = u_stream.cycle + limit;
+    while (!plan.finished && u_stream.cycle < deadline)
+      @(posedge core_strobe);
+    if (!plan.finished)
+      fail($sformatf("%s not taken in %0d cycles", what, limit));
+  endtask
+
+  task automatic wait_sent(packet_plan plan, int limit, string what);
+    longint deadline;
+    deadline = u_stream.cycle + limit;
+    while (!(plan.beats_done && plan.next_match == plan.match_list.size()) &&
+           u_stream.cycle < deadline)
+      @(posedge core_strobe);
+    if (!plan.beats_done || plan.next_match != plan.match_list.size())
+      fail($sformatf("%s: %0d of %0d beats and %0d of %0d matches sent in %0d cycles", what,
+                     plan.beats_accepted, plan.beats(), plan.next_match, plan.match_list.size(),
+                     limit));
+  endtask
+
+  task automatic drain_rules();
+    int rule_lists[4][$];
+    logic [127:0] word_lists[4][$];
+    int distance[3];
+    int span[3];
+
+    // long searches in lanes 3 and 7
+    distance = '{1, 1, 1};
+    span = '{200, 200, 200};
+    foreach (drain_slow[lane])
+      drain_slow[lane].delete();
+    for (int row = 1; row <= 3; row++)
+      for (int lane = 3; lane < 8; lane += 4) begin
+        drain_slow[lane].push_back(8 * row + lane);
+        rule_lists[0].push_back(8 * row + lane);
+        word_lists[0].push_back(make_rule(4, distance, span, 0, 3, OP_EQUAL, 32'h0bad_cafe, 3));
+      end
+
+    // one-content hits in every lane
+    distance = '{0, 0, 0};
+    span = '{0, 0, 0};
+    drain_hits.delete();
+    for (int index = 0; index < 2; index++)
+      for (int lane = 0; lane < 8; lane++) begin
+        int rule;
+        rule = 8 * (5 + index) + lane;
+        drain_lane_hits[lane].push_back(rule);
+        if (lane != 7)
+          drain_hits.push_back(rule);
+        rule_lists[0].push_back(rule);
+        word_lists[0].push_back(make_rule(1, distance, span, 0, 0, OP_NONE, 0, 4 + lane + 8 * index));
+      end
+
+    // byte tests, a chain and a tail
+    rule_lists[0].push_back(LAST_RULE);
+    word_lists[0].push_back(make_rule(1, distance, span, 1, 3, OP_EQUAL, TEST_VALUE, 25));
+    rule_lists[0].push_back(NEXT_RULE);
+    word_lists[0].push_back(make_rule(1, distance, span, 1, 3, OP_EQUAL, NEXT_VALUE, 26));
+    rule_lists[0].push_back(TAIL_RULE);
+    word_lists[0].push_back(make_rule(1, distance, span, 0, 0, OP_NONE, 0, 27));
+    rule_lists[0].push_back(FILLER_RULE);
+    word_lists[0].push_back(make_rule(1, distance, span, 0, 0, OP_DISABLED, 0, 0));
+    distance = '{1, 0, 0};
+    span = '{300, 0, 0};
+    rule_lists[0].push_back(CHAIN_RULE);
+    word_lists[0].push_back(make_rule(2, distance, span, 0, 0, OP_NONE, 0, 28));
+    program_slices_beside(rule_lists, word_lists);
+  endtask
+
+  // +cases=F3,F9 runs only those cases, for a look at one of them
+  function automatic bit drain_case(string name);
+    int from;
+    if (drain_cases == "")
+      return 1;
+    from = 0;
+    for (int at = 0; at <= drain_cases.len(); at++)
+      if (at == drain_cases.len() || drain_cases[at] == ",") begin
+        if (drain_cases.substr(from, at - 1) == name)
+          return 1;
+        from = at + 1;
+      end
+    return 0;
+  endfunction
+
+  task automatic run_drain();
+    if (!$value$plusargs("cases=%s", drain_cases))
+      drain_cases = "";
+    power_on();
+    check_sweep_running();
+    drain_rules();
+    wait_ready();
+    $display("INFO drain setup: rules of slice 0 written by cycle %0d, sweep %0d cycles", u_stream.cycle,
+             sweep_cycles);
+    pick_flows(4, drain_flows);
+    drain_stray = spare_flow(drain_flows, 0);
+    program_all_flows(drain_flows);
+    pause_level();
+    program_flow(drain_stray, 1, 3);
+    resume_level();
+    drain_flow_turn = 0;
+    u_stream.alert_percent = 100;
+
+    if (drain_case("F1"))
+      drain_scope();
+    if (drain_case("F2"))
+      drain_empty();
+    if (drain_case("F3"))
+      drain_room();
+    if (drain_case("F4"))
+      drain_held_end();
+    if (drain_case("F5"))
+      drain_rate_mix();
+    if (drain_case("F6"))
+      drain_rate_lane();
+    if (drain_case("F7"))
+      drain_admission();
+    if (drain_case("F9"))
+      drain_follow();
+    check_counters("after the drain cases");
+    if (drain_case("F10")) begin
+      drain_bist();
+      check_counters("after the BIST starts");
+    end
+    $display("INFO drain: %0d core cycles", u_stream.cycle);
+  endtask
+
+  // F1: a short packet that closes while a long one drains, slice 0 full and the next packet waiting for
+  // a credit. The second sweep lets the short packet in only after the long one ended, with stray lookups
+  // delaying its start, so that its end of packet comes before its last beat is written.
+  task automatic drain_scope();
+    int least[2];
+    int most[2];
+    least = '{100000, 100000};
+    most = '{0, 0};
+    for (int late = 0; late < 2; late++)
+      for (int gap = 0; gap <= 40; gap += 5) begin
+        packet_plan long_packet;
+        packet_plan short_packet;
+        packet_plan holders[2];
+        packet_plan next;
+        long_packet = drain_packet(drain_flow(), 1500);
+        add_hits(long_packet, 49, 0, 1499);
+        long_packet.hold_eop = 1;
+        short_packet = drain_packet(late ? drain_half_flow(0) : drain_flow(), 64);
+        add_hits(short_packet, 3, 0, 63);
+        short_packet.hold_eop = !late;
+        short_packet.quick_event = late;
+        foreach (holders[index])
+          holders[index] = drain_holder();
+        next = drain_packet(late ? drain_half_flow(0) : drain_flow(), 64);
+        add_hits(next, 2, 0, 63);
+        next.quick_event = 1;
+        u_stream.submit(long_packet);
+        if (!late) begin
+          u_stream.submit(short_packet);
+          foreach (holders[index])
+            u_stream.submit(holders[index]);
+          u_stream.submit(next);
+          wait_sent(holders[1], 3000, "F1 holder");
+          wait_sent(short_packet, 100, "F1 short packet");
+        end
+        wait_sent(long_packet, 3000, "F1 long packet");
+        if (late) begin
+          u_stream.hold_packets = 1;
+          u_stream.submit(short_packet);
+          foreach (holders[index])
+            u_stream.submit(holders[index]);
+          u_stream.submit(next);
+        end
+        long_packet.hold_eop = 0;
+        wait_finished(long_packet, 200, "F1 end of the long packet");
+        u_stream.cycles(gap);
+        if (late) begin
+          u_stream.stray_flow = drain_stray;
+          u_stream.hold_packets = 0;
+        end
+        short_packet.hold_eop = 0;
+        wait_started(next, 1000, "F1 first beat of the next packet");
+        if (next.started) begin
+          int wait_cycles;
+          wait_cycles = int'(next.start_cycle - short_packet.start_cycle);
+          if (wait_cycles < least[late])
+            least[late] = wait_cycles;
+          if (wait_cycles > most[late])
+            most[late] = wait_cycles;
+        end
+        u_stream.cycles(100);
+        u_stream.stray_flow = -1;
+        u_stream.release_ends();
+        u_stream.drain(4000, $sformatf("F1 short packet %0d cycles after the long one%s", gap,
+                                       late ? ", late start" : ""));
+      end
+    $display("INFO case F1 short packet closed 0 to 40 cycles into a 49-match drain with slice 0 full, next first beat %0d to %0d cycles after the short packet's, with a late start %0d to %0d, errors %0d",
+             least[0], most[0], least[1], most[1], errors);
+  endtask
+
+  // F2: short, empty and short packets on slice 0, every first beat taken to the end
+  task automatic drain_empty();
+    longint started;
+    longint records;
+    logic [31:0] value;
+    started = u_stream.packets_started;
+    slice_read(0, RECORDS, value);
+    records = value;
+    for (int index = 0; index < 198; index++) begin
+      packet_plan plan;
+      plan = drain_packet(drain_flow(), 64);
+      add_hits(plan, (index % 3 == 0) ? 2 : (index % 3 == 1) ? 0 : 3, 0, 63);
+      u_stream.submit(plan);
+    end
+    u_stream.drain(6000, "F2 empty packets");
+    if (u_stream.packets_started - started != 198)
+      fail($sformatf("F2: %0d of 198 packets started", u_stream.packets_started - started));
+    slice_read(0, RECORDS, value);
+    if (value - 32'(records) < 32'd198)
+      fail($sformatf("F2: slice 0 sent %0d records for 198 packets", value - 32'(records)));
+    $display("INFO case F2 198 packets of 2, 0 and 3 matches on slice 0, %0d records, errors %0d",
+             value - 32'(records), errors);
+  endtask
+
+  // F3 and F8: lane 7 still searching when a 49-match packet brings eight lane-7 inserts from read
+  // 23 to 33 on, so that the drain stalls near its end, and its last match sits alone in the last
+  // quarter. The next packet, admitted on the credit, starts in that quarter. Both carry byte tests.
+  // The long search ends its packet only once the long packet is in, so that its search is still
+  // under way when the inserts come.
+  task automatic drain_room();
+    for (int lead = 0; lead <= 10; lead += 2) begin
+      packet_plan slow;
+      packet_plan middle;
+      packet_plan long_packet;
+      packet_plan holders[3];
+      packet_plan next;
+      int first;
+      longint ended;
+      slow = slow_packet(7);
+      middle = drain_packet(drain_flow(), 64);
+      add_hits(middle, 1, 0, 63);
+      long_packet = drain_packet(drain_flow(), 3200);
+      first = 22 + lead;
+      add_hits(long_packet, first, 0, 1023);
+      for (int index = 0; index < 8; index++)
+        long_packet.add(drain_lane_hits[7][index & 1], 0, source.range(0, 1023));
+      add_hits(long_packet, 48 - first - 8, 0, 1023);
+      long_packet.add(LAST_RULE, 0, 3100);
+      plant_value(long_packet, 3100, TEST_VALUE);
+      foreach (holders[index])
+        holders[index] = drain_holder();
+      next = drain_packet(drain_flow(), 3200);
+      next.quick_event = 1;
+      next.add(NEXT_RULE, 0, 3090);
+      plant_value(next, 3090, NEXT_VALUE);
+      next.add(LAST_RULE, 0, 3120);
+      add_hits(next, 2, 0, 3199);
+      slow.hold_eop = 1;
+      u_stream.submit(slow);
+      u_stream.submit(middle);
+      u_stream.submit(long_packet);
+      foreach (holders[index])
+        u_stream.submit(holders[index]);
+      u_stream.submit(next);
+      wait_sent(long_packet, 3000, "F3 long packet");
+      slow.hold_eop = 0;
+      wait_finished(long_packet, 1000, "F3 end of the long packet");
+      ended = u_stream.cycle;
+      wait_started(next, 2000, "F3 first beat of the next packet");
+      $display("INFO case F3 lane-7 inserts at reads %0d to %0d: next packet's first beat %0d cycles after the long packet's end of packet",
+               first + 1, first + 8, next.start_cycle - ended);
+      u_stream.cycles(300);
+      u_stream.release_ends();
+      u_stream.drain(6000, $sformatf("F3 lane-7 inserts from read %0d", first + 1));
+    end
+    $display("INFO case F3 F8 held lane-7 inserts near the end of a drain, last match alone in its quarter, byte tests on both packets, errors %0d",
+             errors);
+  endtask
+
+  // F4: lane 3 still searching when the next packet but one brings the match that completes a chain
+  // of lane 3 first and a lane-5 match, or a match of a disabled rule, last
+  task automatic drain_held_end();
+    for (int round = 0; round < 4; round++) begin
+      packet_plan slow;
+      packet_plan middle;
+      packet_plan chain;
+      logic [63:0] hand[$];
+      slow = slow_packet(3);
+      middle = drain_packet(drain_flow(), 64);
+      add_hits(middle, 1 + round, 0, 63);
+      chain = drain_packet(drain_flow(), 600);
+      chain.seq = 2 * round + 101;
+      chain.add(CHAIN_RULE, 1, 250);
+      chain.add(CHAIN_RULE, 0, 120 + round);
+      chain.add(drain_lane_hits[0][0], 0, 30);
+      chain.add(drain_lane_hits[6][1], 0, 40);
+      chain.add((round & 1) ? FILLER_RULE : TAIL_RULE, 0, 500);
+      hand.push_back(make_alert(KIND_HIT, 0, 4, chain.flow, chain.seq, drain_lane_hits[0][0], 30));
+      hand.push_back(make_alert(KIND_HIT, 0, 18, chain.flow, chain.seq, drain_lane_hits[6][1], 40));
+      hand.push_back(make_alert(KIND_HIT, 0, 28, chain.flow, chain.seq, CHAIN_RULE, 250));
+      if (!(round & 1))
+        hand.push_back(make_alert(KIND_HIT, 0, 27, chain.flow, chain.seq, TAIL_RULE, 500));
+      golden.expect_by_hand(chain.flow, chain.seq, hand);
+      slow.hold_eop = 1;
+      u_stream.submit(slow);
+      u_stream.submit(middle);
+      u_stream.submit(chain);
+      wait_sent(chain, 2000, "F4 chain packet");
+      slow.hold_eop = 0;
+      u_stream.drain(4000, $sformatf("F4 chain behind a long lane-3 search, %s last",
+                                     (round & 1) ? "disabled rule" : "lane 5"));
+    end
+    $display("INFO case F4 chain of lane 3 completed by a held insert, lane-5 or disabled match last, errors %0d",
+             errors);
+  endtask
+
+  // F5: 49-match packets each behind a packet of seven rules, with rule reads on the ring
+  task automatic drain_rate_mix();
+    packet_plan plans[16];
+    longint ended[16];
+    longint begun;
+    longint events;
+    longint stalls;
+    longint window;
+    int most;
+    for (int index = 0; index < 16; index++) begin
+      if (index % 2 == 0) begin
+        int picked[$];
+        plans[index] = drain_packet(drain_flow(), 576);
+        picked = drain_hits;
+        for (int rule = 0; rule < 7; rule++) begin
+          int at;
+          at = source.below(picked.size());
+          plans[index].add(picked[at], 0, source.below(576));
+          plans[index].add(picked[at], 0, source.below(576));
+          picked.delete(at);
+        end
+      end
+      else begin
+        plans[index] = drain_packet(drain_flow(), 1500);
+        add_hits(plans[index], 49, 0, 1499);
+      end
+      plans[index].shuffle(source);
+    end
+    foreach (plans[index])
+      u_stream.submit(plans[index]);
+    begun = u_stream.cycle;
+    events = u_stream.events_accepted;
+    stalls = drain_first_stalls;
+    drain_watch = 1;
+    drain_reading = 1;
+    drain_reader_done = 0;
+    drain_reads = 0;
+    fork
+      begin
+        while (drain_reading) begin
+          check_rule(0, drain_hits[drain_reads % drain_hits.size()]);
+          drain_reads++;
+        end
+        drain_reader_done = 1;
+      end
+    join_none
+    for (int index = 0; index < 16; index++) begin
+      wait_finished(plans[index], 4000, $sformatf("F5 end of packet %0d", index));
+      ended[index] = u_stream.cycle;
+    end
+    window = u_stream.cycle - begun;
+    drain_watch = 0;
+    drain_reading = 0;
+    most = 0;
+    for (int index = 1; index < 15; index += 2)
+      if (int'(plans[index + 1].start_cycle - ended[index]) > most)
+        most = int'(plans[index + 1].start_cycle - ended[index]);
+    u_stream.drain(4000, "F5 mix with rule reads");
+    wait (drain_reader_done);
+    $display("INFO case F5 8 pairs of a 14-match packet and a 49-match packet, %0d rule reads over the ring, %0d events in %0d cycles, longest wait from a long packet's end of packet to the next first beat %0d cycles, errors %0d",
+             drain_reads, u_stream.events_accepted - events, window, most, errors);
+    $display("FIGURE drain_f5_events_per_kcycle %0.1f",
+             1000.0 * real'(u_stream.events_accepted - events) / real'(window));
+    $display("FIGURE drain_f5_first_beat_wait_cycles %0d", drain_first_stalls - stalls);
+  endtask
+
+  // F6: a long lane-7 search, then a 1,500-byte packet with 14 matches of two lane-7 rules, then more
+  task automatic drain_rate_lane();
+    packet_plan slow;
+    packet_plan wide;
+    packet_plan rest[10];
+    longint begun;
+    longint events;
+    longint stalls;
+    longint window;
+    slow = slow_packet(7);
+    wide = drain_packet(drain_flow(), 1500);
+    for (int index = 0; index < 14; index++)
+      wide.add(drain_lane_hits[7][index & 1], 0, source.below(1500));
+    add_hits(wide, 35, 0, 1499);
+    wide.shuffle(source);
+    foreach (rest[index]) begin
+      rest[index] = drain_packet(drain_flow(), 576);
+      add_hits(rest[index], 18, 0, 575);
+    end
+    begun = u_stream.cycle;
+    events = u_stream.events_accepted;
+    stalls = drain_first_stalls;
+    drain_watch = 1;
+    slow.hold_eop = 1;
+    u_stream.submit(slow);
+    u_stream.submit(wide);
+    foreach (rest[index])
+      u_stream.submit(rest[index]);
+    wait_sent(wide, 2000, "F6 lane-7 packet");
+    slow.hold_eop = 0;
+    sent_out(4000);
+    window = u_stream.cycle - begun;
+    drain_watch = 0;
+    u_stream.drain(4000, "F6 lane-7 inserts of a long packet");
+    $display("INFO case F6 long lane-7 search, 14 lane-7 matches in a 49-match packet, 10 more packets, %0d events in %0d cycles, errors %0d",
+             u_stream.events_accepted - events, window, errors);
+    $display("FIGURE drain_f6_events_per_kcycle %0.1f",
+             1000.0 * real'(u_stream.events_accepted - events) / real'(window));
+    $display("FIGURE drain_f6_first_beat_wait_cycles %0d", drain_first_stalls - stalls);
+  endtask
+
+  // F7: three held packets in slice 0 and back-to-back short packets, the first time with stray lookups
+  // delaying their starts, so only one of them may take the last context
+  task automatic drain_admission();
+    for (int round = 0; round < 2; round++) begin
+      packet_plan holders[3];
+      packet_plan burst[4];
+      int taken;
+      foreach (holders[index]) begin
+        holders[index] = drain_packet(drain_flows[0][0][index], 64);
+        add_hits(holders[index], 1, 0, 63);
+        holders[index].hold_eop = 1;
+        u_stream.submit(holders[index]);
+      end
+      wait_sent(holders[2], 1000, "F7 held packets");
+      if (round == 0)
+        u_stream.stray_flow = drain_stray;
+      foreach (burst[index]) begin
+        burst[index] = drain_packet((index < 2) ? drain_flows[0][0][3] : drain_flows[1][0][5 - index], 64);
+        burst[index].quick_event = 1;
+        add_hits(burst[index], 2, 0, 63);
+        u_stream.submit(burst[index]);
+      end
+      u_stream.cycles(200);
+      taken = 0;
+      foreach (burst[index])
+        if (burst[index].beats_accepted > 1)
+          taken++;
+      if (taken > 1)
+        fail($sformatf("F7: %0d packets of slice 0 taken whole with three of its contexts held", taken));
+      u_stream.stray_flow = -1;
+      u_stream.release_ends();
+      u_stream.drain(4000, "F7 back-to-back starts with one free context");
+    end
+    $display("INFO case F7 back-to-back 64-byte packets with one free context, with and without delayed starts, errors %0d",
+             errors);
+  endtask
+
+  // F9: a long packet with an empty quarter directly followed by a short one, the long packet's last
+  // read the only match of its rule
+  task automatic drain_follow();
+    for (int index = 0; index < 6; index++) begin
+      packet_plan long_packet;
+      packet_plan short_packet;
+      long_packet = drain_packet(drain_flow(), 2300);
+      add_hits(long_packet, 30, 0, 1023);
+      add_hits(long_packet, 18, 2048, 2290);
+      long_packet.shuffle(source);
+      long_packet.add(LAST_RULE, 0, 2291);
+      plant_value(long_packet, 2291, TEST_VALUE);
+      short_packet = drain_packet(drain_flow(), 64);
+      add_hits(short_packet, 1 + index % 3, 0, 63);
+      short_packet.quick_event = 1;
+      u_stream.submit(long_packet);
+      u_stream.submit(short_packet);
+    end
+    u_stream.drain(6000, "F9 short packet after a long one");
+    $display("INFO case F9 six 49-match packets with an empty quarter, each followed by a short packet, errors %0d",
+             errors);
+  endtask
+
+  // F10: pause and a slice 0 BIST start posted at swept times after the end of a 49-match packet
+  task automatic drain_bist();
+    int refused;
+    bit accepted;
+    refused = 0;
+    accepted = 0;
+    for (int delay = 0; delay <= 300 && !accepted; delay += 6) begin
+      packet_plan plan;
+      int tags[2];
+      bit found;
+      ring_message_t message;
+      logic [31:0] value;
+      plan = drain_packet(drain_flow(), 1500);
+      add_hits(plan, 48, 0, 1499);
+      plan.add(LAST_RULE, 0, 1400);
+      plant_value(plan, 1400, TEST_VALUE);
+      u_stream.submit(plan);
+      wait_finished(plan, 3000, "F10 end of packet");
+      u_stream.cycles(delay);
+      tags[0] = u_ring.take_tag();
+      tags[1] = u_ring.take_tag();
+      u_ring.post(TOP, 2, tags[0], CONTROL, 32'h1);
+      u_ring.post(1, 2, tags[1], CONTROL, 32'h2);
+      foreach (tags[index]) begin
+        u_ring.await(tags[index], 400, found, message);
+        if (!found)
+          fail($sformatf("F10: no response to the %s", index ? "slice BIST start" : "pause"));
+      end
+      slice_read(0, STATUS, value);
+      if (value[4])
+        refused++;
+      else begin
+        accepted = 1;
+        poll(1, STATUS, 32'h6, 32'h4, 2000, "F10 slice 0 BIST done");
+        u_ring.check(1, STATUS, 32'h5, 32'h1f, "F10 slice 0 STATUS after its BIST");
+        u_ring.check(1, BIST_FAIL, 0, '1, "F10 slice 0 BIST_FAIL");
+        golden.slice_bist_done(0);
+        $display("INFO case F10 BIST start %0d cycles after the end of packet accepted, %0d refused before it",
+                 delay, refused);
+      end
+      top_write(CONTROL, 0);
+      u_stream.drain(4000, $sformatf("F10 BIST start %0d cycles after the end of packet", delay));
+    end
+    if (!accepted)
+      fail("F10: every BIST start was refused");
+    $display("INFO case F10 slice BIST start swept over the end of a 49-match packet, %0d refused, errors %0d",
+             refused, errors);
+  endtask
+
   // run control
 
   longint watchdog_ns;
@@ -2728,6 +3354,7 @@ module src_tb;
       "sustained": watchdog_ns = 200000;
       "virus": watchdog_ns = 120000;
       "bist", "bist_stuck": watchdog_ns = 160000;
+      "drain": watchdog_ns = 70000;
       default: watchdog_ns = 100000;
     endcase
     fork
@@ -2755,6 +3382,7 @@ module src_tb;
       "review": run_review();
       "random": run_random();
       "adversarial": run_adversarial();
+      "drain": run_drain();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     conclude();
