@@ -1,5 +1,5 @@
-# lane tiles: global placement holds each lane's cells in a region below its own candidate list and in its half of the
-# channel that the list's pins face, so the address, data and read wires of the list stay short
+# lane tiles: global placement holds each lane's cells in a region below its own candidate list, and the drivers of
+# the list's inputs in its half of the channel that the list's pins face, so the list's wires stay short
 source [file join [file dirname [info script]] cell_groups.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -87,14 +87,39 @@ foreach {west east} $lists {
       set x1 [expr {$x == [lindex $lists end 0] ? [$core xMax] : [$list_box xMax]}]
       set channel [list $middle [$list_box yMin] [$list_box xMin] [$list_box yMax]]
     }
-    set cells 0.0
+    # the channel is kept for the drivers of the list's inputs. Open to the whole lane, it took whichever block was
+    # tied least to the tile (the field FIFO in the gated netlist), and the list's read bits then ran down past it
+    set lane_cells {}
     foreach member [dict get $members $lane] {
+      dict set lane_cells $member 1
+    }
+    set drivers {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getITermCount] > 16} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [dict exists $lane_cells [$other getInst]]} {
+          dict set drivers [$other getInst] 1
+        }
+      }
+    }
+    set tile_cells {}
+    foreach member [dict get $members $lane] {
+      if {![dict exists $drivers $member]} {
+        lappend tile_cells $member
+      }
+    }
+
+    set cells 0.0
+    foreach member $tile_cells {
       set master [$member getMaster]
       set cells [expr {$cells + double([$master getWidth]) * [$master getHeight]}]
     }
     set target [expr {$repair_room * $cells / $::env(PLACE_DENSITY)}]
 
-    # the tile grows down from the list, a row at a time, until it holds the lane
+    # the tile grows down from the list, a row at a time, until it and the channel hold the lane
     set top [expr {[$list_box yMin] - $halo_y}]
     set bottom $top
     set boxes {}
@@ -102,18 +127,20 @@ foreach {west east} $lists {
       set bottom [expr {max([$core yMin], $bottom - $row_height)}]
       set boxes [lane_free_boxes [list $x0 $bottom $x1 $top] $obstacles]
     }
-    set boxes [concat $boxes [lane_free_boxes $channel $obstacles]]
 
-    set region [odb::dbRegion_create $block "lane_$lane"]
-    foreach box $boxes {
-      odb::dbBox_create $region {*}$box
+    foreach name [list "lane_$lane" "lane_${lane}_list"] region_boxes [list $boxes [lane_free_boxes $channel $obstacles]] \
+      region_cells [list $tile_cells [dict keys $drivers]] {
+      set region [odb::dbRegion_create $block $name]
+      foreach box $region_boxes {
+        odb::dbBox_create $region {*}$box
+      }
+      set group [odb::dbGroup_create $region $name]
+      foreach member $region_cells {
+        $group addInst $member
+      }
     }
-    set group [odb::dbGroup_create $region "lane_$lane"]
-    foreach member [dict get $members $lane] {
-      $group addInst $member
-    }
-    puts [format "lanes: lane %d, %d cells in %d boxes of %.0f um2, from %.1f to %.1f um" $lane \
-      [llength [dict get $members $lane]] [llength $boxes] [expr {[lane_area $boxes] / $dbu / $dbu}] \
-      [expr {double($bottom) / $dbu}] [expr {double([$list_box yMax]) / $dbu}]]
+    puts [format "lanes: lane %d, %d cells in %d boxes of %.0f um2, from %.1f to %.1f um, %d drivers of the list beside it" \
+      $lane [llength $tile_cells] [llength $boxes] [expr {[lane_area $boxes] / $dbu / $dbu}] \
+      [expr {double($bottom) / $dbu}] [expr {double([$list_box yMax]) / $dbu}] [dict size $drivers]]
   }
 }

@@ -87,6 +87,29 @@ proc scan_box_centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# one half column, bottom to top or back, with the flops of each clock net kept together in the order of the nets'
+# mean heights. Each link between two clock gates meets the skew between their branches on a scan input, whose hold
+# check applies in every mode, and sorted by height alone two links in three of the gated netlist crossed gates
+proc scan_branch_order {flops direction} {
+  set branches {}
+  foreach entry $flops {
+    dict lappend branches [lindex $entry 3] $entry
+  }
+  set keyed {}
+  dict for {clock_net members} $branches {
+    set height 0
+    foreach entry $members {
+      incr height [lindex $entry 1]
+    }
+    lappend keyed [list [expr {$height / [llength $members]}] [lsort -integer $direction -index 1 $members]]
+  }
+  set order {}
+  foreach branch [lsort -integer $direction -index 0 $keyed] {
+    lappend order {*}[lindex $branch 1]
+  }
+  return $order
+}
+
 proc scan_nearest {entries point} {
   lindex [lsort -integer -index 1 [lmap entry $entries {list $entry [scan_distance $entry $point]}]] 0 0
 }
@@ -148,7 +171,7 @@ foreach inst [$block getInsts] {
     set root core_clk
   }
   lassign [$inst getLocation] x y
-  dict lappend flops_of_clock $root [list $x $y $inst]
+  dict lappend flops_of_clock $root [list $x $y $inst [[$inst findITerm CLK] getNet]]
 }
 if {[llength $unclocked]} {
   puts "scan: [llength $unclocked] flops reach neither clock port and join the core_clk chains, first [lindex $unclocked 0]"
@@ -293,9 +316,16 @@ dict for {clock chains} $chains_of_clock {
     set chain [lindex $chains $index]
     set column [lrange $flops [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
     set half [expr {[llength $column] / 2}]
-    set order [concat \
-      [lsort -integer -increasing -index 1 [lrange $column 0 [expr {$half - 1}]]] \
-      [lsort -integer -decreasing -index 1 [lrange $column $half end]]]
+    # the first stitch only leads the pin placer, so it goes by height alone
+    if {$restitch} {
+      set order [concat \
+        [scan_branch_order [lrange $column 0 [expr {$half - 1}]] -increasing] \
+        [scan_branch_order [lrange $column $half end] -decreasing]]
+    } else {
+      set order [concat \
+        [lsort -integer -increasing -index 1 [lrange $column 0 [expr {$half - 1}]]] \
+        [lsort -integer -decreasing -index 1 [lrange $column $half end]]]
+    }
 
     # the second stitch sets the pins at the ends of the column, a top's segment running the way that brings its
     # start nearer the south edge's open stretches, since scan_in has a quarter of the period and the first block's
