@@ -4,7 +4,8 @@ Design review
 Each row is a failing case found in the plan, with its severity, the fix and the bench run that covers it. R1 to R13
 come from the review of the plan before design work, S1 to S4 from a second reading of the plan, and T1 to T12 from a
 review of the changes that followed (packet contexts reserved by the packet writer, the base taken from the writer, the
-window release one packet late and the new search rule). U1 and U2 were found by the sustained run, and V1 to V6 by the closure runs 019 to 024. Every row was fixed in the
+window release one packet late and the new search rule). U1 and U2 were found by the sustained run, V1 to V8 by the closure runs 019 to 026, and F1 to F10 by a
+review of the drain's early release (run 026), which had only the requirements and the plan. Every row was fixed in the
 plan, the interface specification or the RTL, except where the row says why not, and no requirement was eased. Runs are
 named by their ``+test=`` plusarg in the top-level testbench.
 
@@ -256,6 +257,86 @@ named by their ``+test=`` plusarg in the top-level testbench.
      - Every clock of a lane's search state, queue entry and pipeline record runs while nothing loads, and the
        clock tree ahead of the gates and the ungated registers draw 13.6 of the slice's 18.0 mW.
      - medium
-     - Not fixed. Clock gates on those groups were tried and passed equivalence and the bench, but the gated slice's
-       detailed route left shorts at the lane SRAMs' pin edges, which a wider halo cures at a cost in setup (run 024).
-     - none yet
+     - Clock gates on every group that loads under an enable (run 026). The top's input beat register stays
+       ungated, because its enable comes from a port in the same cycle.
+     - the sign-off's gating and equiv checks, ``scripts/scan_sim.py``, the power split of run 026
+   * - V7
+     - A slice that drains a 49-event packet holds its context until the last read, while its other three contexts
+       take packets that started meanwhile, so the packet writer stops every first beat and the event stream runs
+       dry. A lane still solving also stopped the drain's in-order insert queue. The sustained run lost 5 to 14
+       cycles at 8 of seeds 1 to 24.
+     - medium
+     - The drain releases the bank once at most six reads are left and each has room, the credit leaves one cycle
+       sooner, and inserts for ready lanes pass held ones (run 026).
+     - ``sustained`` at seeds 1 to 24, ``drain``
+   * - V8
+     - With the clock gates, the lanes' field FIFOs were placed in the channels between facing candidate lists, and
+       scan links stitched by height crossed from one gate's branch to another's, so hold buffers on scan inputs
+       filled the channels and the slice's route left 87 violations.
+     - medium
+     - Each lane's channel holds only the drivers of its list's inputs, and the second stitch keeps each gated
+       clock's flops together within a column (run 026).
+     - the layout's global-route and router reports
+   * - F1
+     - A 3-event packet closes in context B while a 49-event packet drains context A. If any context with six reads
+       left may be released, B is freed before its reads start, and a packet admitted on the credit overwrites B.
+     - high
+     - Only the context that the drain is reading can be released, and a context is drained only after its last
+       beat. Stated in the plan.
+     - ``drain`` (F1)
+   * - F2
+     - An empty packet between two short ones could make two contexts releasable in one cycle, and a single credit
+       pulse would lose one.
+     - high
+     - Every context, empty or not, takes one drain cycle and one fill, so at most one release comes a cycle, and the
+       ingress counts the credits. Stated in the plan.
+     - ``drain`` (F2)
+   * - F3
+     - With the event queue filling behind a held lane, a room count without the reads in flight releases the bank
+       with one entry too few, the last read stalls, and the next packet's first event overwrites it.
+     - high
+     - The room counts the reads on their way from the bank, and ``release_pending`` keeps the context closed until
+       the last read is issued, with assertions on both. Stated in the plan.
+     - ``drain`` (F3)
+   * - F4
+     - If the end of a packet rode on its last insert, a bypassed insert would end a lane's fill before a held
+       insert of the same packet arrives.
+     - high
+     - The end of a fill is a signal of its own, given once every event read for the buffer has left the drain.
+       Stated in the plan.
+     - ``drain`` (F4); the phase did not catch a deliberately early end, which F1, F3 and F7 did
+   * - F5
+     - Lost rule-store grants raise the event queue's use and move the release later.
+     - medium
+     - The arbiter's turn order and the release point for each queue level are stated. A late release still
+       frees the context one cycle sooner than before.
+     - ``drain`` (F5), figure ``drain_f5_events_per_kcycle``
+   * - F6
+     - Eight inserts for one lane still solving fill the shared insert queue, and the rule and bank reads then stop
+       until that lane finishes.
+     - medium
+     - Not fixed. A holding place for each lane would need changes in the lanes. The plan states the limit, and the
+       sustained run is not affected at any of 24 seeds.
+     - ``drain`` (F6), figure ``drain_f6_events_per_kcycle``
+   * - F7
+     - Two first beats on one free context, if the writer admitted the second before the first's start resolved.
+     - high
+     - The writer takes no further beat until the start is resolved. Stated in the plan and the interface
+       specification.
+     - ``drain`` (F7)
+   * - F8
+     - A drain that read the base or counts from the context after the release would take the next packet's.
+     - medium
+     - Counts, base and descriptor are copied when the drain takes the context. Stated in the plan.
+     - ``drain`` (F3 with byte tests)
+   * - F9
+     - The units table and the drain section gave the start of the next drain differently.
+     - low
+     - One wording: the next context's first read follows the last read of the one before.
+     - ``drain`` (F9)
+   * - F10
+     - A freed context no longer shows that its bank is idle, so a BIST start that waited for free contexts alone
+       could meet a pending read.
+     - low
+     - Idle needs no open fill in the drain, and BIST needs the top paused and empty. Stated in the plan.
+     - ``drain`` (F10)
