@@ -28,6 +28,13 @@ SRAMS = {
 # write pointer's bit 0, less those of the start record pointer, which moves with the row start records alone.
 CHECK_FLOPS = {"depth": "u_search.depth[0]", "records": "write_pointer[0]", "starts": "field_write_pointer[0]"}
 
+# transfers at the level's ports are the time high of their valid, because the bench holds alert_ready high in both
+# runs and the slice has no ready on dist_ and hit_.
+PORTS = {
+    "src_slice": {"dist_valid": "events on dist_", "hit_valid": "records on hit_"},
+    "src_top": {"evt_valid": "events on evt_", "alert_valid": "alerts on alert_", "alert_ready": "alert_ready high"},
+}
+
 UNITS = {"s": 1.0, "ms": 1e-3, "us": 1e-6, "ns": 1e-9, "ps": 1e-12, "fs": 1e-15}
 
 
@@ -78,6 +85,11 @@ def measure(level, folder, netlist, outputs, period_ns):
         toggles = {key: net_of(f"g_lane[{lane}].u_lane.{flop}")[1] for key, flop in CHECK_FLOPS.items()}
         checks = toggles["depth"] + toggles["records"] - toggles["starts"]
         rows[f"lane {lane} checks"] = (checks / cycles, None)
+
+    for port, text in PORTS[level].items():
+        if port not in nets:
+            raise Failure(f"the activity in {folder} lacks the port {port}")
+        rows[text] = (nets[port][0] / duration, None)
 
     macros = {name: pins for cell, name, pins in netlist.instances if cell.startswith("fakeram")}
     unexpected = sorted(set(macros) - set(SRAMS[level]))

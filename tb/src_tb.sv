@@ -700,125 +700,44 @@ module src_tb;
 
   localparam int VIRUS_PACKETS = 220;
   localparam int VIRUS_LENGTH = 2048;
-  localparam int VIRUS_QUARTERS = VIRUS_LENGTH / 1024;
   localparam int VIRUS_RULES_PER_LANE = 8;
   localparam int VIRUS_FLOWS_PER_GROUP = 32;
-  localparam int VIRUS_CHAINS = 4;
+  localparam int VIRUS_TEST_REACH = 60;
   localparam int VIRUS_BURST = 3;
   localparam int VIRUS_WARMUP_PACKETS = 8;
   localparam int VIRUS_CYCLE_LIMIT = 50000;
 
-  int virus_rules[8][$];
-  int virus_row_turn[8];
-  int virus_lane_deck[4][$];
+  int virus_rule_list[$];
   int virus_flows[2][4][$];
   int virus_flow_turn[2][4];
-  match_t virus_picked[4][$];
   bit virus_window;
 
-  // four-content rules with loose enough links that four chains fit in a packet, and a four-byte test
-  function automatic logic [127:0] virus_rule(int lane, int pick);
+  // one content and a four-byte test that random bytes pass, apart from equal, whose field the packet carries.
+  // Less and greater compare against a value near the far end of the range, and any bit against a value with a
+  // set bit in every byte, so that about one test in 150 fails.
+  function automatic logic [127:0] virus_rule(logic [2:0] op);
     int distance[3];
-    int upper[3];
-    logic [2:0] op;
     logic [31:0] value;
     int priority_level;
     int test_offset;
-    for (int link = 0; link < 3; link++) begin
-      distance[link] = source.range(1, 24);
-      upper[link] = distance[link] + source.range(16, 120);
-    end
-    op = (pick == lane % VIRUS_RULES_PER_LANE) ? OP_EQUAL : 3'(source.range(2, 5));
+    distance = '{0, 0, 0};
     value = source.word();
-    if (op == OP_ANY_BIT && value == 0)
-      value = 1;
-    if (op == OP_LESS || op == OP_GREATER)
-      value = 32'h4000_0000 + (source.word() & 32'h7fff_ffff);
+    case (op)
+      OP_LESS: value |= 32'hfc00_0000;
+      OP_GREATER: value &= 32'h03ff_ffff;
+      OP_ANY_BIT: value |= 32'h0101_0101;
+      default: ;
+    endcase
     // one draw a statement, in the order in which Verilator took the arguments, so that every simulator plans the
     // same rules
     priority_level = source.below(32);
-    test_offset = source.range(0, 12);
-    return make_rule(4, distance, upper, test_offset, 3, op, value, priority_level);
+    test_offset = source.range(0, VIRUS_TEST_REACH);
+    return make_rule(1, distance, distance, test_offset, 3, op, value, priority_level);
   endfunction
 
-  // lanes are dealt from a shuffled deck of each slice, so that every lane of every slice takes as many packets
-  function automatic int virus_next_lane(int slice);
-    if (virus_lane_deck[slice].size() == 0) begin
-      for (int lane = 0; lane < 8; lane++)
-        virus_lane_deck[slice].push_back(lane);
-      for (int index = 7; index > 0; index--) begin
-        int other;
-        int swap;
-        other = source.below(index + 1);
-        swap = virus_lane_deck[slice][index];
-        virus_lane_deck[slice][index] = virus_lane_deck[slice][other];
-        virus_lane_deck[slice][other] = swap;
-      end
-    end
-    return virus_lane_deck[slice].pop_front();
-  endfunction
-
-  function automatic int virus_next_rule(int lane);
-    int rule;
-    rule = virus_rules[lane][virus_row_turn[lane] % VIRUS_RULES_PER_LANE];
-    virus_row_turn[lane]++;
-    return rule;
-  endfunction
-
-  // Four chains of a rule, each valid on its own, fill the four candidates of every content. The search
-  // then takes every candidate below the last content once and backs out of it again, and completes every
-  // chain, which is 4 * 3 * 2 + 4 + 1 = 29 checks, the most that 16 slots allow once the dead candidates
-  // are skipped. Each chain lies within one quarter of the packet and every quarter holds as many, because
-  // the slice takes the matches quarter by quarter and the rows of a lane must still come in turn.
-  function automatic void virus_chains(int rule, int slot);
-    rule_t fields;
-    int offsets[VIRUS_CHAINS][4];
-    int reach;
-    bit clash;
-    fields = golden.rules[0][rule];
-    reach = int'(fields.within1) + int'(fields.within2) + int'(fields.within3) + int'(fields.test_offset) + 4;
-    do begin
-      clash = 0;
-      for (int chain = 0; chain < VIRUS_CHAINS; chain++) begin
-        offsets[chain][0] = 1024 * (chain % VIRUS_QUARTERS) + source.below(1024 - reach);
-        for (int content = 1; content < 4; content++) begin
-          int low;
-          int high;
-          link_bounds(fields, content, low, high);
-          offsets[chain][content] = offsets[chain][content - 1] + source.range(low, high);
-        end
-        for (int other = 0; other < chain; other++)
-          for (int content = 0; content < 4; content++)
-            if (offsets[other][content] == offsets[chain][content])
-              clash = 1;
-      end
-    end while (clash);
-    for (int quarter = 0; quarter < VIRUS_QUARTERS; quarter++) begin
-      match_t group[$];
-      for (int chain = quarter; chain < VIRUS_CHAINS; chain += VIRUS_QUARTERS)
-        for (int content = 0; content < 4; content++) begin
-          match_t match;
-          match.rule = rule;
-          match.content = content;
-          match.offset = offsets[chain][content];
-          group.push_back(match);
-        end
-      for (int index = group.size() - 1; index > 0; index--) begin
-        int other;
-        match_t swap;
-        other = source.below(index + 1);
-        swap = group[index];
-        group[index] = group[other];
-        group[other] = swap;
-      end
-      foreach (group[index])
-        virus_picked[slot].push_back(group[index]);
-    end
-  endfunction
-
-  // Two rules in each of two lanes, their matches taken in turn, so that every insert of a lane opens the
-  // other row. Packets go to the slices in bursts, so that several are open in a slice at once and the
-  // reorder banks of the other contexts are used too.
+  // every rule once in every packet, at a random end offset whose test field lies inside the packet, so that each
+  // match loads a row of one candidate, completes its chain and gives a hit of its own. Dedup in the merger then
+  // drops none, so the alert link carries an alert for nearly every match.
   function automatic packet_plan virus_packet(int index);
     packet_plan plan;
     int half;
@@ -829,17 +748,18 @@ module src_tb;
     plan.fill(source);
     plan.flow = virus_flows[half][slice][virus_flow_turn[half][slice]];
     virus_flow_turn[half][slice] = (virus_flow_turn[half][slice] + 1) % VIRUS_FLOWS_PER_GROUP;
-    foreach (virus_picked[slot])
-      virus_picked[slot].delete();
-    for (int pair = 0; pair < 2; pair++) begin
-      int lane;
-      lane = virus_next_lane(slice);
-      virus_chains(virus_next_rule(lane), pair);
-      virus_chains(virus_next_rule(lane), pair + 2);
+    foreach (virus_rule_list[position]) begin
+      rule_t fields;
+      int rule;
+      int end_offset;
+      rule = virus_rule_list[position];
+      fields = golden.rules[slice][rule];
+      end_offset = source.below(VIRUS_LENGTH - 4 - int'(fields.test_offset));
+      plan.add(rule, 0, end_offset);
+      if (fields.op == OP_EQUAL)
+        void'(shape_test(plan, fields, end_offset, 1, source));
     end
-    for (int position = 0; position < 4 * VIRUS_CHAINS; position++)
-      foreach (virus_picked[slot])
-        plan.match_list.push_back(virus_picked[slot][position]);
+    plan.shuffle(source);
     return plan;
   endfunction
 
@@ -900,21 +820,19 @@ module src_tb;
     power_on();
     check_sweep_running();
 
-    // eight rules in every lane on random rows, the same words in every slice
+    // eight rules in every lane on random rows, the same words in every slice, the operators in turn
     ops_seen = '{default: 0};
     for (int lane = 0; lane < 8; lane++) begin
       int row_list[$];
       for (int row = 0; row < 32; row++)
         if (8 * row + lane != FILLER_RULE)
           row_list.push_back(row);
-      virus_rules[lane].delete();
       for (int pick = 0; pick < VIRUS_RULES_PER_LANE; pick++) begin
         int index;
         index = source.below(row_list.size());
-        virus_rules[lane].push_back(8 * row_list[index] + lane);
         rule_list.push_back(8 * row_list[index] + lane);
         row_list.delete(index);
-        fields = virus_rule(lane, pick);
+        fields = virus_rule(3'(OP_EQUAL + (lane + pick) % 5));
         words.push_back(fields);
         ops_seen[fields.op]++;
       end
@@ -937,7 +855,7 @@ module src_tb;
       end
     join
     void'(rule_list.pop_back());
-    $display("INFO virus setup: %0d rules of 4 contents in each slice by cycle %0d, byte tests equal %0d, not equal %0d, less %0d, greater %0d, any bit %0d, %0d flows by cycle %0d, sweep %0d cycles",
+    $display("INFO virus setup: %0d rules of one content in each slice by cycle %0d, byte tests equal %0d, not equal %0d, less %0d, greater %0d, any bit %0d, %0d flows by cycle %0d, sweep %0d cycles",
              rule_list.size(), rules_cycle, ops_seen[OP_EQUAL], ops_seen[OP_NOT_EQUAL],
              ops_seen[OP_LESS], ops_seen[OP_GREATER], ops_seen[OP_ANY_BIT],
              8 * VIRUS_FLOWS_PER_GROUP, flows_cycle, sweep_cycles);
@@ -948,9 +866,7 @@ module src_tb;
     u_stream.alert_percent = 100;
     virus_flows = flows;
     virus_flow_turn = '{default: '{default: 0}};
-    virus_row_turn = '{default: 0};
-    foreach (virus_lane_deck[slice])
-      virus_lane_deck[slice].delete();
+    virus_rule_list = rule_list;
     for (int index = 0; index < VIRUS_PACKETS; index++)
       u_stream.submit(virus_packet(index));
 
@@ -980,7 +896,7 @@ module src_tb;
 
     u_stream.drain(20000, "virus");
     $display("INFO virus traffic: %0d packets of %0d bytes, %0d matches each, %0d events (%0d fillers)",
-             VIRUS_PACKETS, VIRUS_LENGTH, 4 * VIRUS_CHAINS * 4, u_stream.events_accepted,
+             VIRUS_PACKETS, VIRUS_LENGTH, rule_list.size(), u_stream.events_accepted,
              u_stream.fillers_sent);
     $display("INFO virus alerts: %0d, of them %0d hits, %0d rule records and %0d packet records",
              golden.alerts, golden.hits_seen, golden.rule_records_seen, golden.packet_records_seen);
