@@ -444,19 +444,22 @@ parasitics, over a window of each run:
    * - virus
      - from ``FIGURE virus_window_start_ns`` to ``FIGURE virus_window_end_ns``, after the rules and flows are
        programmed over the ring
-     - 13,991 cycles of a 46,807-cycle run
+     - 13,991 cycles of a 47,415-cycle run
 
-The virus programs 64 four-content rules in each slice, 8 in each lane, with three links and four-byte tests of
-every operator, and 256 flows over both flow-table halves. Every rule's row is filled with four chains at random end
-offsets on random packet bytes, so each row takes its whole search, and the event link carries an event in every
-cycle of the window. A row of four contents with four slots each takes at most 29 checks, because the search marks
-a slot dead once it backs out of it or completes on it. With one event a cycle for 32 lanes, a lane can check in at
-most about 6% of the cycles, which the sustained run's small rows nearly reach too.
+The virus programs 64 one-content rules in each slice, 8 in each lane, each with a four-byte test at a random offset,
+and 256 flows over both flow-table halves. The operators are taken in turn, and each test value is chosen so that
+random bytes pass it (less and greater against a value near the far end of the range, any bit against a value with a
+bit in every byte), apart from equal, whose field the packet carries. Every packet of 2,048 random bytes carries each
+rule once at a random end offset, so each match loads a row, completes its chain, reads the window for its byte test
+and gives an alert, and the merger drops none. The event link carries an event in every cycle of the window and the
+alert link an alert in about 94% of them. A row gives at most about two checks an event, whether it holds one
+candidate or sixteen, so with one event a cycle for 32 lanes a lane checks in at most about 6% of the cycles. Rules
+of four contents whose rows take their whole search (run 022) switched less, because most of the switching follows
+row loads and byte-tested hits per event, and a 16-slot row gives one of each for 16 events.
 
-The ratio is not reached. The clock tree ahead of the clock gates and the registers on ungated clocks draw about
-13.5 of the slice's 18 mW in both workloads, and the part that follows the workload is smaller in the virus than in
-the sustained run, because most switching follows row loads and byte-tested chains per event. The figures are in the
-run records and the target is listed as a miss.
+The ratio is not reached at either level. The clock tree ahead of the gates and the registers on ungated clocks draw
+the same in both workloads, and the part that follows the workload is bounded by the event link, which the sustained
+run also keeps busy in every cycle. The figures are in the run records and the target is listed as a miss.
 
 Timing budgets
 --------------
