@@ -1,6 +1,6 @@
 # timing repair on the extracted routes, after the flow's detailed routing; every repair before it timed estimated
 # wires, and on the slice the window input flops came out up to 14 ps short of hold once the routes were extracted.
-# The hold margin is each level's ROUTED_HOLD_MARGIN in ps.
+# The margins are each level's ROUTED_SETUP_MARGIN and ROUTED_HOLD_MARGIN in ps.
 define_process_corner -ext_model_index 0 X
 set extract_args [list -ext_model_file $::env(RCX_RULES)]
 
@@ -11,4 +11,4 @@ repair_routed_timing -rounds 1 -skip_hold -extract_args $extract_args -design_ar
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 
-repair_routed_timing -rounds 3 -setup_margin 5 -hold_margin $::env(ROUTED_HOLD_MARGIN) -extract_args $extract_args
+repair_routed_timing -rounds 3 -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) -extract_args $extract_args
