@@ -70,6 +70,7 @@ export HOLD_SLACK_MARGIN = 10
 # hold margin of the repair on the extracted routes: 11 ps covers the 4 to 6 ps by which hold inside the slice reads
 # worse in flat timing than alone, where 8 ps left the slice's hold at FF anywhere from 8.5 to 10.9 ps
 export ROUTED_HOLD_MARGIN = 11
+export ROUTED_SETUP_MARGIN = 5
 
 # routing
 # the routing reserve is changed for global routing only: placed under it as well, the slice came out with 5% more
