@@ -62,10 +62,7 @@ export HOLD_SLACK_MARGIN = 10
 # hold margin of the repair on the extracted routes: at 11 ps its hold buffers on the pkt_ inputs cost up to 24 ps of
 # setup in flat timing at SS (five pkt_ paths, worst -24.1 ps)
 export ROUTED_HOLD_MARGIN = 8
-# setup margin of the same repair: the packet inputs read about 18 ps worse in flat timing at SS than alone, because
-# the mean clock arrival that their input delay counts from is later across the levels, and at 5 ps one pkt_tdata
-# path came out 4.5 ps short flat once the clock gates had moved the mean later than the ungated beat registers
-export ROUTED_SETUP_MARGIN = 25
+export ROUTED_SETUP_MARGIN = 5
 
 # routing
 export POST_GLOBAL_ROUTE_TCL = $(SCRIPTS)/global_routed.tcl
