@@ -11,7 +11,15 @@ foreach region [$block getRegions] {
 
 # port buffers
 # repair takes out a buffer that it finds slow, and on the top's packet inputs that left the ports straight on the
-# keep-mask gates, so the buffers that stand between a data port and its logic are kept from here on
+# keep-mask gates, so the buffers that stand between a data port and its logic are kept from here on. Kept, they
+# can no longer be sized, so each input's buffer is first made one that drives the long wire from the pin: at BUFx2
+# one pkt_tdata path came out 4.5 ps short in flat timing
+set input_nets [get_nets -of_objects [all_inputs -no_clocks]]
+foreach cell [get_cells -of_objects $input_nets] {
+  if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+    replace_cell $cell BUFx4f_ASAP7_75t_SL
+  }
+}
 set port_nets [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
 foreach cell [get_cells -of_objects $port_nets] {
   if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
