@@ -69,9 +69,11 @@ scan: layout
 	SCAN_SIMULATOR='$(SCAN_SIMULATOR)' python3 scripts/scan_sim.py reset
 
 # every check of the sign-off at each level and the project's own checks, the slice first, since the top's levels
-# check reads the slice's run; the power ratio runs in the recipe, so that its listed miss does not stop the rest
-signoff: handoff scan slvt flat
+# check reads the slice's run; flat timing and the power ratio run in the recipe, so that a miss there does not stop
+# the rest
+signoff: handoff scan slvt
 	status=0; \
+	$(MAKE) -k flat || status=1; \
 	$(MAKE) power-ratio || status=1; \
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$$level || status=1; \
