@@ -2643,6 +2643,7 @@ module src_tb;
   int drain_slow[8][$];
   int drain_hits[$];
   int drain_lane_hits[8][$];
+  int drain_record_rules[$];
   bit drain_watch;
   longint drain_first_stalls;
   bit drain_reading;
@@ -2793,6 +2794,18 @@ module src_tb;
     span = '{300, 0, 0};
     rule_lists[0].push_back(CHAIN_RULE);
     word_lists[0].push_back(make_rule(2, distance, span, 0, 0, OP_NONE, 0, 28));
+
+    // one-content rules of lane 1 in slices 1 to 3
+    distance = '{0, 0, 0};
+    span = '{0, 0, 0};
+    drain_record_rules.delete();
+    for (int row = 1; row <= 8; row++) begin
+      drain_record_rules.push_back(8 * row + 1);
+      for (int slice = 1; slice < 4; slice++) begin
+        rule_lists[slice].push_back(8 * row + 1);
+        word_lists[slice].push_back(make_rule(1, distance, span, 0, 0, OP_NONE, 0, 8 + row));
+      end
+    end
     program_slices_beside(rule_lists, word_lists);
   endtask
 
@@ -2829,6 +2842,10 @@ module src_tb;
     drain_flow_turn = 0;
     u_stream.alert_percent = 100;
 
+    if (drain_case("tickets"))
+      drain_tickets();
+    if (drain_case("records"))
+      drain_records();
     if (drain_case("F1"))
       drain_scope();
     if (drain_case("F2"))
@@ -2851,6 +2868,84 @@ module src_tb;
       check_counters("after the BIST starts");
     end
     $display("INFO drain: %0d core cycles", u_stream.cycle);
+  endtask
+
+  // a slice-0 packet whose six alerts fill the merger's output while alert_ready is low, so that its ticket
+  // stays at the head and every later end of packet goes into the ticket store
+  function automatic packet_plan drain_blocker();
+    packet_plan plan;
+    plan = drain_packet(drain_flows[0][0][0], 64);
+    for (int index = 0; index < 6; index++)
+      plan.add(drain_hits[index], 0, 9 * index + 4);
+    return plan;
+  endfunction
+
+  // tickets stored behind a held head, seven a round from the reset on, so that the store's write pointer runs
+  // through its first group twice. Each stored ticket's slice follows its place in the store and changes
+  // between the two passes, and every packet has one alert, so a ticket written to the wrong entry, or an entry
+  // left stale, sends the merger to another slice's packet and its alerts out of order.
+  task automatic drain_tickets();
+    int stored;
+    int turn[4];
+    stored = 0;
+    turn = '{default: 0};
+    for (int round = 0; round < 10; round++) begin
+      packet_plan blocker;
+      packet_plan plan;
+      blocker = drain_blocker();
+      u_stream.alert_percent = 0;
+      u_stream.submit(blocker);
+      wait_finished(blocker, 1000, "ticket round blocker");
+      for (int index = 0; index < 7; index++) begin
+        int slice;
+        slice = (stored + 1 + 2 * (stored >> 6)) & 3;
+        plan = drain_packet(drain_flows[turn[slice] & 1][slice][1 + ((turn[slice] >> 1) % 3)], 64);
+        turn[slice]++;
+        if (slice == 0)
+          add_hits(plan, 1, 0, 63);
+        else
+          plan.add(drain_record_rules[stored & 7], 0, source.below(64));
+        u_stream.submit(plan);
+        stored++;
+      end
+      wait_finished(plan, 2000, "ticket round last packet");
+      u_stream.cycles(20);
+      u_stream.alert_percent = 100;
+      u_stream.drain(4000, $sformatf("tickets %0d to %0d stored behind a held head", stored - 7, stored - 1));
+    end
+    $display("INFO case tickets %0d tickets stored behind a held head over ten rounds, errors %0d", stored, errors);
+  endtask
+
+  // lane 1 of slice 2 reports 16 hits of each of seven rules in every packet while the merger is held on a
+  // slice-0 packet, so that slice 2's alert buffer and hit queues fill and the lane's record FIFO stays full
+  // with a row still in progress. A round pushes an odd number of records into that FIFO, so the place at
+  // which it fills moves through all eight entries over the eight rounds.
+  task automatic drain_records();
+    for (int round = 0; round < 8; round++) begin
+      packet_plan blocker;
+      packet_plan plans[4];
+      packet_plan last;
+      blocker = drain_blocker();
+      u_stream.alert_percent = 0;
+      u_stream.submit(blocker);
+      wait_finished(blocker, 1000, "record round blocker");
+      foreach (plans[index]) begin
+        plans[index] = drain_packet(drain_flows[index & 1][2][index >> 1], 2048);
+        for (int rule = 0; rule < 7; rule++)
+          for (int copy = 0; copy < 16; copy++)
+            plans[index].add(drain_record_rules[rule], 0, 128 * copy + 17 * rule + source.below(8));
+        plans[index].shuffle(source);
+        u_stream.submit(plans[index]);
+      end
+      last = drain_packet(drain_flows[1][2][2], 64);
+      last.add(drain_record_rules[7], 0, source.below(64));
+      u_stream.submit(last);
+      u_stream.cycles(1500);
+      u_stream.alert_percent = 100;
+      u_stream.drain(8000, $sformatf("record round %0d, slice 2 held behind a slice-0 packet", round));
+    end
+    $display("INFO case records eight rounds of 449 lane-1 hits in slice 2 held behind a full alert path, errors %0d",
+             errors);
   endtask
 
   // F1: a short packet that closes while a long one drains, slice 0 full and the next packet waiting for
@@ -3270,7 +3365,7 @@ module src_tb;
       "sustained": watchdog_ns = 200000;
       "virus": watchdog_ns = 120000;
       "bist", "bist_stuck": watchdog_ns = 160000;
-      "drain": watchdog_ns = 70000;
+      "drain": watchdog_ns = 100000;
       default: watchdog_ns = 100000;
     endcase
     fork
