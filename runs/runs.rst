@@ -394,6 +394,61 @@ global router's total in tracks.
      - not read
      - 0
      - 63.2%
+   * - 026
+     - 2026-12-25 10:19
+     - gated RTL with the new drain, 3 um halo
+     - src_slice
+     - routed; extraction found 618 nets touching another net's metal
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - 026
+     - 2026-12-25 10:26
+     - 08a5477 (gated RTL, new drain, channel drivers and stitch by gate)
+     - src_slice
+     - routed, GDS, sign-off slack
+     - +48.7
+     - 0.0
+     - +10.6
+     - 40
+     - 0
+     - 64.2%
+   * - 026
+     - 2026-12-25 10:26
+     - as above
+     - src_top
+     - routed, GDS, sign-off slack
+     - 0.0 at lockup latches
+     - 0.0
+     - +10.8
+     - 45
+     - 0
+     - 63.2%
+   * - 027
+     - 2026-12-25 12:39
+     - 7ecd01e (input port buffers sized and kept)
+     - src_slice
+     - routed, GDS, whole sign-off
+     - +14.0
+     - 0.0
+     - +10.5
+     - 22
+     - 0
+     - 64.3%
+   * - 027
+     - 2026-12-25 12:39
+     - as above
+     - src_top
+     - routed, GDS, whole sign-off
+     - +23.5
+     - 0.0
+     - +11.6
+     - 13
+     - 0
+     - 63.2%
 
 Run 018 made no new layout. Its record gives the split of the standard-cell power and the sustained seeds, measured
 on the layouts of run 017.
@@ -406,3 +461,7 @@ gives the figures before and after the change of the routing reserve.
 
 Runs 021, 022 and 024 made no layout of the frozen design; 024 laid out trial copies. Run 023's repair is measured on
 the layouts of run 025, which ``make signoff`` built from a clean checkout. Its WNS and hold are the sign-off's.
+
+Run 026 laid out the clock-gated RTL with the new drain, first with a 3 um halo, which failed at extraction, and then
+with the lanes' channel drivers and the scan stitch by gate. Its WNS and hold are the sign-off's. Run 027's are the
+sign-off's too.
