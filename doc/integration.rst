@@ -288,7 +288,7 @@ The drop limit is 3% per rail at 1.25 times the virus power, which is 2.4% at th
 the bumps to the slice pins and its own cells, and a slice 0.8% from its pins to its cells. The package and the supply
 above the bumps are outside these shares.
 
-.. list-table:: Static drop at the virus power (run 025, sign-off ``ir`` check)
+.. list-table:: Static drop at the virus power (run 027, sign-off ``ir`` check)
    :header-rows: 1
 
    * - Level
@@ -298,11 +298,11 @@ above the bumps are outside these shares.
    * - ``src_top``
      - 1.6%
      - 0.92% (6.4 mV at the alert buffers)
-     - 0.35% (2.4 mV)
+     - 0.38% (2.6 mV)
    * - ``src_slice``
      - 0.8%
-     - 0.28% (2.0 mV)
-     - 0.27% (1.9 mV)
+     - 0.30% (2.1 mV)
+     - 0.32% (2.2 mV)
 
 .. list-table:: Power at TT (mW)
    :header-rows: 1
@@ -313,23 +313,22 @@ above the bumps are outside these shares.
      - SRAMs, estimated
      - All at the virus
    * - ``src_slice``
-     - 18.2
-     - 17.2
-     - 78.4
-     - 95.3
+     - 11.0
+     - 12.6
+     - 78.8
+     - 91.2
    * - ``src_top``, its own cells and SRAMs
-     - 16.6
-     - 15.7
+     - 15.0
+     - 15.0
      - 31.2
-     - 427.5 with the four slices
+     - 410.6 with the four slices
 
-The standard-cell figures are measured on the final netlists with the bench's activity (run 025, ``make power-ratio``).
-The SRAM figures are estimates from sign-off's ``power`` check of run 025, over the virus's traffic window. They add
-the internal power of the SRAMs' Liberty (50.4 mW at the slice, 18.8 mW at the top) to the allowance per SRAM that the
-requirements give (28.0 and 12.4 mW). Nearly all of it is clocked power and allowance, so it hardly changes with the workload. The sustained workload
-draws more standard-cell power than the virus, so a chip power budget should take the sustained figures. The totals
-are sign-off's, whose own run of the virus gives 16.9 mW of standard-cell power at the slice and 15.3 mW at the top.
-At 0.7 V the block draws about 610 mA at the virus.
+The standard-cell figures are measured on the final netlists with the bench's activity (run 027, ``make power-ratio``).
+The SRAM figures are estimates from sign-off's ``power`` check of run 027, over the virus's traffic window. They add
+the internal power of the SRAMs' Liberty (50.8 mW at the slice, 18.8 mW at the top) to the allowance per SRAM that the
+requirements give (28.0 and 12.4 mW). Nearly all of it is clocked power and allowance, so it hardly changes with the
+workload. The totals are sign-off's, whose own run of the virus gives 12.4 mW of standard-cell power at the slice and
+14.6 mW at the top. At 0.7 V the block draws about 590 mA at the virus.
 
 Test
 ----
@@ -354,38 +353,33 @@ Test
 enable. Top chain ``k`` runs through the top's own segment ``k`` and then through chain ``k`` of u_slice0 to u_slice3,
 with a lockup latch ahead of each slice. Some chains invert, because the kit's scan flops have only an inverted output.
 
-.. list-table:: Scan chains (run 025, ``make scan``)
+.. list-table:: Scan chains (run 027, ``make scan``)
    :header-rows: 1
 
    * - Chains
      - Clock
-     - Flops at the top
+     - Length at the top
      - Of which in each slice
      - Inverted
-   * - 0, 5, 10
+   * - 0
      - ``core_clk``
-     - 4,790
-     - 1,142
+     - 4,842
+     - 1,155
      - no
-   * - 1, 6, 11
+   * - 3, 7, 11
      - ``core_clk``
-     - 4,791
-     - 1,142
-     - yes
-   * - 3, 8, 13
-     - ``core_clk``
-     - 4,791
-     - 1,142
-     - yes
-   * - 2, 7, 12
-     - ``core_clk``
-     - 4,794
-     - 1,143
+     - 4,846
+     - 1,156
      - no
-   * - 4, 9, 14
+   * - 2, 4, 6, 8, 10, 12
      - ``core_clk``
-     - 4,795
-     - 1,143
+     - 4,843
+     - 1,155
+     - yes
+   * - 1, 5, 9, 13, 14
+     - ``core_clk``
+     - 4,847
+     - 1,156
      - yes
    * - 15
      - ``ring_clk``
@@ -393,20 +387,23 @@ with a lockup latch ahead of each slice. Some chains invert, because the kit's s
      - 163
      - no
 
+Each length at the top counts the four lockup latches.
+
 Known weaknesses
 ----------------
 
-- The power virus draws 0.94 times the sustained workload's standard-cell power at the slice and 0.95 times at the
-  top, against at least 1.3 (run 025). It does not bound the block's power from above.
+- The power virus draws 1.15 times the sustained workload's standard-cell power at the slice and 1.00 times at the
+  top, against at least 1.3 (run 027). It does not bound the block's power from above by that margin.
 - Every SRAM is a placeholder. Its timing is typical only, its layout is empty and its power is estimated, so the
   timing views at SS and FF, the drop figures and the power figures above rest on those estimates.
 - The three SPEF corners hold the same nominal RC, and slow timing with maximum RC has not been run.
 - No mode times a capture cycle, with ``test_mode`` at 1 and ``scan_en`` at 0.
 - Sign-off's gate-level BIST runs are two-valued and put the other level in as RTL, and no check of the project runs
   BIST in four states on both final netlists together.
-- The sustained event rate is 1000.0 per 1000 cycles at seed 1 but 996.6 to 998.8 at 8 of 24 seeds (run 018), when one
-  slice drains long packets back to back.
-- Seven mutants that survive the sign-off's draw remain at both levels (runs 021 and 025). None is seen at a port
-  under the specification's resets.
+- Eight inserts for one lane that is still solving fill a slice's shared insert queue, and the slice's bank reads
+  then wait for that lane. The sustained run is not affected at any of 24 seeds, and the bench's ``drain`` run
+  measures the case (``drain_f6_events_per_kcycle``).
+- Mutants survive the sign-off's draw at both levels (run 027). Those of the clock gates' enables load a register
+  with its own value, and the rest are not seen at a port under the specification's resets and traffic rules.
 - The specification does not say from which ``ring_clk`` edge after a reset its windows of 8 and 16 cycles count, so
   the ring master must keep to the loosest reading.
