@@ -20,12 +20,28 @@ foreach cell [get_cells -of_objects $input_nets] {
     replace_cell $cell BUFx4f_ASAP7_75t_SL
   }
 }
+
+# an input that the placement's repair has already left without a buffer gets one, and the input nets are kept as
+# well: repair had rewritten the logic behind alert_ready so that the port fed one of its own gates directly
+foreach port [all_inputs -no_clocks] {
+  set net [get_nets -of_objects $port]
+  set buffered 0
+  foreach cell [get_cells -of_objects $net] {
+    if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net $net -buffer_name port_buffer -net_name port_net
+  }
+}
 set port_nets [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
 foreach cell [get_cells -of_objects $port_nets] {
   if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
     set_dont_touch $cell
   }
 }
+set_dont_touch [get_nets -of_objects [all_inputs -no_clocks]]
 
 # setup repair on the placement: the stock flow buffers long wires for slew alone until the clock tree, at two to
 # five times the delay per millimetre that repeaters of the right size and spacing give
