@@ -64,7 +64,8 @@ export HOLD_SLACK_MARGIN = 10
 export ROUTED_HOLD_MARGIN = 8
 export ROUTED_SETUP_MARGIN = 5
 
-# routing
+# routing, with the slice's reserve on M2 to M6 and the stock 25% on M7
+export PRE_GLOBAL_ROUTE_TCL = $(SCRIPTS)/route_capacity.tcl
 export POST_GLOBAL_ROUTE_TCL = $(SCRIPTS)/global_routed.tcl
 
 # final, with the slices' own layout merged into the GDS
