@@ -164,6 +164,32 @@ figure ${check}_wns_ps [format %.1f $worst] 0 [expr {$worst < 0 ? "fail" : "pass
 figure ${check}_tns_ps [format %.1f $total] 0 [expr {$total < 0 ? "fail" : "pass"}]
 figure ${check}_violations $violations 0 [expr {$violations > 0 ? "fail" : "pass"}]
 
+# worst slack of each interface's ports, for the integration notes
+set interfaces {
+  events_in {from evt_valid evt_data*} events_out {to evt_ready}
+  packets_in {from pkt_tvalid pkt_tdata* pkt_tkeep* pkt_tlast pkt_tuser*} packets_out {to pkt_tready}
+  alerts_out {to alert_valid alert_data*} alerts_in {from alert_ready}
+  ring_in {from ring_in_valid ring_in_data*} ring_out {to ring_out_valid ring_out_data*}
+  scan_in {from scan_in*} scan_out {to scan_out*}
+}
+foreach {name ports} $interfaces {
+  set direction [lindex $ports 0]
+  set objects {}
+  foreach pattern [lrange $ports 1 end] {
+    set matched [get_ports -quiet $pattern]
+    if {![llength $matched]} {
+      error "no port matches $pattern"
+    }
+    lappend objects {*}$matched
+  }
+  set paths [find_timing_paths -$direction $objects -path_delay $side -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    error "no $check path $direction the $name ports"
+  }
+  # the property is in the Liberty's unit of time, ps for this kit
+  figure ${name}_${check}_ps [format %.1f [get_property [lindex $paths 0] slack]]
+}
+
 # slew limits that the SDC sets on clocks, or on the whole design
 set slew_limits {}
 foreach arguments $transition_limits {
