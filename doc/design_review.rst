@@ -304,7 +304,8 @@ named by their ``+test=`` plusarg in the top-level testbench.
      - high
      - The end of a fill is a signal of its own, given once every event read for the buffer has left the drain.
        Stated in the plan.
-     - ``drain`` (F4); the phase did not catch a deliberately early end, which F1, F3 and F7 did
+     - ``drain`` (F4), whose rounds on idle lanes, with two dropped matches ahead of a lone last match, catch an end
+       given one insert early
    * - F5
      - Lost rule-store grants raise the event queue's use and move the release later.
      - medium

@@ -3132,6 +3132,48 @@ module src_tb;
     end
     $display("INFO case F4 chain of lane 3 completed by a held insert, lane-5 or disabled match last, errors %0d",
              errors);
+
+    // with every lane idle the solve starts two cycles after the fill ends. Two matches that the drain drops go
+    // directly before a lone match, so that every earlier insert has left by the second drop and the lone match
+    // reaches its lane three cycles after it, in the cycle of the solve start. An end given one insert early
+    // would leave that match out of the solve. Behind a single drop the insert before it leaves a cycle later
+    // and hides the early end.
+    for (int round = 0; round < 4; round++) begin
+      packet_plan plan;
+      int lone;
+      int lone_prio;
+      string dropped;
+      logic [63:0] hand[$];
+      plan = drain_packet(drain_flow(), 600);
+      plan.seq = 2 * round + 111;
+      lone = (round < 2) ? TAIL_RULE : drain_lane_hits[3][0];
+      lone_prio = (round < 2) ? 27 : 7;
+      plan.add(CHAIN_RULE, 1, 250);
+      plan.add(CHAIN_RULE, 0, 120 + round);
+      plan.add(drain_lane_hits[0][0], 0, 30);
+      if (round & 1) begin
+        plan.add(drain_lane_hits[6][1], 2, 400);
+        plan.add(drain_lane_hits[2][0], 1, 410);
+        dropped = "past their rule's count";
+      end
+      else begin
+        plan.add(FILLER_RULE, 0, 400);
+        plan.add(FILLER_RULE, 0, 410);
+        dropped = "of a disabled rule";
+      end
+      plan.add(lone, 0, 500);
+      hand.push_back(make_alert(KIND_HIT, 0, 4, plan.flow, plan.seq, drain_lane_hits[0][0], 30));
+      if (round >= 2)
+        hand.push_back(make_alert(KIND_HIT, 0, lone_prio, plan.flow, plan.seq, lone, 500));
+      hand.push_back(make_alert(KIND_HIT, 0, 28, plan.flow, plan.seq, CHAIN_RULE, 250));
+      if (round < 2)
+        hand.push_back(make_alert(KIND_HIT, 0, lone_prio, plan.flow, plan.seq, lone, 500));
+      golden.expect_by_hand(plan.flow, plan.seq, hand);
+      u_stream.submit(plan);
+      u_stream.drain(1000, $sformatf("F4 lone lane-%0d match behind two matches %s", (round < 2) ? 5 : 3, dropped));
+    end
+    $display("INFO case F4 lone lane-5 or lane-3 match last, behind two dropped matches, every lane idle, errors %0d",
+             errors);
   endtask
 
   // F5: 49-match packets each behind a packet of seven rules, with rule reads on the ring
