@@ -449,6 +449,28 @@ global router's total in tracks.
      - 13
      - 0
      - 63.2%
+   * - 028
+     - 2026-12-25 17:07
+     - bc349b0 (input nets kept, no M6 reserve)
+     - src_slice
+     - routed, GDS, whole sign-off
+     - +31.0
+     - 0.0
+     - +10.9
+     - 9
+     - 0
+     - 64.3%
+   * - 028
+     - 2026-12-25 17:08
+     - as above
+     - src_top
+     - routed, GDS, whole sign-off
+     - +43.1
+     - 0.0
+     - +10.4
+     - 1
+     - 0
+     - 63.2%
 
 Run 018 made no new layout. Its record gives the split of the standard-cell power and the sustained seeds, measured
 on the layouts of run 017.
@@ -465,3 +487,6 @@ the layouts of run 025, which ``make signoff`` built from a clean checkout. Its 
 Run 026 laid out the clock-gated RTL with the new drain, first with a 3 um halo, which failed at extraction, and then
 with the lanes' channel drivers and the scan stitch by gate. Its WNS and hold are the sign-off's. Run 027's are the
 sign-off's too.
+
+Run 028's WNS and hold are the sign-off's, and its overflow is the last global route's, after the repairs (10 and 4
+after the first route). Its record also lists the routing trials that led to it, laid out from the same netlists.
