@@ -244,8 +244,8 @@ named by their ``+test=`` plusarg in the top-level testbench.
      - The slice's global route overflowed by 8,347 tracks, mostly on M6 over the window SRAMs, because the routing
        reserve was applied on top of the tracks that the power straps already take.
      - medium
-     - M5 and M6 keep only what is left of the reserve once the straps are counted, and global routing gets 50
-       rounds (run 020).
+     - M5 keeps only what is left of the reserve once its straps are counted, and global routing gets 50 rounds
+       (run 020). M6, which holds no pins, keeps no reserve, and the top takes the same reserve (run 028).
      - the layout's global-route report
    * - V5
      - The top's worst drop, 1.27% of the supply on VDD, lay at the alert buffers' supply pins at the east edge, 45 to

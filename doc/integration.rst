@@ -93,33 +93,33 @@ registers.
      - Run, source
    * - ``core_clk``
      - slice pin, slice registers
-     - 208.8 to 243.0, mean 220.6, skew 34.1
-     - 129.2 to 156.0, mean 140.6, skew 26.8
-     - 025, slice ``6_final_clock.rpt``
+     - 204.6 to 243.9, mean 222.8, skew 39.3
+     - 128.3 to 156.3, mean 140.5, skew 28.0
+     - 028, slice ``6_final_clock.rpt``
    * - ``core_clk``
      - top pin, slice pins
-     - 243.8 to 278.8
-     - 168.7 to 195.8
-     - 025, top ``6_final_clock.rpt``
+     - 236.6 to 278.4
+     - 166.2 to 199.8
+     - 028, top ``6_final_clock.rpt``
    * - ``core_clk``
      - top pin, top registers
-     - 413.2 to 457.9, mean 423.6, skew 44.6
-     - 281.6 to 312.0, mean 288.4, skew 30.4
-     - 025, top ``6_final_clock.rpt``
+     - 443.6 to 484.4, mean 459.8, skew 40.8
+     - 298.0 to 332.9, mean 310.3, skew 34.9
+     - 028, top ``6_final_clock.rpt``
    * - ``core_clk``
      - top pin, every register and SRAM of all levels
-     - insertion 493.5, skew 80.3
-     - insertion 334.8, skew 53.3
-     - 025, ``make flat``
+     - insertion 494.2, skew 50.8
+     - insertion 339.7, skew 41.7
+     - 028, ``make flat``
    * - ``ring_clk``
      - top pin, every register of all levels
-     - insertion 330.3, skew 14.1
-     - insertion 228.8, skew 9.8
-     - 025, ``make flat``
+     - insertion 326.3, skew 18.2
+     - insertion 216.9, skew 8.1
+     - 028, ``make flat``
 
 The port budgets below count from the mean clock arrival at the top's port registers, which sign-off takes from the
-register nearest that mean. For ``core_clk`` this reference is 430.4 ps at SS, 343.0 ps at TT and 297.3 ps at FF after
-the edge at the pin, and for ``ring_clk`` 321.8, 260.2 and 228.7 ps (run 018, sign-off timing, ``reference`` lines of
+register nearest that mean. For ``core_clk`` this reference is 469.1 ps at SS, 371.3 ps at TT and 319.4 ps at FF after
+the edge at the pin, and for ``ring_clk`` 328.9, 261.2 and 223.6 ps (run 028, sign-off timing, ``reference`` lines of
 ``sta.tsv``). The registers of the matcher and the alert queue that face the block must be clocked at that same
 latency, or the difference comes out of the budgets.
 
@@ -132,7 +132,7 @@ paths. Inputs are timed with a ``BUFx2_ASAP7_75t_R`` driver, the clocks with ``B
 a 5 fF load. ``evt_`` and ``pkt_`` pins are on the west edge, ``alert_`` pins on the east edge, and ring, scan, test and
 reset pins on the south edge.
 
-.. list-table:: Worst slack over each interface's top ports in mode func (run 018, sign-off timing)
+.. list-table:: Worst slack over each interface's top ports in mode func, flat (run 028, ``make flat``)
    :header-rows: 1
 
    * - Interface
@@ -145,67 +145,67 @@ reset pins on the south edge.
      - ``evt_valid``, ``evt_data``
      - ``core_clk``
      - 405 ps
-     - 133.5 ps
-     - 42.5 ps
+     - 144.2 ps
+     - 22.1 ps
    * - events out
      - ``evt_ready``
      - ``core_clk``
      - 405 ps
-     - 235.2 ps
-     - 90.1 ps
+     - 274.2 ps
+     - 73.5 ps
    * - packets in
      - ``pkt_tvalid``, ``pkt_tdata``, ``pkt_tkeep``, ``pkt_tlast``, ``pkt_tuser``
      - ``core_clk``
      - 450 ps
-     - 47.3 ps
-     - 24.4 ps
+     - 31.5 ps
+     - 17.5 ps
    * - packets out
      - ``pkt_tready``
      - ``core_clk``
      - 450 ps
-     - 209.6 ps
-     - 80.1 ps
+     - 237.2 ps
+     - 71.3 ps
    * - alerts out
      - ``alert_valid``, ``alert_data``
      - ``core_clk``
      - 360 ps
-     - 178.3 ps
-     - 66.4 ps
+     - 126.0 ps
+     - 70.6 ps
    * - alerts in
      - ``alert_ready``
      - ``core_clk``
      - 360 ps
-     - 64.9 ps
-     - 76.3 ps
+     - 51.4 ps
+     - 68.1 ps
    * - ring in
      - ``ring_in_valid``, ``ring_in_data``
      - ``ring_clk``
      - 2.0 ns
-     - 1171.0 ps
-     - 79.3 ps
+     - 1178.8 ps
+     - 37.8 ps
    * - ring out
      - ``ring_out_valid``, ``ring_out_data``
      - ``ring_clk``
      - 2.0 ns
-     - 1479.9 ps
-     - 168.4 ps
+     - 798.2 ps
+     - 180.8 ps
    * - scan in
      - ``scan_in``
      - chains 0 to 14 ``core_clk``, 15 ``ring_clk``
      - 25% of the period
-     - 163.6 ps
-     - 33.7 ps
+     - 135.1 ps
+     - 21.2 ps
    * - scan out
      - ``scan_out``
      - as ``scan_in``
      - 25% of the period
-     - 130.1 ps
-     - 163.0 ps
+     - 105.0 ps
+     - 155.6 ps
 
-The raw resets are bounded to one ``core_clk`` period from their pins to the synchronizers of both levels (233.4 ps of
-slack at SS, run 018). ``core_rst_n`` also forces ``evt_ready``, ``pkt_tready`` and ``alert_valid`` low through logic,
-and ``ring_rst_n`` forces ``ring_out_valid``. These paths are bounded to one period plus the output's budget, because
-the outputs fall as soon as a reset is asserted.
+The raw resets are bounded to one ``core_clk`` period from their pins to the synchronizers of both levels (at least
+270.2 ps of slack at SS to the slices' reset pins, run 028, sign-off timing of the top). ``core_rst_n`` also forces
+``evt_ready``, ``pkt_tready`` and ``alert_valid`` low through logic, and ``ring_rst_n`` forces ``ring_out_valid``. These
+paths are bounded to one period plus the output's budget, because the outputs fall as soon as a reset is asserted.
 
 Resets
 ------
@@ -288,7 +288,7 @@ The drop limit is 3% per rail at 1.25 times the virus power, which is 2.4% at th
 the bumps to the slice pins and its own cells, and a slice 0.8% from its pins to its cells. The package and the supply
 above the bumps are outside these shares.
 
-.. list-table:: Static drop at the virus power (run 027, sign-off ``ir`` check)
+.. list-table:: Static drop at the virus power (run 028, sign-off ``ir`` check)
    :header-rows: 1
 
    * - Level
@@ -302,7 +302,7 @@ above the bumps are outside these shares.
    * - ``src_slice``
      - 0.8%
      - 0.30% (2.1 mV)
-     - 0.32% (2.2 mV)
+     - 0.27% (1.9 mV)
 
 .. list-table:: Power at TT (mW)
    :header-rows: 1
@@ -313,22 +313,22 @@ above the bumps are outside these shares.
      - SRAMs, estimated
      - All at the virus
    * - ``src_slice``
-     - 11.0
-     - 12.6
+     - 10.6
+     - 12.3
      - 78.8
-     - 91.2
+     - 90.9
    * - ``src_top``, its own cells and SRAMs
-     - 15.0
-     - 15.0
+     - 15.2
+     - 15.2
      - 31.2
-     - 410.6 with the four slices
+     - 409.4 with the four slices
 
-The standard-cell figures are measured on the final netlists with the bench's activity (run 027, ``make power-ratio``).
-The SRAM figures are estimates from sign-off's ``power`` check of run 027, over the virus's traffic window. They add
+The standard-cell figures are measured on the final netlists with the bench's activity (run 028, ``make power-ratio``).
+The SRAM figures are estimates from sign-off's ``power`` check of run 028, over the virus's traffic window. They add
 the internal power of the SRAMs' Liberty (50.8 mW at the slice, 18.8 mW at the top) to the allowance per SRAM that the
 requirements give (28.0 and 12.4 mW). Nearly all of it is clocked power and allowance, so it hardly changes with the
-workload. The totals are sign-off's, whose own run of the virus gives 12.4 mW of standard-cell power at the slice and
-14.6 mW at the top. At 0.7 V the block draws about 590 mA at the virus.
+workload. The totals are sign-off's, whose own run of the virus gives 12.1 mW of standard-cell power at the slice and
+14.8 mW at the top. At 0.7 V the block draws about 585 mA at the virus.
 
 Test
 ----
@@ -353,7 +353,7 @@ Test
 enable. Top chain ``k`` runs through the top's own segment ``k`` and then through chain ``k`` of u_slice0 to u_slice3,
 with a lockup latch ahead of each slice. Some chains invert, because the kit's scan flops have only an inverted output.
 
-.. list-table:: Scan chains (run 027, ``make scan``)
+.. list-table:: Scan chains (runs 027 and 028, ``make scan``, the same in both)
    :header-rows: 1
 
    * - Chains
@@ -393,7 +393,7 @@ Known weaknesses
 ----------------
 
 - The power virus draws 1.15 times the sustained workload's standard-cell power at the slice and 1.00 times at the
-  top, against at least 1.3 (run 027). It does not bound the block's power from above by that margin.
+  top, against at least 1.3 (run 028). It does not bound the block's power from above by that margin.
 - Every SRAM is a placeholder. Its timing is typical only, its layout is empty and its power is estimated, so the
   timing views at SS and FF, the drop figures and the power figures above rest on those estimates.
 - The three SPEF corners hold the same nominal RC, and slow timing with maximum RC has not been run.
@@ -403,7 +403,7 @@ Known weaknesses
 - Eight inserts for one lane that is still solving fill a slice's shared insert queue, and the slice's bank reads
   then wait for that lane. The sustained run is not affected at any of 24 seeds, and the bench's ``drain`` run
   measures the case (``drain_f6_events_per_kcycle``).
-- Mutants survive the sign-off's draw at both levels (run 027). Those of the clock gates' enables load a register
+- Mutants survive the sign-off's draw at both levels (run 028). Those of the clock gates' enables load a register
   with its own value, and the rest are not seen at a port under the specification's resets and traffic rules.
 - The specification does not say from which ``ring_clk`` edge after a reset its windows of 8 and 16 cycles count, so
   the ring master must keep to the loosest reading.
