@@ -202,13 +202,13 @@ The pictures are ``028_src_slice_congestion_before.png`` and ``028_src_slice_con
 After the run
 -------------
 
-Two commits after the clone change no layout. ee047b7 adds four rounds to the ``drain`` run's F4 phase, which now
-fails on its own on a copy of the RTL whose fill ends one insert early (16 mismatches, each round losing its last
-match), where before only F1, F3 and F7 caught that break. The rounds catch it with no cycle to spare, because the
-lone match reaches its lane in the cycle that the solve starts. The drain run grows from 69,166 to 69,748 cycles, and
+Two commits after the clone change no layout. ee047b7 adds four rounds to the ``drain`` run's F4 phase, which now fails
+on its own on a copy of the RTL whose fill ends one insert early (16 mismatches, each round losing its last match),
+where before only F1, F3 and F7 caught that break. The rounds catch it with no cycle to spare, because the lone match
+reaches its lane in the cycle that the solve starts. The drain run grows from 69,166 to 69,748 cycles, and
 ``drain_f5_events_per_kcycle`` moves from 754.7 to 761.3 in both bench builds, since F5 runs behind F4, and
 ``drain_f6_events_per_kcycle`` from 541.2 to 554.7. A trial of ``.ci/run`` on a fresh clone of ee047b7 with an empty
-HOME passed with status 0 in 68 minutes, beside this sign-off run, with the same mutant scores and survivors. 9f08b29 has
-flat timing print each interface's worst port slack, which the integration notes now take from run 028's layouts.
+HOME passed with status 0 in 68 minutes, beside this sign-off run, with the same mutant scores and survivors. 9f08b29
+has flat timing print each interface's worst port slack, which the integration notes now take from run 028's layouts.
 
 The layouts are ``028_src_slice_final.png`` and ``028_src_top_final.png``, and the IR maps ``028_*_ir_*.png``.
