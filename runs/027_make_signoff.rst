@@ -1,12 +1,12 @@
 Run 027, make signoff from a clean checkout
 ===========================================
 
-``make signoff SIGNOFF_RECORD=--record`` ran from a fresh clone of 7ecd01e, beside the project's shared folder so that
-the ``lock`` check ran, in 159 minutes. It rebuilt both levels from synthesis to GDS and the hand-off views, and
+``make signoff SIGNOFF_RECORD=--record`` ran from a fresh clone of 7ecd01e, placed where the locked limits can be read,
+so that the ``lock`` check ran, in 159 minutes. It rebuilt both levels from synthesis to GDS and the hand-off views, and
 ran the scan shift and reset tests, the SLVT share, flat timing, the power ratio, the whole sign-off of each level and
 the IR maps. The RTL is the clock-gated RTL with the drain's early release, the bench has the ``drain`` run and the
-byte-test virus, and the layouts have the placement and port-buffer changes of run 026. Two clones before it, of
-0f1f1a2 and 1a7e591, stopped at flat timing (run 026).
+byte-test virus, and the layouts have the placement and port-buffer changes of run 026. Two clones before it, of 0f1f1a2
+and 1a7e591, stopped at flat timing (run 026).
 
 ::
 

@@ -1,10 +1,10 @@
 Run 028, port buffers, routing reserve and make signoff
 =======================================================
 
-``make signoff SIGNOFF_RECORD=--record`` ran from a fresh clone of bc349b0, beside the project's shared folder so that
-the ``lock`` check ran, in 139 minutes. It rebuilt both levels from synthesis to GDS and the hand-off views, and ran
-the scan shift and reset tests, the SLVT share, flat timing, the power ratio, the whole sign-off of each level and the
-IR maps. Against run 027 the RTL and bench are the same, and the layouts have two changes: every data input keeps a
+``make signoff SIGNOFF_RECORD=--record`` ran from a fresh clone of bc349b0, placed where the locked limits can be read,
+so that the ``lock`` check ran, in 139 minutes. It rebuilt both levels from synthesis to GDS and the hand-off views, and
+ran the scan shift and reset tests, the SLVT share, flat timing, the power ratio, the whole sign-off of each level and
+the IR maps. Against run 027 the RTL and bench are the same, and the layouts have two changes: every data input keeps a
 buffer (159a369), and M6 keeps no routing reserve, at both levels (bc349b0).
 
 ::
