@@ -275,19 +275,26 @@ Sizes
 
    * - Item
      - Estimate in the plan
+     - Measured (run 028)
    * - solver lane
      - 6,000 cells
+     - not counted apart
    * - rest of the slice
      - 22,000 cells
+     - not counted apart
    * - slice at LANES = 8
      - 70,000 cells, 16 SRAMs
+     - 69,256 cells at synthesis, 16 SRAMs
    * - top's own logic
-     - 30,000 cells, 6 SRAMs
+     - 30,000 cells, 6 SRAMs, corrected to about 14,000 cells
+     - 13,846 cells at synthesis, 6 SRAMs
    * - all levels
      - 310,000 cells, 70 SRAMs
+     - 290,400 cells as placed and routed, 70 SRAMs
 
-The cell counts measured at the first synthesis are recorded in the run table, and the sizes above are corrected from
-them. Logic is neither added nor cut to reach an estimate.
+The cell counts measured at each synthesis are recorded in the run table. The top's own logic came to less than half
+of its estimate at the first synthesis, so its estimate was corrected to about 14,000 cells and the total to about
+290,000. No logic was added at either level to reach an estimate, and none was cut.
 
 Floorplan
 ---------
@@ -388,6 +395,89 @@ the same cycle and would have to reach a gate whose clock arrives about 250 ps b
      - 3,533
      - 2,167 (61.3%)
      - 50
+
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a small change of function after the base layers are made
+can be done in metal alone. They stand in clusters, one at each point of a 40 um grid over the core, and are placed and
+fixed before global placement, so that the placer works around them. A grid point that falls on a macro or a blockage
+is moved to the nearest rows that hold a whole cluster, and dropped where those lie more than 20 um away.
+
+Every cell of a level must lie within 45 um of a cluster's centre. An x1 spare gate takes about 50 ps more at SS to
+drive 45 um of M2 or M3 (about 8 fF) than a short wire, which is about one more gate. A change of four gates with a wire
+from the logic to the cluster and one back then costs about six gate delays, or about 280 ps of the 900.9 ps cycle,
+which the ring stops' register paths and most control paths can give. The grid leaves the farthest row site about 34 um
+from a cluster in a slice and 42 um at the top, where the north strip's upper rows are farthest, and the floorplan check
+measures the farthest placed cell.
+
+.. list-table:: One cluster, 28 cells in two rows, 3.4 um2
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Serves
+   * - ``SDFHx1``
+     - 2
+     - a status or state bit. The design's reset is synchronous, so its reset term is built from spare gates at its D
+       input, as for every other register
+   * - ``NAND2x1``, ``NOR2x1``, ``NAND3x1``, ``NOR3x1``, ``AND2x2``, ``AND3x1``
+     - 2, 2, 1, 1, 1, 1
+     - a decode of an address or a state
+   * - ``AND4x1``
+     - 2
+     - a wide decode. Four of them compare a 16-bit register address against a constant from the address flops'
+       inverted outputs
+   * - ``OR2x2``, ``OR3x1``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 2, 1, 1, 1, 1, 1
+     - a term added to a read-data bit or a next state
+   * - ``AO22x1``
+     - 1
+     - a two-input mux with a spare inverter on its select, because the kit has no mux cell
+   * - ``XOR2x1``
+     - 2
+     - a bit compare, or the step of a counter bit
+   * - ``INVx1``
+     - 2
+     - a polarity, or the true output of a scan flop, which has only ``QN``
+   * - ``BUFx4f``
+     - 1
+     - a long net, or a timing fix of a changed path
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 2, 1
+     - the low tie of each row, which holds every spare input of the row, and a constant 1 for a change
+
+A spare flop's ``D`` is tied low, ``SE`` is on ``scan_en``, and ``SI`` and ``QN`` are stitched into a scan chain with
+the other flops. Its clock pin is on ``core_clk`` before the tree is built, so the tree gives it a branch and using it
+needs neither a new scan link nor a change to the tree. The scan shift test flushes those chains with the spare flops in
+them. Every input of a spare gate is on one of its cluster's tie cells and every output is open. The gates and tie nets
+are marked so that no repair sizes, moves, buffers or removes them, and the flops from the end of the tree on, since
+the tree builder makes no branch to a register it may not touch. A cluster and its cells are named
+``spare_<column>_<line>_<kind>_<index>``, by the grid point's column and line, and the tie nets
+``spare_<column>_<line>_low0`` and ``low1``, so that reports and the sign-off's checks name them.
+
+.. list-table:: Spare cells by level, at placement (run 029)
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Cells
+     - Area
+     - Utilization without and with them
+   * - ``src_slice``
+     - 25
+     - 700, 1.0% of the cells at synthesis
+     - 85 um2, 0.7% of the standard-cell area
+     - 64.2% and 64.4%
+   * - ``src_top``
+     - 95
+     - 2,660, 19.2% of the cells at synthesis
+     - 321 um2, 9.1% of the standard-cell area
+     - 63.2% and 63.3%
+
+The top's clusters follow the area of its rows, not its logic. Its rows fill the spine, the west and east columns and
+the north strip, but hold only about 3,500 um2 of cells, so its spare cells are a large share of its own cells and a
+small share of its core (0.1 points of utilization).
 
 Power grid and IR drop
 ----------------------

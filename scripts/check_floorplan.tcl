@@ -44,6 +44,94 @@ set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
 check [expr {$utilization >= 62 && $utilization <= 71}] \
   [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2), planned 63%% before repair and at most 71%% placed" \
     $utilization [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}]]
+
+# spare cells: clusters within reach of every cell, inputs held by tie cells, flops on the core clock
+set spare_area 0.0
+set spare_cells 0
+set clusters {}
+set spare_flops {}
+set untied {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(spare_[0-9]+_[0-9]+)_} [$inst getName] -> cluster]} {
+    continue
+  }
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight]}]
+  incr spare_cells
+  set box [$inst getBBox]
+  dict lappend clusters $cluster [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {[string match SDF* [$master getName]]} {
+    lappend spare_flops $inst
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set tied 0
+    if {[$iterm getNet] ne "NULL"} {
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+    }
+    if {!$tied} {
+      lappend untied "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+set centres {}
+dict for {cluster points} $clusters {
+  set x 0
+  set y 0
+  foreach point $points {
+    incr x [lindex $point 0]
+    incr y [lindex $point 1]
+  }
+  lappend centres [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+check [expr {[dict size $clusters] > 0 && [llength $untied] == 0}] \
+  [format "%d spare cells in %d clusters, %.0f um2, every input of a spare gate on a tie cell%s" $spare_cells \
+    [dict size $clusters] [expr {$spare_area / $dbu / $dbu}] [expr {[llength $untied] ? ", except [lrange $untied 0 4]" : ""}]]
+puts [format "utilization %.1f%% without the spare cells, %.1f%% with them" \
+  [expr {$utilization - 100 * $spare_area / $core_area}] $utilization]
+set core_clock [[$block findBTerm core_clk] getNet]
+set off_chain {}
+foreach inst $spare_flops {
+  if {[[$inst findITerm SI] getNet] eq "NULL" || [[$inst findITerm CLK] getNet] ne $core_clock} {
+    lappend off_chain [$inst getName]
+  }
+}
+check [expr {[llength $spare_flops] > 0 && [llength $off_chain] == 0}] \
+  "[llength $spare_flops] spare flops on core_clk with a scan input[expr {[llength $off_chain] ? ", except $off_chain" : ""}]"
+
+# a spare gate of x1 size drives 45 um of M2 or M3 about 50 ps slower at SS than a short wire, about one gate more
+set spare_reach [expr {[expr {[info exists ::env(CHECK_SPARE_REACH)] ? $::env(CHECK_SPARE_REACH) : 45.0}] * $dbu}]
+set farthest_cell 0.0
+set farthest_name ""
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set nearest ""
+  foreach centre $centres {
+    set distance [expr {hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest ne "" && $nearest > $farthest_cell} {
+    set farthest_cell $nearest
+    set farthest_name [$inst getName]
+  }
+}
+check [expr {[llength $centres] > 0 && $farthest_cell <= $spare_reach}] \
+  [format "every placed cell within %.1f um of a spare cluster (%s), %.0f at most" [expr {$farthest_cell / $dbu}] \
+    $farthest_name [expr {$spare_reach / $dbu}]]
+
 set aspect [expr {double([$core dx]) / [$core dy]}]
 check [expr {abs($aspect - 2) < 0.05}] "core [microns [$core dx]] x [microns [$core dy]] um, aspect [format %.3f $aspect] (2:1)"
 

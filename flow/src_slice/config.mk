@@ -43,7 +43,9 @@ export TOP_M7_WIDTH = 0.544
 export TOP_M7_SPACING = 4.64
 export TOP_M7_VSS_OFFSET = 2.0
 
-# placement
+# placement, with the spare cells fixed on their grid first
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(SCRIPTS)/spare_cells.tcl
+export SPARE_PITCH = 40
 export PRE_IO_PLACEMENT_TCL = $(SCRIPTS)/pins_slice.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/scan_stitch.tcl

@@ -38,7 +38,9 @@ export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(SCRIPTS)/pdn_top.tcl
 
-# placement
+# placement, with the spare cells fixed on their grid first
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(SCRIPTS)/spare_cells.tcl
+export SPARE_PITCH = 40
 export IO_PLACER_H = M6
 export IO_PLACER_V = M5
 export PRE_IO_PLACEMENT_TCL = $(SCRIPTS)/pins_top.tcl
