@@ -219,7 +219,7 @@ for {set line 0} {$line <= $lines} {incr line} {
             GROUND { $iterm connect $vss }
             default {
               if {[$iterm isOutputSignal]} {
-                if {[string match tie* $name]} {
+                if {[string match tielo_* $name]} {
                   $iterm connect $tie_net
                 }
               } elseif {$pin eq "CLK"} {
