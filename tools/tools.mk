@@ -30,42 +30,48 @@ define vt_share
 	  END { printf "SLVT: %d of %d cells (%.1f%%)\n", slvt, total, 100 * slvt / total; exit slvt > 0.32 * total }'
 endef
 
-build/src_slice/synth/src_slice.v: $(SLICE_RTL) constraints/src_slice_func.sdc constraints/src_slice.sdc tools/synth.tcl
-	rm -rf $(@D)/eqcheck
-	mkdir -p $(@D)
-	SYNTH_TOP=src_slice SYNTH_OUT=$(@D) SYNTH_FILES="$(SLICE_RTL)" SYNTH_SDC=constraints/src_slice_func.sdc \
-	SYNTH_LIBERTY="$(SYNTH_CELLS) $(SLICE_MACROS:%=$(ASAP7_LIBRARY)/%.lib)" SYNTH_BLACKBOX= \
-	SYNTH_STAGES=$(@D)/eqcheck/inputs/stages \
-	$(GATESYN) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
-	grep -h "FLOW-040" $(@D)/synth.log
-	$(call vt_share,$@)
+# the release's build folder and RTL, which the Makefile sets for a change made in metal
+RELEASE_BUILD ?= build
+RELEASE_SLICE_RTL ?= $(SLICE_RTL)
+RELEASE_TOP_RTL ?= $(TOP_RTL)
 
-build/src_top/synth/src_top.v: $(TOP_RTL) constraints/src_top_func.sdc constraints/src_top.sdc tools/synth.tcl
-	rm -rf $(@D)/eqcheck
-	mkdir -p $(@D)
-	SYNTH_TOP=src_top SYNTH_OUT=$(@D) SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=constraints/src_top_func.sdc \
-	SYNTH_LIBERTY="$(SYNTH_CELLS) $(TOP_MACROS:%=$(ASAP7_LIBRARY)/%.lib)" SYNTH_BLACKBOX="$(SLICE_BOX)" \
-	SYNTH_STAGES=$(@D)/eqcheck/inputs/stages \
-	$(GATESYN) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
-	grep -h "FLOW-040" $(@D)/synth.log
-	$(call vt_share,$@)
+# each level's netlist from a list of RTL files, into a folder: the release's own and, for a change made in metal,
+# the changed RTL's, which the sign-off compares with the changed layout
+define synth_level
+$(2)/$(1).v: $(3) constraints/$(1)_func.sdc constraints/$(1).sdc tools/synth.tcl
+	rm -rf $$(@D)/eqcheck
+	mkdir -p $$(@D)
+	SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_FILES="$(3)" SYNTH_SDC=constraints/$(1)_func.sdc \
+	SYNTH_LIBERTY="$(SYNTH_CELLS) $(4:%=$(ASAP7_LIBRARY)/%.lib)" SYNTH_BLACKBOX=$(5) \
+	SYNTH_STAGES=$$(@D)/eqcheck/inputs/stages \
+	$(GATESYN) tools/synth.tcl > $$(@D)/synth.log 2>&1 || (tail -20 $$(@D)/synth.log; false)
+	grep -h "FLOW-040" $$(@D)/synth.log
+	$$(call vt_share,$$@)
+endef
+
+$(eval $(call synth_level,src_slice,build/src_slice/synth,$(SLICE_RTL),$(SLICE_MACROS),))
+$(eval $(call synth_level,src_top,build/src_top/synth,$(TOP_RTL),$(TOP_MACROS),"$(SLICE_BOX)"))
+ifneq ($(ECO),)
+$(eval $(call synth_level,src_slice,build/eco/src_slice/synth,$(ECO_SLICE_RTL),$(SLICE_MACROS),))
+$(eval $(call synth_level,src_top,build/eco/src_top/synth,$(ECO_TOP_RTL),$(TOP_MACROS),"$(SLICE_BOX)"))
+endif
 
 # equivalence of each netlist with its RTL, run in the real folder with the inputs one level below
-EQUIV_REPORTS := build/src_slice/synth/eqcheck/report.json build/src_top/synth/eqcheck/report.json
+EQUIV_REPORTS := $(foreach level,$(LEVELS),$(RELEASE_BUILD)/$(level)/synth/eqcheck/report.json)
 EQCHECK_THREADS ?= 4
 
 define eqcheck_level
-build/$(1)/synth/eqcheck/report.json: build/$(1)/synth/$(1).v tools/eqcheck.yaml
-	cp build/$(1)/synth/$(1).v build/$(1)/synth/eqcheck/inputs/
-	$(GATESYN) ref --top $(1) $(foreach liberty,$(2),--lib $(liberty)) $(if $(3),--blackbox $(3)) \
-	  -o build/$(1)/synth/eqcheck/inputs/reference.v --findings build/$(1)/synth/eqcheck/inputs/reference.findings \
-	  $(4) > build/$(1)/synth/eqcheck/reference.log 2>&1 || (tail -20 build/$(1)/synth/eqcheck/reference.log; false)
+$(2)/eqcheck/report.json: $(2)/$(1).v tools/eqcheck.yaml
+	cp $(2)/$(1).v $(2)/eqcheck/inputs/
+	$(GATESYN) ref --top $(1) $(foreach liberty,$(3),--lib $(liberty)) $(if $(4),--blackbox $(4)) \
+	  -o $(2)/eqcheck/inputs/reference.v --findings $(2)/eqcheck/inputs/reference.findings \
+	  $(5) > $(2)/eqcheck/reference.log 2>&1 || (tail -20 $(2)/eqcheck/reference.log; false)
 	sed -e 's|@TOP@|$(1)|g' -e 's|@THREADS@|$(EQCHECK_THREADS)|' \
-	  -e "s|@LIBERTY@|$(foreach liberty,$(2),'$(liberty)',)|" -e 's|,]|]|' tools/eqcheck.yaml > build/$(1)/synth/eqcheck/job.yaml
-	cd "$$(realpath build/$(1)/synth/eqcheck)" && $(EQCHECK) --config job.yaml > run.log 2>&1 || (tail -20 run.log; false)
-	grep -h "Verdict" build/$(1)/synth/eqcheck/run.log
+	  -e "s|@LIBERTY@|$(foreach liberty,$(3),'$(liberty)',)|" -e 's|,]|]|' tools/eqcheck.yaml > $(2)/eqcheck/job.yaml
+	cd "$$(realpath $(2)/eqcheck)" && $(EQCHECK) --config job.yaml > run.log 2>&1 || (tail -20 run.log; false)
+	grep -h "Verdict" $(2)/eqcheck/run.log
 endef
 
-$(eval $(call eqcheck_level,src_slice,$(SYNTH_CELLS) $(SLICE_MACROS:%=$(ASAP7_LIBRARY)/%.lib),,$(SLICE_RTL)))
+$(eval $(call eqcheck_level,src_slice,$(RELEASE_BUILD)/src_slice/synth,$(SYNTH_CELLS) $(SLICE_MACROS:%=$(ASAP7_LIBRARY)/%.lib),,$(RELEASE_SLICE_RTL)))
 
-$(eval $(call eqcheck_level,src_top,$(SYNTH_CELLS) $(TOP_MACROS:%=$(ASAP7_LIBRARY)/%.lib),$(SLICE_BOX),$(TOP_RTL)))
+$(eval $(call eqcheck_level,src_top,$(RELEASE_BUILD)/src_top/synth,$(SYNTH_CELLS) $(TOP_MACROS:%=$(ASAP7_LIBRARY)/%.lib),$(SLICE_BOX),$(RELEASE_TOP_RTL)))
