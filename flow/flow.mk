@@ -87,6 +87,7 @@ floorplan-$(1): $$($(1)_WORK)/inputs.stamp
 place-$(1): $$($(1)_RESULTS)/3_place.odb
 	cp $$($(1)_RESULTS)/3_place.def $$($(1)_OUT)/placed.def
 	PICTURE_DEF=$$($(1)_OUT)/placed.def PICTURE_PNG=$$($(1)_OUT)/placed.png $$($(1)_PICTURE)
+	python3 $(PROJECT_DIR)/scripts/spare_map.py $$($(1)_OUT)/placed.def $$($(1)_RESULTS)/3_place.lefs $$($(1)_OUT)/spares.png
 	CHECK_LEVEL=$(1) CHECK_DEF=$$($(1)_OUT)/placed.def CHECK_LEFS=$$($(1)_RESULTS)/3_place.lefs \
 	  openroad -exit -no_init -threads 2 $(PROJECT_DIR)/scripts/check_floorplan.tcl
 
