@@ -5,7 +5,8 @@ Each row is a failing case found in the plan, with its severity, the fix and the
 come from the review of the plan before design work, S1 to S4 from a second reading of the plan, and T1 to T12 from a
 review of the changes that followed (packet contexts reserved by the packet writer, the base taken from the writer, the
 window release one packet late and the new search rule). U1 and U2 were found by the sustained run, V1 to V8 by the closure runs 019 to 026, and F1 to F10 by a
-review of the drain's early release (run 026), which had only the requirements and the plan. Every row was fixed in the
+review of the drain's early release (run 026), which had only the requirements and the plan. E1 to E5 are the cases of
+the drop bit and the metal revision that release 1.4 adds in metal. Every row was fixed in the
 plan, the interface specification or the RTL, except where the row says why not, and no requirement was eased. Runs are
 named by their ``+test=`` plusarg in the top-level testbench.
 
@@ -341,3 +342,38 @@ named by their ``+test=`` plusarg in the top-level testbench.
      - low
      - Idle needs no open fill in the drain, and BIST needs the top paused and empty. Stated in the plan.
      - ``drain`` (F10)
+   * - E1
+     - A drop in the cycle of a clear. At the top the clear is taken in the cycle of the CONTROL write, in a slice one
+       cycle later, so a drop counted there could leave the bit set with the counters at 0, or the reverse.
+     - medium
+     - The specification gives the bit the counters' rule: a drop in the cycle of a clear is lost to both. The bit's
+       next state takes the counters' own clear term.
+     - ``drop_status``, whose sweeps move a clear one cycle a step over a run of dropped events at the top (2 of 16
+       steps land the last drop in the clear's cycle) and over a region drop in slice 1 (1 of 24 steps). The top's
+       sweep finds the drop counter's lag behind ``EVENTS`` from the run itself, so a design that shifted both
+       counters by a cycle would pass it
+   * - E2
+     - A drop while the level is paused or runs its BIST, when no traffic is expected.
+     - low
+     - The bit is set whenever a drop counter counts, paused or not, as the counters are.
+     - ``drop_status``: dropped events taken before ``evt_ready`` falls and candidates lost after a slice's pause set
+       the bit. A drop during BIST cannot be made at the ports, since BIST needs the top paused and empty and a slice
+       idle, so the run checks that bits set before the slices' BIST stay set through it
+   * - E3
+     - A core reset during a drop, and a ring reset alone with the bit set.
+     - medium
+     - A core reset clears the bit with the counters, and a drop while the reset is asserted is not seen. A ring reset
+       keeps both.
+     - ``drop_status``: a core reset at a random point of a stream of drops at the top and into a full region of
+       slice 0, and drops made before and during a ring reset
+   * - E4
+     - A read of STATUS in the cycle of a drop.
+     - low
+     - The read returns the bit and the counters as they were before that drop.
+     - Not aimed at: a ring read cannot be placed on a given core cycle from the ports. Every STATUS read of the bench
+       is checked between the model's earliest and latest point for the bit
+   * - E5
+     - Software that tells release 1.3 from 1.4 by behaviour alone.
+     - low
+     - ID bits 15:8 carry the metal revision, 0x00 up to release 1.3 and 0x01 from release 1.4.
+     - ``drop_status``, ``ring``, ``reset_core``

@@ -403,7 +403,7 @@ Registers of src_top
    * - 0x0000
      - ``ID``
      - R
-     - 0x5352_0001
+     - 0x5352_0101. Bits 15:8 are the metal revision
    * - 0x0001
      - ``CONTROL``
      - RW
@@ -412,7 +412,7 @@ Registers of src_top
      - ``STATUS``
      - R
      - bit 0 paused and empty, bit 1 BIST running, bit 2 BIST done, bit 3 BIST failed, bit 4 last start refused, bit 5
-       flow-table sweep running
+       flow-table sweep running, bit 6 drop seen
    * - 0x0003
      - ``BIST_FAIL``
      - R
@@ -456,7 +456,7 @@ Registers of src_slice
    * - 0x0000
      - ``ID``
      - R
-     - 0x5352_0002
+     - 0x5352_0102. Bits 15:8 are the metal revision
    * - 0x0001
      - ``CONTROL``
      - RW
@@ -464,7 +464,8 @@ Registers of src_slice
    * - 0x0002
      - ``STATUS``
      - R
-     - bit 0 idle, bit 1 BIST running, bit 2 BIST done, bit 3 BIST failed, bit 4 last start refused
+     - bit 0 idle, bit 1 BIST running, bit 2 BIST done, bit 3 BIST failed, bit 4 last start refused, bit 5 drop
+       seen
    * - 0x0003
      - ``BIST_FAIL``
      - R
@@ -491,7 +492,26 @@ Registers of src_slice
      - Word 0 is bits 31:0 of the rule word, word 3 bits 127:96. Writes of words 0 to 2 are held, and a write of word 3
        writes the whole rule. A read returns that word of the stored rule
 
-Reads of other addresses return 0, and writes to them are ignored. Counters are 32 bits and wrap.
+Reads of other addresses return 0, and writes to them are ignored.
+
+Counters and the drop bit
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Counters are 32 bits and wrap. Each counts in the cycle in which its event happens. The drop bit of ``STATUS`` (bit 6 at
+the top, bit 5 in a slice) is set in every cycle in which a drop counter of its level counts, ``EVENTS_DROPPED`` or
+``PACKETS_DROPPED`` at the top and ``REGION_DROPS`` or ``CANDIDATES_LOST`` in a slice, and it stays set until it is
+cleared. It is set at any time, also while the level is paused or runs its BIST.
+
+Writing 1 to ``CONTROL`` bit 2 clears every counter of the level and the drop bit. The top clears in the cycle in which
+the write is taken, and a slice one cycle later. A drop that falls in the cycle of the clear is lost to the counter and
+to the bit alike, so both read 0 afterwards unless a later drop came. A core reset clears the counters and the bit in
+the same way, and a drop while ``core_rst_n`` is asserted is neither counted nor seen. A ring reset leaves both as they
+are. So after a clear or a core reset, the drop bit reads 1 exactly when one of the level's drop counters has counted
+since, which, while no counter has wrapped, is when one of them reads other than 0. A read that is taken in the cycle
+of a drop returns the bit and the counters as they were before that drop.
+
+The metal revision in ``ID`` bits 15:8 is 0x00 up to release 1.3 and 0x01 from release 1.4, which adds the drop bit.
+Release 1.3 and earlier read 0 in the drop bit's place.
 
 BIST
 ~~~~
