@@ -116,3 +116,65 @@ $(src_top_WORK)/inputs.sha256: $(src_slice_VIEWS)/src_slice_slow.lib
 .PHONY: FORCE
 FORCE:
 src_top_MAKE += SLICE_VIEWS=$(src_slice_VIEWS)
+
+# a change in metal only: the script in eco/ rewires spare cells on the level's final database and routes the nets it
+# touched, and the stock flow's last steps then extract, report and stream it. The work area holds that one database
+# and what the last steps make from it.
+ECO_DIR ?= $(PROJECT_DIR)/eco
+define eco_level
+$(1)_ECO_OUT ?= $(PROJECT_DIR)/build/eco/$(1)
+$(1)_ECO_WORK ?= $$($(1)_ECO_OUT)/flow
+$(1)_ECO_RESULTS = $$($(1)_ECO_WORK)/results/asap7/$(1)/base
+$(1)_ECO_VIEWS ?= $$($(1)_ECO_OUT)/views
+$(1)_ECO_MAKE = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$$($(1)_ECO_WORK) \
+  SYNTH_NETLIST_FILES=$$($(2)_NETLIST) SDC_FILE=$$($(2)_SDC) LEVEL_SDC=$$($(2)_SDC) NUM_CORES=$(LAYOUT_CORES) \
+  DONT_USE_CELLS='$(LAYOUT_DONT_USE)' OPENROAD_EXE=$(LAYOUT_EXE) $(LAYOUT_HOOKS)
+
+$$($(1)_ECO_RESULTS)/5_route.odb: $$($(1)_RESULTS)/6_final.gds $(ECO_DIR)/$(1).tcl $(ECO_DIR)/edit.tcl $(ECO_DIR)/route.tcl
+	rm -rf $$($(1)_ECO_WORK)
+	mkdir -p $$(@D) $$($(1)_ECO_WORK)/logs/asap7/$(1)/base $$($(1)_ECO_WORK)/reports/asap7/$(1)/base
+	cp $$($(1)_RESULTS)/5_route.sdc $$(@D)/
+	ECO_BASE=$$($(1)_RESULTS)/6_final.odb ECO_SCRIPT=$(ECO_DIR)/$(1).tcl ECO_OUT=$$(@D)/5_route.odb \
+	  ECO_DRC=$$($(1)_ECO_WORK)/reports/asap7/$(1)/base/5_route_drc.rpt FLOW_SCRIPTS=$(FLOW_DIR)/scripts \
+	  $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_CORES) $(ECO_DIR)/run.tcl \
+	  > $$($(1)_ECO_WORK)/logs/asap7/$(1)/base/5_eco.log 2>&1 || (tail -20 $$($(1)_ECO_WORK)/logs/asap7/$(1)/base/5_eco.log; false)
+	grep -h "^eco:" $$($(1)_ECO_WORK)/logs/asap7/$(1)/base/5_eco.log
+
+$$($(1)_ECO_RESULTS)/6_final.gds: $$($(1)_ECO_RESULTS)/5_route.odb $(FINAL_SCRIPTS)
+	rm -f $$($(1)_ECO_RESULTS)/6_*
+	$$($(1)_ECO_MAKE) do-finish do-gds
+
+$$($(1)_ECO_VIEWS)/$(1)_slow.lib: $$($(1)_ECO_RESULTS)/6_final.gds $(VIEW_SCRIPTS)
+	mkdir -p $$(@D)
+	for corner in fast typical slow; do \
+	  $$($(1)_ECO_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl ABSTRACT_CORNER=$$$$corner \
+	    ABSTRACT_STAGE=6_final ABSTRACT_DIR=$$(@D) RUN_LOG_NAME_STEM=abstract_$$$$corner || exit 1; \
+	done
+	cp $$($(1)_ECO_RESULTS)/6_final.gds $$(@D)/$(1).gds
+
+# slack of the paths through the change's nets, in each mode at each corner
+$$($(1)_ECO_OUT)/eco_timing.txt: $$($(1)_ECO_RESULTS)/6_final.gds $(ECO_DIR)/timing.tcl
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    $$($(1)_ECO_MAKE) run RUN_SCRIPT=$(ECO_DIR)/timing.tcl ECO_MODE=$$$$mode ECO_CORNER=$$$$corner \
+	      ECO_TIMING_DIR=$$($(1)_ECO_OUT) PROJECT_CONSTRAINTS=$(PROJECT_DIR)/constraints \
+	      RUN_LOG_NAME_STEM=eco_timing_$$$${mode}_$$$$corner > /dev/null || exit 1; \
+	  done; \
+	done
+	head -qn 1 $$($(1)_ECO_OUT)/eco_timing_*.rpt | tee $$@
+
+.PHONY: eco-$(1) eco-abstract-$(1)
+eco-$(1): $$($(1)_ECO_RESULTS)/6_final.gds $$($(1)_ECO_OUT)/eco_timing.txt
+	PICTURE_DEF=$$($(1)_ECO_RESULTS)/6_final.def PICTURE_PNG=$$($(1)_ECO_OUT)/final.png \
+	  PICTURE_LEFS=$$($(1)_RESULTS)/3_place.lefs QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -threads 2 $(FLOW_DIR)/scripts/picture.tcl
+
+eco-abstract-$(1): $$($(1)_ECO_VIEWS)/$(1)_slow.lib
+endef
+
+$(eval $(call eco_level,src_slice,SRC_SLICE))
+$(eval $(call eco_level,src_top,SRC_TOP))
+
+# the top's change is made on a base whose slices carry the slice's change
+$(src_top_ECO_RESULTS)/6_final.gds: $(src_slice_ECO_VIEWS)/src_slice_slow.lib
+src_top_ECO_MAKE += SLICE_VIEWS=$(src_slice_ECO_VIEWS)

@@ -19,7 +19,8 @@ import scan_sim  # noqa: E402
 RATIO_LIMIT = 1.3
 ANNOTATED_LIMIT = 95.0
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"
-BUILD = ROOT / "build"
+BUILD = Path(os.environ.get("POWER_BUILD", ROOT / "build"))
+DESIGN_SUFFIX = os.environ.get("POWER_DESIGN_SUFFIX", "")
 SIMULATION_TIMEOUT = int(os.environ.get("POWER_SIM_TIMEOUT", "2400"))
 POWER_TIMEOUT = int(os.environ.get("POWER_STA_TIMEOUT", "1800"))
 POWER_THREADS = os.environ.get("POWER_THREADS", "4")
@@ -208,8 +209,8 @@ endconfig
 
 
 def bench_sources(level, folder):
-    design = json.loads((ROOT / f"designs/{level}.json").read_text())
-    whole = json.loads((ROOT / "designs/src_top.json").read_text())
+    design = json.loads((ROOT / f"designs/{level}{DESIGN_SUFFIX}.json").read_text())
+    whole = json.loads((ROOT / f"designs/src_top{DESIGN_SUFFIX}.json").read_text())
     netlist = results(level) / "6_final.v"
     require(netlist)
     sources = []
@@ -475,7 +476,7 @@ def run_folder(work, level, role, workload):
 
 def check_level(level, workloads, work, reuse):
     folder = work / level
-    design = json.loads((ROOT / f"designs/{level}.json").read_text())
+    design = json.loads((ROOT / f"designs/{level}{DESIGN_SUFFIX}.json").read_text())
     binary = folder / "obj/power_bench"
     if not (reuse and binary.is_file()):
         build_bench(level, folder)

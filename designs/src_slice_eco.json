@@ -1,0 +1,44 @@
+{
+  "top": "src_slice",
+  "files": ["build/eco/src/rtl/common/*.sv", "build/eco/src/rtl/slice/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.9009, "target_ns": 0.9009},
+    {"port": "ring_clk", "period_ns": 4.0, "target_ns": 4.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "ring_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "src_tb",
+    "timescale": "1ps/1ps",
+    "files": ["build/eco/src/rtl/top/*.sv", "build/eco/src/tb/src_model.sv", "build/eco/src/tb/src_stimulus.sv", "build/eco/src/tb/src_driver_ring.sv", "build/eco/src/tb/src_driver_stream.sv", "build/eco/src/tb/src_tb.sv"],
+    "inc": [],
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=sustained",
+      "+test=virus",
+      "+test=ring",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both",
+      "+test=bist",
+      "+test=bist_stuck +stuck_fakeram_256x128",
+      "+test=review",
+      "+test=random",
+      "+test=adversarial",
+      "+test=drop_status"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": ["fakeram_256x64", "fakeram_256x128", "fakeram7_64x256", "fakeram7_2048x39"],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/src_slice/config.mk",
+    "sdc": ["constraints/src_slice_func.sdc"]
+  },
+  "goal": {"figure": "period_ns", "claimed": 0.9009},
+  "lineage": {"kind": "own", "documents": ["doc/interface.rst", "doc/plan.rst"]}
+}

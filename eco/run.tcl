@@ -1,0 +1,3 @@
+read_db $::env(ECO_BASE)
+source [file join [file dirname [info script]] route.tcl]
+write_db $::env(ECO_OUT)
