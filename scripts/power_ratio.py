@@ -185,7 +185,8 @@ endmodule"""
 
 def cell_models(netlist, folder):
     parsed = scan_sim.Netlist(netlist)
-    tied = {"1'b1"} | {pins["H"][0] for cell, _, pins in parsed.instances if cell.startswith("TIEHI")}
+    # a spare tie cell's output is open
+    tied = {"1'b1"} | {pins["H"][0] for cell, _, pins in parsed.instances if cell.startswith("TIEHI") and "H" in pins}
     for cell, name, pins in parsed.instances:
         if cell.startswith("DFFASRHQNx1") and pins["SETN"][0] not in tied:
             raise Failure(f"{netlist}: SETN of {name} is not tied high, which the two-state model of {cell} needs")
