@@ -468,11 +468,11 @@ the tree builder makes no branch to a register it may not touch. A cluster and i
      - 25
      - 700, 1.0% of the cells at synthesis
      - 85 um2, 0.7% of the standard-cell area
-     - 64.2% and 64.4%
+     - 64.3% and 64.4%
    * - ``src_top``
      - 95
      - 2,660, 19.2% of the cells at synthesis
-     - 321 um2, 9.1% of the standard-cell area
+     - 321 um2, 9.0% of the standard-cell area
      - 63.2% and 63.3%
 
 The top's clusters follow the area of its rows, not its logic. Its rows fill the spine, the west and east columns and

@@ -471,6 +471,28 @@ global router's total in tracks.
      - 1
      - 0
      - 63.2%
+   * - 029
+     - 2026-12-26 00:24
+     - b671bff (spare cells, release 1.3)
+     - src_slice
+     - routed, GDS, whole sign-off
+     - +19.9
+     - 0.0
+     - +10.8
+     - 19
+     - 0
+     - 64.4%
+   * - 029
+     - 2026-12-26 00:27
+     - as above
+     - src_top
+     - routed, GDS, whole sign-off
+     - +16.2
+     - 0.0
+     - +9.2
+     - 3
+     - 0
+     - 63.3%
 
 Run 018 made no new layout. Its record gives the split of the standard-cell power and the sustained seeds, measured
 on the layouts of run 017.
@@ -489,4 +511,5 @@ with the lanes' channel drivers and the scan stitch by gate. Its WNS and hold ar
 sign-off's too.
 
 Run 028's WNS and hold are the sign-off's, and its overflow is the last global route's, after the repairs (10 and 4
-after the first route). Its record also lists the routing trials that led to it, laid out from the same netlists.
+after the first route). Run 029's are taken the same way (20 and 3 after the first route), and its utilization counts
+the spare cells. Its record also lists the routing trials that led to it, laid out from the same netlists.

@@ -380,13 +380,15 @@ def pin_activity(netlist, nets, duration, timescale, scope, result):
     for cell, name, pins in design.instances:
         if not SAIF_NAME.match(name):
             raise Failure(f"{netlist}: the instance name {name} cannot be written in SAIF")
-        lines += [f"(INSTANCE {name}", "(NET"]
+        entries = []
         for pin, bits in pins.items():
             for pin_name, net in pin_bits(pin, bits):
                 found = entry(pin_name, net)
-                lines += [found] if found else []
+                entries += [found] if found else []
                 missing += [] if found else [f"{name}/{pin_name} ({net})"]
-        lines += [")", ")"]
+        # the reader refuses an instance with no pin, such as a spare tie cell whose output is open
+        if entries:
+            lines += [f"(INSTANCE {name}", "(NET", *entries, ")", ")"]
     lines += [")"] * (len(scope) + 1)
     Path(result).write_text("\n".join(lines) + "\n")
     return missing
