@@ -33,12 +33,13 @@ ECO_BASE_OUT ?= $(SIGNOFF_OUT)/base_gatesim
 
 .PHONY: eco-base-gatesim
 eco-base-gatesim: $(ECO_SOURCES)/patched
+	mkdir -p $(ECO_BASE_OUT)
 	status=0; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level$(RELEASE_SUFFIX).toml --only gatesim \
+	  $(SIGNOFF) run signoff/$${level}$(RELEASE_SUFFIX).toml --only gatesim \
 	    -D results=build/$$level/flow/results/asap7/$$level/base -D synth_dir=build/$$level/synth \
 	    $$([ $$level = src_top ] && echo -D slice_views=build/src_slice/views) \
-	    --out $(ECO_BASE_OUT)/$$level > /dev/null || true; \
+	    --out $(ECO_BASE_OUT)/$$level > $(ECO_BASE_OUT)/$$level.log 2>&1 || true; \
 	  python3 -c 'import json, sys; items = json.load(open(sys.argv[1]))["checks"]["gatesim"]["items"]; \
 	    failed = sorted(item["name"] for item in items if item["status"] != "pass"); print(sys.argv[2], "fails:", failed); \
 	    sys.exit(not all(any(name.startswith(kind) and "drop_status" in name for name in failed) for kind in ("synth/", "final/")))' \
