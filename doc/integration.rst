@@ -5,7 +5,7 @@ Integration notes
 matcher and the alert queue of the IPS processor. Its ports, records and registers are given in the interface
 specification, and this note covers what chip integration needs beyond them to place the block and close timing, power
 and test around it. Each figure names the run that measured it and the report it comes from, so that it can be replaced
-after a new layout. The die is 840.672 x 422.820 um, and a slice 320.544 x 162.540 um.
+after a new layout. The die is 838.512 x 421.740 um, and a slice 319.680 x 162.000 um.
 
 Views
 -----
@@ -93,34 +93,34 @@ registers.
      - Run, source
    * - ``core_clk``
      - slice pin, slice registers
-     - 204.6 to 243.9, mean 222.8, skew 39.3
-     - 128.3 to 156.3, mean 140.5, skew 28.0
-     - 028, slice ``6_final_clock.rpt``
+     - 199.6 to 244.6, mean 222.5, skew 45.0
+     - 131.7 to 158.2, mean 141.0, skew 26.6
+     - 030, slice ``6_final_clock.rpt``
    * - ``core_clk``
      - top pin, slice pins
-     - 236.6 to 278.4
-     - 166.2 to 199.8
-     - 028, top ``6_final_clock.rpt``
+     - 288.9 to 353.1
+     - 193.6 to 243.3
+     - 030, top ``6_final_clock.rpt``
    * - ``core_clk``
      - top pin, top registers
-     - 443.6 to 484.4, mean 459.8, skew 40.8
-     - 298.0 to 332.9, mean 310.3, skew 34.9
-     - 028, top ``6_final_clock.rpt``
+     - 485.2 to 556.9, mean 508.8, skew 71.7
+     - 325.6 to 376.6, mean 338.6, skew 51.0
+     - 030, top ``6_final_clock.rpt``
    * - ``core_clk``
      - top pin, every register and SRAM of all levels
-     - insertion 494.2, skew 50.8
-     - insertion 339.7, skew 41.7
-     - 028, ``make flat``
+     - insertion 566.4, skew 81.2
+     - insertion 383.1, skew 57.6
+     - 030, ``make flat``
    * - ``ring_clk``
      - top pin, every register of all levels
-     - insertion 326.3, skew 18.2
-     - insertion 216.9, skew 8.1
-     - 028, ``make flat``
+     - insertion 346.0, skew 27.3
+     - insertion 225.8, skew 10.1
+     - 030, ``make flat``
 
 The port budgets below count from the mean clock arrival at the top's port registers, which sign-off takes from the
-register nearest that mean. For ``core_clk`` this reference is 469.1 ps at SS, 371.3 ps at TT and 319.4 ps at FF after
-the edge at the pin, and for ``ring_clk`` 328.9, 261.2 and 223.6 ps (run 028, sign-off timing, ``reference`` lines of
-``sta.tsv``). The registers of the matcher and the alert queue that face the block must be clocked at that same
+register nearest that mean. For ``core_clk`` this reference is 518.6 ps at SS, 406.8 ps at TT and 347.3 ps at FF after
+the edge at the pin, and for ``ring_clk`` 347.8, 271.4 and 230.0 ps (run 029, sign-off timing, ``reference`` lines of
+``sta.tsv``; release 1.4 keeps release 1.3's clock tree). The registers of the matcher and the alert queue that face the block must be clocked at that same
 latency, or the difference comes out of the budgets.
 
 Port timing
@@ -132,7 +132,7 @@ paths. Inputs are timed with a ``BUFx2_ASAP7_75t_R`` driver, the clocks with ``B
 a 5 fF load. ``evt_`` and ``pkt_`` pins are on the west edge, ``alert_`` pins on the east edge, and ring, scan, test and
 reset pins on the south edge.
 
-.. list-table:: Worst slack over each interface's top ports in mode func, flat (run 028, ``make flat``)
+.. list-table:: Worst slack over each interface's top ports in mode func, flat (run 030, ``make flat``)
    :header-rows: 1
 
    * - Interface
@@ -145,65 +145,65 @@ reset pins on the south edge.
      - ``evt_valid``, ``evt_data``
      - ``core_clk``
      - 405 ps
-     - 144.2 ps
-     - 22.1 ps
+     - 69.8 ps
+     - 41.6 ps
    * - events out
      - ``evt_ready``
      - ``core_clk``
      - 405 ps
-     - 274.2 ps
-     - 73.5 ps
+     - 290.1 ps
+     - 63.7 ps
    * - packets in
      - ``pkt_tvalid``, ``pkt_tdata``, ``pkt_tkeep``, ``pkt_tlast``, ``pkt_tuser``
      - ``core_clk``
      - 450 ps
-     - 31.5 ps
-     - 17.5 ps
+     - 2.8 ps
+     - 48.5 ps
    * - packets out
      - ``pkt_tready``
      - ``core_clk``
      - 450 ps
-     - 237.2 ps
-     - 71.3 ps
+     - 234.5 ps
+     - 73.3 ps
    * - alerts out
      - ``alert_valid``, ``alert_data``
      - ``core_clk``
      - 360 ps
-     - 126.0 ps
-     - 70.6 ps
+     - 166.5 ps
+     - 79.1 ps
    * - alerts in
      - ``alert_ready``
      - ``core_clk``
      - 360 ps
-     - 51.4 ps
-     - 68.1 ps
+     - 55.6 ps
+     - 78.6 ps
    * - ring in
      - ``ring_in_valid``, ``ring_in_data``
      - ``ring_clk``
      - 2.0 ns
-     - 1178.8 ps
-     - 37.8 ps
+     - 1096.4 ps
+     - 40.0 ps
    * - ring out
      - ``ring_out_valid``, ``ring_out_data``
      - ``ring_clk``
      - 2.0 ns
-     - 798.2 ps
-     - 180.8 ps
+     - 795.2 ps
+     - 197.8 ps
    * - scan in
      - ``scan_in``
      - chains 0 to 14 ``core_clk``, 15 ``ring_clk``
      - 25% of the period
-     - 135.1 ps
-     - 21.2 ps
+     - 118.1 ps
+     - 43.2 ps
    * - scan out
      - ``scan_out``
      - as ``scan_in``
      - 25% of the period
-     - 105.0 ps
-     - 155.6 ps
+     - 160.5 ps
+     - 130.2 ps
 
 The raw resets are bounded to one ``core_clk`` period from their pins to the synchronizers of both levels (at least
-270.2 ps of slack at SS to the slices' reset pins, run 028, sign-off timing of the top). ``core_rst_n`` also forces
+339.4 ps of slack at SS to the slices' reset pins, run 029, sign-off timing of the top). ``core_rst_n`` also forces
 ``evt_ready``, ``pkt_tready`` and ``alert_valid`` low through logic, and ``ring_rst_n`` forces ``ring_out_valid``. These
 paths are bounded to one period plus the output's budget, because the outputs fall as soon as a reset is asserted.
 
@@ -288,7 +288,7 @@ The drop limit is 3% per rail at 1.25 times the virus power, which is 2.4% at th
 the bumps to the slice pins and its own cells, and a slice 0.8% from its pins to its cells. The package and the supply
 above the bumps are outside these shares.
 
-.. list-table:: Static drop at the virus power (run 028, sign-off ``ir`` check)
+.. list-table:: Static drop at the virus power (run 029, sign-off ``ir`` check; release 1.4's slice the same in run 030)
    :header-rows: 1
 
    * - Level
@@ -298,11 +298,11 @@ above the bumps are outside these shares.
    * - ``src_top``
      - 1.6%
      - 0.92% (6.4 mV at the alert buffers)
-     - 0.38% (2.6 mV)
+     - 0.40% (2.8 mV)
    * - ``src_slice``
      - 0.8%
-     - 0.30% (2.1 mV)
-     - 0.27% (1.9 mV)
+     - 0.37% (2.6 mV)
+     - 0.34% (2.4 mV)
 
 .. list-table:: Power at TT (mW)
    :header-rows: 1
@@ -313,22 +313,23 @@ above the bumps are outside these shares.
      - SRAMs, estimated
      - All at the virus
    * - ``src_slice``
-     - 10.6
-     - 12.3
+     - 11.0
+     - 12.5
      - 78.8
-     - 90.9
+     - 91.1
    * - ``src_top``, its own cells and SRAMs
-     - 15.2
-     - 15.2
+     - 17.4
+     - 17.5
      - 31.2
-     - 409.4 with the four slices
+     - 412.9 with the four slices
 
-The standard-cell figures are measured on the final netlists with the bench's activity (run 028, ``make power-ratio``).
-The SRAM figures are estimates from sign-off's ``power`` check of run 028, over the virus's traffic window. They add
+The standard-cell figures are measured on the final netlists with the bench's activity (run 029's layouts, ``make
+power-ratio``, the same on release 1.4's of run 030). The SRAM figures are estimates from sign-off's ``power`` check of
+run 029, over the virus's traffic window. They add
 the internal power of the SRAMs' Liberty (50.8 mW at the slice, 18.8 mW at the top) to the allowance per SRAM that the
 requirements give (28.0 and 12.4 mW). Nearly all of it is clocked power and allowance, so it hardly changes with the
-workload. The totals are sign-off's, whose own run of the virus gives 12.1 mW of standard-cell power at the slice and
-14.8 mW at the top. At 0.7 V the block draws about 585 mA at the virus.
+workload. The totals are sign-off's, whose own run of the virus gives 12.4 mW of standard-cell power at the slice and
+17.1 mW at the top. At 0.7 V the block draws about 590 mA at the virus.
 
 Test
 ----
@@ -353,7 +354,7 @@ Test
 enable. Top chain ``k`` runs through the top's own segment ``k`` and then through chain ``k`` of u_slice0 to u_slice3,
 with a lockup latch ahead of each slice. Some chains invert, because the kit's scan flops have only an inverted output.
 
-.. list-table:: Scan chains (runs 027 and 028, ``make scan``, the same in both)
+.. list-table:: Scan chains (run 030, ``make scan``, with the spare flops)
    :header-rows: 1
 
    * - Chains
@@ -363,24 +364,24 @@ with a lockup latch ahead of each slice. Some chains invert, because the kit's s
      - Inverted
    * - 0
      - ``core_clk``
-     - 4,842
-     - 1,155
-     - no
-   * - 3, 7, 11
-     - ``core_clk``
-     - 4,846
-     - 1,156
-     - no
-   * - 2, 4, 6, 8, 10, 12
-     - ``core_clk``
-     - 4,843
-     - 1,155
+     - 4,867
+     - 1,158
      - yes
-   * - 1, 5, 9, 13, 14
+   * - 7
      - ``core_clk``
-     - 4,847
-     - 1,156
+     - 4,868
+     - 1,158
+     - no
+   * - 1, 3, 5, 6, 8, 10, 11, 13
+     - ``core_clk``
+     - 4,871
+     - 1,159
      - yes
+   * - 2, 4, 9, 12, 14
+     - ``core_clk``
+     - 4,872
+     - 1,159
+     - no
    * - 15
      - ``ring_clk``
      - 832
@@ -389,11 +390,25 @@ with a lockup latch ahead of each slice. Some chains invert, because the kit's s
 
 Each length at the top counts the four lockup latches.
 
+Releases and spare cells
+------------------------
+
+Release 1.4 is release 1.3 with the drop bit of ``STATUS`` and the metal revision of ``ID`` wired in metal from spare
+cells. Its cells, their places and the fill are those of release 1.3, and only wiring differs (the sign-off's
+``frozen`` check against release 1.3's final DEF), so the views of the two releases share their pins, outline and
+abstracts. Software tells them apart by ``ID`` bits 15:8, 0x00 for release 1.3 and 0x01 for 1.4. ``make`` builds
+release 1.4, and ``make ECO=`` builds release 1.3 alone.
+
+Both levels keep their spare cells for later changes of the same kind: one cluster of 28 cells within 45 um of every
+cell (the plan's section on spare cells). Release 1.4 used one cluster at each level, ``spare_02_00`` in the slice (10
+cells) and ``spare_01_04`` at the top (12 cells), which leaves 690 and 2,648. Each spare flop is already on a scan
+chain and on the clock tree, so a change that uses one keeps the chain lengths below.
+
 Known weaknesses
 ----------------
 
-- The power virus draws 1.15 times the sustained workload's standard-cell power at the slice and 1.00 times at the
-  top, against at least 1.3 (run 028). It does not bound the block's power from above by that margin.
+- The power virus draws 1.14 times the sustained workload's standard-cell power at the slice and 1.00 times at the
+  top, against at least 1.3 (runs 029 and 030). It does not bound the block's power from above by that margin.
 - Every SRAM is a placeholder. Its timing is typical only, its layout is empty and its power is estimated, so the
   timing views at SS and FF, the drop figures and the power figures above rest on those estimates.
 - The three SPEF corners hold the same nominal RC, and slow timing with maximum RC has not been run.
@@ -403,7 +418,7 @@ Known weaknesses
 - Eight inserts for one lane that is still solving fill a slice's shared insert queue, and the slice's bank reads
   then wait for that lane. The sustained run is not affected at any of 24 seeds, and the bench's ``drain`` run
   measures the case (``drain_f6_events_per_kcycle``).
-- Mutants survive the sign-off's draw at both levels (run 028). Those of the clock gates' enables load a register
+- Mutants survive the sign-off's draw at both levels (runs 028 to 030). Those of the clock gates' enables load a register
   with its own value, and the rest are not seen at a port under the specification's resets and traffic rules.
 - The specification does not say from which ``ring_clk`` edge after a reset its windows of 8 and 16 cycles count, so
   the ring master must keep to the loosest reading.

@@ -1,5 +1,5 @@
 Run 029, spare cells in the base layers (release 1.3)
-====================================================
+=====================================================
 
 ``make signoff SIGNOFF_RECORD=--record`` ran from a fresh clone of b671bff, placed where the locked limits can be read,
 in 172 minutes. Against run 028 the RTL, bench and constraints are the same, and both levels gain spare cells: one
