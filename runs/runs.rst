@@ -494,6 +494,29 @@ global router's total in tracks.
      - 0
      - 63.3%
 
+   * - 030
+     - 2026-12-26 02:14
+     - 1ea3573 (the change in metal, release 1.4)
+     - src_slice
+     - metal change on run 029's layout, whole sign-off
+     - +19.9
+     - 0.0
+     - +10.8
+     - as 029
+     - 0
+     - 64.4%
+   * - 030
+     - 2026-12-26 02:20
+     - as above
+     - src_top
+     - metal change, sign-off failed (bench count) and stopped
+     - 
+     - 
+     - 
+     - as 029
+     - 
+     - 63.3%
+
 Run 018 made no new layout. Its record gives the split of the standard-cell power and the sustained seeds, measured
 on the layouts of run 017.
 
@@ -512,4 +535,5 @@ sign-off's too.
 
 Run 028's WNS and hold are the sign-off's, and its overflow is the last global route's, after the repairs (10 and 4
 after the first route). Run 029's are taken the same way (20 and 3 after the first route), and its utilization counts
-the spare cells. Its record also lists the routing trials that led to it, laid out from the same netlists.
+the spare cells. Runs 030 and 031 change run 029's layouts in metal alone, with global routes for the changed nets
+only, so their overflow is run 029's. Its record also lists the routing trials that led to it, laid out from the same netlists.
