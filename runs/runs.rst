@@ -516,6 +516,28 @@ global router's total in tracks.
      - as 029
      - 
      - 63.3%
+   * - 031
+     - 2026-12-26 04:23
+     - 10ecc6a (release 1.4, twelve-run bench)
+     - src_slice
+     - metal change, the same layout as 030; sign-off under way at the end of the session
+     - +19.9
+     - 0.0
+     - +10.8
+     - as 029
+     - 0
+     - 64.4%
+   * - 031
+     - 2026-12-26 04:28
+     - as above
+     - src_top
+     - metal change, the same layout as 030; sign-off not reached
+     - 
+     - 
+     - 
+     - as 029
+     - 
+     - 63.3%
 
 Run 018 made no new layout. Its record gives the split of the standard-cell power and the sustained seeds, measured
 on the layouts of run 017.
@@ -536,4 +558,4 @@ sign-off's too.
 Run 028's WNS and hold are the sign-off's, and its overflow is the last global route's, after the repairs (10 and 4
 after the first route). Run 029's are taken the same way (20 and 3 after the first route), and its utilization counts
 the spare cells. Runs 030 and 031 change run 029's layouts in metal alone, with global routes for the changed nets
-only, so their overflow is run 029's. Its record also lists the routing trials that led to it, laid out from the same netlists.
+only, so their overflow is run 029's. Run 031's slice figures are run 030's sign-off of the same layout. Its record also lists the routing trials that led to it, laid out from the same netlists.
