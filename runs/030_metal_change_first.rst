@@ -22,7 +22,7 @@ moved or resized, ports, clock tree, base layers, pins and outline unchanged, an
 and ``rtl`` proved them equal to the changed RTL.
 
 The top failed ``design``: its bench listed thirteen runs, and the sign-off allows twelve. The ring test now follows
-``drop_status`` in one run (10ecc6a). The top's sign-off was then killed by the kernel for want of memory, at 17 GB,
+``drop_status`` in one run (940dedd). The top's sign-off was then killed by the kernel for want of memory, at 17 GB,
 while a CI trial and the next run's layout shared the machine, so its other checks have no verdict here. The
 power-ratio script stopped on the spare tie cells as in run 029 (mended in ce9f0fe). ``eco-base-gatesim`` named its
 configurations by a shell variable that the suffix ran into (``$level_eco``), so its sign-off runs found no

@@ -1,7 +1,8 @@
 Run 031, the metal-only change from a clean checkout (release 1.4)
 ==================================================================
 
-``make signoff SIGNOFF_RECORD=--record`` ran from a fresh clone of 10ecc6a. It synthesized release 1.3's RTL and the
+``make signoff SIGNOFF_RECORD=--record`` ran from a fresh clone of 940dedd. The clone was made while that commit was
+named 10ecc6a, before a word of its message was changed; its tree is the same. It synthesized release 1.3's RTL and the
 changed RTL of ``eco/drop_status.patch``, laid out release 1.3 again, made the change in metal on its final databases
 (``eco/``), wrote the hand-off views from the changed layouts, ran the project's own checks on them and judged both
 levels with ``signoff/src_slice_eco.toml`` and ``signoff/src_top_eco.toml``. Against run 030 only the bench differs:
@@ -154,7 +155,7 @@ which judged the same layout: setup +19.9 ps at SS, hold +10.8 ps at FF, ``power
 (VSS), coverage 99.5% and 98.3% of lines and branches, mutants 29 of 30 and 17 of 20.
 
 The top's ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` with the twelve-run bench were run apart on a CI
-trial's build of 10ecc6a, as CI runs them:
+trial's build of 940dedd, as CI runs them:
 
 ::
 
@@ -168,7 +169,7 @@ Coverage is 99.4% of lines and 98.4% of branches, and 26 of 30 and 17 of 20 muta
 run 029 (0, 4, 21, 23, 90, 106 and 107). The bench prints the drain figures of run 029 (761.3 and 554.7 events per
 1000 cycles, first beats after 128 and 221 cycles) and the sustained 1000.0 events per 1000 cycles and 220.9 Gbit/s.
 
-The CI trial itself (``.ci/run`` on a fresh clone of 10ecc6a with an empty HOME, 80 minutes) passed synthesis, both
+The CI trial itself (``.ci/run`` on a fresh clone of 940dedd with an empty HOME, 80 minutes) passed synthesis, both
 equivalence proofs of the changed RTL, the bench in both simulators' builds, the slice's checks, the layouts with the
 change, the scan and reset tests and the early checks. Its own check of the top failed at once, because a sign-off
 process of an earlier trial, which had not been stopped with the rest, wrote into the same folder; the run above

@@ -518,7 +518,7 @@ global router's total in tracks.
      - 63.3%
    * - 031
      - 2026-12-26 04:23
-     - 10ecc6a (release 1.4, twelve-run bench)
+     - 940dedd (release 1.4, twelve-run bench)
      - src_slice
      - metal change, the same layout as 030; sign-off under way at the end of the session
      - +19.9
