@@ -12,8 +12,13 @@ When this record was written the run had passed its build, the change, the hand-
 tests, the SLVT share, flat timing and the power ratio's measurement, and was inside the slice's sign-off, with
 ``design``, ``crossings``, ``frozen``, ``equiv``, ``slack``, ``lvs``, ``bench``, ``macros``, ``rtl``, ``coverage``,
 ``routing``, ``drc``, ``mutants`` and ``gatesim`` (22 of 22, the joined ``drop_status`` run among them on both
-netlists) passed, and ``power``, ``ir``, ``goals`` and ``record`` still running. The top's sign-off was still to come,
-and the session's time did not allow for it.
+netlists) passed. It ended, shortly after, with
+
+::
+
+  SIGNOFF PASS src_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The top's sign-off was still to come, and the session's time did not allow for it.
 
 ::
 

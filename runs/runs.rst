@@ -520,7 +520,7 @@ global router's total in tracks.
      - 2026-12-26 04:23
      - 940dedd (release 1.4, twelve-run bench)
      - src_slice
-     - metal change, the same layout as 030; sign-off under way at the end of the session
+     - metal change, the same layout as 030, whole sign-off
      - +19.9
      - 0.0
      - +10.8
