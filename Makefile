@@ -6,46 +6,25 @@ SLICE_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.s
 TOP_RTL := $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
 LEVELS := src_slice src_top
 
-# release 1.4 is release 1.3's layout with the change in eco/ made in metal on its spare cells, and is what make
-# builds and signs off; ECO= builds and signs off release 1.3 alone. The changed RTL and bench are a patch that is
-# applied to a copy of rtl/ and tb/.
-ECO ?= drop_status
-ECO_SOURCES := build/eco/src
-ECO_SLICE_RTL := $(SLICE_RTL:%=$(ECO_SOURCES)/%)
-ECO_TOP_RTL := $(TOP_RTL:%=$(ECO_SOURCES)/%)
-ifneq ($(ECO),)
-RELEASE_BUILD := build/eco
-RELEASE_SUFFIX := _eco
-RELEASE_SLICE_RTL := $(ECO_SLICE_RTL)
-RELEASE_TOP_RTL := $(ECO_TOP_RTL)
-else
-RELEASE_BUILD := build
-RELEASE_SUFFIX :=
-RELEASE_SLICE_RTL := $(SLICE_RTL)
-RELEASE_TOP_RTL := $(TOP_RTL)
-endif
-CONFIGS := $(LEVELS:%=%$(RELEASE_SUFFIX))
+CONFIGS := $(LEVELS)
 
 include tools/tools.mk
 include scripts/checks.mk
 -include flow/flow.mk
 include scripts/ir.mk
-include eco/eco.mk
 
 SIGNOFF := signoff
 SIGNOFF_OUT ?= build/signoff
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_RECORD ?=
-LAYOUT_TARGETS ?= $(foreach level,$(LEVELS),place-$(level) final-$(level) abstract-$(level)) \
-  $(if $(ECO),$(foreach level,$(LEVELS),eco-$(level) eco-abstract-$(level)))
+LAYOUT_TARGETS ?= $(foreach level,$(LEVELS),place-$(level) final-$(level) abstract-$(level))
 
 .PHONY: all synth place layout handoff bench check early equiv scan signoff ci clean
 
 all: handoff
 
 # synthesis, with the constraints beside each netlist for the layout flow
-synth: $(foreach level,$(LEVELS),build/$(level)/synth/$(level).v build/$(level)/synth/$(level).sdc) \
-  $(if $(ECO),$(foreach level,$(LEVELS),build/eco/$(level)/synth/$(level).v))
+synth: $(foreach level,$(LEVELS),build/$(level)/synth/$(level).v build/$(level)/synth/$(level).sdc)
 
 define constraints_copy
 build/$(1)/synth/$(1).sdc: constraints/$(1)_func.sdc constraints/$(1).sdc
@@ -67,11 +46,11 @@ equiv: $(EQUIV_REPORTS)
 
 BENCH_JOBS ?= 4
 
-bench: $(if $(ECO),eco-sources)
+bench:
 	BENCH_SIMULATOR='$(BENCH_SIMULATOR)' BENCH_JOBS=$(BENCH_JOBS) python3 scripts/run_bench.py \
-	  designs/src_top$(RELEASE_SUFFIX).json build/ci_scratch/bench
+	  designs/src_top.json build/ci_scratch/bench
 
-check: $(if $(ECO),eco-sources)
+check:
 	status=0; \
 	for config in $(CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$config.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$$config.check \
@@ -90,10 +69,10 @@ early: synth
 
 # scan shift through every chain and a four-state reset, on the final netlists of both levels
 scan: layout
-	SCAN_SIMULATOR='$(SCAN_SIMULATOR)' SCAN_ROUTE_DIR=$(abspath $(RELEASE_BUILD)) python3 scripts/scan_sim.py shift \
-	  --work $(RELEASE_BUILD)/scan
-	SCAN_SIMULATOR='$(SCAN_SIMULATOR)' SCAN_ROUTE_DIR=$(abspath $(RELEASE_BUILD)) python3 scripts/scan_sim.py reset \
-	  --work $(RELEASE_BUILD)/scan
+	SCAN_SIMULATOR='$(SCAN_SIMULATOR)' SCAN_ROUTE_DIR=$(abspath build) python3 scripts/scan_sim.py shift \
+	  --work build/scan
+	SCAN_SIMULATOR='$(SCAN_SIMULATOR)' SCAN_ROUTE_DIR=$(abspath build) python3 scripts/scan_sim.py reset \
+	  --work build/scan
 
 # every check of the sign-off at each level and the project's own checks, the slice first, since the top's levels
 # check reads the slice's run; flat timing and the power ratio run in the recipe, so that a miss there does not stop
@@ -106,7 +85,6 @@ signoff: handoff scan slvt
 	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$$config || status=1; \
 	done; \
 	$(MAKE) ir-maps IR_RUN=$(SIGNOFF_OUT) IR_LEVELS='$(CONFIGS)' || status=1; \
-	$(if $(ECO),$(MAKE) eco-base-gatesim || status=1;) \
 	exit $$status
 
 ci: synth equiv bench check layout scan early

@@ -18,7 +18,6 @@
     "plusargs": [
       "+test=sustained",
       "+test=virus",
-      "+test=ring",
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",
@@ -27,7 +26,8 @@
       "+test=review",
       "+test=random",
       "+test=adversarial",
-      "+test=drain"
+      "+test=drain",
+      "+test=drop_status +then_ring"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,7 +1,7 @@
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
-FLAT_TOP_RESULTS ?= $(CURDIR)/$(RELEASE_BUILD)/src_top/flow/results/asap7/src_top/base
-FLAT_SLICE_RESULTS ?= $(CURDIR)/$(RELEASE_BUILD)/src_slice/flow/results/asap7/src_slice/base
+FLAT_TOP_RESULTS ?= $(CURDIR)/build/src_top/flow/results/asap7/src_top/base
+FLAT_SLICE_RESULTS ?= $(CURDIR)/build/src_slice/flow/results/asap7/src_slice/base
 FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-$(mode)-$(corner)))
 
 .PHONY: flat $(FLAT_RUNS)
@@ -16,8 +16,8 @@ $(FLAT_RUNS): flat-%:
 
 # at most 32% of the design's cells may be SLVT, counted flat: the slice's netlist once for each of its instances at
 # the top
-SLVT_SLICE_NETLIST ?= $(RELEASE_BUILD)/src_slice/flow/results/asap7/src_slice/base/6_final.v
-SLVT_TOP_NETLIST ?= $(RELEASE_BUILD)/src_top/flow/results/asap7/src_top/base/6_final.v
+SLVT_SLICE_NETLIST ?= build/src_slice/flow/results/asap7/src_slice/base/6_final.v
+SLVT_TOP_NETLIST ?= build/src_top/flow/results/asap7/src_top/base/6_final.v
 
 .PHONY: slvt
 slvt:
@@ -30,9 +30,9 @@ slvt:
 	  exit slvt > 0.32 * total }'
 
 # virus against sustained standard-cell power on each level's final netlist, two gate-level runs a level
-POWER_OUT ?= $(RELEASE_BUILD)/power
+POWER_OUT ?= build/power
 
 .PHONY: power-ratio
 power-ratio:
-	POWER_SIMULATOR='$(POWER_SIMULATOR)' POWER_OUT=$(POWER_OUT) POWER_BUILD=$(abspath $(RELEASE_BUILD)) \
-	  POWER_DESIGN_SUFFIX=$(RELEASE_SUFFIX) python3 scripts/power_ratio.py $(LEVELS)
+	POWER_SIMULATOR='$(POWER_SIMULATOR)' POWER_OUT=$(POWER_OUT) POWER_BUILD=$(abspath build) \
+	  python3 scripts/power_ratio.py $(LEVELS)

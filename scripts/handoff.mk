@@ -15,19 +15,19 @@ $(1)_HANDOFF_FILES := $$($(1)_HANDOFF_VIEWS) $$($(1)_HANDOFF_SPEF) $$($(1)_HANDO
   $(HANDOFF_MODES:%=$$($(1)_HANDOFF)/$(1)_%.sdc)
 
 # layout and timing views
-$$($(1)_HANDOFF_VIEWS) &: $$($(1)_RELEASE_VIEWS)/$(1)_slow.lib
+$$($(1)_HANDOFF_VIEWS) &: $$($(1)_VIEWS)/$(1)_slow.lib
 	mkdir -p $$($(1)_HANDOFF)
-	cp $$(addprefix $$($(1)_RELEASE_VIEWS)/,$$(notdir $$($(1)_HANDOFF_VIEWS))) $$($(1)_HANDOFF)/
+	cp $$(addprefix $$($(1)_VIEWS)/,$$(notdir $$($(1)_HANDOFF_VIEWS))) $$($(1)_HANDOFF)/
 
-$$($(1)_HANDOFF)/$(1).v: $$($(1)_RELEASE_RESULTS)/6_final.gds
+$$($(1)_HANDOFF)/$(1).v: $$($(1)_RESULTS)/6_final.gds
 	mkdir -p $$(@D)
-	cp $$($(1)_RELEASE_RESULTS)/6_final.v $$@
+	cp $$($(1)_RESULTS)/6_final.v $$@
 
 # parasitics
-$$($(1)_HANDOFF_SPEF) &: $$($(1)_RELEASE_RESULTS)/6_final.gds $(HANDOFF_SPEF_SCRIPT)
+$$($(1)_HANDOFF_SPEF) &: $$($(1)_RESULTS)/6_final.gds $(HANDOFF_SPEF_SCRIPT)
 	mkdir -p $$($(1)_HANDOFF)
-	cp $$($(1)_RELEASE_RESULTS)/6_final.spef $$($(1)_HANDOFF)/$(1)_typical.spef
-	$$($(1)_RELEASE_MAKE) run RUN_SCRIPT=$(HANDOFF_SPEF_SCRIPT) RUN_LOG_NAME_STEM=handoff_spef \
+	cp $$($(1)_RESULTS)/6_final.spef $$($(1)_HANDOFF)/$(1)_typical.spef
+	$$($(1)_MAKE) run RUN_SCRIPT=$(HANDOFF_SPEF_SCRIPT) RUN_LOG_NAME_STEM=handoff_spef \
 	  HANDOFF_RC_MODELS='$(HANDOFF_RC_MODELS)' HANDOFF_SPEF_DIR=$$(abspath $$($(1)_HANDOFF)) > /dev/null
 
 # constraints of each mode with the shared file read in, as for synthesis

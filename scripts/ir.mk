@@ -7,8 +7,6 @@ IR_RUN ?= $(SIGNOFF_OUT)
 # colour for colour; set IR_SCALE_MV_LEVEL empty to scale a map to its own worst drop
 IR_SCALE_MV_src_slice ?= 5.6
 IR_SCALE_MV_src_top ?= 11.2
-IR_SCALE_MV_src_slice_eco ?= 5.6
-IR_SCALE_MV_src_top_eco ?= 11.2
 
 .PHONY: ir-maps ir-before
 

@@ -31,6 +31,7 @@ module src_driver_stream
   packet_plan streaming;
   packet_plan event_plan;
   logic [63:0] injected[$];
+  longint raw_cycles[$];
   int event_kind;
   bit event_offered;
   int open_count;
@@ -425,6 +426,7 @@ module src_driver_stream
   function automatic void advance_events();
     if (evt_fire && event_kind == EVENT_RAW) begin
       void'(injected.pop_front());
+      raw_cycles.push_back(cycle);
       event_offered = 0;
     end
     else if (evt_fire && event_kind == EVENT_STRAY) begin

@@ -144,6 +144,7 @@ package src_model;
     int seq;
     int slice;
     bit dropped;
+    int region_load[4];
     byte unsigned data[$];
     match_t match_list[$];
     int serial;
@@ -177,6 +178,16 @@ package src_model;
     longint unsigned records[4];
     longint unsigned records_most[4];
 
+    // drop bit of each level, 0 the top and 1 to 4 the slices. drop_seen is the bit as the counters above
+    // give it. The design counts a drop some cycles away from the transfer at which the model counts it, so
+    // drop_sure says that the design has surely counted one by now and drop_maybe that it may have.
+    bit drop_seen[5];
+    bit drop_sure[5];
+    bit drop_maybe[5];
+    bit drop_pending[5];
+    longint unsigned drop_alerts[5];
+    longint unsigned alerts_taken;
+
     // statistics of the run
     longint unsigned hits_seen;
     longint unsigned rule_records_seen;
@@ -202,6 +213,37 @@ package src_model;
       alerts = 0;
       events_dropped = 0;
       packets_dropped = 0;
+      clear_drop(0);
+    endfunction
+
+    function void clear_drop(int level);
+      drop_seen[level] = 0;
+      drop_sure[level] = 0;
+      drop_maybe[level] = 0;
+      drop_pending[level] = 0;
+    endfunction
+
+    // a slice's drops are counted before its packet's last alert leaves the top
+    function void slice_drop(int slice);
+      drop_seen[slice + 1] = 1;
+      drop_maybe[slice + 1] = 1;
+      drop_pending[slice + 1] = 1;
+      drop_alerts[slice + 1] = alerts_taken + longint'(expected.size());
+    endfunction
+
+    function bit drop_low(int level);
+      if (drop_pending[level] && alerts_taken >= drop_alerts[level])
+        drop_sure[level] = 1;
+      return drop_sure[level];
+    endfunction
+
+    function bit drop_high(int level);
+      return drop_maybe[level];
+    endfunction
+
+    // no drop of the level is on its way
+    function bit drop_settled(int level);
+      return drop_low(level) == drop_high(level) && drop_high(level) == drop_seen[level];
     endfunction
 
     function void clear_slice_counters(int slice);
@@ -210,6 +252,7 @@ package src_model;
       candidates_lost[slice] = 0;
       records[slice] = 0;
       records_most[slice] = 0;
+      clear_drop(slice + 1);
     endfunction
 
     function void clear_counters();
@@ -304,6 +347,8 @@ package src_model;
         if (!flow_valid[flow]) begin
           stream_packet.dropped = 1;
           packets_dropped++;
+          drop_seen[0] = 1;
+          drop_maybe[0] = 1;
         end
         else begin
           stream_packet.slice = flow_slice[flow];
@@ -331,6 +376,8 @@ package src_model;
         stream_packet.data.push_back(keep[index] ? data[8 * index +: 8] : 8'h00);
       if (last) begin
         packets++;
+        if (stream_packet.dropped)
+          drop_sure[0] = 1;
         stream_packet = null;
       end
     endfunction
@@ -363,6 +410,9 @@ package src_model;
         end
       if (target == null) begin
         events_dropped++;
+        drop_seen[0] = 1;
+        drop_sure[0] = 1;
+        drop_maybe[0] = 1;
         return;
       end
       if (data[42] && waiting) begin
@@ -386,12 +436,17 @@ package src_model;
         match.content = int'(data[13:12]);
         match.rule = int'(data[21:14]);
         target.match_list.push_back(match);
+        // a match into a full region is dropped at edge 7, long before the packet is judged
+        target.region_load[(match.offset >> 10) & 3]++;
+        if (target.region_load[(match.offset >> 10) & 3] > 64)
+          drop_maybe[target.slice + 1] = 1;
       end
     endfunction
 
     function void alert_transfer(logic [63:0] data);
       logic [63:0] wanted;
       alerts++;
+      alerts_taken++;
       case (data[47:46])
         2'd0: hits_seen++;
         2'd1: rule_records_seen++;
@@ -520,8 +575,10 @@ package src_model;
       bit overflow[int];
       logic [63:0] produced[$];
       int key;
+      longint unsigned drops_before;
 
       slice = target.slice;
+      drops_before = region_drops[slice] + candidates_lost[slice];
       incomplete = 0;
       in_quarter = '{default: 0};
       packets_judged++;
@@ -623,6 +680,8 @@ package src_model;
       end
       foreach (produced[index])
         expected.push_back(produced[index]);
+      if (region_drops[slice] + candidates_lost[slice] != drops_before)
+        slice_drop(slice);
     endfunction
   endclass
 

@@ -24,6 +24,10 @@ module src_tb;
   localparam int RECORDS = 'h0007;
   localparam int FLOW_BASE = 'h1000;
   localparam int RULE_BASE = 'h1000;
+  localparam logic [31:0] TOP_ID = 32'h5352_0101;
+  localparam logic [31:0] SLICE_ID = 32'h5352_0102;
+  localparam int TOP_DROP_BIT = 6;
+  localparam int SLICE_DROP_BIT = 5;
 
   real period_ns = 0.9009;
   int unsigned seed = 1;
@@ -209,8 +213,11 @@ module src_tb;
     u_ring.read(TOP, address, value);
   endtask
 
+  // a write of CONTROL bit 2 clears the level's counters and drop bit
   task automatic top_write(int address, logic [31:0] value);
     u_ring.write(TOP, address, value);
+    if (address == CONTROL && value[2])
+      golden.clear_top_counters();
   endtask
 
   task automatic slice_read(int slice, int address, output logic [31:0] value);
@@ -219,6 +226,62 @@ module src_tb;
 
   task automatic slice_write(int slice, int address, logic [31:0] value);
     u_ring.write(slice + 1, address, value);
+    if (address == CONTROL && value[2])
+      golden.clear_slice_counters(slice);
+  endtask
+
+  function automatic logic [31:0] id_value(int hop);
+    return (hop == TOP) ? TOP_ID : SLICE_ID;
+  endfunction
+
+  function automatic int drop_bit(int hop);
+    return (hop == TOP) ? TOP_DROP_BIT : SLICE_DROP_BIT;
+  endfunction
+
+  // drop bit of a STATUS read, against the model's bounds before the request and after the response
+  int drop_exact_checks;
+  int drop_loose_checks;
+
+  function automatic void check_drop_bit(int hop, logic [31:0] value, bit low, bit high, string name);
+    logic seen;
+    seen = value[drop_bit(hop)];
+    if (low == high)
+      drop_exact_checks++;
+    else
+      drop_loose_checks++;
+    if (seen !== 1'b0 && seen !== 1'b1)
+      fail($sformatf("%s: drop bit of hop %0d reads %b", name, hop, seen));
+    else if (low == high && seen !== low)
+      fail($sformatf("%s: drop bit of hop %0d reads %b, expected %b (STATUS %h)", name, hop, seen, low,
+                     value));
+  endfunction
+
+  task automatic read_status(int hop, output logic [31:0] value, input string name);
+    bit low;
+    bit high;
+    low = golden.drop_low(hop);
+    u_ring.read(hop, STATUS, value);
+    high = golden.drop_high(hop);
+    check_drop_bit(hop, value, low, high, name);
+  endtask
+
+  task automatic check_status(int hop, logic [31:0] wanted, logic [31:0] mask, string name);
+    logic [31:0] value;
+    mask[drop_bit(hop)] = 1'b0;
+    read_status(hop, value, name);
+    if ((value & mask) !== (wanted & mask))
+      fail($sformatf("%s (hop %0d STATUS) reads %h, expected %h under mask %h", name, hop, value, wanted,
+                     mask));
+  endtask
+
+  // drop bits of every level where the counters are checked, with no drop on its way
+  task automatic check_drop_bits(string when);
+    for (int hop = 0; hop < 5; hop++) begin
+      if (!golden.drop_settled(hop))
+        fail($sformatf("model: drop bit of hop %0d not settled %s (seen %b, sure %b, maybe %b)", hop, when,
+                       golden.drop_seen[hop], golden.drop_low(hop), golden.drop_high(hop)));
+      check_status(hop, 0, 0, $sformatf("STATUS of hop %0d %s", hop, when));
+    end
   endtask
 
   task automatic program_flow(int flow, bit valid, int slice);
@@ -281,6 +344,7 @@ module src_tb;
         fail($sformatf("slice %0d RECORDS %s reads %0d, expected %0d to %0d", slice, when, value,
                        golden.records[slice], golden.records_most[slice]));
     end
+    check_drop_bits(when);
   endtask
 
   task automatic ring_cycles(int count);
@@ -294,7 +358,10 @@ module src_tb;
     deadline = u_ring.cycle + limit;
     value = ~wanted;
     while ((value & mask) != wanted && u_ring.cycle < deadline) begin
-      u_ring.read(hop, address, value);
+      if (address == STATUS)
+        read_status(hop, value, what);
+      else
+        u_ring.read(hop, address, value);
       if ((value & mask) != wanted)
         ring_cycles(16);
     end
@@ -340,7 +407,7 @@ module src_tb;
   endtask
 
   task automatic check_sweep_running();
-    u_ring.check(TOP, STATUS, 32'h0000_0020, 32'h0000_0020, "STATUS sweep bit after reset");
+    check_status(TOP, 32'h0000_0020, 32'h0000_0020, "STATUS sweep bit after reset");
   endtask
 
   task automatic wait_ready();
@@ -901,6 +968,7 @@ module src_tb;
     $display("INFO virus alerts: %0d, of them %0d hits, %0d rule records and %0d packet records",
              golden.alerts, golden.hits_seen, golden.rule_records_seen, golden.packet_records_seen);
     virus_check_counters();
+    check_drop_bits("after the power virus");
     $display("INFO virus: %0d cycles in all", u_stream.cycle);
     if (u_stream.cycle >= VIRUS_CYCLE_LIMIT)
       fail($sformatf("the power virus took %0d cycles, at most %0d", u_stream.cycle,
@@ -924,9 +992,9 @@ module src_tb;
 
     power_on();
     check_sweep_running();
-    u_ring.check(TOP, ID, 32'h5352_0001, '1, "top ID");
+    u_ring.check(TOP, ID, TOP_ID, '1, "top ID");
     for (int slice = 0; slice < 4; slice++)
-      u_ring.check(slice + 1, ID, 32'h5352_0002, '1, $sformatf("slice %0d ID", slice));
+      u_ring.check(slice + 1, ID, SLICE_ID, '1, $sformatf("slice %0d ID", slice));
 
     // a flow-table access waits for the sweep
     fork
@@ -955,10 +1023,10 @@ module src_tb;
 
     // control and status
     u_ring.check(TOP, CONTROL, 0, '1, "top CONTROL after reset");
-    u_ring.check(TOP, STATUS, 0, '1, "top STATUS after the sweep");
+    check_status(TOP, 0, '1, "top STATUS after the sweep");
     for (int slice = 0; slice < 4; slice++) begin
       u_ring.check(slice + 1, CONTROL, 0, '1, $sformatf("slice %0d CONTROL", slice));
-      u_ring.check(slice + 1, STATUS, 1, '1, $sformatf("slice %0d STATUS", slice));
+      check_status(slice + 1, 1, '1, $sformatf("slice %0d STATUS", slice));
     end
     top_write(CONTROL, 32'hffff_fff8);
     u_ring.check(TOP, CONTROL, 0, '1, "top CONTROL reserved bits");
@@ -977,9 +1045,9 @@ module src_tb;
     slice_write(2, CONTROL, 32'hffff_fff9);
     u_ring.check(3, CONTROL, 0, '1, "slice 2 CONTROL reserved bits");
     top_write(ID, 32'h1234_5678);
-    u_ring.check(TOP, ID, 32'h5352_0001, '1, "top ID after a write");
+    u_ring.check(TOP, ID, TOP_ID, '1, "top ID after a write");
     slice_write(1, ID, 32'h0);
-    u_ring.check(2, ID, 32'h5352_0002, '1, "slice 1 ID after a write");
+    u_ring.check(2, ID, SLICE_ID, '1, "slice 1 ID after a write");
 
     // unmapped addresses
     top_unmapped = '{'h0009, 'h00ff, 'h0fff, 'h2000, 'h8001, 'hffff};
@@ -1055,7 +1123,7 @@ module src_tb;
     u_ring.post(4, 2, tag_second, CONTROL, 32'h0000_0004);
     u_ring.await(tag, 200, found, message);
     if (!found || message.flit[0] != {8'h09, 8'(tag)} || message.flit[1] != 16'(ID) ||
-        {message.flit[2], message.flit[3]} != 32'h5352_0002)
+        {message.flit[2], message.flit[3]} != SLICE_ID)
       fail($sformatf("first of two requests to a slice answered with %s",
                      found ? u_ring.show(message) : "nothing"));
     u_ring.await(tag_second, 200, found, message);
@@ -1071,11 +1139,8 @@ module src_tb;
     foreach (flows[index])
       check_flow(flows[index]);
     top_write(CONTROL, 4);
-    golden.clear_top_counters();
-    for (int slice = 0; slice < 4; slice++) begin
+    for (int slice = 0; slice < 4; slice++)
       slice_write(slice, CONTROL, 4);
-      golden.clear_slice_counters(slice);
-    end
     check_counters("after clearing the counters");
     u_ring.check(TOP, CONTROL, 0, '1, "top CONTROL after clear counters");
     $display("INFO ring: %0d accesses, %0.1f ring cycles each", u_ring.accesses,
@@ -1261,7 +1326,7 @@ module src_tb;
     expect_error(tag_third, ID, data_third,
                  "to a request in the first ring cycle after the core reset");
     ring_cycles(RING_SETTLE);
-    u_ring.check(TOP, ID, 32'h5352_0001, '1, "top ID after a core reset");
+    u_ring.check(TOP, ID, TOP_ID, '1, "top ID after a core reset");
     check_sweep_running();
     u_ring.check(TOP, CONTROL, 0, '1, "top CONTROL after a core reset");
     u_ring.check(TOP, EVENTS, 0, '1, "EVENTS after a core reset");
@@ -1310,8 +1375,7 @@ module src_tb;
         else if (u_ring.error_echo(message, tag, ID, data))
           errors_seen++;
         else if (message.flit[0] == {8'h09, 8'(tag)} && message.flit[1] == 16'(ID) &&
-                 {message.flit[2], message.flit[3]} == ((hop == 0) ? 32'h5352_0001 :
-                                                                     32'h5352_0002) &&
+                 {message.flit[2], message.flit[3]} == id_value(hop) &&
                  step >= 4 * (hop + 4))
           normal_seen++;
         else
@@ -1364,8 +1428,7 @@ module src_tb;
         else if (u_ring.error_echo(message, tag, ID, data) && lead <= 16)
           last_error = lead;
         else if (message.flit[0] == {8'h09, 8'(tag)} && message.flit[1] == 16'(ID) &&
-                 {message.flit[2], message.flit[3]} == ((hop == 0) ? 32'h5352_0001 :
-                                                                     32'h5352_0002) &&
+                 {message.flit[2], message.flit[3]} == id_value(hop) &&
                  lead >= 9) begin
           if (first_served < 0)
             first_served = lead;
@@ -1393,6 +1456,7 @@ module src_tb;
     int address;
     logic [31:0] data;
     ring_message_t message;
+    bit low;
 
     power_on();
     check_sweep_running();
@@ -1409,6 +1473,7 @@ module src_tb;
       address = (round == 1) ? RULE_BASE + 4 * 250 :
                 (round == 3) ? RULE_BASE + 4 * 64 + 1 : STATUS;
       data = (round == 1) ? 32'h5 : read_filler();
+      low = golden.drop_low(round);
       if (round == 1)
         u_ring.post(2, 2, tag, address, data);
       else
@@ -1422,6 +1487,9 @@ module src_tb;
         if (message.flit[0][15:8] == 8'h0c && !u_ring.error_echo(message, tag, address, data))
           fail($sformatf("error response %s before the ring reset, expected address %h data %h",
                          u_ring.show(message), 16'(address), data));
+        if (message.flit[0][15:8] == 8'h09 && address == STATUS)
+          check_drop_bit(round, {message.flit[2], message.flit[3]}, low, golden.drop_high(round),
+                         "STATUS answered before a ring reset");
         $display("INFO request answered before the ring reset");
       end
       #(40000 + source.below(20000));
@@ -1430,7 +1498,7 @@ module src_tb;
       #(RING_PERIOD / 4);
       u_ring.post(source.below(3), 1, u_ring.take_tag(), ID, 0);
       u_ring.quiet(60, "after a ring reset");
-      u_ring.check(round, ID, (round == 0) ? 32'h5352_0001 : 32'h5352_0002, '1,
+      u_ring.check(round, ID, id_value(round), '1,
                    "ID after a ring reset");
     end
     u_stream.drain(60000, "traffic across ring resets");
@@ -1439,17 +1507,17 @@ module src_tb;
     // test mode takes the resets straight from the pins, past the synchronizers
     test_mode = 1;
     for (int hop = 0; hop < 5; hop++)
-      u_ring.check(hop, ID, (hop == 0) ? 32'h5352_0001 : 32'h5352_0002, '1, "ID in test mode");
+      u_ring.check(hop, ID, id_value(hop), '1, "ID in test mode");
     reset_moment();
     ring_rst_n = 0;
     #(50000);
     ring_rst_n = 1;
     ring_cycles(RING_SETTLE);
     for (int hop = 0; hop < 5; hop++)
-      u_ring.check(hop, ID, (hop == 0) ? 32'h5352_0001 : 32'h5352_0002, '1,
+      u_ring.check(hop, ID, id_value(hop), '1,
                    "ID after a ring reset in test mode");
     test_mode = 0;
-    u_ring.check(1, ID, 32'h5352_0002, '1, "ID after test mode");
+    u_ring.check(1, ID, SLICE_ID, '1, "ID after test mode");
     $display("INFO ring reset and register access in test mode, errors %0d", errors);
   endtask
 
@@ -1457,8 +1525,11 @@ module src_tb;
     int flows[2][4][$];
     int rule_list[$];
     int tag;
+    int hop;
     logic [31:0] data;
     ring_message_t message;
+    bit low;
+    bit high;
 
     power_on();
     check_sweep_running();
@@ -1471,11 +1542,14 @@ module src_tb;
       u_stream.cycles(200 + source.below(800));
       tag = u_ring.take_tag();
       data = read_filler();
-      u_ring.post(source.below(5), 1, tag, STATUS, data);
+      hop = source.below(5);
+      low = golden.drop_low(hop);
+      u_ring.post(hop, 1, tag, STATUS, data);
       wait (ring_in_valid === 1'b1);
       ring_cycles(source.below(8));
       #(source.below(3000));
       reset_moment();
+      high = golden.drop_high(hop);
       ring_rst_n = 0;
       core_rst_n = 0;
       golden.core_reset();
@@ -1484,6 +1558,9 @@ module src_tb;
         if (message.flit[0][15:8] == 8'h0c && !u_ring.error_echo(message, tag, STATUS, data))
           fail($sformatf("error response %s before both resets, expected address %h data %h",
                          u_ring.show(message), 16'(STATUS), data));
+        if (message.flit[0][15:8] == 8'h09)
+          check_drop_bit(hop, {message.flit[2], message.flit[3]}, low, high,
+                         "STATUS answered before both resets");
         $display("INFO request answered before both resets");
       end
       #(40000);
@@ -1494,7 +1571,7 @@ module src_tb;
       u_ring.post(TOP, 1, u_ring.take_tag(), ID, 0);
       u_ring.quiet(40, "after both resets");
       check_sweep_running();
-      u_ring.check(1 + source.below(4), ID, 32'h5352_0002, '1, "slice ID after both resets");
+      u_ring.check(1 + source.below(4), ID, SLICE_ID, '1, "slice ID after both resets");
       wait_ready();
       u_ring.check(TOP, EVENTS, 0, '1, "EVENTS after both resets");
       check_flow(flows[round & 1][round][0]);
@@ -1530,9 +1607,9 @@ module src_tb;
     random_traffic(flows, rule_list, stuck ? 20 : 30, 1500);
     u_stream.cycles(300);
     top_write(CONTROL, 2);
-    u_ring.check(TOP, STATUS, 32'h10, 32'h1e, "top STATUS after a start in traffic");
+    check_status(TOP, 32'h10, 32'h1e, "top STATUS after a start in traffic");
     slice_write(1, CONTROL, 2);
-    u_ring.check(2, STATUS, 32'h10, 32'h1e, "slice 1 STATUS after a start in traffic");
+    check_status(2, 32'h10, 32'h1e, "slice 1 STATUS after a start in traffic");
     top_write(CONTROL, 1);
     u_stream.cycles(20);
     for (int count = 0; count < 200; count++) begin
@@ -1551,24 +1628,24 @@ module src_tb;
     poll(TOP, STATUS, 1, 1, 400, "paused and empty before BIST");
     for (int slice = 0; slice < 4; slice++)
       slice_write(slice, CONTROL, 2);
-    u_ring.check(4, STATUS, 32'h2, 32'h1e, "slice 3 STATUS while its BIST runs");
+    check_status(4, 32'h2, 32'h1e, "slice 3 STATUS while its BIST runs");
     for (int slice = 0; slice < 4; slice++)
       poll(slice + 1, STATUS, 32'h6, 32'h4, 2000, $sformatf("slice %0d BIST done", slice));
     top_write(CONTROL, 3);
-    u_ring.check(TOP, STATUS, 32'h2, 32'h1e, "top STATUS while its BIST runs");
+    check_status(TOP, 32'h2, 32'h1e, "top STATUS while its BIST runs");
     poll(TOP, STATUS, 32'h6, 32'h4, 8000, "top BIST done");
-    u_ring.check(TOP, STATUS, 32'h5, 32'h1f, "top STATUS after its BIST");
+    check_status(TOP, 32'h5, 32'h1f, "top STATUS after its BIST");
     u_ring.check(TOP, BIST_FAIL, 0, '1, "top BIST_FAIL");
     for (int slice = 0; slice < 4; slice++) begin
       if (stuck) begin
-        u_ring.check(slice + 1, STATUS, 32'hd, 32'h1f, $sformatf("slice %0d STATUS", slice));
+        check_status(slice + 1, 32'hd, 32'h1f, $sformatf("slice %0d STATUS", slice));
         slice_read(slice, BIST_FAIL, value);
         if (value[7:6] != 2'b11)
           fail($sformatf("slice %0d BIST_FAIL reads %h without bits 7:6", slice, value));
         $display("INFO slice %0d BIST_FAIL %h", slice, value);
       end
       else begin
-        u_ring.check(slice + 1, STATUS, 32'h5, 32'h1f, $sformatf("slice %0d STATUS", slice));
+        check_status(slice + 1, 32'h5, 32'h1f, $sformatf("slice %0d STATUS", slice));
         u_ring.check(slice + 1, BIST_FAIL, 0, '1, $sformatf("slice %0d BIST_FAIL", slice));
       end
       golden.slice_bist_done(slice);
@@ -3371,13 +3448,13 @@ module src_tb;
         if (!found)
           fail($sformatf("F10: no response to the %s", index ? "slice BIST start" : "pause"));
       end
-      slice_read(0, STATUS, value);
+      read_status(1, value, "F10 slice 0 STATUS after a BIST start");
       if (value[4])
         refused++;
       else begin
         accepted = 1;
         poll(1, STATUS, 32'h6, 32'h4, 2000, "F10 slice 0 BIST done");
-        u_ring.check(1, STATUS, 32'h5, 32'h1f, "F10 slice 0 STATUS after its BIST");
+        check_status(1, 32'h5, 32'h1f, "F10 slice 0 STATUS after its BIST");
         u_ring.check(1, BIST_FAIL, 0, '1, "F10 slice 0 BIST_FAIL");
         golden.slice_bist_done(0);
         $display("INFO case F10 BIST start %0d cycles after the end of packet accepted, %0d refused before it",
@@ -3390,6 +3467,551 @@ module src_tb;
       fail("F10: every BIST start was refused");
     $display("INFO case F10 slice BIST start swept over the end of a 49-match packet, %0d refused, errors %0d",
              refused, errors);
+  endtask
+
+  // drop bit
+
+  localparam int DROP_RULE = 1;
+  localparam int TOP_CLEAR_FIRST = 6;
+  localparam int TOP_CLEAR_LAST = 21;
+  localparam int SLICE_CLEAR_FIRST = 10;
+  localparam int SLICE_CLEAR_LAST = 33;
+
+  int drop_flows[2][4][$];
+  int drop_invalid;
+  int drop_stray;
+
+  function automatic logic [63:0] event_word(int flow, int seq, bit eop, int rule, int offset);
+    logic [63:0] word;
+    word = '0;
+    word[11:0] = 12'(offset);
+    word[21:14] = 8'(rule);
+    word[29:22] = 8'(seq);
+    word[41:30] = 12'(flow);
+    word[42] = eop;
+    return word;
+  endfunction
+
+  task automatic inject_taken(logic [63:0] word);
+    u_stream.inject(word);
+    while (u_stream.injected.size() != 0)
+      @(posedge core_strobe);
+  endtask
+
+  task automatic drop_tables();
+    int distance[3];
+    int span[3];
+    distance = '{0, 0, 0};
+    span = '{0, 0, 0};
+    for (int slice = 0; slice < 4; slice++) begin
+      program_rule(slice, DROP_RULE, make_rule(1, distance, span, 0, 0, OP_NONE, 0, 5));
+      program_rule(slice, FILLER_RULE, make_rule(1, distance, span, 0, 0, OP_DISABLED, 0, 0));
+    end
+  endtask
+
+  task automatic drop_flow_table();
+    program_all_flows(drop_flows);
+    pause_level();
+    program_flow(drop_invalid, 0, 1);
+    program_flow(drop_stray, 1, 3);
+    resume_level();
+  endtask
+
+  task automatic check_ids(string when);
+    for (int hop = 0; hop < 5; hop++)
+      u_ring.check(hop, ID, id_value(hop), '1, $sformatf("ID of hop %0d %s", hop, when));
+  endtask
+
+  task automatic check_drops(string when);
+    for (int hop = 0; hop < 5; hop++)
+      check_level(hop, when);
+  endtask
+
+  // the drop counters and the drop bit of one level
+  task automatic check_level(int hop, string when);
+    if (!golden.drop_settled(hop))
+      fail($sformatf("model: drop bit of hop %0d not settled %s", hop, when));
+    if (hop == TOP) begin
+      u_ring.check(TOP, EVENTS_DROPPED, 32'(golden.events_dropped), '1, {"EVENTS_DROPPED ", when});
+      u_ring.check(TOP, PACKETS_DROPPED, 32'(golden.packets_dropped), '1, {"PACKETS_DROPPED ", when});
+    end
+    else begin
+      u_ring.check(hop, REGION_DROPS, 32'(golden.region_drops[hop - 1]), '1,
+                   $sformatf("slice %0d REGION_DROPS %s", hop - 1, when));
+      u_ring.check(hop, CANDIDATES_LOST, 32'(golden.candidates_lost[hop - 1]), '1,
+                   $sformatf("slice %0d CANDIDATES_LOST %s", hop - 1, when));
+    end
+    check_status(hop, 0, 0, $sformatf("STATUS of hop %0d %s", hop, when));
+  endtask
+
+  // the directed cases must have dropped what they were written to drop
+  function automatic void expect_drops(int hop, longint first, longint second, string what);
+    longint counted[2];
+    if (hop == TOP)
+      counted = '{golden.events_dropped, golden.packets_dropped};
+    else
+      counted = '{golden.region_drops[hop - 1], golden.candidates_lost[hop - 1]};
+    if (counted[0] != first || counted[1] != second)
+      fail($sformatf("%s: model counts %0d and %0d drops at hop %0d, the case is written for %0d and %0d",
+                     what, counted[0], counted[1], hop, first, second));
+  endfunction
+
+  // 70 matches of the disabled rule into the first quarter, six of them past a full region
+  function automatic packet_plan region_packet(int flow);
+    packet_plan plan;
+    plan = new(1100);
+    plan.flow = flow;
+    plan.fill(source);
+    for (int index = 0; index < 70; index++)
+      plan.add(FILLER_RULE, 0, 3 + 13 * index);
+    return plan;
+  endfunction
+
+  // 20 candidates of a one-content rule, four past its share of 16
+  function automatic packet_plan share_packet(int flow, int base);
+    packet_plan plan;
+    plan = new(base + 400);
+    plan.flow = flow;
+    plan.fill(source);
+    for (int index = 0; index < 20; index++)
+      plan.add(DROP_RULE, 0, base + 17 * index);
+    plan.shuffle(source);
+    return plan;
+  endfunction
+
+  task automatic run_drop_status();
+    power_on();
+    check_sweep_running();
+    drop_tables();
+    wait_ready();
+    pick_flows(2, drop_flows);
+    drop_invalid = spare_flow(drop_flows, 1);
+    drop_stray = spare_flow(drop_flows, 0);
+    drop_flow_table();
+    check_ids("after power-on");
+    check_counters("after power-on");
+
+    $display("INFO drop_status setup done at cycle %0d", u_stream.cycle);
+    drop_top();
+    $display("INFO drop_status top cases done at cycle %0d", u_stream.cycle);
+    drop_slices();
+    $display("INFO drop_status slice cases done at cycle %0d", u_stream.cycle);
+    drop_paused();
+    $display("INFO drop_status pause cases done at cycle %0d", u_stream.cycle);
+    drop_bist();
+    $display("INFO drop_status BIST done at cycle %0d", u_stream.cycle);
+    drop_clear_top(TOP_CLEAR_FIRST, TOP_CLEAR_LAST);
+    $display("INFO drop_status top clear sweep done at cycle %0d", u_stream.cycle);
+    drop_clear_slice(1, SLICE_CLEAR_FIRST, SLICE_CLEAR_LAST);
+    $display("INFO drop_status slice clear sweep done at cycle %0d", u_stream.cycle);
+    drop_core_reset();
+    $display("INFO drop_status core reset done at cycle %0d", u_stream.cycle);
+    drop_ring_reset();
+  endtask
+
+  // top: each kind of drop alone, each cleared, then a packet drop and a drop again after its clear
+  task automatic drop_top();
+    string names[4];
+    packet_plan plan;
+    names = '{"a match of a flow that is not valid", "an end of packet of a flow that is not valid",
+              "a match with no packet in flight", "an end of packet with no packet in flight"};
+    for (int kind = 0; kind < 4; kind++) begin
+      int flow;
+      flow = (kind < 2) ? drop_invalid : drop_stray;
+      inject_taken(event_word(flow, source.below(256), kind & 1, DROP_RULE, 5 + kind));
+      u_stream.drain(2000, names[kind]);
+      expect_drops(TOP, 1, 0, names[kind]);
+      check_level(TOP, {"after ", names[kind]});
+      check_drop_bits({"after ", names[kind]});
+      top_write(CONTROL, 4);
+      check_level(TOP, {"after the clear of ", names[kind]});
+    end
+
+    // a packet of a flow that is not valid, its end of packet held
+    plan = new(200);
+    plan.flow = drop_invalid;
+    plan.fill(source);
+    plan.hold_eop = 1;
+    u_stream.submit(plan);
+    wait_sent(plan, 1000, "dropped packet");
+    u_stream.cycles(20);
+    expect_drops(TOP, 0, 1, "a packet of a flow that is not valid");
+    check_level(TOP, "after a packet of a flow that is not valid");
+    u_ring.check(TOP, ID, TOP_ID, '1, "top ID with the drop bit set");
+    top_write(CONTROL, 4);
+    check_level(TOP, "after the clear of a dropped packet");
+    u_stream.release_ends();
+    u_stream.drain(2000, "end of the dropped packet");
+    expect_drops(TOP, 1, 0, "the end of the dropped packet");
+    check_level(TOP, "after a drop that follows a clear");
+    $display("INFO drop_status top: four kinds of dropped event and a dropped packet, each cleared, errors %0d", errors);
+  endtask
+
+  // slices: region drops alone, a clear, then candidates lost alone
+  task automatic drop_slices();
+    for (int slice = 0; slice < 4; slice++) begin
+      int flow;
+      flow = drop_flows[slice & 1][slice][0];
+      u_stream.submit(region_packet(flow));
+      u_stream.drain(4000, $sformatf("region drops of slice %0d", slice));
+      expect_drops(slice + 1, 6, 0, "region drops");
+      check_level(slice + 1, "after region drops");
+      check_drop_bits($sformatf("after region drops in slice %0d", slice));
+      u_ring.check(slice + 1, ID, SLICE_ID, '1, "slice ID with the drop bit set");
+      slice_write(slice, CONTROL, 4);
+      check_level(slice + 1, "after the clear of region drops");
+      u_stream.submit(share_packet(flow, 40));
+      u_stream.drain(4000, $sformatf("candidates lost in slice %0d", slice));
+      expect_drops(slice + 1, 0, 4, "candidates lost");
+      check_level(slice + 1, "after candidates lost that follow a clear");
+    end
+    $display("INFO drop_status slices: region drops, a clear and candidates lost in each slice, errors %0d", errors);
+  endtask
+
+  // drops that the top's pipeline and a slice's drain count after the pause is taken
+  task automatic drop_paused();
+    logic [31:0] value;
+    longint paused_at;
+    int left;
+    packet_plan plan;
+    int slice;
+
+    top_write(CONTROL, 4);
+    for (int index = 0; index < 300; index++)
+      u_stream.inject(event_word((index & 1) ? drop_invalid : drop_stray, source.below(256), 0, DROP_RULE,
+                                 index));
+    while (u_stream.injected.size() > 200)
+      @(posedge core_strobe);
+    top_write(CONTROL, 1);
+    paused_at = u_stream.cycle;
+    poll(TOP, STATUS, 1, 1, 2000, "paused and empty with dropped events in flight");
+    left = u_stream.injected.size();
+    u_stream.cycles(100);
+    if (u_stream.injected.size() != left)
+      fail("events taken while the top is paused");
+    check_level(TOP, "while paused after a stream of dropped events");
+    $display("INFO drop_status paused: %0d dropped events taken before the pause, the pause write answered at cycle %0d",
+             300 - left, paused_at);
+
+    // a packet of a flow that is not valid offered while paused
+    top_write(CONTROL, 5);
+    check_level(TOP, "after a clear while paused");
+    plan = new(64);
+    plan.flow = drop_invalid;
+    plan.fill(source);
+    plan.hold_eop = 1;
+    u_stream.submit(plan);
+    u_stream.cycles(300);
+    check_level(TOP, "while paused with a dropped packet offered");
+    $display("INFO drop_status paused: a packet of a flow that is not valid offered for 300 cycles while paused, %0d beats taken",
+             plan.beats_accepted);
+    top_write(CONTROL, 0);
+    u_stream.release_ends();
+    u_stream.drain(4000, "dropped events and packet after the pause");
+    check_level(TOP, "after the pause");
+
+    // candidates lost at the end of a long drain, the pause taken just after the end of packet
+    slice = 2;
+    slice_write(slice, CONTROL, 4);
+    plan = new(4000);
+    plan.flow = drop_flows[0][slice][0];
+    plan.fill(source);
+    for (int quarter = 0; quarter < 3; quarter++)
+      for (int index = 0; index < 60; index++)
+        plan.add(FILLER_RULE, 0, 1024 * quarter + 17 * index);
+    for (int index = 0; index < 20; index++)
+      plan.add(DROP_RULE, 0, 3100 + 17 * index);
+    plan.shuffle(source);
+    u_stream.submit(plan);
+    wait_finished(plan, 4000, "long drain packet");
+    top_write(CONTROL, 1);
+    slice_read(slice, CANDIDATES_LOST, value);
+    poll(TOP, STATUS, 1, 1, 2000, "paused and empty after a long drain");
+    expect_drops(slice + 1, 0, 4, "candidates lost at the end of a drain");
+    if (value >= 32'd4)
+      fail($sformatf("slice %0d had counted all %0d lost candidates before the pause was taken", slice, value));
+    check_level(slice + 1, "while paused after candidates lost in the pause");
+    $display("INFO drop_status paused: slice %0d read CANDIDATES_LOST %0d just after the pause write, 4 once paused and empty",
+             slice, value);
+    top_write(CONTROL, 0);
+    u_stream.drain(4000, "long drain packet");
+    check_drops("after drops in a pause");
+  endtask
+
+  // every drop bit set, then kept through the slices' BIST and the top's pause around it
+  task automatic drop_bist();
+    inject_taken(event_word(drop_stray, 0, 1, DROP_RULE, 0));
+    for (int slice = 0; slice < 4; slice++)
+      u_stream.submit(share_packet(drop_flows[1][slice][0], 100));
+    u_stream.drain(4000, "drops before BIST");
+    check_drops("before BIST");
+    pause_level();
+    for (int slice = 0; slice < 4; slice++)
+      slice_write(slice, CONTROL, 2);
+    for (int slice = 0; slice < 4; slice++)
+      check_status(slice + 1, 32'h2, 32'h1e, $sformatf("slice %0d STATUS while its BIST runs", slice));
+    for (int slice = 0; slice < 4; slice++)
+      poll(slice + 1, STATUS, 32'h6, 32'h4, 2000, $sformatf("slice %0d BIST done", slice));
+    for (int slice = 0; slice < 4; slice++) begin
+      check_status(slice + 1, 32'h5, 32'h1f, $sformatf("slice %0d STATUS after its BIST", slice));
+      golden.slice_bist_done(slice);
+    end
+    check_status(TOP, 32'h1, 32'h1f, "top STATUS paused over the slices' BIST");
+    top_write(CONTROL, 0);
+    check_drops("after BIST");
+    drop_tables();
+  endtask
+
+  // a clear of the top swept over the end of a run of dropped events. Four dropped events and then twelve
+  // matches of a held packet are taken in consecutive cycles around the clear, so EVENTS places the clear
+  // within the run, and EVENTS_DROPPED gives its lag behind EVENTS, which must be the same at every step. A step
+  // whose last dropped event is counted in the cycle of the clear must leave EVENTS_DROPPED and the drop bit at 0.
+  localparam int RUN_DROPS = 4;
+  localparam int RUN_MATCHES = 12;
+
+  task automatic drop_clear_top(int first, int last);
+    packet_plan held;
+    int gaps[$];
+    int counts[$];
+    int lag_low;
+    int lag_high;
+    int hits;
+    int placed;
+    string pattern;
+
+    held = new(4096);
+    held.flow = drop_flows[0][0][1];
+    held.fill(source);
+    held.hold_eop = 1;
+    u_stream.submit(held);
+    wait_started(held, 2000, "packet held over the top's clear");
+    wait_sent(held, 2000, "packet held over the top's clear");
+    placed = 0;
+    pattern = "";
+    for (int step = first; step <= last; step++) begin
+      int tag;
+      bit found;
+      ring_message_t message;
+      longint posted;
+      longint clear_cycle;
+      logic [31:0] events;
+      logic [31:0] dropped;
+      logic [31:0] packets;
+      logic [31:0] status;
+      inject_taken(event_word(drop_stray, source.below(256), 0, DROP_RULE, 1));
+      tag = u_ring.take_tag();
+      u_ring.post(TOP, 2, tag, CONTROL, 32'h4);
+      wait (ring_in_valid === 1'b1);
+      posted = u_stream.cycle;
+      while (u_stream.cycle < posted + step)
+        @(posedge core_strobe);
+      u_stream.raw_cycles.delete();
+      for (int index = 0; index < RUN_DROPS; index++)
+        u_stream.inject(event_word(drop_stray, index, 0, DROP_RULE, 2));
+      for (int index = 0; index < RUN_MATCHES; index++) begin
+        u_stream.inject(event_word(held.flow, held.seq, 0, FILLER_RULE,
+                                   1024 * (placed / 64) + 15 * (placed % 64)));
+        placed++;
+      end
+      while (u_stream.injected.size() != 0)
+        @(posedge core_strobe);
+      u_ring.await(tag, 400, found, message);
+      if (!found || message.flit[0][15:8] != 8'h0a)
+        fail($sformatf("clear of the top at step %0d answered with %s", step,
+                       found ? u_ring.show(message) : "nothing"));
+      u_stream.cycles(12);
+      top_read(EVENTS, events);
+      top_read(EVENTS_DROPPED, dropped);
+      top_read(PACKETS_DROPPED, packets);
+      top_read(STATUS, status);
+      if (u_stream.raw_cycles.size() != RUN_DROPS + RUN_MATCHES ||
+          u_stream.raw_cycles[RUN_DROPS + RUN_MATCHES - 1] != u_stream.raw_cycles[0] + RUN_DROPS + RUN_MATCHES - 1)
+        fail($sformatf("step %0d of the top's clear: the run of events was not taken in consecutive cycles", step));
+      if (dropped > RUN_DROPS || events > RUN_DROPS + RUN_MATCHES || packets != 0)
+        fail($sformatf("step %0d of the top's clear: EVENTS %0d, EVENTS_DROPPED %0d, PACKETS_DROPPED %0d after the run",
+                       step, events, dropped, packets));
+      if (status[TOP_DROP_BIT] !== (dropped != 0 || packets != 0))
+        fail($sformatf("step %0d of the top's clear: drop bit %b with EVENTS_DROPPED %0d and PACKETS_DROPPED %0d",
+                       step, status[TOP_DROP_BIT], dropped, packets));
+
+      // the clear's cycle is known only while it falls inside the run
+      if (events > 0 && events < RUN_DROPS + RUN_MATCHES) begin
+        clear_cycle = u_stream.raw_cycles[RUN_DROPS + RUN_MATCHES - 1] - longint'(events);
+        gaps.push_back(int'(clear_cycle - u_stream.raw_cycles[RUN_DROPS - 1]));
+        counts.push_back(int'(dropped));
+        pattern = {pattern, $sformatf(" %0d:%0d", gaps[$], dropped)};
+      end
+      else
+        pattern = {pattern, " -"};
+    end
+    $display("INFO drop_status clear of the top: cycles from the last dropped event to the clear and EVENTS_DROPPED by step:%s",
+             pattern);
+
+    // the lag follows from every step whose clear fell inside its run
+    lag_low = 0;
+    lag_high = 1000;
+    foreach (gaps[index])
+      if (counts[index] == 0) begin
+        if (gaps[index] < lag_high)
+          lag_high = gaps[index];
+      end
+      else if (counts[index] == RUN_DROPS) begin
+        if (gaps[index] + RUN_DROPS > lag_low)
+          lag_low = gaps[index] + RUN_DROPS;
+      end
+      else begin
+        if (counts[index] + gaps[index] > lag_low)
+          lag_low = counts[index] + gaps[index];
+        if (counts[index] + gaps[index] < lag_high)
+          lag_high = counts[index] + gaps[index];
+      end
+    hits = 0;
+    foreach (gaps[index])
+      if (gaps[index] == lag_low)
+        hits++;
+    if (lag_low != lag_high)
+      fail($sformatf("the sweep of the top's clear gives EVENTS_DROPPED a lag of %0d to %0d cycles, not one lag",
+                     lag_low, lag_high));
+    else if (hits == 0)
+      fail("the sweep of the top's clear never counted the last dropped event in the cycle of the clear");
+    $display("INFO drop_status clear of the top: EVENTS_DROPPED counts %0d cycles after EVENTS, the last drop counted in the cycle of the clear at %0d steps",
+             lag_low, hits);
+    u_stream.release_ends();
+    u_stream.drain(4000, "packet held over the top's clear");
+    top_write(CONTROL, 4);
+    check_level(TOP, "after the sweep of the top's clear");
+  endtask
+
+  // the same for a slice, with a region already full. Each step sends a match into the full region and, in the
+  // next cycle, one into a free region. Both reach the slice's counters at edge 7, so a step in which the written
+  // match counts and the drop does not is one in which the drop fell in the cycle of the clear, and there the
+  // drop bit must stay 0.
+  task automatic drop_clear_slice(int slice, int first, int last);
+    string pattern;
+    int outcomes[4];
+    packet_plan held;
+    held = new(2100);
+    held.flow = drop_flows[1][slice][1];
+    held.fill(source);
+    for (int index = 0; index < 64; index++)
+      held.add(FILLER_RULE, 0, 15 * index);
+    held.hold_eop = 1;
+    u_stream.submit(held);
+    wait_sent(held, 2000, "packet with a full region");
+    u_stream.cycles(20);
+    outcomes = '{default: 0};
+    pattern = "";
+    for (int step = first; step <= last; step++) begin
+      int tag;
+      bit found;
+      ring_message_t message;
+      longint posted;
+      logic [31:0] events;
+      logic [31:0] drops;
+      logic [31:0] lost;
+      logic [31:0] status;
+      inject_taken(event_word(held.flow, held.seq, 0, FILLER_RULE, 1000));
+      tag = u_ring.take_tag();
+      u_ring.post(slice + 1, 2, tag, CONTROL, 32'h4);
+      wait (ring_in_valid === 1'b1);
+      posted = u_stream.cycle;
+      while (u_stream.cycle < posted + step)
+        @(posedge core_strobe);
+      u_stream.raw_cycles.delete();
+      u_stream.inject(event_word(held.flow, held.seq, 0, FILLER_RULE, 1001));
+      inject_taken(event_word(held.flow, held.seq, 0, FILLER_RULE, 1024 + 16 * step));
+      if (u_stream.raw_cycles.size() != 2 || u_stream.raw_cycles[1] != u_stream.raw_cycles[0] + 1)
+        fail($sformatf("step %0d of slice %0d's clear: the drop and the written match were not taken in consecutive cycles",
+                       step, slice));
+      u_ring.await(tag, 400, found, message);
+      if (!found || message.flit[0][15:8] != 8'h0a)
+        fail($sformatf("clear of slice %0d at step %0d answered with %s", slice, step,
+                       found ? u_ring.show(message) : "nothing"));
+      u_stream.cycles(12);
+      slice_read(slice, EVENTS, events);
+      slice_read(slice, REGION_DROPS, drops);
+      slice_read(slice, CANDIDATES_LOST, lost);
+      slice_read(slice, STATUS, status);
+      if (events > 1 || drops > 1 || lost != 0)
+        fail($sformatf("step %0d of slice %0d's clear: EVENTS %0d, REGION_DROPS %0d, CANDIDATES_LOST %0d after two matches",
+                       step, slice, events, drops, lost));
+      else if (drops > events)
+        fail($sformatf("step %0d of slice %0d's clear: a drop counted, the match written a cycle after it not",
+                       step, slice));
+      if (status[SLICE_DROP_BIT] !== (drops != 0 || lost != 0))
+        fail($sformatf("step %0d of slice %0d's clear: drop bit %b with REGION_DROPS %0d and CANDIDATES_LOST %0d",
+                       step, slice, status[SLICE_DROP_BIT], drops, lost));
+      outcomes[2 * (events & 1) + (drops & 1)]++;
+      pattern = {pattern, $sformatf("%0d", 2 * (events & 1) + (drops & 1))};
+    end
+    $display("INFO drop_status clear of slice %0d swept over a region drop and a written match, 2 * EVENTS + REGION_DROPS by step: %s",
+             slice, pattern);
+    if (outcomes[0] == 0 || outcomes[3] == 0)
+      fail($sformatf("the sweep of slice %0d's clear never put the region drop on both sides of the clear", slice));
+    if (outcomes[2] == 0)
+      fail($sformatf("the sweep of slice %0d's clear never put the region drop in the cycle of the clear", slice));
+    u_stream.release_ends();
+    u_stream.drain(4000, "packet with a full region");
+    slice_write(slice, CONTROL, 4);
+    check_level(slice + 1, "after the sweep of the slice's clear");
+  endtask
+
+  // every drop bit set, then a core reset in a stream of drops at the top and into a full region of slice 0
+  task automatic drop_core_reset();
+    packet_plan held;
+    inject_taken(event_word(drop_invalid, 0, 0, DROP_RULE, 0));
+    for (int slice = 0; slice < 4; slice++)
+      u_stream.submit(share_packet(drop_flows[0][slice][1], 200));
+    u_stream.drain(4000, "drops before a core reset");
+    check_drops("before a core reset");
+    held = new(1100);
+    held.flow = drop_flows[0][0][1];
+    held.fill(source);
+    for (int index = 0; index < 64; index++)
+      held.add(FILLER_RULE, 0, 15 * index);
+    held.hold_eop = 1;
+    u_stream.submit(held);
+    wait_sent(held, 2000, "packet with a full region");
+    u_stream.cycles(20);
+    for (int index = 0; index < 400; index++)
+      u_stream.inject((index & 1) ? event_word(held.flow, held.seq, 0, FILLER_RULE, index) :
+                                    event_word(drop_stray, source.below(256), 0, DROP_RULE, index));
+    u_stream.cycles(100 + source.below(100));
+    if (u_stream.injected.size() == 0)
+      fail("the stream of drops ended before the core reset");
+    core_reset(45000);
+    ring_cycles(RING_SETTLE);
+    check_sweep_running();
+    check_ids("after a core reset");
+    wait_ready();
+    check_counters("after a core reset in a stream of drops");
+  endtask
+
+  // drops before a ring reset and in it, all kept, then a ring reset with none
+  task automatic drop_ring_reset();
+    inject_taken(event_word(drop_invalid, 0, 1, DROP_RULE, 0));
+    u_stream.submit(share_packet(drop_flows[0][0][0], 300));
+    u_stream.submit(region_packet(drop_flows[0][1][0]));
+    u_stream.drain(4000, "drops before a ring reset");
+    check_drops("before a ring reset");
+    reset_moment();
+    ring_rst_n = 0;
+    u_stream.submit(share_packet(drop_flows[1][2][0], 300));
+    u_stream.submit(region_packet(drop_flows[1][3][0]));
+    for (int index = 0; index < 8; index++)
+      u_stream.inject(event_word(drop_stray, source.below(256), index & 1, DROP_RULE, index));
+    u_stream.drain(4000, "drops in a ring reset");
+    #(50000);
+    ring_rst_n = 1;
+    ring_cycles(RING_SETTLE);
+    check_ids("after a ring reset");
+    check_drops("after drops in a ring reset");
+    reset_moment();
+    ring_rst_n = 0;
+    #(50000);
+    ring_rst_n = 1;
+    ring_cycles(RING_SETTLE);
+    check_counters("after a ring reset alone");
   endtask
 
   // run control
@@ -3408,6 +4030,7 @@ module src_tb;
       "virus": watchdog_ns = 120000;
       "bist", "bist_stuck": watchdog_ns = 160000;
       "drain": watchdog_ns = 100000;
+      "drop_status": watchdog_ns = 200000;
       default: watchdog_ns = 100000;
     endcase
     fork
@@ -3436,10 +4059,28 @@ module src_tb;
       "random": run_random();
       "adversarial": run_adversarial();
       "drain": run_drain();
+      "drop_status": begin
+        run_drop_status();
+        if ($test$plusargs("then_ring")) begin
+          restart();
+          run_ring();
+        end
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     conclude();
   end
+
+  // both resets, as at power-on, and the test's draws from their start, so that a second test of the same run
+  // begins as it would alone; the sign-off allows a bench twelve runs
+  task automatic restart();
+    reset_moment();
+    ring_rst_n = 0;
+    core_rst_n = 0;
+    golden.core_reset();
+    core_resets++;
+    source = new(longint'(seed), THREAD_TEST);
+  endtask
 
   task automatic conclude();
     if (golden.expected.size() != 0)
@@ -3447,6 +4088,8 @@ module src_tb;
     if (golden.hand.size() != 0)
       fail($sformatf("%0d directed packets were never judged", golden.hand.size()));
     u_ring.leftovers();
+    $display("INFO drop bit: %0d exact checks, %0d within bounds while a drop was on its way", drop_exact_checks,
+             drop_loose_checks);
     $display("INFO %0d core cycles, %0d packets judged, %0d alerts, %0d core resets",
              u_stream.cycle, golden.packets_judged, golden.alerts, core_resets);
     running = 0;

@@ -37,7 +37,7 @@ module src_slice_registers (
   localparam logic [15:0] CANDIDATES_LOST_ADDRESS = 16'h0006;
   localparam logic [15:0] RECORDS_ADDRESS = 16'h0007;
   localparam logic [5:0]  RULE_PAGE = 6'b000100;
-  localparam logic [31:0] SLICE_ID = 32'h5352_0002;
+  localparam logic [31:0] SLICE_ID = 32'h5352_0102;
 
   typedef enum logic [1:0] {
     ACCESS_IDLE,
@@ -58,6 +58,7 @@ module src_slice_registers (
   logic [31:0] candidates_lost;
   logic [31:0] records;
   logic [7:0]  lost_q;
+  logic        drop_seen;
   logic [3:0]  lost_count;
 
   logic        word_taken;
@@ -75,7 +76,7 @@ module src_slice_registers (
   always_comb begin
     case (reg_address)
       ID_ADDRESS: simple_read_data = SLICE_ID;
-      STATUS_ADDRESS: simple_read_data = {27'd0, bist_refused, bist_failed, bist_done, bist_running, idle};
+      STATUS_ADDRESS: simple_read_data = {26'd0, drop_seen, bist_refused, bist_failed, bist_done, bist_running, idle};
       BIST_FAIL_ADDRESS: simple_read_data = {16'd0, bist_fail};
       EVENTS_ADDRESS: simple_read_data = events;
       REGION_DROPS_ADDRESS: simple_read_data = region_drops;
@@ -220,6 +221,14 @@ module src_slice_registers (
       candidates_lost <= '0;
     end else begin
       candidates_lost <= candidates_lost + 32'(lost_count);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_counters) begin
+      drop_seen <= 1'b0;
+    end else if (region_drop || (lost_q != '0)) begin
+      drop_seen <= 1'b1;
     end
   end
 

@@ -44,7 +44,7 @@ module src_top_registers (
   input  logic [255:0] alert_bist_rd
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5352_0001;
+  localparam logic [31:0] ID_VALUE = 32'h5352_0101;
 
   logic        access_rst_n;
   logic        flow_access;
@@ -64,6 +64,7 @@ module src_top_registers (
   logic [31:0] alerts;
   logic [31:0] events_dropped;
   logic [31:0] packets_dropped;
+  logic        drop_seen;
   logic [31:0] status;
   logic [31:0] read_value;
   logic        read_load;
@@ -165,6 +166,14 @@ module src_top_registers (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_counters) begin
+      drop_seen <= 1'b0;
+    end else if (event_dropped || packet_dropped) begin
+      drop_seen <= 1'b1;
+    end
+  end
+
   // March C- of the flow table and of the alert buffers
   bist_march #(
     .DEPTH(2048),
@@ -209,7 +218,7 @@ module src_top_registers (
   assign bist_running = flow_bist_en || alert_bist_en;
 
   // read data
-  assign status = {26'd0, sweep_running, start_refused, (|flow_bist_fail) || (|alert_bist_fail), bist_done,
+  assign status = {25'd0, drop_seen, sweep_running, start_refused, (|flow_bist_fail) || (|alert_bist_fail), bist_done,
                    bist_running, paused_empty};
 
   always_comb begin
