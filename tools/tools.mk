@@ -30,13 +30,7 @@ define vt_share
 	  END { printf "SLVT: %d of %d cells (%.1f%%)\n", slvt, total, 100 * slvt / total; exit slvt > 0.32 * total }'
 endef
 
-# the release's build folder and RTL, which the Makefile sets for a change made in metal
-RELEASE_BUILD ?= build
-RELEASE_SLICE_RTL ?= $(SLICE_RTL)
-RELEASE_TOP_RTL ?= $(TOP_RTL)
-
-# each level's netlist from a list of RTL files, into a folder: the release's own and, for a change made in metal,
-# the changed RTL's, which the sign-off compares with the changed layout
+# each level's netlist from a list of RTL files, into a folder
 define synth_level
 $(2)/$(1).v: $(3) constraints/$(1)_func.sdc constraints/$(1).sdc tools/synth.tcl
 	rm -rf $$(@D)/eqcheck
@@ -51,13 +45,9 @@ endef
 
 $(eval $(call synth_level,src_slice,build/src_slice/synth,$(SLICE_RTL),$(SLICE_MACROS),))
 $(eval $(call synth_level,src_top,build/src_top/synth,$(TOP_RTL),$(TOP_MACROS),"$(SLICE_BOX)"))
-ifneq ($(ECO),)
-$(eval $(call synth_level,src_slice,build/eco/src_slice/synth,$(ECO_SLICE_RTL),$(SLICE_MACROS),))
-$(eval $(call synth_level,src_top,build/eco/src_top/synth,$(ECO_TOP_RTL),$(TOP_MACROS),"$(SLICE_BOX)"))
-endif
 
 # equivalence of each netlist with its RTL, run in the real folder with the inputs one level below
-EQUIV_REPORTS := $(foreach level,$(LEVELS),$(RELEASE_BUILD)/$(level)/synth/eqcheck/report.json)
+EQUIV_REPORTS := $(foreach level,$(LEVELS),build/$(level)/synth/eqcheck/report.json)
 EQCHECK_THREADS ?= 4
 
 define eqcheck_level
@@ -72,6 +62,6 @@ $(2)/eqcheck/report.json: $(2)/$(1).v tools/eqcheck.yaml
 	grep -h "Verdict" $(2)/eqcheck/run.log
 endef
 
-$(eval $(call eqcheck_level,src_slice,$(RELEASE_BUILD)/src_slice/synth,$(SYNTH_CELLS) $(SLICE_MACROS:%=$(ASAP7_LIBRARY)/%.lib),,$(RELEASE_SLICE_RTL)))
+$(eval $(call eqcheck_level,src_slice,build/src_slice/synth,$(SYNTH_CELLS) $(SLICE_MACROS:%=$(ASAP7_LIBRARY)/%.lib),,$(SLICE_RTL)))
 
-$(eval $(call eqcheck_level,src_top,$(RELEASE_BUILD)/src_top/synth,$(SYNTH_CELLS) $(TOP_MACROS:%=$(ASAP7_LIBRARY)/%.lib),$(SLICE_BOX),$(RELEASE_TOP_RTL)))
+$(eval $(call eqcheck_level,src_top,build/src_top/synth,$(SYNTH_CELLS) $(TOP_MACROS:%=$(ASAP7_LIBRARY)/%.lib),$(SLICE_BOX),$(TOP_RTL)))
