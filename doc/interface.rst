@@ -252,12 +252,13 @@ offset. A rule of one content reports each of its candidates.
 Flow table and window
 ---------------------
 
-Each flow has an entry in the flow table that gives its slice. An entry that is not valid makes the block drop that flow's
-packets and events. A packet in flight (from its first beat on ``pkt_`` to its end of packet on ``evt_``) occupies one of the
-flow's two slots, chosen by bit 0 of its sequence number. The slot holds a busy bit, the packet's sequence number and its
-window base. A packet's first beat is accepted while every slice has a free packet context and fewer than 47 packets wait
-for their alerts. The packet then waits, with ``pkt_tready`` at 0, until its slot is free, that is until the packet in
-that slot has ended.
+Each flow has an entry in the flow table that gives its slice. An entry that is not valid makes the block drop that
+flow's packets and events. A packet in flight (from its first beat on ``pkt_`` to its end of packet on ``evt_``)
+occupies one of the flow's two slots, chosen by bit 0 of its sequence number. The slot holds a busy bit, the packet's
+sequence number and its window base. A packet's first beat is accepted while every slice has a free packet context and
+fewer than 47 packets wait for their alerts, counting each packet whose end of packet has been accepted and whose done
+record the merger has not yet passed. The packet then waits, with ``pkt_tready`` at 0, until its slot is free, that is
+until the packet in that slot has ended.
 
 Each slice has a window of 256 lines of 32 bytes. Beat ``n`` of a packet is stored in line ``(base + n) mod 256`` of its
 flow's slice, where ``base`` is the first free line when the packet starts. A packet waits, with ``pkt_tready`` at 0, for a
@@ -294,7 +295,8 @@ Input contracts
      - A shorter offset makes byte tests past it fail. A longer one lets byte tests read bytes of the window that do not
        belong to the packet.
    * - The flow table is written only while the level is paused and empty.
-     - Enforced: a ``FLOW`` write at any other time is ignored.
+     - Enforced: a ``FLOW`` write taken while ``STATUS`` bit 0 reads 0, the sweep included, is ignored and answered
+       with write done.
    * - Rules are written only while the slice holds no packet.
      - A packet in flight can be judged with the old word, the new word, or the old word for its candidates and the new
        one for its search. The block never hangs.
@@ -306,7 +308,10 @@ Throughput
 It is also 0 for one cycle when a packet start or a posted write has waited 8 cycles for a flow-table SRAM, and while a
 ``FLOW`` access that has waited 15 cycles is issued. With flows spread over both halves of the flow table none of these
 happens, so the block takes one event each cycle. A packet stream of full beats is taken at one beat each cycle while
-every slice has free window lines and contexts, with at most about two cycles at 0 at each packet's start.
+every slice has free window lines and contexts, with at most about two cycles at 0 at each packet's start. Because a
+packet's lines are held until the next packet of its slice is finished, a slice that takes large packets back to back
+holds two of them at once. Once they fill its 256 lines, the next packet of that slice waits for lines, and the packet
+stream with it, until the packet before it is finished.
 
 An event's transfer edge on ``evt_`` is edge 1 of its path, and it is written into its slice's reorder bank at edge 7, six
 cycles later.
@@ -357,9 +362,10 @@ Where requests meet
 Register ring
 -------------
 
-The ring carries 16-bit flits on ``ring_clk``. It runs from ``ring_in`` through the top's stop (hop 0), then the stops of
-``u_slice0`` to ``u_slice3`` (hops 1 to 4), and back through the top to ``ring_out``. Each stop passes a flit on one
-``ring_clk`` cycle after it received it. A message is four flits on consecutive cycles with ``ring_in_valid`` at 1.
+The ring carries 16-bit flits on ``ring_clk``. It runs from ``ring_in`` through the top's stop (hop 0), then the stops
+of ``u_slice0`` to ``u_slice3`` (hops 1 to 4), and back through the top to ``ring_out``. Each stop passes a flit on one
+``ring_clk`` cycle after it received it, and a flit that no stop holds leaves ``ring_out`` six cycles after it entered
+``ring_in``. A message is four flits on consecutive cycles with ``ring_in_valid`` at 1.
 
 .. list-table:: Message
    :header-rows: 1
@@ -411,8 +417,12 @@ Registers of src_top
    * - 0x0002
      - ``STATUS``
      - R
-     - bit 0 paused and empty, bit 1 BIST running, bit 2 BIST done, bit 3 BIST failed, bit 4 last start refused, bit 5
-       flow-table sweep running, bit 6 drop seen
+     - bit 0 paused and empty, bit 1 BIST running, bit 2 BIST done (set until the next accepted start or a core
+       reset), bit 3 BIST failed, bit 4 last start refused, bit 5 flow-table sweep running, bit 6 drop seen. The top is
+       empty when no packet is in the packet writer or the distributor, every slice context is free, no packet waits
+       for its alerts, the merger is empty and no flow-table write is posted. A slot left busy by a packet whose end of
+       packet never came does not count. Bit 0 stays 1 while the top's own BIST runs, and a ``FLOW`` access then waits
+       for the BIST to end
    * - 0x0003
      - ``BIST_FAIL``
      - R
@@ -464,8 +474,9 @@ Registers of src_slice
    * - 0x0002
      - ``STATUS``
      - R
-     - bit 0 idle, bit 1 BIST running, bit 2 BIST done, bit 3 BIST failed, bit 4 last start refused, bit 5 drop
-       seen
+     - bit 0 idle, bit 1 BIST running, bit 2 BIST done (set until the next accepted start or a core reset), bit 3 BIST
+       failed, bit 4 last start refused, bit 5 drop seen. The slice is idle when no packet context is in use and no
+       packet is being drained or searched, whether or not window lines are still held
    * - 0x0003
      - ``BIST_FAIL``
      - R
@@ -485,14 +496,17 @@ Registers of src_slice
    * - 0x0007
      - ``RECORDS``
      - R
-     - Records sent to the merger
+     - Records sent to the merger: a hit record for every report that passes its byte test, so a rule's repeated
+       hits count, and every rule-incomplete and done record
    * - 0x1000 + 4 x rule + word
      - ``RULE``
      - RW
-     - Word 0 is bits 31:0 of the rule word, word 3 bits 127:96. Writes of words 0 to 2 are held, and a write of word 3
-       writes the whole rule. A read returns that word of the stored rule
+     - Word 0 is bits 31:0 of the rule word, word 3 bits 127:96. Words 0 to 2 are held in one set for the slice,
+       whatever rule they address, and a write of word 3 of any rule writes them with it as that whole rule. A read
+       returns that word of the stored rule
 
-Reads of other addresses return 0, and writes to them are ignored.
+Reads of other addresses return 0. Writes to them and to registers marked R are ignored and answered with write
+done.
 
 Counters and the drop bit
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -517,9 +531,10 @@ BIST
 ~~~~
 
 Writing 1 to ``CONTROL`` bit 1 starts a March C- test of every SRAM of that level. The top accepts it only while it is
-paused and empty (``STATUS`` bit 0), and a slice only while the top is paused and empty and the slice is idle. Otherwise
-the start is refused and ``STATUS`` bit 4 is set until the next start. A test of the top takes about 20,500 cycles and of a
-slice about 2,600. It ends with every tested word at 0, so the flow table and the rules must be loaded again afterwards.
+paused and empty (``STATUS`` bit 0), and a slice only while the top is paused and empty and the slice is idle.
+Otherwise, and while that level's BIST runs, the start is refused and ``STATUS`` bit 4 is set until the next start. A
+test of the top takes about 20,500 cycles and of a slice about 2,600. It ends with every tested word at 0, so the flow
+table and the rules must be loaded again afterwards.
 
 Resets
 ------
@@ -550,11 +565,12 @@ handshake is held at rest. No port takes a transfer while the logic behind it is
 ``alert_valid`` are 0 from the moment ``core_rst_n`` falls, and ``ring_out_valid`` from the moment ``ring_rst_n`` falls.
 
 The ring windows below count ``ring_clk`` cycles at each stop's own input, which a request reaches ``k`` cycles after it
-enters ``ring_in`` for hop ``k``. A message that reaches a stop within 6 cycles after ``ring_rst_n`` rises is lost. A
-request that reaches its stop while ``core_rst_n`` is asserted, or within 8 cycles after both resets have risen, is
-answered with an error. A request that reaches its stop 16 or more cycles after both resets have risen is served, and an
-access of the flow table waits for the sweep to end. Between 8 and 16 cycles it is either answered with an error or
-served.
+enters ``ring_in`` for hop ``k``. Cycle 1 is the first rising edge of ``ring_clk`` after the reset's release, or after
+the later release where a window counts from both resets. A message that reaches a stop within 6 cycles after
+``ring_rst_n`` rises is lost. A request that reaches its stop while ``core_rst_n`` is asserted, or within 8 cycles after
+both resets have risen, is answered with an error. A request that reaches its stop 16 or more cycles after both resets
+have risen is served, and a ``FLOW`` read waits for the sweep to end. Between 8 and 16 cycles it is either answered with
+an error or served.
 
 Ports of src_slice
 ------------------
