@@ -226,10 +226,11 @@ specification gives what each one clears and keeps and the ring's windows after 
      - 40 ns (10 ``ring_clk`` cycles)
      - A message that reaches a stop within 6 ``ring_clk`` cycles is lost.
 
-A request that reaches its stop up to 8 ``ring_clk`` cycles after both resets have risen is answered with an error, and
-one that reaches it 16 or more cycles after is served. The four-state reset test of the final netlists (``make scan``,
-run 025) holds each reset for 41 ns and finds every control output known from then on at both levels. With ``test_mode``
-at 1 the synchronizers are bypassed, so the tester must hold both resets still while it shifts.
+The ring's windows count the first rising edge of ``ring_clk`` after the release as cycle 1. A request that reaches its
+stop up to 8 cycles after both resets have risen is answered with an error, and one that reaches it 16 or more cycles
+after is served. The four-state reset test of the final netlists (``make scan``, run 025) holds each reset for 41 ns and
+finds every control output known from then on at both levels. With ``test_mode`` at 1 the synchronizers are bypassed, so
+the tester must hold both resets still while it shifts.
 
 Configuration
 -------------
@@ -420,5 +421,3 @@ Known weaknesses
   measures the case (``drain_f6_events_per_kcycle``).
 - Mutants survive the sign-off's draw at both levels (runs 028 to 030). Those of the clock gates' enables load a register
   with its own value, and the rest are not seen at a port under the specification's resets and traffic rules.
-- The specification does not say from which ``ring_clk`` edge after a reset its windows of 8 and 16 cycles count, so
-  the ring master must keep to the loosest reading.
