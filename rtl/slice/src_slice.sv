@@ -459,6 +459,7 @@ module src_slice (
   src_slice_registers u_registers (
     .clk(core_clk),
     .rst_n(rst_n),
+    .link_rst_n(core_link_reset_n),
     .test_enable(scan_en),
     .reg_request(reg_request),
     .reg_write(reg_write),

@@ -1,6 +1,7 @@
 module src_slice_registers (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         link_rst_n,
   input  logic         test_enable,
   input  logic         reg_request,
   input  logic         reg_write,
@@ -47,6 +48,7 @@ module src_slice_registers (
 
   access_state_t state;
 
+  logic        access_rst_n;
   logic        rule_access;
   logic [1:0]  rule_word_select;
   logic [95:0] held_words;
@@ -87,8 +89,12 @@ module src_slice_registers (
   end
 
   // ring accesses, of which rule reads and writes of rule word 3 use the rule store
+  // a ring handshake reset drops the access, because the ring stop loads its address and data again for the next
+  // request
+  assign access_rst_n = rst_n && link_rst_n;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!access_rst_n) begin
       state <= ACCESS_IDLE;
       rule_request <= 1'b0;
       reg_done <= 1'b0;

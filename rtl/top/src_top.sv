@@ -279,6 +279,7 @@ module src_top (
   src_top_flow_table u_flow_table (
     .clk(core_clk),
     .rst_n(rst_n),
+    .link_rst_n(core_link_rst_n),
     .test_enable(scan_en),
     .lookup_valid(lookup_valid),
     .lookup_flow(lookup_flow),

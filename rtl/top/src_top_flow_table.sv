@@ -3,6 +3,7 @@ module src_top_flow_table #(
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            link_rst_n,
   input  logic            test_enable,
 
   input  logic            lookup_valid,
@@ -57,6 +58,7 @@ module src_top_flow_table #(
   localparam logic [38:0] SWEEP_KEEP = ~((39'd3 << 37) | (39'd1 << 20) | (39'd1 << 3));
 
   logic            normal;
+  logic            access_rst_n;
   logic            consume_clk;
   logic [1:0]      event_read;
   logic [1:0]      start_read;
@@ -133,10 +135,10 @@ module src_top_flow_table #(
           memory_addr[k] = lookup_flow[11:1];
         end else if (start_read[k]) begin
           memory_addr[k] = start_flow[11:1];
-        end else if (drain_read[k]) begin
-          memory_addr[k] = drain_address[k];
-        end else begin
+        end else if (ring_read[k]) begin
           memory_addr[k] = flow_number[11:1];
+        end else begin
+          memory_addr[k] = drain_address[k];
         end
       end
       memory_wd[k] = sweep_running ? (memory_rd[k] & SWEEP_KEEP) : drain_entry[k];
@@ -198,8 +200,12 @@ module src_top_flow_table #(
   end
 
   // register ring access
+  // a ring handshake reset drops the access, because the ring stop loads its address and data again for the next
+  // request
+  assign access_rst_n = rst_n && link_rst_n;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!access_rst_n) begin
       ring_want <= 1'b0;
       ring_consume <= 1'b0;
       flow_done <= 1'b0;
@@ -216,7 +222,7 @@ module src_top_flow_table #(
 
   // a ring access that has lost to events for fifteen cycles holds evt_ready low until its read is issued
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!access_rst_n) begin
       ring_wait <= '0;
     end else if (!ring_want || (|ring_read)) begin
       ring_wait <= '0;
