@@ -137,8 +137,10 @@ module src_top (
 
   // registers and ring
   logic        paused;
+  logic        events_held;
   logic        paused_empty;
   logic        level_empty;
+  logic        packets_idle;
   logic        reg_request;
   logic        reg_write;
   logic [15:0] reg_address;
@@ -249,7 +251,7 @@ module src_top (
   src_top_distributor u_distributor (
     .clk(core_clk),
     .rst_n(rst_n),
-    .event_enable(running && !paused),
+    .event_enable(running && !events_held),
     .start_force(start_force || ring_force),
     .buffer_hold(buffer_hold),
     .ends_in_flight(ends_in_flight),
@@ -328,7 +330,8 @@ module src_top (
     .clk(core_clk),
     .rst_n(rst_n),
     .test_enable(scan_en),
-    .write_enable(running && !paused),
+    .write_enable(running),
+    .start_enable(!paused),
     .ticket_room(ticket_room),
     .packet_accept(packet_accept),
     .packet_accept_last(packet_accept_last),
@@ -450,8 +453,8 @@ module src_top (
   );
 
   // registers, BIST and the ring stop at hop 0
-  assign level_empty = distributor_empty && writer_idle && contexts_free && (ticket_count == '0) && merger_empty
-                       && buffer_empty;
+  assign packets_idle = writer_idle && contexts_free;
+  assign level_empty = packets_idle && distributor_empty && (ticket_count == '0) && merger_empty && buffer_empty;
 
   src_top_registers u_registers (
     .clk(core_clk),
@@ -465,8 +468,11 @@ module src_top (
     .reg_done(reg_done),
     .reg_read_data(reg_read_data),
     .level_empty(level_empty),
+    .packets_idle(packets_idle),
+    .evt_ready(evt_ready_q),
     .sweep_running(sweep_running),
     .paused(paused),
+    .events_held(events_held),
     .paused_empty(paused_empty),
     .event_accepted(event_valid),
     .packet_ended(packet_ended),

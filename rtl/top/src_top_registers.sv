@@ -12,8 +12,11 @@ module src_top_registers (
   output logic [31:0]  reg_read_data,
 
   input  logic         level_empty,
+  input  logic         packets_idle,
+  input  logic         evt_ready,
   input  logic         sweep_running,
   output logic         paused,
+  output logic         events_held,
   output logic         paused_empty,
 
   input  logic         event_accepted,
@@ -101,10 +104,14 @@ module src_top_registers (
   assign bist_start = control_write && reg_write_data[1] && paused_empty && !bist_running;
   assign clear_counters = control_write && reg_write_data[2];
 
+  // a pause holds new packets at their first beat, and events only once no packet is in flight, so that a started
+  // packet can finish. Paused and empty also waits for evt_ready to be low, so that no event taken in that cycle
+  // slips in behind a BIST start or a FLOW write
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       paused <= 1'b0;
       start_refused <= 1'b0;
+      events_held <= 1'b0;
       paused_empty <= 1'b0;
       bist_done <= 1'b0;
     end else begin
@@ -114,7 +121,8 @@ module src_top_registers (
           start_refused <= !bist_start;
         end
       end
-      paused_empty <= paused && level_empty && !sweep_running;
+      events_held <= paused && packets_idle;
+      paused_empty <= paused && events_held && level_empty && !evt_ready && !sweep_running;
       bist_done <= flow_bist_done && alert_bist_done;
     end
   end

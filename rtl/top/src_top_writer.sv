@@ -4,6 +4,7 @@ module src_top_writer (
   input  logic             test_enable,
 
   input  logic             write_enable,
+  input  logic             start_enable,
   input  logic             ticket_room,
 
   input  logic             packet_accept,
@@ -242,7 +243,7 @@ module src_top_writer (
   assign next_beat_first = !in_packet;
   assign beat_valid_next = packet_accept || (beat_valid && !beat_done);
   assign writable_next = dropping_next || (resolved_next && line_room_next[current_slice_next]);
-  assign first_allowed = (&context_room_next) && ticket_room;
+  assign first_allowed = (&context_room_next) && ticket_room && start_enable;
   assign pkt_tready_next = write_enable && (!beat_valid_next || writable_next) && (in_packet_next || first_allowed);
 
   assign packet_dropped = drop_start;
