@@ -75,10 +75,15 @@ module src_ingress (
   logic [27:0] context_counts [CONTEXTS];
   logic [8:0]  context_reads [CONTEXTS];
   logic [3:0]  context_incomplete;
+  logic [3:0]  closed_valid;
+  logic [3:0]  closed_match;
   logic [6:0]  selected_count [CONTEXTS];
   logic [3:0]  selected_full;
 
+  logic [3:0]  context_match;
   logic [3:0]  dist_match;
+  logic [3:0]  late_match;
+  logic        dist_late;
   logic [3:0]  win_match;
   logic [3:0]  free_contexts;
   logic [3:0]  bank_busy;
@@ -115,16 +120,18 @@ module src_ingress (
   logic [2:0]  credit_pending;
   logic        credit_send;
 
-  logic [42:0] queue_entry [QUEUE_DEPTH];
+  logic [43:0] queue_entry [QUEUE_DEPTH];
   logic [2:0]  queue_write_pointer;
   logic [2:0]  queue_read_pointer;
   logic [3:0]  queue_count;
   logic        queue_push;
-  logic [42:0] queue_head;
-  logic [42:0] queue_new;
+  logic [43:0] queue_head;
+  logic [43:0] queue_new;
   logic [2:0]  queue_next_pointer;
   logic        head_orphan;
+  logic        head_late;
   logic [1:0]  head_context;
+  logic [7:0]  last_close_base;
 
   // dist_ input register
   always_ff @(posedge clk) begin
@@ -151,8 +158,9 @@ module src_ingress (
   // context lookup
   always_comb begin
     for (int i = 0; i < CONTEXTS; i++) begin
-      dist_match[i] = context_open[i] && !stale[i] && (context_flow[i] == event_flow)
-                   && (context_sequence[i] == event_sequence);
+      context_match[i] = context_open[i] && (context_flow[i] == event_flow) && (context_sequence[i] == event_sequence);
+      dist_match[i] = context_match[i] && !stale[i];
+      late_match[i] = closed_match[i] || (context_match[i] && stale[i]);
       win_match[i] = context_used[i] && !context_win_seen[i] && (context_flow[i] == win_flow)
                   && (context_sequence[i] == win_sequence);
     end
@@ -166,9 +174,12 @@ module src_ingress (
   assign dist_pick = highest_one(free_contexts);
   assign dist_free = (free_contexts != '0) && !(win_open && (dist_pick == win_pick));
 
+  // an event of a packet closed by a later end of packet opens nothing, since its first beat has already come
+  assign dist_late = (late_match != '0);
+
   // a first beat and a first event of one packet in the same cycle share the context that the beat opens
   assign dist_join = dist_valid_q && (dist_match == '0) && same_packet && win_open;
-  assign dist_open = dist_valid_q && (dist_match == '0) && !dist_join && dist_free;
+  assign dist_open = dist_valid_q && (dist_match == '0) && !dist_join && !dist_late && dist_free;
 
   assign target = (dist_valid_q ? dist_match : 4'd0) | (dist_join ? win_pick : 4'd0) | (dist_open ? dist_pick : 4'd0);
   assign target_found = (target != '0);
@@ -265,6 +276,21 @@ module src_ingress (
     end
   end
 
+  // packets closed while open, until their own end of packet comes
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      closed_valid <= '0;
+    end else begin
+      for (int i = 0; i < CONTEXTS; i++) begin
+        if (stale[i] && context_open[i]) begin
+          closed_valid[i] <= !(close_now && context_match[i]);
+        end else if (close_now && closed_match[i]) begin
+          closed_valid[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
   // the drain releases a bank a few reads early, so a freed context is not taken again until those reads are issued
   always_comb begin
     for (int i = 0; i < CONTEXTS; i++) begin
@@ -331,6 +357,9 @@ module src_ingress (
     logic [6:0]  count [4];
     logic [3:0]  full;
     logic        incomplete;
+    logic        closed_clk;
+    logic [11:0] closed_flow;
+    logic [7:0]  closed_sequence;
 
     clock_gate u_descriptor_gate (
       .clk(clk),
@@ -377,6 +406,20 @@ module src_ingress (
         incomplete <= 1'b1;
       end
     end
+
+    clock_gate u_closed_gate (
+      .clk(clk),
+      .enable(stale[i] && context_open[i]),
+      .test_enable(test_enable),
+      .gated_clk(closed_clk)
+    );
+
+    always_ff @(posedge closed_clk) begin
+      closed_flow <= flow;
+      closed_sequence <= sequence_number;
+    end
+
+    assign closed_match[i] = closed_valid[i] && (closed_flow == event_flow) && (closed_sequence == event_sequence);
 
     assign context_flow[i] = flow;
     assign context_sequence[i] = sequence_number;
@@ -432,11 +475,12 @@ module src_ingress (
     end
   end
 
-  assign queue_new = {!target_found, encode(target), event_flow, event_sequence, event_base, event_offset};
+  assign queue_new = {dist_late && !target_found, !target_found, encode(target), event_flow, event_sequence, event_base,
+                       event_offset};
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
     logic        entry_clk;
-    logic [42:0] entry;
+    logic [43:0] entry;
 
     clock_gate u_entry_gate (
       .clk(clk),
@@ -459,10 +503,22 @@ module src_ingress (
   always_ff @(posedge clk) begin
     if (queue_push && ((queue_count == '0) || ((queue_count == 4'd1) && close_pop))) begin
       head_orphan <= !target_found;
+      head_late <= dist_late && !target_found;
       head_context <= encode(target);
     end else if (close_pop) begin
       head_orphan <= queue_entry[queue_next_pointer][42];
+      head_late <= queue_entry[queue_next_pointer][43];
       head_context <= queue_entry[queue_next_pointer][41:40];
+    end
+  end
+
+  // a late end of packet frees no lines, because the packet that closed its context freed them, so it takes the base
+  // of the packet drained before it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_close_base <= '0;
+    end else if (close_pop) begin
+      last_close_base <= close_base;
     end
   end
 
@@ -473,7 +529,7 @@ module src_ingress (
   assign close_context = head_context;
   assign close_flow = queue_head[39:28];
   assign close_sequence = queue_head[27:20];
-  assign close_base = head_orphan ? queue_head[19:12] : context_base[head_context];
+  assign close_base = head_late ? last_close_base : (head_orphan ? queue_head[19:12] : context_base[head_context]);
   assign close_last = queue_head[11:0];
   assign close_incomplete = head_orphan || context_incomplete[head_context];
   assign close_counts = head_orphan ? 28'd0 : context_counts[head_context];
@@ -514,7 +570,7 @@ module src_ingress (
 
   // a context freed early is neither written nor wanted by a new packet before the drain has issued its last reads,
   // because the top takes longer to admit a packet on the credit than the drain takes to finish
-  assign context_wanted = (win_start && (win_match == '0)) || (dist_valid_q && (dist_match == '0));
+  assign context_wanted = (win_start && (win_match == '0)) || (dist_valid_q && (dist_match == '0) && !dist_late);
 
   assert property (@(posedge clk) disable iff (!rst_n) bank_write |-> !bank_busy[bank_select]);
 
