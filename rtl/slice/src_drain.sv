@@ -351,8 +351,10 @@ module src_drain (
     assign stage_event[k] = held;
   end
 
-  // disabled rules and content indices past the count
-  assign keep = (rule_word[90:88] != RULE_DISABLED) && (stage_event[2][13:12] <= rule_word[1:0]);
+  // disabled rules
+  // a content index past the count is left to the candidate row, which holds the count of its first insert, so that
+  // every insert of a row follows one read of the word
+  assign keep = (rule_word[90:88] != RULE_DISABLED);
   assign insert_push = stage_valid[2] && keep;
 
   // inserts to the lanes

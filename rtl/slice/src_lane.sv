@@ -80,6 +80,7 @@ module src_lane #(
   logic [4:0]   rule_row;
   logic         rule_capture;
   logic         rule_free;
+  logic [1:0]   rule_count;
   logic [71:0]  rule_links;
   logic [53:0]  rule_fields;
   logic         rule_clk;
@@ -338,7 +339,9 @@ module src_lane #(
     .gated_clk(rule_clk)
   );
 
+  // the search takes its count, links, byte test and priority from this one read
   always_ff @(posedge rule_clk) begin
+    rule_count <= rule_word[1:0];
     rule_links <= rule_word[73:2];
     rule_fields <= rule_word[127:74];
   end
@@ -403,6 +406,7 @@ module src_lane #(
     .bound(row_state == ROW_BOUND),
     .bound_group(bound_group),
     .row_word(sram_rd),
+    .count(rule_count),
     .links(rule_links),
     .step(step),
     .chain_valid(chain_valid),

@@ -6,6 +6,7 @@ module src_lane_search (
   input  logic         bound,
   input  logic [1:0]   bound_group,
   input  logic [255:0] row_word,
+  input  logic [1:0]   count,
   input  logic [71:0]  links,
   input  logic         step,
   output logic         chain_valid,
@@ -43,7 +44,7 @@ module src_lane_search (
       slot_offset[j] <= row_word[15*j +: 12];
       slot_content[j] <= row_word[15*j+12 +: 2];
     end
-    row_count <= row_word[241:240];
+    row_count <= count;
     row_overflow <= row_word[242];
   end
 
