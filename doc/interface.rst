@@ -290,7 +290,11 @@ Input contracts
      - A packet whose end of packet never comes keeps its context until a later packet of the same slice ends, which
        closes the earlier one without any record, and its window lines are freed when that later packet is finished. Its
        flow-table slot stays busy, so the next packet of that flow in that slot waits at its first beat, and the packet
-       stream stops until a core reset.
+       stream stops until a core reset. The slice keeps the flow and sequence of the last packet closed this way in
+       each context until that packet's end of packet comes. The late end of packet then gives a packet-incomplete
+       record in its own place in end-of-packet order, and a late match of that packet is dropped and counted in
+       ``REGION_DROPS``. Any other end of packet or match that finds no context opens one, as for an event that reaches
+       the slice before its packet's first beat.
    * - The end-of-packet offset is the packet's length minus 1.
      - A shorter offset makes byte tests past it fail. A longer one lets byte tests read bytes of the window that do not
        belong to the packet.
@@ -304,14 +308,20 @@ Input contracts
 Throughput
 ----------
 
-``evt_ready`` stays at 1 except during a reset and the flow-table sweep that follows it, and while the level is paused.
-It is also 0 for one cycle when a packet start or a posted write has waited 8 cycles for a flow-table SRAM, and while a
+``evt_ready`` stays at 1 except during a reset and the flow-table sweep that follows it, and under a pause once no
+packet is in flight. It is also 0 for one cycle when a packet start or a posted write has waited 8 cycles for a flow-table SRAM, and while a
 ``FLOW`` access that has waited 15 cycles is issued. With flows spread over both halves of the flow table none of these
 happens, so the block takes one event each cycle. A packet stream of full beats is taken at one beat each cycle while
 every slice has free window lines and contexts, with at most about two cycles at 0 at each packet's start. Because a
 packet's lines are held until the next packet of its slice is finished, a slice that takes large packets back to back
 holds two of them at once. Once they fill its 256 lines, the next packet of that slice waits for lines, and the packet
 stream with it, until the packet before it is finished.
+
+A pause (``CONTROL`` bit 0) holds ``pkt_tready`` at 0 at the first beat of every new packet and still takes the
+remaining beats, events and ends of packet of the packets already started. Once the packet writer is idle and every
+slice context is free, ``evt_ready`` falls and stays 0 until the pause is lifted, and ``STATUS`` bit 0 sets one cycle
+later when the level is empty. An event of a packet that never started, taken before ``evt_ready`` falls, is dropped and
+counted as in the contracts above. While a BIST runs, both links are held at 0.
 
 An event's transfer edge on ``evt_`` is edge 1 of its path, and it is written into its slice's reorder bank at edge 7, six
 cycles later.
@@ -349,7 +359,9 @@ Where requests meet
      - Both are inserted. The result does not depend on their order.
    * - Rule store
      - ring write of a rule during a solve
-     - See the contract on rules above. Each candidate insert and each rule search reads the word once.
+     - See the contract on rules above. The first insert of a rule in a packet reads the word, and the packet's later
+       inserts of that rule follow the content count that it read. The search reads the whole word once, after the
+       last insert.
    * - Window line
      - line write and byte-test read in one cycle
      - The write goes first and the read waits a cycle. A byte test reads only lines of its own packet, which are all
@@ -488,7 +500,8 @@ Registers of src_slice
    * - 0x0005
      - ``REGION_DROPS``
      - R
-     - Matches dropped at a full reorder region
+     - Matches dropped at a full reorder region, and late matches of a packet whose context a later end of packet
+       closed
    * - 0x0006
      - ``CANDIDATES_LOST``
      - R
@@ -553,7 +566,8 @@ Resets
      - The contents of the flow table, the rules, the window and the other SRAMs
    * - ``ring_rst_n``
      - every ring stop, both ends of each ring handshake, and a register access in flight. A request in flight is lost,
-       with no response, and a write in flight may or may not take effect.
+       with no response, and a write in flight may or may not take effect. An access waiting for the flow table or the
+       rule store is dropped and never acts later.
      - All other core logic
    * - both
      - all of the above
