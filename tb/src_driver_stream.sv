@@ -639,6 +639,33 @@ module src_driver_stream
     injected.push_back(word);
   endfunction
 
+  // an end of packet out of start order, sent as a raw event once the packet's beats and matches are sent
+  function automatic void inject_end(packet_plan plan);
+    logic [63:0] word;
+    int found;
+    word = '0;
+    word[11:0] = 12'(plan.last_offset());
+    word[29:22] = 8'(plan.seq);
+    word[41:30] = 12'(plan.flow);
+    word[42] = 1'b1;
+    injected.push_back(word);
+    found = -1;
+    foreach (started[index])
+      if (started[index] == plan)
+        found = index;
+    if (found < 0) begin
+      fail($sformatf("bench: end of flow %0d seq %0d injected for a packet not started", plan.flow, plan.seq));
+      return;
+    end
+    started.delete(found);
+    if (plan.opened)
+      open_count--;
+    flows_in_flight[plan.flow]--;
+    slot_taken[plan.flow][plan.seq & 1]--;
+    plan.finished = 1;
+    ends_sent++;
+  endfunction
+
   function automatic bit idle_packets();
     bit streaming_done;
     streaming_done = streaming == null;

@@ -148,6 +148,7 @@ package src_model;
     byte unsigned data[$];
     match_t match_list[$];
     int serial;
+    bit closed;
   endclass
 
   class reference;
@@ -200,6 +201,30 @@ package src_model;
     packet stream_packet;
     packet pending_packet;
     int serial;
+
+    // packets of each slice that hold a context, in start order
+    packet slice_open[4][$];
+    longint unsigned contexts_closed;
+
+    // a rule rewritten while a packet of its slice is in flight. Outcome 0 takes the old word for the
+    // candidates and the search, 1 the new word for both, 2 the old word for the candidates and the new one
+    // for the search.
+    bit rewrite_on;
+    int rewrite_slice;
+    int rewrite_rule;
+    logic [127:0] rewrite_old;
+    logic [127:0] rewrite_new;
+
+    // records of the packet judged in the rewrite, any one outcome of which may come, after choice_ahead more
+    // alerts of earlier packets
+    bit choice_pending;
+    int choice_ahead;
+    int choice_taken;
+    int choice_flow;
+    int choice_seq;
+    logic [63:0] choice_records[3][$];
+    bit choice_live[3];
+    int choice_outcome;
 
     function new();
       foreach (rule_known[slice, rule])
@@ -321,6 +346,10 @@ package src_model;
       stream_packet = null;
       pending_packet = null;
       expected.delete();
+      for (int slice = 0; slice < 4; slice++)
+        slice_open[slice].delete();
+      rewrite_on = 0;
+      choice_pending = 0;
       clear_counters();
     endfunction
 
@@ -361,6 +390,7 @@ package src_model;
           end
           else
             take_slot(stream_packet);
+          slice_open[stream_packet.slice].push_back(stream_packet);
         end
       end
       else begin
@@ -380,6 +410,27 @@ package src_model;
           drop_sure[0] = 1;
         stream_packet = null;
       end
+    endfunction
+
+    // an end of packet closes its own context and, without a record, every context of its slice that
+    // started before it
+    function void close_context(packet target);
+      packet kept[$];
+      bit later;
+      later = 0;
+      foreach (slice_open[target.slice][index]) begin
+        packet other;
+        other = slice_open[target.slice][index];
+        if (other == target)
+          later = 1;
+        else if (!later) begin
+          other.closed = 1;
+          contexts_closed++;
+        end
+        else
+          kept.push_back(other);
+      end
+      slice_open[target.slice] = kept;
     endfunction
 
     function void take_slot(packet target);
@@ -418,11 +469,13 @@ package src_model;
       if (data[42] && waiting) begin
         // its start writes the slot free once the slot's packet has ended
         pending_packet = null;
+        close_context(target);
         judge(target, int'(data[11:0]));
       end
       else if (data[42]) begin
         slot_busy[flow][slot] = 0;
         slot_packet[flow][slot] = null;
+        close_context(target);
         judge(target, int'(data[11:0]));
         if (pending_packet != null)
           if (pending_packet.flow == flow && (pending_packet.seq & 1) == slot) begin
@@ -452,13 +505,100 @@ package src_model;
         2'd1: rule_records_seen++;
         default: packet_records_seen++;
       endcase
+      if (choice_pending && choice_ahead == 0)
+        if (take_choice(data))
+          return;
       if (expected.size() == 0) begin
         fail($sformatf("unexpected alert %s", show_alert(data)));
         return;
       end
       wanted = expected.pop_front();
+      if (choice_pending && choice_ahead > 0)
+        choice_ahead--;
       if (data !== wanted)
         fail($sformatf("alert %s, expected %s", show_alert(data), show_alert(wanted)));
+    endfunction
+
+    // a record of the rewrite's packet keeps the outcomes that give it next
+    function bit take_choice(logic [63:0] data);
+      bit matched;
+      bit complete;
+      matched = 0;
+      for (int outcome = 0; outcome < 3; outcome++)
+        if (choice_live[outcome] && choice_records[outcome].size() > choice_taken)
+          if (choice_records[outcome][choice_taken] === data)
+            matched = 1;
+      if (matched) begin
+        for (int outcome = 0; outcome < 3; outcome++)
+          choice_live[outcome] = choice_live[outcome] && choice_records[outcome].size() > choice_taken &&
+                                 choice_records[outcome][choice_taken] === data;
+        choice_taken++;
+        complete = 1;
+        for (int outcome = 0; outcome < 3; outcome++)
+          if (choice_live[outcome] && choice_records[outcome].size() > choice_taken)
+            complete = 0;
+        if (complete)
+          void'(settle_choice("after its last record"));
+        return 1;
+      end
+      // an alert of a later packet ends the rewrite's packet, and any other one is a record no outcome gives
+      if (expected.size() != 0)
+        if (expected[0] === data) begin
+          void'(settle_choice($sformatf("before alert %s", show_alert(data))));
+          return 0;
+        end
+      fail($sformatf("alert %s, which no allowed outcome of flow %0d seq %0d gives after %0d records of it",
+                     show_alert(data), choice_flow, choice_seq, choice_taken));
+      show_choice();
+      choice_pending = 0;
+      choice_outcome = -1;
+      return 1;
+    endfunction
+
+    function void show_choice();
+      for (int outcome = 0; outcome < 3; outcome++) begin
+        if (choice_records[outcome].size() == 0)
+          $display("  outcome %0d: no record", outcome);
+        foreach (choice_records[outcome][index])
+          $display("  outcome %0d: %s", outcome, show_alert(choice_records[outcome][index]));
+      end
+    endfunction
+
+    // the rewrite's packet has sent all it will send, which must be one whole outcome
+    function bit settle_choice(string when);
+      if (!choice_pending)
+        return 1;
+      choice_pending = 0;
+      for (int outcome = 0; outcome < 3; outcome++)
+        if (choice_live[outcome] && choice_records[outcome].size() == choice_taken) begin
+          choice_outcome = outcome;
+          return 1;
+        end
+      fail($sformatf("flow %0d seq %0d, judged in a rewrite of rule %0d, sent %0d records %s, which no allowed outcome gives",
+                     choice_flow, choice_seq, rewrite_rule, choice_taken, when));
+      show_choice();
+      choice_outcome = -1;
+      return 0;
+    endfunction
+
+    function void begin_rewrite(int slice, int rule, logic [127:0] word);
+      rewrite_on = 1;
+      rewrite_slice = slice;
+      rewrite_rule = rule;
+      rewrite_old = rules[slice][rule];
+      rewrite_new = word;
+      choice_outcome = -1;
+    endfunction
+
+    function void end_rewrite();
+      rewrite_on = 0;
+      write_rule(rewrite_slice, rewrite_rule, rewrite_new);
+    endfunction
+
+    function logic [127:0] word_for(int slice, int rule_number, int outcome, bit for_search);
+      if (rewrite_on && slice == rewrite_slice && rule_number == rewrite_rule)
+        return (outcome == 0 || (outcome == 2 && !for_search)) ? rewrite_old : rewrite_new;
+      return rules[slice][rule_number];
     endfunction
 
     // byte test of one report
@@ -566,36 +706,16 @@ package src_model;
       return passes != 0;
     endfunction
 
-    function void judge(packet target, int last_byte);
+    // candidate inserts and searches of one packet, with the words of one outcome
+    function void apply_words(packet target, match_t ordered[4][$], int last_byte, int outcome,
+                        output logic [63:0] produced[$], output longint lost, output longint most);
       int slice;
-      int in_quarter[4];
-      match_t ordered[4][$];
-      bit incomplete;
       int candidates[int][4][$];
       bit overflow[int];
-      logic [63:0] produced[$];
-      int key;
-      longint unsigned drops_before;
-
       slice = target.slice;
-      drops_before = region_drops[slice] + candidates_lost[slice];
-      incomplete = 0;
-      in_quarter = '{default: 0};
-      packets_judged++;
-
-      // reorder regions
-      foreach (target.match_list[index]) begin
-        int quarter;
-        quarter = (target.match_list[index].offset >> 10) & 3;
-        if (in_quarter[quarter] == 64) begin
-          incomplete = 1;
-          region_drops[slice]++;
-          continue;
-        end
-        in_quarter[quarter]++;
-        slice_events[slice]++;
-        ordered[quarter].push_back(target.match_list[index]);
-      end
+      produced.delete();
+      lost = 0;
+      most = 0;
 
       // candidate shares
       for (int quarter = 0; quarter < 4; quarter++)
@@ -607,8 +727,8 @@ package src_model;
           int kept[$];
           bit duplicate;
           match = ordered[quarter][index];
-          rule = rules[slice][match.rule];
-          if (!rule_known[slice][match.rule])
+          rule = word_for(slice, match.rule, outcome, 0);
+          if (!rule_known[slice][match.rule] && outcome == 0)
             fail($sformatf("bench sent a match of rule %0d, never written in slice %0d",
                            match.rule, slice));
           if (rule.op == OP_DISABLED)
@@ -632,7 +752,7 @@ package src_model;
             kept.push_back(match.offset);
           else begin
             overflow[match.rule] = 1;
-            candidates_lost[slice]++;
+            lost++;
             if (match.offset < kept[kept.size() - 1])
               kept[kept.size() - 1] = match.offset;
           end
@@ -645,15 +765,64 @@ package src_model;
         rule_t rule;
         int hit_offset;
         int passes;
-        rule = rules[slice][rule_number];
+        rule = word_for(slice, rule_number, outcome, 1);
         if (search(target, rule, candidates[rule_number], last_byte, hit_offset, passes))
           produced.push_back(make_alert(KIND_HIT, overflow[rule_number], int'(rule.prio),
                                         target.flow, target.seq, rule_number, hit_offset));
         else if (overflow[rule_number])
           produced.push_back(make_alert(KIND_RULE, 1'b1, int'(rule.prio), target.flow,
                                         target.seq, rule_number, 0));
-        records_most[slice] += (passes != 0) ? longint'(passes) : longint'(overflow[rule_number]);
+        most += (passes != 0) ? longint'(passes) : longint'(overflow[rule_number]);
       end
+    endfunction
+
+    function void judge(packet target, int last_byte);
+      int slice;
+      int in_quarter[4];
+      match_t ordered[4][$];
+      bit incomplete;
+      bit rewritten;
+      logic [63:0] produced[$];
+      longint lost;
+      longint most;
+      int key;
+      longint unsigned drops_before;
+
+      slice = target.slice;
+      drops_before = region_drops[slice] + candidates_lost[slice];
+      incomplete = 0;
+      rewritten = 0;
+      in_quarter = '{default: 0};
+      packets_judged++;
+
+      // reorder regions
+      foreach (target.match_list[index]) begin
+        int quarter;
+        quarter = (target.match_list[index].offset >> 10) & 3;
+        if (in_quarter[quarter] == 64) begin
+          incomplete = 1;
+          region_drops[slice]++;
+          continue;
+        end
+        in_quarter[quarter]++;
+        slice_events[slice]++;
+        ordered[quarter].push_back(target.match_list[index]);
+        if (rewrite_on && slice == rewrite_slice && target.match_list[index].rule == rewrite_rule)
+          rewritten = 1;
+      end
+
+      // a context closed by a later packet's end has lost its candidates, and its own end finds none
+      if (target.closed) begin
+        produced.delete();
+        lost = 0;
+        most = 0;
+        incomplete = 1;
+        rewritten = 0;
+      end
+      else
+        apply_words(target, ordered, last_byte, 0, produced, lost, most);
+      candidates_lost[slice] += longint'(lost);
+      records_most[slice] += longint'(most);
       records[slice] += longint'(produced.size()) + 1;
       records_most[slice] += 1;
       if (incomplete)
@@ -678,8 +847,33 @@ package src_model;
         end
         hand.delete(key);
       end
-      foreach (produced[index])
-        expected.push_back(produced[index]);
+
+      // the counters follow the old word, and a case that rewrites a rule clears them afterwards
+      if (rewritten) begin
+        if (choice_pending)
+          fail($sformatf("model: flow %0d seq %0d judged while the rewrite's packet is still open",
+                         target.flow, target.seq));
+        choice_records[0] = produced;
+        for (int outcome = 1; outcome < 3; outcome++) begin
+          logic [63:0] other[$];
+          longint ignored_lost;
+          longint ignored_most;
+          apply_words(target, ordered, last_byte, outcome, other, ignored_lost, ignored_most);
+          if (incomplete)
+            other.push_back(make_alert(KIND_PACKET, 1'b0, 0, target.flow, target.seq, 0, 0));
+          choice_records[outcome] = other;
+        end
+        choice_pending = 1;
+        choice_ahead = expected.size();
+        choice_taken = 0;
+        choice_flow = target.flow;
+        choice_seq = target.seq;
+        choice_live = '{1, 1, 1};
+        choice_outcome = -1;
+      end
+      else
+        foreach (produced[index])
+          expected.push_back(produced[index]);
       if (region_drops[slice] + candidates_lost[slice] != drops_before)
         slice_drop(slice);
     endfunction

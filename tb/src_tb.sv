@@ -4083,6 +4083,7 @@ module src_tb;
   endtask
 
   task automatic conclude();
+    void'(golden.settle_choice("by the end of the run"));
     if (golden.expected.size() != 0)
       fail($sformatf("%0d alerts never came", golden.expected.size()));
     if (golden.hand.size() != 0)
