@@ -19,7 +19,7 @@
       "+test=sustained",
       "+test=virus",
       "+test=reset_core",
-      "+test=reset_ring",
+      "+test=reset_ring +then_access",
       "+test=reset_both",
       "+test=bist",
       "+test=bist_stuck +stuck_fakeram_256x128",

@@ -4014,6 +4014,111 @@ module src_tb;
     check_counters("after a ring reset alone");
   endtask
 
+  // ring reset with a register access waiting
+
+  localparam int ACCESS_RULE = 5;
+  localparam int ACCESS_FLOW = 1;
+  localparam int ACCESS_READ_FLOW = 7;
+  localparam int ACCESS_SLICE_FLOW = 3;
+
+  task automatic ring_reset_alone();
+    reset_moment();
+    ring_rst_n = 0;
+    #(40000);
+    ring_rst_n = 1;
+  endtask
+
+  // a request that a ring reset cut must stay unanswered
+  task automatic expect_lost(int tag, string what);
+    ring_message_t message;
+    if (u_ring.claim(tag, message))
+      fail($sformatf("%s, cut by a ring reset, answered with %s", what, u_ring.show(message)));
+  endtask
+
+  function automatic packet_plan access_packet(int flow, int hits);
+    packet_plan plan;
+    plan = new(300);
+    plan.flow = flow;
+    plan.fill(source);
+    for (int index = 0; index < hits; index++)
+      plan.add(ACCESS_RULE, 0, 20 + 40 * index);
+    plan.shuffle(source);
+    return plan;
+  endfunction
+
+  task automatic run_access();
+    int distance[3];
+    int span[3];
+    int tag;
+    int address;
+    int delay;
+
+    power_on();
+    check_sweep_running();
+    distance = '{0, 0, 0};
+    span = '{0, 0, 0};
+    for (int slice = 0; slice < 4; slice++)
+      program_rule(slice, ACCESS_RULE, make_rule(1, distance, span, 0, 0, OP_NONE, 0, 9));
+    wait_ready();
+    pause_level();
+    program_flow(ACCESS_FLOW, 1, 1);
+    program_flow(ACCESS_READ_FLOW, 1, 2);
+    program_flow(ACCESS_SLICE_FLOW, 1, 0);
+    resume_level();
+    check_flow(ACCESS_FLOW);
+    u_stream.alert_percent = 100;
+
+    // top: a FLOW read waiting for the sweep, cut by a ring reset, then a CONTROL write
+    core_reset(40000);
+    ring_cycles(RING_SETTLE);
+    tag = u_ring.take_tag();
+    u_ring.post(TOP, 1, tag, FLOW_BASE + ACCESS_READ_FLOW, read_filler());
+    delay = 200 + source.below(1300);
+    u_stream.cycles(delay);
+    if (ready_after_reset)
+      fail("bench: the sweep ended before the ring reset, so the FLOW read never waited across it");
+    ring_reset_alone();
+    ring_cycles(40);
+    top_write(CONTROL, 4);
+    wait_ready();
+    expect_lost(tag, "a FLOW read waiting for the sweep");
+    check_flow(ACCESS_FLOW);
+    check_flow(ACCESS_READ_FLOW);
+    u_stream.submit(access_packet(ACCESS_FLOW, 2));
+    u_stream.submit(access_packet(ACCESS_READ_FLOW, 1));
+    u_stream.drain(3000, "packets of the flows around the cut FLOW read");
+    check_counters("after a FLOW read cut by a ring reset");
+    $display("INFO access: FLOW read cut by a ring reset %0d cycles into the sweep, errors %0d", delay, errors);
+
+    // slice: a RULE read waiting for the BIST, cut by a ring reset, then a CONTROL write
+    u_stream.submit(access_packet(ACCESS_SLICE_FLOW, 5));
+    u_stream.drain(3000, "a packet of slice 0 before its BIST");
+    pause_level();
+    slice_write(0, CONTROL, 2);
+    tag = u_ring.take_tag();
+    address = RULE_BASE + 4 * ACCESS_RULE + 1;
+    u_ring.post(1, 1, tag, address, read_filler());
+    wait (ring_in_valid === 1'b1);
+    ring_cycles(8);
+    ring_reset_alone();
+    ring_cycles(40);
+    slice_write(0, CONTROL, 4);
+    poll(1, STATUS, 32'h6, 32'h4, 2000, "slice 0 BIST done after a ring reset");
+    golden.slice_bist_done(0);
+    expect_lost(tag, "a RULE read waiting for the BIST");
+    u_ring.check(1, EVENTS, 0, '1, "slice 0 EVENTS after a clear that followed the ring reset");
+    u_ring.check(1, RECORDS, 0, '1, "slice 0 RECORDS after a clear that followed the ring reset");
+    check_rule(0, 0);
+    check_rule(0, ACCESS_RULE);
+    program_rule(0, ACCESS_RULE, make_rule(1, distance, span, 0, 0, OP_NONE, 0, 9));
+    resume_level();
+    u_stream.submit(access_packet(ACCESS_SLICE_FLOW, 3));
+    u_stream.drain(3000, "a packet of slice 0 after its BIST");
+    u_ring.quiet(20, "after the accesses cut by ring resets");
+    check_counters("after a RULE read cut by a ring reset");
+    $display("INFO access: RULE read cut by a ring reset in the BIST of slice 0, errors %0d", errors);
+  endtask
+
   // run control
 
   longint watchdog_ns;
@@ -4059,6 +4164,7 @@ module src_tb;
       "random": run_random();
       "adversarial": run_adversarial();
       "drain": run_drain();
+      "access": run_access();
       "drop_status": begin
         run_drop_status();
         if ($test$plusargs("then_ring")) begin
@@ -4068,6 +4174,12 @@ module src_tb;
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // a second test in the same run, from both resets
+    if ($test$plusargs("then_access")) begin
+      restart();
+      run_access();
+    end
     conclude();
   end
 
