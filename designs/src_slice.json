@@ -21,7 +21,7 @@
       "+test=virus",
       "+test=reset_core",
       "+test=reset_ring +then_access",
-      "+test=reset_both",
+      "+test=reset_both +then_pause",
       "+test=bist",
       "+test=bist_stuck +stuck_fakeram_256x128",
       "+test=review",

@@ -4119,6 +4119,89 @@ module src_tb;
     $display("INFO access: RULE read cut by a ring reset in the BIST of slice 0, errors %0d", errors);
   endtask
 
+  // pause written in mid-packet
+
+  localparam int PAUSE_RULE = 12;
+  localparam int PAUSE_FLOW = 9;
+  localparam int PAUSE_NEXT_FLOW = 11;
+  localparam int PAUSE_SPARE_FLOW = 13;
+
+  task automatic run_pause();
+    int distance[3];
+    int span[3];
+    packet_plan current;
+    packet_plan next;
+    logic [31:0] value;
+    longint deadline;
+    int beats_at_answer;
+    bit empty;
+
+    power_on();
+    check_sweep_running();
+    distance = '{0, 0, 0};
+    span = '{0, 0, 0};
+    for (int slice = 2; slice < 4; slice++) begin
+      program_rule(slice, PAUSE_RULE, make_rule(1, distance, span, 0, 0, OP_NONE, 0, 6));
+      program_rule(slice, PAUSE_RULE + 1, make_rule(1, distance, span, 0, 0, OP_NONE, 0, 7));
+    end
+    wait_ready();
+    pause_level();
+    program_flow(PAUSE_FLOW, 1, 2);
+    program_flow(PAUSE_NEXT_FLOW, 1, 3);
+    resume_level();
+    u_stream.alert_percent = 100;
+
+    current = new(3872);
+    current.flow = PAUSE_FLOW;
+    current.fill(source);
+    current.add(PAUSE_RULE, 0, 100);
+    current.add(PAUSE_RULE + 1, 0, 3000);
+    current.add(PAUSE_RULE + 1, 0, 3860);
+    next = new(200);
+    next.flow = PAUSE_NEXT_FLOW;
+    next.fill(source);
+    next.add(PAUSE_RULE, 0, 50);
+    u_stream.submit(current);
+    u_stream.submit(next);
+    while (current.beats_accepted < 18)
+      @(posedge core_strobe);
+    top_write(CONTROL, 1);
+    beats_at_answer = current.beats_accepted;
+    if (current.beats_done)
+      fail("bench: the pause was answered after the packet's last beat, so it did not fall in mid-packet");
+
+    // paused and empty only once the current packet and its alerts have left
+    empty = 0;
+    deadline = u_ring.cycle + 1000;
+    while (!empty && u_ring.cycle < deadline) begin
+      read_status(TOP, value, "STATUS polled after a pause in mid-packet");
+      empty = value[0];
+      if (empty && (!current.finished || golden.expected.size() != 0))
+        fail($sformatf("STATUS bit 0 set with %0d of %0d beats taken, end of packet %s and %0d alerts to come",
+                       current.beats_accepted, current.beats(), current.finished ? "taken" : "not taken",
+                       golden.expected.size()));
+      if (!empty)
+        ring_cycles(16);
+    end
+    if (!empty)
+      fail($sformatf("pause in mid-packet: STATUS bit 0 still 0 after 1000 ring cycles, %0d of %0d beats taken, end of packet %s, pkt_tready %b evt_ready %b",
+                     current.beats_accepted, current.beats(), current.finished ? "taken" : "not taken", pkt_tready,
+                     evt_ready));
+    else begin
+      program_flow(PAUSE_SPARE_FLOW, 1, 0);
+      check_flow(PAUSE_SPARE_FLOW);
+      u_stream.cycles(300);
+      if (next.started)
+        fail("the first beat of a new packet was taken while the top was paused");
+    end
+    $display("INFO pause: written at beat 18 and answered at beat %0d of %0d, paused and empty %0d, next packet offered %b and taken %b",
+             beats_at_answer, current.beats(), empty, pkt_tvalid, next.started);
+    top_write(CONTROL, 0);
+    u_stream.drain(4000, "packets around a pause in mid-packet");
+    check_flow(PAUSE_FLOW);
+    check_counters("after a pause in mid-packet");
+  endtask
+
   // run control
 
   longint watchdog_ns;
@@ -4165,6 +4248,7 @@ module src_tb;
       "adversarial": run_adversarial();
       "drain": run_drain();
       "access": run_access();
+      "pause": run_pause();
       "drop_status": begin
         run_drop_status();
         if ($test$plusargs("then_ring")) begin
@@ -4179,6 +4263,10 @@ module src_tb;
     if ($test$plusargs("then_access")) begin
       restart();
       run_access();
+    end
+    if ($test$plusargs("then_pause")) begin
+      restart();
+      run_pause();
     end
     conclude();
   end
