@@ -26,7 +26,7 @@
       "+test=bist_stuck +stuck_fakeram_256x128",
       "+test=review",
       "+test=random",
-      "+test=adversarial",
+      "+test=adversarial +then_late_end",
       "+test=drop_status +then_ring"
     ]
   },

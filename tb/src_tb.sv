@@ -4202,6 +4202,105 @@ module src_tb;
     check_counters("after a pause in mid-packet");
   endtask
 
+  // ends of packet out of start order
+
+  localparam int LATE_FIRST = 21;
+  localparam int LATE_SECOND = 23;
+  localparam int LATE_OTHER = 25;
+
+  function automatic packet_plan late_packet(int flow, int length, int rule_first, int rule_last);
+    packet_plan plan;
+    plan = new(length);
+    plan.flow = flow;
+    plan.fill(source);
+    for (int rule = rule_first; rule <= rule_last; rule++)
+      plan.add(rule, 0, 10 + 13 * rule);
+    plan.hold_eop = 1;
+    return plan;
+  endfunction
+
+  task automatic run_late_end();
+    int distance[3];
+    int span[3];
+    int gaps[3];
+
+    power_on();
+    check_sweep_running();
+    distance = '{0, 0, 0};
+    span = '{0, 0, 0};
+    for (int slice = 1; slice < 3; slice++)
+      for (int rule = 1; rule <= 4; rule++)
+        program_rule(slice, rule, make_rule(1, distance, span, 0, 0, OP_NONE, 0, 3 * rule));
+    wait_ready();
+    pause_level();
+    program_flow(LATE_FIRST, 1, 1);
+    program_flow(LATE_SECOND, 1, 1);
+    program_flow(LATE_OTHER, 1, 2);
+    resume_level();
+    u_stream.alert_percent = 100;
+
+    // the third round sends a match of the first packet after the second packet's end, then its end
+    gaps = '{1, 3000, 1};
+    foreach (gaps[round]) begin
+      packet_plan first;
+      packet_plan second;
+      packet_plan other;
+      string name;
+      name = $sformatf("late end of packet %0d cycles after a later packet's end", gaps[round]);
+      if (round == 2)
+        name = {name, ", behind a late match"};
+      first = late_packet(LATE_FIRST, 40 + source.below(361), 1, 2);
+      second = late_packet(LATE_SECOND, 100, 3, 3);
+      other = late_packet(LATE_OTHER, 100, 4, 4);
+      u_stream.submit(first);
+      u_stream.submit(second);
+      u_stream.submit(other);
+      wait_sent(first, 2000, "first packet");
+      wait_sent(second, 2000, "second packet");
+      wait_sent(other, 2000, "packet of the other slice");
+
+      if (!(first.beats_done && second.beats_done && other.beats_done)) begin
+        u_stream.release_ends();
+        u_stream.drain(4000, "packets that never sent all their beats");
+        continue;
+      end
+
+      // the second packet's end closes the first packet's context, whose own end then finds none
+      u_stream.inject_end(second);
+      if (gaps[round] > 1) begin
+        while (u_stream.injected.size() != 0)
+          @(posedge core_strobe);
+        u_stream.cycles(gaps[round] - 1);
+      end
+      if (round == 2)
+        u_stream.inject(event_word(first.flow, first.seq, 0, 2, 30));
+      u_stream.inject_end(first);
+      u_stream.inject_end(other);
+      u_stream.drain(4000, name);
+
+      // traffic goes on in both slices
+      u_stream.submit(late_packet(LATE_FIRST, 64, 2, 4));
+      u_stream.submit(late_packet(LATE_SECOND, 64, 1, 1));
+      u_stream.submit(late_packet(LATE_OTHER, 64, 1, 3));
+      u_stream.release_ends();
+      u_stream.drain(4000, {"traffic after a ", name});
+      $display("INFO late end: %s, %0d contexts closed by the model, errors %0d", name, golden.contexts_closed,
+               errors);
+
+      // whether the slice counts a match that finds its context closed is left open, so its counters restart
+      if (round == 2)
+        slice_write(1, CONTROL, 4);
+
+      // a slice that stopped for good comes back only with a core reset, which lets the next round run alone
+      if (!u_stream.idle() || golden.expected.size() != 0 || u_stream.waiting.size() != 0) begin
+        core_reset(40000);
+        ring_cycles(RING_SETTLE);
+        wait_ready();
+      end
+    end
+    check_counters("after late ends of packet");
+  endtask
+
   // run control
 
   longint watchdog_ns;
@@ -4249,6 +4348,7 @@ module src_tb;
       "drain": run_drain();
       "access": run_access();
       "pause": run_pause();
+      "late_end": run_late_end();
       "drop_status": begin
         run_drop_status();
         if ($test$plusargs("then_ring")) begin
@@ -4267,6 +4367,10 @@ module src_tb;
     if ($test$plusargs("then_pause")) begin
       restart();
       run_pause();
+    end
+    if ($test$plusargs("then_late_end")) begin
+      restart();
+      run_late_end();
     end
     conclude();
   end
