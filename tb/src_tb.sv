@@ -4301,6 +4301,120 @@ module src_tb;
     check_counters("after late ends of packet");
   endtask
 
+  // rule rewritten while its packet is judged
+
+  localparam int REWRITE_SLICE = 0;
+  localparam int REWRITE_FLOW = 17;
+  localparam int REWRITE_TEST = 10;
+  localparam int REWRITE_CHAIN = 177;
+
+  // words 0 to 2 of the new word are held before the packet, and word 3 is requested lead cycles before its end
+  task automatic rewrite_round(int rule, logic [127:0] old_word, logic [127:0] new_word, packet_plan plan,
+                               int lead, string name);
+    int tag;
+    bit found;
+    ring_message_t message;
+    longint posted;
+    logic [31:0] value;
+    string outcomes[3];
+
+    outcomes = '{"old word", "new word", "old candidates and new search"};
+    program_rule(REWRITE_SLICE, rule, old_word);
+    for (int part = 0; part < 3; part++)
+      u_ring.write(REWRITE_SLICE + 1, RULE_BASE + 4 * rule + part, new_word[32 * part +: 32]);
+    plan.flow = REWRITE_FLOW;
+    plan.hold_eop = 1;
+    u_stream.submit(plan);
+    wait_sent(plan, 2000, name);
+    u_stream.cycles(20);
+    golden.begin_rewrite(REWRITE_SLICE, rule, new_word);
+    tag = u_ring.take_tag();
+    u_ring.post(REWRITE_SLICE + 1, 2, tag, RULE_BASE + 4 * rule + 3, new_word[127:96]);
+    wait (ring_in_valid === 1'b1);
+    posted = u_stream.cycle;
+    while (u_stream.cycle < posted + lead)
+      @(posedge core_strobe);
+    u_stream.inject_end(plan);
+    u_ring.await(tag, 400, found, message);
+    if (!found || message.flit[0][15:8] != 8'h0a)
+      fail($sformatf("%s: word 3 of rule %0d answered with %s", name, rule, found ? u_ring.show(message) : "nothing"));
+    u_stream.drain(3000, name);
+    // the slice's drop bit follows whichever outcome came, so STATUS is read without the model's drop check
+    value = 0;
+    for (int count = 0; count < 20 && !value[0]; count++) begin
+      u_ring.read(REWRITE_SLICE + 1, STATUS, value);
+      if (!value[0])
+        ring_cycles(16);
+    end
+    if (!value[0])
+      fail($sformatf("%s: slice %0d not idle after the packet", name, REWRITE_SLICE));
+    u_stream.cycles(100);
+    void'(golden.settle_choice({"by the end of ", name}));
+    golden.end_rewrite();
+    check_rule(REWRITE_SLICE, rule);
+    $display("INFO rewrite: %s, word 3 requested %0d cycles before the end of packet, outcome %s", name, lead,
+             (golden.choice_outcome < 0) ? "none allowed" : outcomes[golden.choice_outcome]);
+  endtask
+
+  task automatic run_rewrite();
+    int distance[3];
+    int span[3];
+    int leads[$];
+    int lead;
+    logic [127:0] old_word;
+    logic [127:0] new_word;
+
+    power_on();
+    check_sweep_running();
+    wait_ready();
+    pause_level();
+    program_flow(REWRITE_FLOW, 1, REWRITE_SLICE);
+    resume_level();
+    u_stream.alert_percent = 100;
+    if ($value$plusargs("lead=%d", lead))
+      leads = '{lead};
+    else
+      leads = '{4, 8, 12};
+
+    // one content with a test that every report passes, then four contents that six matches overflow
+    foreach (leads[index]) begin
+      packet_plan plan;
+      distance = '{0, 0, 0};
+      span = '{0, 0, 0};
+      old_word = make_rule(1, distance, span, 20, 2, OP_NOT_EQUAL, 32'h0100_0000, 14);
+      span = '{100, 100, 100};
+      new_word = make_rule(4, distance, span, 19, 2, OP_LESS, 32'h0100_0000, 22);
+      plan = new(300);
+      plan.fill(source);
+      for (int match = 0; match < 6; match++)
+        plan.add(REWRITE_TEST, 0, 40 + 31 * match);
+      plan.shuffle(source);
+      rewrite_round(REWRITE_TEST, old_word, new_word, plan, leads[index],
+                    $sformatf("rule %0d from one content to four", REWRITE_TEST));
+    end
+
+    // a chain of three contents, then one content
+    foreach (leads[index]) begin
+      packet_plan plan;
+      distance = '{1, 1, 0};
+      span = '{50, 50, 0};
+      old_word = make_rule(3, distance, span, 0, 0, OP_NONE, 0, 9);
+      distance = '{0, 0, 0};
+      span = '{0, 0, 0};
+      new_word = make_rule(1, distance, span, 0, 0, OP_NONE, 0, 17);
+      plan = new(200);
+      plan.fill(source);
+      plan.add(REWRITE_CHAIN, 0, 10);
+      plan.add(REWRITE_CHAIN, 0, 40);
+      plan.add(REWRITE_CHAIN, 1, 30);
+      plan.add(REWRITE_CHAIN, 2, 60);
+      rewrite_round(REWRITE_CHAIN, old_word, new_word, plan, leads[index],
+                    $sformatf("rule %0d from a chain of three to one content", REWRITE_CHAIN));
+    end
+    slice_write(REWRITE_SLICE, CONTROL, 4);
+    check_counters("after rules rewritten in flight");
+  endtask
+
   // run control
 
   longint watchdog_ns;
@@ -4349,6 +4463,7 @@ module src_tb;
       "access": run_access();
       "pause": run_pause();
       "late_end": run_late_end();
+      "rewrite": run_rewrite();
       "drop_status": begin
         run_drop_status();
         if ($test$plusargs("then_ring")) begin
@@ -4371,6 +4486,10 @@ module src_tb;
     if ($test$plusargs("then_late_end")) begin
       restart();
       run_late_end();
+    end
+    if ($test$plusargs("then_rewrite")) begin
+      restart();
+      run_rewrite();
     end
     conclude();
   end
