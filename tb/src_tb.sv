@@ -4068,7 +4068,7 @@ module src_tb;
     check_flow(ACCESS_FLOW);
     u_stream.alert_percent = 100;
 
-    // top: a FLOW read waiting for the sweep, cut by a ring reset, then a CONTROL write
+    // a FLOW read waiting for the sweep, cut by a ring reset, then a CONTROL write
     core_reset(40000);
     ring_cycles(RING_SETTLE);
     tag = u_ring.take_tag();
@@ -4090,7 +4090,7 @@ module src_tb;
     check_counters("after a FLOW read cut by a ring reset");
     $display("INFO access: FLOW read cut by a ring reset %0d cycles into the sweep, errors %0d", delay, errors);
 
-    // slice: a RULE read waiting for the BIST, cut by a ring reset, then a CONTROL write
+    // a RULE read of slice 0 waiting for its BIST, cut by a ring reset, then a counter clear
     u_stream.submit(access_packet(ACCESS_SLICE_FLOW, 5));
     u_stream.drain(3000, "a packet of slice 0 before its BIST");
     pause_level();
