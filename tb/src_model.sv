@@ -225,6 +225,11 @@ package src_model;
     logic [63:0] choice_records[3][$];
     bit choice_live[3];
     int choice_outcome;
+    int choice_slice;
+    longint choice_lost[3];
+    longint choice_most[3];
+    int choice_count[3];
+    bit choice_counters_open;
 
     function new();
       foreach (rule_known[slice, rule])
@@ -572,6 +577,7 @@ package src_model;
       for (int outcome = 0; outcome < 3; outcome++)
         if (choice_live[outcome] && choice_records[outcome].size() == choice_taken) begin
           choice_outcome = outcome;
+          follow_choice();
           return 1;
         end
       fail($sformatf("flow %0d seq %0d, judged in a rewrite of rule %0d, sent %0d records %s, which no allowed outcome gives",
@@ -581,6 +587,28 @@ package src_model;
       return 0;
     endfunction
 
+    // the slice's counters as the outcome that came gives them. Outcomes with the same records but other counts
+    // leave the counters open, and the test clears them.
+    function void follow_choice();
+      int slice;
+      int outcome;
+      slice = choice_slice;
+      outcome = choice_outcome;
+      for (int other = 0; other < 3; other++)
+        if (choice_live[other] && choice_records[other].size() == choice_taken)
+          if (choice_lost[other] != choice_lost[outcome] || choice_most[other] != choice_most[outcome] ||
+              choice_count[other] != choice_count[outcome])
+            choice_counters_open = 1;
+      candidates_lost[slice] += longint'(choice_lost[outcome] - choice_lost[0]);
+      records_most[slice] += longint'(choice_most[outcome] - choice_most[0]);
+      records[slice] += longint'(choice_count[outcome] - choice_count[0]);
+      if (choice_lost[outcome] != 0) begin
+        drop_seen[slice + 1] = 1;
+        drop_sure[slice + 1] = 1;
+        drop_maybe[slice + 1] = 1;
+      end
+    endfunction
+
     function void begin_rewrite(int slice, int rule, logic [127:0] word);
       rewrite_on = 1;
       rewrite_slice = slice;
@@ -588,6 +616,7 @@ package src_model;
       rewrite_old = rules[slice][rule];
       rewrite_new = word;
       choice_outcome = -1;
+      choice_counters_open = 0;
     endfunction
 
     function void end_rewrite();
@@ -848,21 +877,24 @@ package src_model;
         hand.delete(key);
       end
 
-      // the counters follow the old word, and a case that rewrites a rule clears them afterwards
+      // the counters follow the old word until the outcome that came is known
       if (rewritten) begin
         if (choice_pending)
           fail($sformatf("model: flow %0d seq %0d judged while the rewrite's packet is still open",
                          target.flow, target.seq));
         choice_records[0] = produced;
+        choice_lost[0] = lost;
+        choice_most[0] = most;
+        choice_count[0] = produced.size() - int'(incomplete);
         for (int outcome = 1; outcome < 3; outcome++) begin
           logic [63:0] other[$];
-          longint ignored_lost;
-          longint ignored_most;
-          apply_words(target, ordered, last_byte, outcome, other, ignored_lost, ignored_most);
+          apply_words(target, ordered, last_byte, outcome, other, choice_lost[outcome], choice_most[outcome]);
+          choice_count[outcome] = other.size();
           if (incomplete)
             other.push_back(make_alert(KIND_PACKET, 1'b0, 0, target.flow, target.seq, 0, 0));
           choice_records[outcome] = other;
         end
+        choice_slice = slice;
         choice_pending = 1;
         choice_ahead = expected.size();
         choice_taken = 0;

@@ -4352,6 +4352,13 @@ module src_tb;
     void'(golden.settle_choice({"by the end of ", name}));
     golden.end_rewrite();
     check_rule(REWRITE_SLICE, rule);
+    if (golden.choice_counters_open)
+      slice_write(REWRITE_SLICE, CONTROL, 4);
+    check_level(REWRITE_SLICE + 1, {"after ", name});
+    u_ring.read(REWRITE_SLICE + 1, RECORDS, value);
+    if (value < 32'(golden.records[REWRITE_SLICE]) || value > 32'(golden.records_most[REWRITE_SLICE]))
+      fail($sformatf("%s: slice %0d RECORDS reads %0d, expected %0d to %0d", name, REWRITE_SLICE, value,
+                     golden.records[REWRITE_SLICE], golden.records_most[REWRITE_SLICE]));
     $display("INFO rewrite: %s, word 3 requested %0d cycles before the end of packet, outcome %s", name, lead,
              (golden.choice_outcome < 0) ? "none allowed" : outcomes[golden.choice_outcome]);
   endtask
@@ -4411,7 +4418,6 @@ module src_tb;
       rewrite_round(REWRITE_CHAIN, old_word, new_word, plan, leads[index],
                     $sformatf("rule %0d from a chain of three to one content", REWRITE_CHAIN));
     end
-    slice_write(REWRITE_SLICE, CONTROL, 4);
     check_counters("after rules rewritten in flight");
   endtask
 
