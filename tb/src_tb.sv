@@ -4068,27 +4068,41 @@ module src_tb;
     check_flow(ACCESS_FLOW);
     u_stream.alert_percent = 100;
 
-    // a FLOW read waiting for the sweep, cut by a ring reset, then a CONTROL write
-    core_reset(40000);
-    ring_cycles(RING_SETTLE);
-    tag = u_ring.take_tag();
-    u_ring.post(TOP, 1, tag, FLOW_BASE + ACCESS_READ_FLOW, read_filler());
-    delay = 200 + source.below(1300);
-    u_stream.cycles(delay);
-    if (ready_after_reset)
-      fail("bench: the sweep ended before the ring reset, so the FLOW read never waited across it");
-    ring_reset_alone();
-    ring_cycles(40);
-    top_write(CONTROL, 4);
-    wait_ready();
-    expect_lost(tag, "a FLOW read waiting for the sweep");
-    check_flow(ACCESS_FLOW);
-    check_flow(ACCESS_READ_FLOW);
-    u_stream.submit(access_packet(ACCESS_FLOW, 2));
-    u_stream.submit(access_packet(ACCESS_READ_FLOW, 1));
-    u_stream.drain(3000, "packets of the flows around the cut FLOW read");
-    check_counters("after a FLOW read cut by a ring reset");
-    $display("INFO access: FLOW read cut by a ring reset %0d cycles into the sweep, errors %0d", delay, errors);
+    // a FLOW read waiting for the sweep, cut by a ring reset, then a CONTROL write, or a FLOW write that the
+    // running level must ignore
+    for (int round = 0; round < 2; round++) begin
+      string next;
+      next = (round == 0) ? "CONTROL write" : "FLOW write while running";
+      if (round != 0) begin
+        pause_level();
+        program_flow(ACCESS_FLOW, 1, 1);
+        resume_level();
+      end
+      core_reset(40000);
+      ring_cycles(RING_SETTLE);
+      tag = u_ring.take_tag();
+      u_ring.post(TOP, 1, tag, FLOW_BASE + ACCESS_READ_FLOW, read_filler());
+      delay = 200 + source.below(1300);
+      u_stream.cycles(delay);
+      if (ready_after_reset)
+        fail("bench: the sweep ended before the ring reset, so the FLOW read never waited across it");
+      ring_reset_alone();
+      ring_cycles(40);
+      if (round == 0)
+        top_write(CONTROL, 4);
+      else
+        top_write(FLOW_BASE + ACCESS_FLOW, 0);
+      wait_ready();
+      expect_lost(tag, "a FLOW read waiting for the sweep");
+      check_flow(ACCESS_FLOW);
+      check_flow(ACCESS_READ_FLOW);
+      u_stream.submit(access_packet(ACCESS_FLOW, 2));
+      u_stream.submit(access_packet(ACCESS_READ_FLOW, 1));
+      u_stream.drain(3000, {"packets of the flows around a FLOW read cut before a ", next});
+      check_counters({"after a FLOW read cut by a ring reset before a ", next});
+      $display("INFO access: FLOW read cut by a ring reset %0d cycles into the sweep, then a %s, errors %0d", delay,
+               next, errors);
+    end
 
     // a RULE read of slice 0 waiting for its BIST, cut by a ring reset, then a counter clear
     u_stream.submit(access_packet(ACCESS_SLICE_FLOW, 5));
