@@ -1611,7 +1611,7 @@ module src_tb;
     slice_write(1, CONTROL, 2);
     check_status(2, 32'h10, 32'h1e, "slice 1 STATUS after a start in traffic");
     top_write(CONTROL, 1);
-    u_stream.cycles(20);
+    poll(TOP, STATUS, 1, 1, 2000, "paused and empty in traffic");
     for (int count = 0; count < 200; count++) begin
       @(posedge core_strobe);
       if (evt_ready !== 1'b0) begin
