@@ -4,6 +4,17 @@ proc timing_report {stage} {
   report_worst_slack -max -digits 1 > $report
   report_tns -max -digits 1 >> $report
   report_worst_slack -min -digits 1 >> $report
+
+  # setup at the slow corner and hold at the fast one, named by the mode of the level's SDC (LEVEL_MODE.sdc)
+  set mode [regsub "^$::env(DESIGN_NAME)_" [file rootname [file tail $::env(LEVEL_SDC)]] ""]
+  set channel [open $report a]
+  foreach {check delay scene} {setup max slow hold min fast} {
+    set path [lindex [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack -group_path_count 1] 0]
+    set slack [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+    puts $channel "worst $check slack $mode $scene $slack"
+  }
+  close $channel
+
   foreach scene {slow fast} {
     puts "timing: $stage, setup and hold by group at the $scene corner"
     report_checks -path_delay max -scene $scene -format slack_only -digits 1
