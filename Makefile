@@ -75,10 +75,11 @@ scan: layout
 	  --work build/scan
 
 # every check of the sign-off at each level and the project's own checks, the slice first, since the top's levels
-# check reads the slice's run; flat timing and the power ratio run in the recipe, so that a miss there does not stop
-# the rest
+# check reads the slice's run; the routed check, flat timing and the power ratio run in the recipe, so that a miss
+# there does not stop the rest
 signoff: handoff scan slvt
 	status=0; \
+	$(MAKE) -k routed || status=1; \
 	$(MAKE) -k flat || status=1; \
 	$(MAKE) power-ratio || status=1; \
 	for config in $(CONFIGS); do \
@@ -87,7 +88,7 @@ signoff: handoff scan slvt
 	$(MAKE) ir-maps IR_RUN=$(SIGNOFF_OUT) IR_LEVELS='$(CONFIGS)' || status=1; \
 	exit $$status
 
-ci: synth equiv bench check layout scan early
+ci: synth equiv bench check layout routed scan early
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level)/synth $(SIGNOFF_OUT)/$(level).check $(SIGNOFF_OUT)/$(level).early) build/ci_scratch/bench

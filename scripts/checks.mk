@@ -14,6 +14,17 @@ $(FLAT_RUNS): flat-%:
 	FLAT_TOP_RESULTS=$(FLAT_TOP_RESULTS) FLAT_SLICE_RESULTS=$(FLAT_SLICE_RESULTS) \
 	  scripts/flat_timing.sh $(word 1,$(subst -, ,$*)) $(word 2,$(subst -, ,$*))
 
+# each level's routed setup at SS and hold at FF, in every mode of its final timing report, and the router's
+# violations; a miss passes only where signoff/pending lists it with its figure under routed_setup_LEVEL,
+# routed_hold_LEVEL or routed_drc_LEVEL
+ROUTED_CHECKS := $(LEVELS:%=routed-%)
+
+.PHONY: routed $(ROUTED_CHECKS)
+routed: $(ROUTED_CHECKS)
+
+$(ROUTED_CHECKS): routed-%:
+	python3 scripts/routed_check.py $* $($*_WORK)/reports/asap7/$*/base signoff/pending
+
 # at most 32% of the design's cells may be SLVT, counted flat: the slice's netlist once for each of its instances at
 # the top
 SLVT_SLICE_NETLIST ?= build/src_slice/flow/results/asap7/src_slice/base/6_final.v
