@@ -27,17 +27,17 @@ def read_slacks(path):
             continue
         match = pattern.fullmatch(line.strip())
         if not match:
-            raise Unread(f"{path.name}: unparsed line '{line.strip()}'")
+            raise Unread(f"{path}: unparsed line '{line.strip()}'")
         check, mode, corner, value = match.groups()
         if CORNERS[check] == corner:
             slacks[(mode, check)] = value
     modes = sorted({mode for mode, _ in slacks})
     if not modes:
-        raise Unread(f"{path.name} gives no worst setup or hold slack")
+        raise Unread(f"{path} gives no worst setup or hold slack")
     for mode in modes:
         for check, corner in CORNERS.items():
             if (mode, check) not in slacks:
-                raise Unread(f"{path.name} gives no worst {check} slack of mode {mode} at the {corner} corner")
+                raise Unread(f"{path} gives no worst {check} slack of mode {mode} at the {corner} corner")
     return slacks
 
 
@@ -47,7 +47,7 @@ def read_violations(path):
     lines = [line.strip() for line in path.read_text().splitlines() if line.strip()]
     match = re.fullmatch(r"router violations (\d+)", lines[0]) if len(lines) == 1 else None
     if not match:
-        raise Unread(f"{path.name}: unparsed '{' / '.join(lines)}'")
+        raise Unread(f"{path}: unparsed '{' / '.join(lines)}'")
     return int(match.group(1))
 
 
