@@ -124,6 +124,8 @@ module src_ingress (
   logic [2:0]  queue_write_pointer;
   logic [2:0]  queue_read_pointer;
   logic [3:0]  queue_count;
+  logic [2:0]  orphan_count;
+  logic        orphan_push;
   logic        queue_push;
   logic [43:0] queue_head;
   logic [43:0] queue_new;
@@ -457,7 +459,10 @@ module src_ingress (
   end
 
   // close queue
-  assign queue_push = close_now && (target_found || (queue_count < 4'(ORPHAN_LIMIT)));
+  // entries of contexts never exceed CONTEXTS, so orphans are limited by their own count, not by the queue's, and
+  // an orphan is not refused while closes of contexts wait for their last beats
+  assign orphan_push = close_now && !target_found && (orphan_count < 3'(ORPHAN_LIMIT));
+  assign queue_push = (close_now && target_found) || orphan_push;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -472,6 +477,14 @@ module src_ingress (
         queue_read_pointer <= queue_read_pointer + 3'd1;
       end
       queue_count <= queue_count + 4'(queue_push) - 4'(close_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      orphan_count <= '0;
+    end else begin
+      orphan_count <= orphan_count + 3'(orphan_push) - 3'(close_pop && head_orphan);
     end
   end
 
@@ -565,6 +578,9 @@ module src_ingress (
   assert property (@(posedge clk) disable iff (!rst_n) dist_valid_q |-> $onehot0(dist_match));
 
   assert property (@(posedge clk) disable iff (!rst_n) queue_push |-> (queue_count != 4'(QUEUE_DEPTH)));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (orphan_count <= 3'(ORPHAN_LIMIT)) && ((queue_count - 4'(orphan_count)) <= 4'(CONTEXTS)));
 
   assert property (@(posedge clk) disable iff (!rst_n) credit_pending != 3'd7);
 
