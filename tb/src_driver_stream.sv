@@ -326,6 +326,12 @@ module src_driver_stream
         if (!hold_packets)
           if (place(waiting[0]))
             streaming = waiting.pop_front();
+    if (streaming != null)
+      if (streaming.hold_last && streaming.beats_accepted == streaming.beats() - 1) begin
+        pkt_tvalid = 0;
+        pkt_tlast = 0;
+        return;
+      end
     if (streaming == null) begin
       pkt_tvalid = 0;
       pkt_tdata = '0;

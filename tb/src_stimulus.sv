@@ -10,6 +10,7 @@ package src_stimulus;
     match_t match_list[$];
     int eop_offset = -1;
     bit hold_eop;
+    bit hold_last;
     bit quick_event;
     bit early;
     int want_half = -1;

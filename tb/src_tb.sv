@@ -4221,6 +4221,7 @@ module src_tb;
   localparam int LATE_FIRST = 21;
   localparam int LATE_SECOND = 23;
   localparam int LATE_OTHER = 25;
+  localparam int LATE_THIRD = 27;
 
   function automatic packet_plan late_packet(int flow, int length, int rule_first, int rule_last);
     packet_plan plan;
@@ -4250,6 +4251,7 @@ module src_tb;
     program_flow(LATE_FIRST, 1, 1);
     program_flow(LATE_SECOND, 1, 1);
     program_flow(LATE_OTHER, 1, 2);
+    program_flow(LATE_THIRD, 1, 1);
     resume_level();
     u_stream.alert_percent = 100;
 
@@ -4312,7 +4314,113 @@ module src_tb;
         wait_ready();
       end
     end
+    late_end_behind_closes();
     check_counters("after late ends of packet");
+  endtask
+
+  task automatic wait_beats(packet_plan plan, int beats, int limit, string what);
+    longint deadline;
+    deadline = u_stream.cycle + limit;
+    while (plan.beats_accepted < beats && u_stream.cycle < deadline)
+      @(posedge core_strobe);
+    if (plan.beats_accepted < beats)
+      fail($sformatf("%s: %0d of %0d beats sent in %0d cycles", what, plan.beats_accepted, beats, limit));
+  endtask
+
+  task automatic wait_injected(int limit, string what);
+    longint deadline;
+    deadline = u_stream.cycle + limit;
+    while (u_stream.injected.size() != 0 && u_stream.cycle < deadline)
+      @(posedge core_strobe);
+    if (u_stream.injected.size() != 0)
+      fail($sformatf("%s: %0d raw events not taken in %0d cycles", what, u_stream.injected.size(), limit));
+  endtask
+
+  // the late end of packet comes while the slice holds four closes, the first waiting for its last beat
+  task automatic late_end_behind_closes();
+    packet_plan held[3];
+    packet_plan closed[3];
+    packet_plan lost;
+    packet_plan closer;
+    packet_plan blocking;
+    int flows[3];
+    int waiting;
+    longint deadline;
+    string name;
+
+    name = "late end of packet behind four waiting closes";
+    flows = '{LATE_SECOND, LATE_THIRD, LATE_SECOND};
+
+    // three packets without matches hold three contexts, so that the lost packet takes the fourth
+    foreach (held[index]) begin
+      held[index] = late_packet(flows[index], 64, 1, 0);
+      u_stream.submit(held[index]);
+    end
+    lost = late_packet(LATE_FIRST, 100, 1, 2);
+    u_stream.submit(lost);
+    wait_beats(lost, lost.beats(), 2000, "lost packet");
+    u_stream.cycles(20);
+    foreach (held[index])
+      held[index].hold_eop = 0;
+    wait_sent(lost, 2000, "lost packet");
+
+    // a later packet's end closes the lost packet's context, which the slice then remembers
+    closer = late_packet(LATE_THIRD, 100, 3, 4);
+    u_stream.submit(closer);
+    wait_sent(closer, 2000, "packet that closes the lost one");
+    u_stream.inject_end(closer);
+    wait_injected(2000, name);
+    deadline = u_stream.cycle + 2000;
+    while (golden.expected.size() != 0 && u_stream.cycle < deadline)
+      @(posedge core_strobe);
+    if (golden.expected.size() != 0)
+      fail($sformatf("%s: %0d records of the closing packet missing", name, golden.expected.size()));
+    u_stream.cycles(100);
+
+    // three packets to close take the three other contexts and one stopped before its last beat takes the lost
+    // packet's, because closing a packet in that context would replace the flow and sequence the slice remembers
+    foreach (closed[index]) begin
+      closed[index] = late_packet(flows[index], 64, 1, 0);
+      u_stream.submit(closed[index]);
+    end
+    blocking = late_packet(LATE_THIRD, 200, 1, 0);
+    blocking.hold_last = 1;
+    u_stream.submit(blocking);
+    wait_beats(blocking, blocking.beats() - 1, 2000, "packet held before its last beat");
+    u_stream.cycles(20);
+
+    // its end closes the three and waits for the last beat, then the three late ends and the lost one queue behind
+    u_stream.inject(event_word(blocking.flow, blocking.seq, 0, 3, 40));
+    u_stream.inject(event_word(blocking.flow, blocking.seq, 0, 4, 90));
+    u_stream.inject_end(blocking);
+    foreach (closed[index])
+      u_stream.inject_end(closed[index]);
+    u_stream.inject_end(lost);
+    wait_injected(200, name);
+    waiting = golden.expected.size();
+    u_stream.cycles(100);
+    if (golden.expected.size() != waiting)
+      fail($sformatf("%s: %0d of %0d records left before the last beat was sent", name,
+                     waiting - golden.expected.size(), waiting));
+    blocking.hold_last = 0;
+    u_stream.drain(3000, name);
+
+    // a record lost here would shift every later comparison, so the level restarts before the traffic
+    if (golden.expected.size() != 0) begin
+      core_reset(40000);
+      ring_cycles(RING_SETTLE);
+      wait_ready();
+    end
+
+    // traffic goes on
+    u_stream.submit(late_packet(LATE_FIRST, 64, 2, 4));
+    u_stream.submit(late_packet(LATE_SECOND, 64, 1, 1));
+    u_stream.submit(late_packet(LATE_THIRD, 64, 1, 3));
+    u_stream.submit(late_packet(LATE_OTHER, 64, 1, 3));
+    u_stream.release_ends();
+    u_stream.drain(3000, {"traffic after a ", name});
+    $display("INFO late end: %s, %0d records waited for the last beat, %0d contexts closed by the model, errors %0d",
+             name, waiting, golden.contexts_closed, errors);
   endtask
 
   // rule rewritten while its packet is judged
