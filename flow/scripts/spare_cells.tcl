@@ -8,6 +8,34 @@ set dbu [$block getDbUnitsPerMicron]
 set pitch [expr {round($::env(SPARE_PITCH) * $dbu)}]
 set core [$block getCoreArea]
 
+# the channels between slices (soft blockages) keep no rows: a cell there would lie beyond the reach of every cluster,
+# and a hard blockage would sit over the end caps that the floorplan put on the channels' short rows
+set channel_rows 0
+set channel_cells 0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    continue
+  }
+  set channel [$blockage getBBox]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= [$channel xMin] && [$box xMax] <= [$channel xMax] && [$box yMin] >= [$channel yMin] &&
+        [$box yMax] <= [$channel yMax]} {
+      odb::dbRow_destroy $row
+      incr channel_rows
+    }
+  }
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {![[$inst getMaster] isBlock] && [$box xMin] >= [$channel xMin] && [$box xMax] <= [$channel xMax] &&
+        [$box yMin] >= [$channel yMin] && [$box yMax] <= [$channel yMax]} {
+      odb::dbInst_destroy $inst
+      incr channel_cells
+    }
+  }
+}
+puts "spare cells: $channel_rows rows and their $channel_cells end caps and taps taken out of the channels between slices"
+
 # the cluster, by kind, in the order in which it is laid out: the flops and the wide cells in the lower row
 set spare_mix {
   flop   SDFHx1_ASAP7_75t_R 2
@@ -271,3 +299,4 @@ if {![info exists farthest_at]} {
 puts [format "spare cells: %d clusters of %d cells on a %.1f um grid, %.1f um2 each; farthest cell site %.1f um from a cluster, at %s" \
   [llength $placed] [expr {[llength $cells] + 2}] [expr {double($pitch) / $dbu}] \
   [expr {double($width + 2 * [$tie_master getWidth]) * $spare_row_height / $dbu / $dbu}] [expr {$farthest / $dbu}] $farthest_at]
+
