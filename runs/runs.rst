@@ -538,6 +538,50 @@ global router's total in tracks.
      - as 029
      - 
      - 63.3%
+   * - 032
+     - 2026-12-26 19:17
+     - 9dc2305 (drop bit in the RTL)
+     - src_slice
+     - routed, GDS
+     - +5.8
+     - 0.0
+     - +10.7
+     - 26
+     - 0
+     - 64.2%
+   * - 032
+     - 2026-12-26 19:22
+     - as above
+     - src_top
+     - routed past a failed floorplan check (spare reach)
+     - +50.9
+     - 0.0
+     - +8.7
+     - 2
+     - 0
+     - 63.3%
+   * - 032
+     - 2026-12-26 19:35
+     - 3a6a4fb (mends of four faults)
+     - src_slice
+     - routed, GDS
+     - +5.9
+     - 0.0
+     - +11.3
+     - 90
+     - 0
+     - 64.5%
+   * - 032
+     - 2026-12-26 19:37
+     - as above
+     - src_top
+     - placed, floorplan check failed (spare reach)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 63.4%
 
 Run 018 made no new layout. Its record gives the split of the standard-cell power and the sustained seeds, measured
 on the layouts of run 017.
@@ -559,3 +603,6 @@ Run 028's WNS and hold are the sign-off's, and its overflow is the last global r
 after the first route). Run 029's are taken the same way (20 and 3 after the first route), and its utilization counts
 the spare cells. Runs 030 and 031 change run 029's layouts in metal alone, with global routes for the changed nets
 only, so their overflow is run 029's. Run 031's slice figures are run 030's sign-off of the same layout. Its record also lists the routing trials that led to it, laid out from the same netlists.
+
+Run 032's layouts are those of 9dc2305 and 3a6a4fb at 4 threads, before the channels between slices lost their rows.
+Their WNS, hold and router violations are the final report's, and their overflow is the last global route's.
