@@ -4545,6 +4545,151 @@ module src_tb;
 
   // run control
 
+  // each test runs in a process of its own, started by name, so that the code that the simulator builds for one
+  // process stays small enough to compile; the test is one statement under an if, because a process that the
+  // simulator splits into parts can lose the join of a fork
+  localparam string TESTS[17] = '{"sustained", "virus", "ring", "reset_core", "reset_ring", "reset_both", "bist",
+                                  "bist_stuck", "review", "random", "adversarial", "drain", "access", "pause",
+                                  "late_end", "rewrite", "drop_status"};
+  string chain[$];
+  int active_test = -1;
+  bit test_finished;
+
+  task automatic run_test(string name);
+    int number;
+    number = -1;
+    foreach (TESTS[index])
+      if (TESTS[index] == name)
+        number = index;
+    if (number < 0) begin
+      fail($sformatf("unknown test %s", name));
+      return;
+    end
+    test_finished = 0;
+    active_test = number;
+    wait (test_finished);
+    active_test = -1;
+  endtask
+
+  initial begin
+    wait (active_test == 0);
+    if (active_test == 0)
+      run_sustained();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (active_test == 1);
+    if (active_test == 1)
+      run_virus();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (active_test == 2);
+    if (active_test == 2)
+      run_ring();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (active_test == 3);
+    if (active_test == 3)
+      run_reset_core();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (active_test == 4);
+    if (active_test == 4)
+      run_reset_ring();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (active_test == 5);
+    if (active_test == 5)
+      run_reset_both();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (active_test == 6);
+    if (active_test == 6)
+      run_bist(0);
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (active_test == 7);
+    if (active_test == 7)
+      run_bist(1);
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (active_test == 8);
+    if (active_test == 8)
+      run_review();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (active_test == 9);
+    if (active_test == 9)
+      run_random();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (active_test == 10);
+    if (active_test == 10)
+      run_adversarial();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (active_test == 11);
+    if (active_test == 11)
+      run_drain();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (active_test == 12);
+    if (active_test == 12)
+      run_access();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (active_test == 13);
+    if (active_test == 13)
+      run_pause();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (active_test == 14);
+    if (active_test == 14)
+      run_late_end();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (active_test == 15);
+    if (active_test == 15)
+      run_rewrite();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (active_test == 16);
+    if (active_test == 16)
+      run_drop_status();
+    test_finished = 1;
+  end
+
   longint watchdog_ns;
 
   initial begin
@@ -4575,49 +4720,24 @@ module src_tb;
       end
     join_none
     $display("INFO test %s seed %0d period %0.4f ns", test_name, seed, period_ns);
-    case (test_name)
-      "sustained": run_sustained();
-      "virus": run_virus();
-      "ring": run_ring();
-      "reset_core": run_reset_core();
-      "reset_ring": run_reset_ring();
-      "reset_both": run_reset_both();
-      "bist": run_bist(0);
-      "bist_stuck": run_bist(1);
-      "review": run_review();
-      "random": run_random();
-      "adversarial": run_adversarial();
-      "drain": run_drain();
-      "access": run_access();
-      "pause": run_pause();
-      "late_end": run_late_end();
-      "rewrite": run_rewrite();
-      "drop_status": begin
-        run_drop_status();
-        if ($test$plusargs("then_ring")) begin
-          restart();
-          run_ring();
-        end
-      end
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (test_name == "drop_status" && $test$plusargs("then_ring"))
+      chain = {test_name, "ring"};
+    else
+      chain = {test_name};
 
     // a second test in the same run, from both resets
-    if ($test$plusargs("then_access")) begin
-      restart();
-      run_access();
-    end
-    if ($test$plusargs("then_pause")) begin
-      restart();
-      run_pause();
-    end
-    if ($test$plusargs("then_late_end")) begin
-      restart();
-      run_late_end();
-    end
-    if ($test$plusargs("then_rewrite")) begin
-      restart();
-      run_rewrite();
+    if ($test$plusargs("then_access"))
+      chain.push_back("access");
+    if ($test$plusargs("then_pause"))
+      chain.push_back("pause");
+    if ($test$plusargs("then_late_end"))
+      chain.push_back("late_end");
+    if ($test$plusargs("then_rewrite"))
+      chain.push_back("rewrite");
+    foreach (chain[index]) begin
+      if (index > 0)
+        restart();
+      run_test(chain[index]);
     end
     conclude();
   end
