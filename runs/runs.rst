@@ -546,7 +546,7 @@ global router's total in tracks.
      - +5.8
      - 0.0
      - +10.7
-     - 26
+     - 30
      - 0
      - 64.2%
    * - 032
@@ -557,7 +557,7 @@ global router's total in tracks.
      - +50.9
      - 0.0
      - +8.7
-     - 2
+     - 4
      - 0
      - 63.3%
    * - 032
@@ -568,7 +568,7 @@ global router's total in tracks.
      - +5.9
      - 0.0
      - +11.3
-     - 90
+     - 106
      - 0
      - 64.5%
    * - 032
