@@ -582,6 +582,28 @@ global router's total in tracks.
      - 
      - 
      - 63.4%
+   * - 033
+     - 2026-12-26 22:40
+     - 9760269 (release 1.5)
+     - src_slice
+     - routed, GDS, whole sign-off
+     - +26.3
+     - 0.0
+     - +10.7
+     - 211
+     - 0
+     - 64.3%
+   * - 033
+     - 2026-12-26 23:48
+     - as above
+     - src_top
+     - routed, GDS, whole sign-off
+     - 0.0
+     - 0.0
+     - +12.0
+     - 2
+     - 0
+     - 63.3%
 
 Run 018 made no new layout. Its record gives the split of the standard-cell power and the sustained seeds, measured
 on the layouts of run 017.
@@ -606,3 +628,5 @@ only, so their overflow is run 029's. Run 031's slice figures are run 030's sign
 
 Run 032's layouts are those of 9dc2305 and 3a6a4fb at 4 threads, before the channels between slices lost their rows.
 Their WNS, hold and router violations are the final report's, and their overflow is the last global route's.
+Run 033's WNS and hold are the sign-off's. The top's WNS of 0.0 is that of scan lockup latches that borrow time, and
+its worst flop has +15.6 ps.
