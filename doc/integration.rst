@@ -93,34 +93,34 @@ registers.
      - Run, source
    * - ``core_clk``
      - slice pin, slice registers
-     - 199.6 to 244.6, mean 222.5, skew 45.0
-     - 131.7 to 158.2, mean 141.0, skew 26.6
-     - 030, slice ``6_final_clock.rpt``
+     - 202.3 to 251.3, mean 227.4, skew 49.0
+     - 132.0 to 162.3, mean 145.1, skew 30.3
+     - 033, slice ``6_final_clock.rpt``
    * - ``core_clk``
      - top pin, slice pins
-     - 288.9 to 353.1
-     - 193.6 to 243.3
-     - 030, top ``6_final_clock.rpt``
+     - 265.8 to 320.0
+     - 181.5 to 224.5
+     - 033, top ``6_final_clock.rpt``
    * - ``core_clk``
      - top pin, top registers
-     - 485.2 to 556.9, mean 508.8, skew 71.7
-     - 325.6 to 376.6, mean 338.6, skew 51.0
-     - 030, top ``6_final_clock.rpt``
+     - 464.0 to 530.9, mean 486.8, skew 66.9
+     - 315.4 to 363.2, mean 327.5, skew 47.8
+     - 033, top ``6_final_clock.rpt``
    * - ``core_clk``
      - top pin, every register and SRAM of all levels
-     - insertion 566.4, skew 81.2
-     - insertion 383.1, skew 57.6
-     - 030, ``make flat``
+     - insertion 535.1, skew 71.0
+     - insertion 367.2, skew 51.9
+     - 033, ``make flat``
    * - ``ring_clk``
      - top pin, every register of all levels
-     - insertion 346.0, skew 27.3
-     - insertion 225.8, skew 10.1
-     - 030, ``make flat``
+     - insertion 381.6, skew 14.0
+     - insertion 266.3, skew 13.7
+     - 033, ``make flat``
 
 The port budgets below count from the mean clock arrival at the top's port registers, which sign-off takes from the
-register nearest that mean. For ``core_clk`` this reference is 518.6 ps at SS, 406.8 ps at TT and 347.3 ps at FF after
-the edge at the pin, and for ``ring_clk`` 347.8, 271.4 and 230.0 ps (run 029, sign-off timing, ``reference`` lines of
-``sta.tsv``; release 1.4 keeps release 1.3's clock tree). The registers of the matcher and the alert queue that face the block must be clocked at that same
+register nearest that mean. For ``core_clk`` this reference is 492.7 ps at SS, 388.6 ps at TT and 334.2 ps at FF after
+the edge at the pin, and for ``ring_clk`` 393.2, 317.6 and 278.3 ps (run 033, sign-off timing, ``reference`` lines of
+``sta.tsv``). The registers of the matcher and the alert queue that face the block must be clocked at that same
 latency, or the difference comes out of the budgets.
 
 Port timing
@@ -132,7 +132,7 @@ paths. Inputs are timed with a ``BUFx2_ASAP7_75t_R`` driver, the clocks with ``B
 a 5 fF load. ``evt_`` and ``pkt_`` pins are on the west edge, ``alert_`` pins on the east edge, and ring, scan, test and
 reset pins on the south edge.
 
-.. list-table:: Worst slack over each interface's top ports in mode func, flat (run 030, ``make flat``)
+.. list-table:: Worst slack over each interface's top ports in mode func, flat (run 033, ``make flat``)
    :header-rows: 1
 
    * - Interface
@@ -145,65 +145,65 @@ reset pins on the south edge.
      - ``evt_valid``, ``evt_data``
      - ``core_clk``
      - 405 ps
-     - 69.8 ps
-     - 41.6 ps
+     - 146.5 ps
+     - 32.8 ps
    * - events out
      - ``evt_ready``
      - ``core_clk``
      - 405 ps
-     - 290.1 ps
-     - 63.7 ps
+     - 221.1 ps
+     - 95.3 ps
    * - packets in
      - ``pkt_tvalid``, ``pkt_tdata``, ``pkt_tkeep``, ``pkt_tlast``, ``pkt_tuser``
      - ``core_clk``
      - 450 ps
-     - 2.8 ps
-     - 48.5 ps
+     - 4.3 ps
+     - 25.4 ps
    * - packets out
      - ``pkt_tready``
      - ``core_clk``
      - 450 ps
-     - 234.5 ps
-     - 73.3 ps
+     - 259.8 ps
+     - 61.4 ps
    * - alerts out
      - ``alert_valid``, ``alert_data``
      - ``core_clk``
      - 360 ps
-     - 166.5 ps
-     - 79.1 ps
+     - 181.7 ps
+     - 64.4 ps
    * - alerts in
      - ``alert_ready``
      - ``core_clk``
      - 360 ps
-     - 55.6 ps
-     - 78.6 ps
+     - 32.2 ps
+     - 79.3 ps
    * - ring in
      - ``ring_in_valid``, ``ring_in_data``
      - ``ring_clk``
      - 2.0 ns
-     - 1096.4 ps
-     - 40.0 ps
+     - 1111.9 ps
+     - 37.8 ps
    * - ring out
      - ``ring_out_valid``, ``ring_out_data``
      - ``ring_clk``
      - 2.0 ns
-     - 795.2 ps
-     - 197.8 ps
+     - 784.9 ps
+     - 148.0 ps
    * - scan in
      - ``scan_in``
      - chains 0 to 14 ``core_clk``, 15 ``ring_clk``
      - 25% of the period
-     - 118.1 ps
-     - 43.2 ps
+     - 101.1 ps
+     - 32.3 ps
    * - scan out
      - ``scan_out``
      - as ``scan_in``
      - 25% of the period
-     - 160.5 ps
-     - 130.2 ps
+     - 153.3 ps
+     - 132.9 ps
 
 The raw resets are bounded to one ``core_clk`` period from their pins to the synchronizers of both levels (at least
-339.4 ps of slack at SS to the slices' reset pins, run 029, sign-off timing of the top). ``core_rst_n`` also forces
+341.6 ps of slack at SS to the slices' reset pins, run 033, sign-off timing of the top). ``core_rst_n`` also forces
 ``evt_ready``, ``pkt_tready`` and ``alert_valid`` low through logic, and ``ring_rst_n`` forces ``ring_out_valid``. These
 paths are bounded to one period plus the output's budget, because the outputs fall as soon as a reset is asserted.
 
@@ -289,7 +289,7 @@ The drop limit is 3% per rail at 1.25 times the virus power, which is 2.4% at th
 the bumps to the slice pins and its own cells, and a slice 0.8% from its pins to its cells. The package and the supply
 above the bumps are outside these shares.
 
-.. list-table:: Static drop at the virus power (run 029, sign-off ``ir`` check; release 1.4's slice the same in run 030)
+.. list-table:: Static drop at the virus power (run 033, sign-off ``ir`` check)
    :header-rows: 1
 
    * - Level
@@ -298,12 +298,12 @@ above the bumps are outside these shares.
      - VSS
    * - ``src_top``
      - 1.6%
-     - 0.92% (6.4 mV at the alert buffers)
-     - 0.40% (2.8 mV)
+     - 0.93% (6.5 mV at the alert buffers)
+     - 0.43% (3.0 mV)
    * - ``src_slice``
      - 0.8%
-     - 0.37% (2.6 mV)
-     - 0.34% (2.4 mV)
+     - 0.32% (2.3 mV)
+     - 0.27% (1.9 mV)
 
 .. list-table:: Power at TT (mW)
    :header-rows: 1
@@ -314,23 +314,23 @@ above the bumps are outside these shares.
      - SRAMs, estimated
      - All at the virus
    * - ``src_slice``
-     - 11.0
-     - 12.5
-     - 78.8
-     - 91.1
+     - 11.6
+     - 13.2
+     - 78.9
+     - 91.9
    * - ``src_top``, its own cells and SRAMs
-     - 17.4
-     - 17.5
+     - 16.4
+     - 16.5
      - 31.2
-     - 412.9 with the four slices
+     - 415.0 with the four slices
 
-The standard-cell figures are measured on the final netlists with the bench's activity (run 029's layouts, ``make
-power-ratio``, the same on release 1.4's of run 030). The SRAM figures are estimates from sign-off's ``power`` check of
-run 029, over the virus's traffic window. They add
-the internal power of the SRAMs' Liberty (50.8 mW at the slice, 18.8 mW at the top) to the allowance per SRAM that the
+The standard-cell figures are measured on the final netlists with the bench's activity (run 033's layouts, ``make
+power-ratio``). The SRAM figures are estimates from sign-off's ``power`` check of run 033, over the virus's traffic
+window. They add
+the internal power of the SRAMs' Liberty (50.9 mW at the slice, 18.8 mW at the top) to the allowance per SRAM that the
 requirements give (28.0 and 12.4 mW). Nearly all of it is clocked power and allowance, so it hardly changes with the
-workload. The totals are sign-off's, whose own run of the virus gives 12.4 mW of standard-cell power at the slice and
-17.1 mW at the top. At 0.7 V the block draws about 590 mA at the virus.
+workload. The totals are sign-off's, whose own run of the virus gives 13.0 mW of standard-cell power at the slice and
+16.2 mW at the top. At 0.7 V the block draws about 590 mA at the virus.
 
 Test
 ----
@@ -355,7 +355,7 @@ Test
 enable. Top chain ``k`` runs through the top's own segment ``k`` and then through chain ``k`` of u_slice0 to u_slice3,
 with a lockup latch ahead of each slice. Some chains invert, because the kit's scan flops have only an inverted output.
 
-.. list-table:: Scan chains (run 030, ``make scan``, with the spare flops)
+.. list-table:: Scan chains (run 033, ``make scan``, with the spare flops)
    :header-rows: 1
 
    * - Chains
@@ -365,23 +365,18 @@ with a lockup latch ahead of each slice. Some chains invert, because the kit's s
      - Inverted
    * - 0
      - ``core_clk``
-     - 4,867
-     - 1,158
+     - 4,899
+     - 1,166
      - yes
-   * - 7
+   * - 2, 4, 6, 8, 10, 12
      - ``core_clk``
-     - 4,868
-     - 1,158
-     - no
-   * - 1, 3, 5, 6, 8, 10, 11, 13
-     - ``core_clk``
-     - 4,871
-     - 1,159
+     - 4,903
+     - 1,167
      - yes
-   * - 2, 4, 9, 12, 14
+   * - 1, 3, 5, 7, 9, 11, 13, 14
      - ``core_clk``
-     - 4,872
-     - 1,159
+     - 4,904
+     - 1,167
      - no
    * - 15
      - ``ring_clk``
@@ -389,27 +384,26 @@ with a lockup latch ahead of each slice. Some chains invert, because the kit's s
      - 163
      - no
 
-Each length at the top counts the four lockup latches.
+Each length counts flops, the spare flops among them. The four lockup latches of a top chain add no shift cycle.
 
 Releases and spare cells
 ------------------------
 
-Release 1.4 is release 1.3 with the drop bit of ``STATUS`` and the metal revision of ``ID`` wired in metal from spare
-cells. Its cells, their places and the fill are those of release 1.3, and only wiring differs (the sign-off's
-``frozen`` check against release 1.3's final DEF), so the views of the two releases share their pins, outline and
-abstracts. Software tells them apart by ``ID`` bits 15:8, 0x00 for release 1.3 and 0x01 for 1.4. ``make`` builds
-release 1.4, and ``make ECO=`` builds release 1.3 alone.
+Release 1.5 is laid out again from synthesis. Its RTL holds the drop bit of ``STATUS`` and the metal revision of ``ID``
+that release 1.4 wired in metal, and the mends of a ring reset that cuts a register access, a pause in mid-packet, a
+late end of packet and a rule rewritten while its packet is judged. Every layer differs from release 1.4, so its views
+replace release 1.4's. ``ID`` reads 0x5352_0101 at the top and 0x5352_0102 in a slice, as in release 1.4, because it
+holds no base-layer revision. Release 1.4's metal change (``eco/``) runs at commit 940dedd, on release 1.3's databases.
 
-Both levels keep their spare cells for later changes of the same kind: one cluster of 28 cells within 45 um of every
-cell (the plan's section on spare cells). Release 1.4 used one cluster at each level, ``spare_02_00`` in the slice (10
-cells) and ``spare_01_04`` at the top (12 cells), which leaves 690 and 2,648. Each spare flop is already on a scan
-chain and on the clock tree, so a change that uses one keeps the chain lengths below.
+Both levels keep their spare cells for changes in metal only: one cluster of 28 cells within 45 um of every cell (the
+plan's section on spare cells), 700 cells in a slice and 2,660 at the top, all unused in release 1.5. Each spare flop
+is already on a scan chain and on the clock tree, so a change that uses one keeps the chain lengths below.
 
 Known weaknesses
 ----------------
 
-- The power virus draws 1.14 times the sustained workload's standard-cell power at the slice and 1.00 times at the
-  top, against at least 1.3 (runs 029 and 030). It does not bound the block's power from above by that margin.
+- The power virus draws 1.14 times the sustained workload's standard-cell power at the slice and 1.01 times at the
+  top, against at least 1.3 (run 033). It does not bound the block's power from above by that margin.
 - Every SRAM is a placeholder. Its timing is typical only, its layout is empty and its power is estimated, so the
   timing views at SS and FF, the drop figures and the power figures above rest on those estimates.
 - The three SPEF corners hold the same nominal RC, and slow timing with maximum RC has not been run.
