@@ -418,17 +418,15 @@ package src_model;
     endfunction
 
     // an end of packet closes its own context and, without a record, every context of its slice that
-    // started before it
+    // started before it. A late end, whose context is already closed, closes none of the later packets.
     function void close_context(packet target);
       packet kept[$];
-      bit later;
-      later = 0;
       foreach (slice_open[target.slice][index]) begin
         packet other;
         other = slice_open[target.slice][index];
         if (other == target)
-          later = 1;
-        else if (!later) begin
+          continue;
+        if (other.serial < target.serial) begin
           other.closed = 1;
           contexts_closed++;
         end
@@ -487,6 +485,11 @@ package src_model;
             take_slot(pending_packet);
             pending_packet = null;
           end
+      end
+      else if (target.closed) begin
+        // a late match of a packet whose context a later end closed
+        region_drops[target.slice]++;
+        slice_drop(target.slice);
       end
       else begin
         match_t match;
