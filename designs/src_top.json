@@ -24,7 +24,7 @@
       "+test=bist",
       "+test=bist_stuck +stuck_fakeram_256x128",
       "+test=review",
-      "+test=random +then_rewrite",
+      "+test=random +then_rewrite +then_enable",
       "+test=adversarial +then_late_end",
       "+test=drain",
       "+test=drop_status +then_ring"

@@ -4430,7 +4430,8 @@ module src_tb;
   localparam int REWRITE_TEST = 10;
   localparam int REWRITE_CHAIN = 177;
 
-  // words 0 to 2 of the new word are held before the packet, and word 3 is requested lead cycles before its end
+  // words 0 to 2 of the new word are held before the packet, and word 3 is requested lead cycles before its end,
+  // or after it for a negative lead
   task automatic rewrite_round(int rule, logic [127:0] old_word, logic [127:0] new_word, packet_plan plan,
                                int lead, string name);
     int tag;
@@ -4439,6 +4440,7 @@ module src_tb;
     longint posted;
     logic [31:0] value;
     string outcomes[3];
+    string side;
 
     outcomes = '{"old word", "new word", "old candidates and new search"};
     program_rule(REWRITE_SLICE, rule, old_word);
@@ -4451,12 +4453,19 @@ module src_tb;
     u_stream.cycles(20);
     golden.begin_rewrite(REWRITE_SLICE, rule, new_word);
     tag = u_ring.take_tag();
+    if (lead < 0) begin
+      u_stream.inject_end(plan);
+      wait_injected(200, name);
+      u_stream.cycles(-lead);
+    end
     u_ring.post(REWRITE_SLICE + 1, 2, tag, RULE_BASE + 4 * rule + 3, new_word[127:96]);
     wait (ring_in_valid === 1'b1);
-    posted = u_stream.cycle;
-    while (u_stream.cycle < posted + lead)
-      @(posedge core_strobe);
-    u_stream.inject_end(plan);
+    if (lead >= 0) begin
+      posted = u_stream.cycle;
+      while (u_stream.cycle < posted + lead)
+        @(posedge core_strobe);
+      u_stream.inject_end(plan);
+    end
     u_ring.await(tag, 400, found, message);
     if (!found || message.flit[0][15:8] != 8'h0a)
       fail($sformatf("%s: word 3 of rule %0d answered with %s", name, rule, found ? u_ring.show(message) : "nothing"));
@@ -4474,14 +4483,17 @@ module src_tb;
     void'(golden.settle_choice({"by the end of ", name}));
     golden.end_rewrite();
     check_rule(REWRITE_SLICE, rule);
-    if (golden.choice_counters_open)
+    // counters after a record that no outcome gives follow nothing the model knows, so they restart too
+    if (golden.choice_counters_open || golden.choice_outcome < 0)
       slice_write(REWRITE_SLICE, CONTROL, 4);
     check_level(REWRITE_SLICE + 1, {"after ", name});
     u_ring.read(REWRITE_SLICE + 1, RECORDS, value);
     if (value < 32'(golden.records[REWRITE_SLICE]) || value > 32'(golden.records_most[REWRITE_SLICE]))
       fail($sformatf("%s: slice %0d RECORDS reads %0d, expected %0d to %0d", name, REWRITE_SLICE, value,
                      golden.records[REWRITE_SLICE], golden.records_most[REWRITE_SLICE]));
-    $display("INFO rewrite: %s, word 3 requested %0d cycles before the end of packet, outcome %s", name, lead,
+    side = (lead < 0) ? "after" : "before";
+    $display("INFO rewrite: %s, word 3 requested %0d cycles %s the end of packet, outcome %s", name,
+             (lead < 0) ? -lead : lead, side,
              (golden.choice_outcome < 0) ? "none allowed" : outcomes[golden.choice_outcome]);
   endtask
 
@@ -4543,14 +4555,60 @@ module src_tb;
     check_counters("after rules rewritten in flight");
   endtask
 
+  // rule enabled while its packet is judged
+
+  localparam int ENABLE_RULE = 26;
+
+  task automatic run_enable();
+    int distance[3];
+    int span[3];
+    int leads[$];
+    int lead;
+    logic [127:0] old_word;
+    logic [127:0] new_word;
+
+    power_on();
+    check_sweep_running();
+    wait_ready();
+    pause_level();
+    program_flow(REWRITE_FLOW, 1, REWRITE_SLICE);
+    resume_level();
+    u_stream.alert_percent = 100;
+
+    // word 3 lands among the packet's 48 candidate inserts for leads from about 14 down to -31, so the sweep covers
+    // that span in steps of 6 from a random start, with one write well before it and one well after
+    if ($value$plusargs("lead=%d", lead))
+      leads = '{lead};
+    else begin
+      leads = '{40};
+      for (lead = 14 - source.below(6); lead >= -31; lead -= 6)
+        leads.push_back(lead);
+      leads.push_back(-45);
+    end
+    distance = '{0, 0, 0};
+    span = '{0, 0, 0};
+    foreach (leads[index]) begin
+      packet_plan plan;
+      old_word = make_rule(1, distance, span, 0, 0, OP_DISABLED, 0, 9);
+      new_word = make_rule(1, distance, span, 0, 0, OP_NONE, 0, 18);
+      plan = new(source.range(340, 600));
+      plan.fill(source);
+      for (int offset = 5; offset <= 334; offset += 7)
+        plan.add(ENABLE_RULE, 0, offset);
+      rewrite_round(ENABLE_RULE, old_word, new_word, plan, leads[index],
+                    $sformatf("rule %0d enabled with 48 matches in flight", ENABLE_RULE));
+    end
+    check_counters("after a rule enabled in flight");
+  endtask
+
   // run control
 
   // each test runs in a process of its own, started by name, so that the code that the simulator builds for one
   // process stays small enough to compile; the test is one statement under an if, because a process that the
   // simulator splits into parts can lose the join of a fork
-  localparam string TESTS[17] = '{"sustained", "virus", "ring", "reset_core", "reset_ring", "reset_both", "bist",
+  localparam string TESTS[18] = '{"sustained", "virus", "ring", "reset_core", "reset_ring", "reset_both", "bist",
                                   "bist_stuck", "review", "random", "adversarial", "drain", "access", "pause",
-                                  "late_end", "rewrite", "drop_status"};
+                                  "late_end", "rewrite", "drop_status", "enable"};
   string chain[$];
   int active_test = -1;
   bit test_finished;
@@ -4690,6 +4748,13 @@ module src_tb;
     test_finished = 1;
   end
 
+  initial begin
+    wait (active_test == 17);
+    if (active_test == 17)
+      run_enable();
+    test_finished = 1;
+  end
+
   longint watchdog_ns;
 
   initial begin
@@ -4734,6 +4799,8 @@ module src_tb;
       chain.push_back("late_end");
     if ($test$plusargs("then_rewrite"))
       chain.push_back("rewrite");
+    if ($test$plusargs("then_enable"))
+      chain.push_back("enable");
     foreach (chain[index]) begin
       if (index > 0)
         restart();
