@@ -26,7 +26,7 @@
       "+test=bist_stuck +stuck_fakeram_256x128",
       "+test=review",
       "+test=random +then_rewrite +then_enable",
-      "+test=adversarial +then_late_end",
+      "+test=adversarial +then_late_end +then_late_repeat",
       "+test=drop_status +then_ring"
     ]
   },

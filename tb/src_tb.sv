@@ -2887,18 +2887,22 @@ module src_tb;
   endtask
 
   // +cases=F3,F9 runs only those cases, for a look at one of them
-  function automatic bit drain_case(string name);
+  function automatic bit case_listed(string cases, string name);
     int from;
-    if (drain_cases == "")
+    if (cases == "")
       return 1;
     from = 0;
-    for (int at = 0; at <= drain_cases.len(); at++)
-      if (at == drain_cases.len() || drain_cases[at] == ",") begin
-        if (drain_cases.substr(from, at - 1) == name)
+    for (int at = 0; at <= cases.len(); at++)
+      if (at == cases.len() || cases[at] == ",") begin
+        if (cases.substr(from, at - 1) == name)
           return 1;
         from = at + 1;
       end
     return 0;
+  endfunction
+
+  function automatic bit drain_case(string name);
+    return case_listed(drain_cases, name);
   endfunction
 
   task automatic run_drain();
@@ -4601,14 +4605,230 @@ module src_tb;
     check_counters("after a rule enabled in flight");
   endtask
 
+  // late ends of packet whose contexts were closed and used again
+
+  localparam int REPEAT_SLICE = 1;
+  localparam int REPEAT_OTHER_SLICE = 2;
+  localparam int REPEAT_FLOWS[8] = '{61, 62, 63, 64, 65, 66, 67, 68};
+  localparam int REPEAT_OTHER = 69;
+  localparam int REPEAT_TESTED = 17;
+
+  string repeat_cases;
+
+  task automatic wait_alerts(int limit, string what);
+    longint deadline;
+    deadline = u_stream.cycle + limit;
+    while (golden.expected.size() != 0 && u_stream.cycle < deadline)
+      @(posedge core_strobe);
+    if (golden.expected.size() != 0)
+      fail($sformatf("%s: %0d alerts missing after %0d cycles", what, golden.expected.size(), limit));
+  endtask
+
+  // a slice that stopped for good comes back only with a core reset, which lets the next round run alone
+  task automatic recover_level();
+    if (!u_stream.idle() || golden.expected.size() != 0 || u_stream.waiting.size() != 0) begin
+      core_reset(40000);
+      ring_cycles(RING_SETTLE);
+      wait_ready();
+    end
+  endtask
+
+  task automatic run_late_repeat();
+    int rule_lists[4][$];
+    logic [127:0] word_lists[4][$];
+    int distance[3];
+    int span[3];
+
+    if (!$value$plusargs("cases=%s", repeat_cases))
+      repeat_cases = "";
+    power_on();
+    check_sweep_running();
+    distance = '{0, 0, 0};
+    span = '{0, 0, 0};
+    for (int slice = REPEAT_SLICE; slice <= REPEAT_OTHER_SLICE; slice++)
+      for (int rule = 1; rule <= 16; rule++) begin
+        rule_lists[slice].push_back(rule);
+        word_lists[slice].push_back(make_rule(1, distance, span, 0, 0, OP_NONE, 0, rule));
+      end
+    program_slices_beside(rule_lists, word_lists);
+    wait_ready();
+    pause_level();
+    foreach (REPEAT_FLOWS[index])
+      program_flow(REPEAT_FLOWS[index], 1, REPEAT_SLICE);
+    program_flow(REPEAT_OTHER, 1, REPEAT_OTHER_SLICE);
+    resume_level();
+    u_stream.alert_percent = 100;
+
+    if (case_listed(repeat_cases, "reused"))
+      repeat_reused();
+    if (case_listed(repeat_cases, "lines"))
+      repeat_lines();
+    check_counters("after late ends of packets whose contexts were used again");
+  endtask
+
+  // the context of a packet closed without its end is closed a second time, for another packet, before that end
+  task automatic repeat_reused();
+    int gaps[$];
+    int gap;
+
+    // the third round sends a match of the first packet just before its end
+    if ($value$plusargs("gap=%d", gap))
+      gaps = '{gap};
+    else
+      gaps = '{1, 3000, 2 + source.below(40)};
+    foreach (gaps[round]) begin
+      packet_plan first;
+      packet_plan closer;
+      packet_plan reuser;
+      packet_plan reuser_closer;
+      packet_plan other;
+      string name;
+      name = $sformatf("late end %0d cycles after its context was closed a second time", gaps[round]);
+      if (round == 2)
+        name = {name, ", behind a late match"};
+
+      // the second packet's end closes the first packet's context
+      first = late_packet(REPEAT_FLOWS[0], 40 + source.below(361), 1, 1);
+      closer = late_packet(REPEAT_FLOWS[1], 100, 2, 2);
+      u_stream.submit(first);
+      u_stream.submit(closer);
+      wait_sent(first, 2000, {name, ", first packet"});
+      wait_sent(closer, 2000, {name, ", packet that closes it"});
+      u_stream.inject_end(closer);
+      wait_injected(2000, name);
+      wait_alerts(2000, {name, ", first close"});
+      u_stream.cycles(2000);
+
+      // a third packet takes the freed context, and a fourth packet's end closes it in turn
+      reuser = late_packet(REPEAT_FLOWS[2], 60 + source.below(341), 3, 3);
+      reuser_closer = late_packet(REPEAT_FLOWS[3], 100, 4, 4);
+      u_stream.submit(reuser);
+      u_stream.submit(reuser_closer);
+      wait_sent(reuser, 2000, {name, ", third packet"});
+      wait_sent(reuser_closer, 2000, {name, ", packet that closes the third"});
+      u_stream.inject_end(reuser_closer);
+      if (gaps[round] > 1) begin
+        wait_injected(2000, name);
+        u_stream.cycles(gaps[round] - 1);
+      end
+      if (round == 2)
+        u_stream.inject(event_word(first.flow, first.seq, 0, 1, 30));
+      u_stream.inject_end(first);
+      u_stream.inject_end(reuser);
+
+      // traffic goes on in the other slice
+      other = late_packet(REPEAT_OTHER, 100, 6, 6);
+      other.hold_eop = 0;
+      u_stream.submit(other);
+      u_stream.drain(4000, name);
+      $display("INFO late repeat: %s, %0d contexts closed by the model, errors %0d", name, golden.contexts_closed,
+               errors);
+      recover_level();
+    end
+  endtask
+
+  // six late ends while four packets in flight hold every context and most of the window
+  task automatic repeat_lines();
+    int distance[3];
+    int span[3];
+
+    distance = '{0, 0, 0};
+    span = '{0, 0, 0};
+    for (int round = 0; round < 2; round++) begin
+      packet_plan lost[6];
+      packet_plan closers[2];
+      packet_plan holders[4];
+      packet_plan follower;
+      logic [127:0] words[4];
+      int offsets[4];
+      int lines_held;
+      int room;
+      int taken;
+      string name;
+      name = $sformatf("six late ends behind four held contexts, round %0d", round);
+
+      // each holder's byte test reads a field in its own first line
+      foreach (words[index]) begin
+        words[index] = make_rule(1, distance, span, 8, 3, OP_EQUAL, source.word(), 20 + index);
+        program_rule(REPEAT_SLICE, REPEAT_TESTED + index, words[index]);
+      end
+
+      // three packets without matches, closed by a fourth packet's end, and again in the three flows' other slots
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int index = 0; index < 3; index++) begin
+          lost[3 * pass + index] = late_packet(REPEAT_FLOWS[index], 40 + source.below(361), 1, 0);
+          u_stream.submit(lost[3 * pass + index]);
+        end
+        closers[pass] = late_packet(REPEAT_FLOWS[3], 100, 1, 0);
+        u_stream.submit(closers[pass]);
+        wait_sent(closers[pass], 2000, {name, ", closing packet"});
+
+        // the driver sends no match behind a packet that never opens, so matches go raw here
+        u_stream.inject(event_word(closers[pass].flow, closers[pass].seq, 0, 2, 36));
+        u_stream.inject_end(closers[pass]);
+        wait_injected(2000, name);
+        wait_alerts(2000, {name, ", closing packet"});
+        u_stream.cycles(2000);
+      end
+
+      // four holders take the four contexts, the first of them short
+      lines_held = 0;
+      foreach (holders[index]) begin
+        holders[index] = late_packet(REPEAT_FLOWS[4 + index],
+                                    (index == 0) ? source.range(200, 600) : source.range(1600, 2300), 1, 0);
+        offsets[index] = source.range(4, 12);
+        void'(shape_test(holders[index], words[index], offsets[index], 1, source));
+        u_stream.submit(holders[index]);
+        lines_held += holders[index].beats();
+      end
+      foreach (holders[index])
+        wait_sent(holders[index], 3000, {name, ", holder"});
+      foreach (holders[index])
+        u_stream.inject(event_word(holders[index].flow, holders[index].seq, 0, REPEAT_TESTED + index,
+                                   offsets[index]));
+
+      // the six late ends in start order, then the first holder's end
+      foreach (lost[index])
+        u_stream.inject_end(lost[index]);
+      u_stream.inject_end(holders[0]);
+      wait_injected(2000, name);
+      wait_alerts(3000, name);
+      u_stream.cycles(100);
+
+      // a packet that needs more lines than are free stops at the free ones while three holders wait for their ends
+      room = 256 - lines_held;
+      follower = late_packet(REPEAT_FLOWS[0], 32 * (room + holders[0].beats() + 2), 1, 0);
+      u_stream.submit(follower);
+      wait_started(follower, 2000, {name, ", packet behind the holders"});
+      taken = -1;
+      while (follower.beats_accepted != taken && !follower.beats_done) begin
+        taken = follower.beats_accepted;
+        u_stream.cycles(200);
+      end
+      if (follower.beats_accepted > room)
+        fail($sformatf("%s: a packet of %0d beats wrote %0d lines of slice %0d while %0d were free", name,
+                       follower.beats(), follower.beats_accepted, REPEAT_SLICE, room));
+      taken = follower.beats_accepted;
+      for (int index = 1; index < 4; index++)
+        u_stream.inject_end(holders[index]);
+      wait_sent(follower, 3000, {name, ", packet behind the holders"});
+      u_stream.inject(event_word(follower.flow, follower.seq, 0, 5, 40));
+      u_stream.inject_end(follower);
+      u_stream.drain(4000, name);
+      $display("INFO late repeat: %s, %0d of 256 lines held, %0d of %0d beats of the next packet taken before the holders' ends, errors %0d",
+               name, lines_held, taken, follower.beats(), errors);
+      recover_level();
+    end
+  endtask
+
   // run control
 
   // each test runs in a process of its own, started by name, so that the code that the simulator builds for one
   // process stays small enough to compile; the test is one statement under an if, because a process that the
   // simulator splits into parts can lose the join of a fork
-  localparam string TESTS[18] = '{"sustained", "virus", "ring", "reset_core", "reset_ring", "reset_both", "bist",
+  localparam string TESTS[19] = '{"sustained", "virus", "ring", "reset_core", "reset_ring", "reset_both", "bist",
                                   "bist_stuck", "review", "random", "adversarial", "drain", "access", "pause",
-                                  "late_end", "rewrite", "drop_status", "enable"};
+                                  "late_end", "rewrite", "drop_status", "enable", "late_repeat"};
   string chain[$];
   int active_test = -1;
   bit test_finished;
@@ -4755,6 +4975,13 @@ module src_tb;
     test_finished = 1;
   end
 
+  initial begin
+    wait (active_test == 18);
+    if (active_test == 18)
+      run_late_repeat();
+    test_finished = 1;
+  end
+
   longint watchdog_ns;
 
   initial begin
@@ -4801,6 +5028,8 @@ module src_tb;
       chain.push_back("rewrite");
     if ($test$plusargs("then_enable"))
       chain.push_back("enable");
+    if ($test$plusargs("then_late_repeat"))
+      chain.push_back("late_repeat");
     foreach (chain[index]) begin
       if (index > 0)
         restart();
