@@ -256,7 +256,7 @@ Each flow has an entry in the flow table that gives its slice. An entry that is 
 flow's packets and events. A packet in flight (from its first beat on ``pkt_`` to its end of packet on ``evt_``)
 occupies one of the flow's two slots, chosen by bit 0 of its sequence number. The slot holds a busy bit, the packet's
 sequence number and its window base. A packet's first beat is accepted while every slice has a free packet context and
-fewer than 47 packets wait for their alerts, counting each packet whose end of packet has been accepted and whose done
+fewer than 45 packets wait for their alerts, counting each packet whose end of packet has been accepted and whose done
 record the merger has not yet passed. The packet then waits, with ``pkt_tready`` at 0, until its slot is free, that is
 until the packet in that slot has ended.
 
@@ -287,14 +287,12 @@ Input contracts
      - Enforced per slice by the packet contexts: a packet that finds no free context in its slice waits at its first
        beat. More open packets reduce throughput only.
    * - End-of-packet transfers come in the order in which the packets started on ``pkt_``.
-     - A packet whose end of packet never comes keeps its context until a later packet of the same slice ends, which
+     - A packet whose end of packet has not come keeps its context until a later packet of the same slice ends, which
        closes the earlier one without any record, and its window lines are freed when that later packet is finished. Its
        flow-table slot stays busy, so the next packet of that flow in that slot waits at its first beat, and the packet
-       stream stops until a core reset. The slice keeps the flow and sequence of the last packet closed this way in
-       each context until that packet's end of packet comes. The late end of packet then gives a packet-incomplete
-       record in its own place in end-of-packet order, and a late match of that packet is dropped and counted in
-       ``REGION_DROPS``. Any other end of packet or match that finds no context opens one, as for an event that reaches
-       the slice before its packet's first beat.
+       stream with it. A late end of packet gives a packet-incomplete record in its own place in end-of-packet order
+       and frees no window line, however often its context has been reused, and a late match of that packet is dropped
+       and counted in ``REGION_DROPS``.
    * - The end-of-packet offset is the packet's length minus 1.
      - A shorter offset makes byte tests past it fail. A longer one lets byte tests read bytes of the window that do not
        belong to the packet.
@@ -322,6 +320,13 @@ remaining beats, events and ends of packet of the packets already started. Once 
 slice context is free, ``evt_ready`` falls and stays 0 until the pause is lifted, and ``STATUS`` bit 0 sets one cycle
 later when the level is empty. An event of a packet that never started, taken before ``evt_ready`` falls, is dropped and
 counted as in the contracts above. While a BIST runs, both links are held at 0.
+
+A late end of packet (see the contracts above) holds an entry of its slice's close queue, which has 16, until its
+done record is sent, and a place in the ticket queue, which has 64, until its alert is sent. ``evt_ready`` is therefore
+also 0 in the cycle after one in which, for some slice, the ends of packet sent to it whose done records have not yet
+reached the merger, those in the distributor's three stages and ``evt_ready`` itself count 15 or more, or in which the
+ends of packet whose done records the merger has not passed count 63 or more in the same way. Ends of packet that find
+their contexts stay below both counts, so only late ends of packet can hold ``evt_ready``.
 
 An event's transfer edge on ``evt_`` is edge 1 of its path, and it is written into its slice's reorder bank at edge 7, six
 cycles later.
@@ -360,8 +365,8 @@ Where requests meet
    * - Rule store
      - ring write of a rule during a solve
      - See the contract on rules above. The first insert of a rule in a packet reads the word, and the packet's later
-       inserts of that rule follow the content count that it read. The search reads the whole word once, after the
-       last insert.
+       inserts of that rule follow the content count and the operator 7 (rule disabled) that it read. The search
+       reads the whole word once, after the last insert.
    * - Window line
      - line write and byte-test read in one cycle
      - The write goes first and the read waits a cycle. A byte test reads only lines of its own packet, which are all
@@ -369,7 +374,8 @@ Where requests meet
    * - Alert buffers
      - a slice's records and the merger
      - Each slice sends a record only with a credit, so the buffer never overflows. ``alert_ready`` at 0 holds the
-       merger, then the buffers, then the searches, and at last the packet stream, never ``evt_ready``.
+       merger, then the buffers, then the searches, and at last the packet stream. It holds ``evt_ready`` only
+       behind late ends of packet (see Throughput).
 
 Register ring
 -------------
@@ -602,9 +608,10 @@ are as at the top. Every other input and output of the slice is a register at th
      - Description
    * - ``dist_valid``, ``dist_data``
      - in
-     - 1, 51
-     - A match or end of packet for this slice. ``dist_data[42:0]`` is ``evt_data[42:0]`` and ``dist_data[50:43]`` the
-       packet's window base line
+     - 1, 52
+     - A match or end of packet for this slice. ``dist_data[42:0]`` is ``evt_data[42:0]``, ``dist_data[50:43]`` the
+       packet's window base line, and ``dist_data[51]`` is 1 if the packet's first beat was written before the event
+       was steered
    * - ``dist_credit``
      - out
      - 1
@@ -647,6 +654,9 @@ free. Every match and end of packet that reaches a slice belongs to a packet who
 slice may send the credit four cycles before the last read of the freed context's bank is issued, so the first beat or
 match of a packet admitted on that credit must reach the slice's ports no sooner than the fourth cycle after the pulse.
 The top's shortest path takes seven. A context is closed by its end of packet, or, if that never comes, by the end of
-packet of a packet that started after it in the same slice. Each end of packet that reaches a slice gives exactly one
-done record. The merger turns a done record with bit 45 set into a packet-incomplete alert, drops a hit record whose
-rule equals the last record sent for the same packet, and sends the rest.
+packet of a packet that started after it in the same slice. A match or end of packet with ``dist_data[51]`` at 1 reaches
+the slice after the packet's first beat, so if it finds no context, a later end of packet has closed the packet's
+context. It opens none. Such a match is dropped and counted, and such an end of packet gives a done record with bit 45
+set, in its order among the slice's ends of packet, and frees no window line. Each end of packet that reaches a slice
+gives exactly one done record. The merger turns a done record with bit 45 set into a packet-incomplete alert, drops a
+hit record whose rule equals the last record sent for the same packet, and sends the rest.

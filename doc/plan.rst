@@ -83,7 +83,7 @@ context at whichever comes first of the first beat on ``win_`` and the first eve
 next six cycles (see the drain below). The writer accepts no further beat until the start is resolved, so two packets
 never count on one free context. The first beat is accepted before the flow table is read, so the writer cannot yet tell
 which slice the packet needs, and it asks every slice for a free context. This costs throughput only while one slice
-holds all four of its contexts. The writer also accepts a first beat only while fewer than 47 packets wait in the ticket
+holds all four of its contexts. The writer also accepts a first beat only while fewer than 45 packets wait in the ticket
 queue, which is 64 deep, because done records held in the alert buffers keep their tickets while ``alert_ready`` is 0. A
 slice drains a closed context only once the packet's last beat has been written into its window (``win_last``), so the
 byte tests never depend on how long the packet start waited for the flow table.
@@ -92,6 +92,17 @@ The window of a slice is 256 lines of 32 bytes, written as a ring. When a slice 
 base ``b``, it frees the lines from its free pointer up to ``b``, so each packet's lines are held until the next packet of
 that slice is finished. Lines of a packet whose end of packet was lost are freed in the same way, and the release never
 depends on the length that an end of packet claims.
+
+A packet whose context a later end of packet closed may still send its own end and matches. The slice cannot keep every
+such packet, since any number of them can wait, so the distributor marks each event that it steers after the packet's
+first beat was written (``dist_data[51]``). The beat and the event take equal paths to the slice, so a marked event
+that finds no context belongs to a closed packet, and an unmarked one opens or joins the context as before. A marked
+end of packet without a context gets a close-queue entry of its own, which frees no line and gives an incomplete done
+record in order. Such ends are bounded by the top, not by the contexts. It counts, for each slice, the ends sent whose
+done records have not come back, and it holds ``evt_ready`` before that count, with the ends still in the distributor,
+could pass the slice's 16-entry close queue, and likewise for the 64-entry ticket queue. Ends that find their contexts
+stay below both limits (four queued closes, and the packets between the drain and their done records), so the hold
+acts only behind late ends.
 
 Drain
 ~~~~~
@@ -106,9 +117,11 @@ lane buffer, and each gives its done record.
 
 Each event waits in a 12-entry queue for its rule word, which comes back three cycles after the rule store's grant.
 The rule store grants the ring, the dispatch and the eight lanes in turn, so the dispatch waits at most nine cycles for
-a grant, and it is granted in every cycle in which no other unit asks. The event is then dropped (disabled rule, or a
-content index past the rule's count) or put into an 8-entry insert queue toward its lane, and one insert a cycle leaves
-for the lanes. A 1,500-byte packet of the sustained mix brings about 49 events, so it holds the drain for 49 cycles.
+a grant, and it is granted in every cycle in which no other unit asks. The event then goes into an 8-entry insert queue
+toward its lane, with the word's content count and a bit for operator 7 (rule disabled), and one insert a cycle leaves
+for the lanes. The candidate row keeps the count and that bit from the packet's first insert of the rule. A row whose
+first insert found the rule disabled takes no candidate, and a content index past the count is ignored, so all of a
+packet's inserts of a rule follow one read of the word. A 1,500-byte packet of the sustained mix brings about 49 events, so it holds the drain for 49 cycles.
 
 Because the packet writer needs a free context in every slice, a slice that drains such a packet while its other three
 contexts take packets that started meanwhile stops all first beats, and once every admitted packet has ended the event

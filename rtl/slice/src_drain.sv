@@ -33,6 +33,7 @@ module src_drain (
   output logic [1:0]   insert_content,
   output logic [11:0]  insert_offset,
   output logic [1:0]   insert_count,
+  output logic         insert_disabled,
   output logic         idle
 );
 
@@ -64,7 +65,6 @@ module src_drain (
   logic        return_buffer;
   logic [1:0]  fill_open;
   logic [4:0]  in_flight [2];
-  logic        leave_drop;
   logic        start_clk;
   logic        entry_clk;
   logic        read_clk;
@@ -84,14 +84,13 @@ module src_drain (
   logic [2:0]  stage_valid;
   logic [22:0] stage_event [3];
   logic [1:0]  stages_busy;
-  logic        keep;
 
-  logic [24:0] insert_entry [INSERT_DEPTH];
+  logic [25:0] insert_entry [INSERT_DEPTH];
   logic [3:0]  insert_fifo_count;
   logic        insert_push;
   logic        insert_taken;
-  logic [21:0] insert_out;
-  logic [24:0] insert_new;
+  logic [22:0] insert_out;
+  logic [25:0] insert_new;
   logic [2:0]  insert_index;
   logic [3:0]  insert_left;
   logic [7:0]  lane_ready;
@@ -99,11 +98,11 @@ module src_drain (
   logic [INSERT_DEPTH-1:0] other_ready;
   logic        kept_present;
   logic [2:0]  kept_index;
-  logic [24:0] kept_word;
+  logic [25:0] kept_word;
   logic        taken_present;
   logic [2:0]  taken_index;
   logic [2:0]  taken_next;
-  logic [24:0] taken_word;
+  logic [25:0] taken_word;
   logic        present;
 
   // drain of one closed context
@@ -231,7 +230,6 @@ module src_drain (
   assign release_pending = active && released && !reads_done;
 
   // events of each buffer on the way to the lanes, because two fills can overlap
-  assign leave_drop = stage_valid[2] && !keep;
   assign leave_insert = insert_taken;
 
   always_ff @(posedge clk) begin
@@ -241,7 +239,6 @@ module src_drain (
     end else begin
       for (int b = 0; b < 2; b++) begin
         in_flight[b] <= in_flight[b] + 5'(issue && (lane_buffer == 1'(b)))
-                      - 5'(leave_drop && (stage_event[2][22] == 1'(b)))
                       - 5'(leave_insert && (insert_out[21] == 1'(b)));
       end
     end
@@ -351,11 +348,9 @@ module src_drain (
     assign stage_event[k] = held;
   end
 
-  // disabled rules
-  // a content index past the count is left to the candidate row, which holds the count of its first insert, so that
+  // disabled rules and content counts are left to the candidate row, which keeps what its first insert read, so that
   // every insert of a row follows one read of the word
-  assign keep = (rule_word[90:88] != RULE_DISABLED);
-  assign insert_push = stage_valid[2] && keep;
+  assign insert_push = stage_valid[2];
 
   // inserts to the lanes
   // an insert whose lane was ready in the cycle before passes older ones held by lanes still solving their buffer, and
@@ -437,23 +432,23 @@ module src_drain (
 
   always_ff @(posedge offer_clk) begin
     if (insert_taken) begin
-      insert_out <= {taken_word[24], taken_word[20:0]};
+      insert_out <= {taken_word[25:24], taken_word[20:0]};
       insert_index <= taken_next;
     end else begin
-      insert_out <= {kept_word[24], kept_word[20:0]};
+      insert_out <= {kept_word[25:24], kept_word[20:0]};
       insert_index <= kept_index;
     end
   end
 
-  assign insert_new = {stage_event[2][22], stage_event[2][16:14], stage_event[2][21:17], stage_event[2][13:0],
-                        rule_word[1:0]};
+  assign insert_new = {rule_word[90:88] == RULE_DISABLED, stage_event[2][22], stage_event[2][16:14],
+                        stage_event[2][21:17], stage_event[2][13:0], rule_word[1:0]};
 
   // the queue closes up behind the taken insert, and a new one joins at the end
   for (genvar i = 0; i < INSERT_DEPTH; i++) begin : g_insert
     logic        arrive;
     logic        shift;
     logic        insert_clk;
-    logic [24:0] word;
+    logic [25:0] word;
 
     assign arrive = insert_push && (insert_left == 4'(i));
     assign shift = insert_taken && (3'(i) >= insert_index) && (4'(i + 1) < insert_fifo_count);
@@ -476,6 +471,7 @@ module src_drain (
   assign insert_content = insert_out[15:14];
   assign insert_offset = insert_out[13:2];
   assign insert_count = insert_out[1:0];
+  assign insert_disabled = insert_out[22];
 
   assign insert_buffer = insert_out[21];
 

@@ -3,7 +3,7 @@ module src_ingress (
   input  logic        rst_n,
   input  logic        test_enable,
   input  logic        dist_valid,
-  input  logic [50:0] dist_data,
+  input  logic [51:0] dist_data,
   output logic        dist_credit,
   input  logic        win_start,
   input  logic        win_last,
@@ -32,8 +32,7 @@ module src_ingress (
 );
 
   localparam int CONTEXTS = 4;
-  localparam int QUEUE_DEPTH = 8;
-  localparam int ORPHAN_LIMIT = 4;
+  localparam int QUEUE_DEPTH = 16;
   localparam logic [6:0] REGION_SIZE = 7'd64;
 
   function automatic logic [3:0] lowest_one(input logic [3:0] value);
@@ -49,7 +48,7 @@ module src_ingress (
   endfunction
 
   logic        dist_valid_q;
-  logic [50:0] dist_data_q;
+  logic [51:0] dist_data_q;
 
   logic [11:0] event_offset;
   logic [1:0]  event_region;
@@ -57,6 +56,7 @@ module src_ingress (
   logic [11:0] event_flow;
   logic        event_eop;
   logic [7:0]  event_base;
+  logic        event_started;
   logic [11:0] win_flow;
   logic [7:0]  win_sequence;
 
@@ -75,14 +75,11 @@ module src_ingress (
   logic [27:0] context_counts [CONTEXTS];
   logic [8:0]  context_reads [CONTEXTS];
   logic [3:0]  context_incomplete;
-  logic [3:0]  closed_valid;
-  logic [3:0]  closed_match;
   logic [6:0]  selected_count [CONTEXTS];
   logic [3:0]  selected_full;
 
   logic [3:0]  context_match;
   logic [3:0]  dist_match;
-  logic [3:0]  late_match;
   logic        dist_late;
   logic [3:0]  win_match;
   logic [3:0]  free_contexts;
@@ -120,18 +117,15 @@ module src_ingress (
   logic [2:0]  credit_pending;
   logic        credit_send;
 
-  logic [43:0] queue_entry [QUEUE_DEPTH];
-  logic [2:0]  queue_write_pointer;
-  logic [2:0]  queue_read_pointer;
-  logic [3:0]  queue_count;
-  logic [2:0]  orphan_count;
-  logic        orphan_push;
+  logic [34:0] queue_entry [QUEUE_DEPTH];
+  logic [3:0]  queue_write_pointer;
+  logic [3:0]  queue_read_pointer;
+  logic [4:0]  queue_count;
   logic        queue_push;
-  logic [43:0] queue_head;
-  logic [43:0] queue_new;
-  logic [2:0]  queue_next_pointer;
+  logic [34:0] queue_head;
+  logic [34:0] queue_new;
+  logic [3:0]  queue_next_pointer;
   logic        head_orphan;
-  logic        head_late;
   logic [1:0]  head_context;
   logic [7:0]  last_close_base;
 
@@ -154,6 +148,7 @@ module src_ingress (
   assign event_flow = dist_data_q[41:30];
   assign event_eop = dist_data_q[42];
   assign event_base = dist_data_q[50:43];
+  assign event_started = dist_data_q[51];
   assign win_flow = win_user[11:0];
   assign win_sequence = win_user[19:12];
 
@@ -162,7 +157,6 @@ module src_ingress (
     for (int i = 0; i < CONTEXTS; i++) begin
       context_match[i] = context_open[i] && (context_flow[i] == event_flow) && (context_sequence[i] == event_sequence);
       dist_match[i] = context_match[i] && !stale[i];
-      late_match[i] = closed_match[i] || (context_match[i] && stale[i]);
       win_match[i] = context_used[i] && !context_win_seen[i] && (context_flow[i] == win_flow)
                   && (context_sequence[i] == win_sequence);
     end
@@ -176,12 +170,13 @@ module src_ingress (
   assign dist_pick = highest_one(free_contexts);
   assign dist_free = (free_contexts != '0) && !(win_open && (dist_pick == win_pick));
 
-  // an event of a packet closed by a later end of packet opens nothing, since its first beat has already come
-  assign dist_late = (late_match != '0);
+  // an event steered after its packet's first beat was written, which finds no context, belongs to a packet that a
+  // later end of packet closed, so it opens nothing however often that context has been reused since
+  assign dist_late = dist_valid_q && event_started && (dist_match == '0);
 
   // a first beat and a first event of one packet in the same cycle share the context that the beat opens
-  assign dist_join = dist_valid_q && (dist_match == '0) && same_packet && win_open;
-  assign dist_open = dist_valid_q && (dist_match == '0) && !dist_join && !dist_late && dist_free;
+  assign dist_join = dist_valid_q && (dist_match == '0) && !event_started && same_packet && win_open;
+  assign dist_open = dist_valid_q && (dist_match == '0) && !event_started && !dist_join && dist_free;
 
   assign target = (dist_valid_q ? dist_match : 4'd0) | (dist_join ? win_pick : 4'd0) | (dist_open ? dist_pick : 4'd0);
   assign target_found = (target != '0);
@@ -278,21 +273,6 @@ module src_ingress (
     end
   end
 
-  // packets closed while open, until their own end of packet comes
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      closed_valid <= '0;
-    end else begin
-      for (int i = 0; i < CONTEXTS; i++) begin
-        if (stale[i] && context_open[i]) begin
-          closed_valid[i] <= !(close_now && context_match[i]);
-        end else if (close_now && closed_match[i]) begin
-          closed_valid[i] <= 1'b0;
-        end
-      end
-    end
-  end
-
   // the drain releases a bank a few reads early, so a freed context is not taken again until those reads are issued
   always_comb begin
     for (int i = 0; i < CONTEXTS; i++) begin
@@ -359,9 +339,6 @@ module src_ingress (
     logic [6:0]  count [4];
     logic [3:0]  full;
     logic        incomplete;
-    logic        closed_clk;
-    logic [11:0] closed_flow;
-    logic [7:0]  closed_sequence;
 
     clock_gate u_descriptor_gate (
       .clk(clk),
@@ -409,20 +386,6 @@ module src_ingress (
       end
     end
 
-    clock_gate u_closed_gate (
-      .clk(clk),
-      .enable(stale[i] && context_open[i]),
-      .test_enable(test_enable),
-      .gated_clk(closed_clk)
-    );
-
-    always_ff @(posedge closed_clk) begin
-      closed_flow <= flow;
-      closed_sequence <= sequence_number;
-    end
-
-    assign closed_match[i] = closed_valid[i] && (closed_flow == event_flow) && (closed_sequence == event_sequence);
-
     assign context_flow[i] = flow;
     assign context_sequence[i] = sequence_number;
     assign context_base[i] = base;
@@ -459,10 +422,9 @@ module src_ingress (
   end
 
   // close queue
-  // entries of contexts never exceed CONTEXTS, so orphans are limited by their own count, not by the queue's, and
-  // an orphan is not refused while closes of contexts wait for their last beats
-  assign orphan_push = close_now && !target_found && (orphan_count < 3'(ORPHAN_LIMIT));
-  assign queue_push = (close_now && target_found) || orphan_push;
+  // an end of packet without a context takes an entry of its own, and the top stops taking ends before a slice could
+  // hold more than the queue
+  assign queue_push = close_now;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -471,33 +433,24 @@ module src_ingress (
       queue_count <= '0;
     end else begin
       if (queue_push) begin
-        queue_write_pointer <= queue_write_pointer + 3'd1;
+        queue_write_pointer <= queue_write_pointer + 4'd1;
       end
       if (close_pop) begin
-        queue_read_pointer <= queue_read_pointer + 3'd1;
+        queue_read_pointer <= queue_read_pointer + 4'd1;
       end
-      queue_count <= queue_count + 4'(queue_push) - 4'(close_pop);
+      queue_count <= queue_count + 5'(queue_push) - 5'(close_pop);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      orphan_count <= '0;
-    end else begin
-      orphan_count <= orphan_count + 3'(orphan_push) - 3'(close_pop && head_orphan);
-    end
-  end
-
-  assign queue_new = {dist_late && !target_found, !target_found, encode(target), event_flow, event_sequence, event_base,
-                       event_offset};
+  assign queue_new = {!target_found, encode(target), event_flow, event_sequence, event_offset};
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
     logic        entry_clk;
-    logic [43:0] entry;
+    logic [34:0] entry;
 
     clock_gate u_entry_gate (
       .clk(clk),
-      .enable(queue_push && (queue_write_pointer == 3'(i))),
+      .enable(queue_push && (queue_write_pointer == 4'(i))),
       .test_enable(test_enable),
       .gated_clk(entry_clk)
     );
@@ -510,23 +463,21 @@ module src_ingress (
   end
 
   assign queue_head = queue_entry[queue_read_pointer];
-  assign queue_next_pointer = queue_read_pointer + 3'd1;
+  assign queue_next_pointer = queue_read_pointer + 4'd1;
 
   // head context in its own register, for timing
   always_ff @(posedge clk) begin
-    if (queue_push && ((queue_count == '0) || ((queue_count == 4'd1) && close_pop))) begin
+    if (queue_push && ((queue_count == '0) || ((queue_count == 5'd1) && close_pop))) begin
       head_orphan <= !target_found;
-      head_late <= dist_late && !target_found;
       head_context <= encode(target);
     end else if (close_pop) begin
-      head_orphan <= queue_entry[queue_next_pointer][42];
-      head_late <= queue_entry[queue_next_pointer][43];
-      head_context <= queue_entry[queue_next_pointer][41:40];
+      head_orphan <= queue_entry[queue_next_pointer][34];
+      head_context <= queue_entry[queue_next_pointer][33:32];
     end
   end
 
-  // a late end of packet frees no lines, because the packet that closed its context freed them, so it takes the base
-  // of the packet drained before it
+  // an end of packet without a context frees no lines, because the packet whose end closed its context freed them or
+  // will, so it takes the base of the packet drained before it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_close_base <= '0;
@@ -540,9 +491,9 @@ module src_ingress (
   assign close_valid = (queue_count != '0) && (head_orphan || context_lines_done[head_context]);
   assign close_orphan = head_orphan;
   assign close_context = head_context;
-  assign close_flow = queue_head[39:28];
-  assign close_sequence = queue_head[27:20];
-  assign close_base = head_late ? last_close_base : (head_orphan ? queue_head[19:12] : context_base[head_context]);
+  assign close_flow = queue_head[31:20];
+  assign close_sequence = queue_head[19:12];
+  assign close_base = head_orphan ? last_close_base : context_base[head_context];
   assign close_last = queue_head[11:0];
   assign close_incomplete = head_orphan || context_incomplete[head_context];
   assign close_counts = head_orphan ? 28'd0 : context_counts[head_context];
@@ -577,10 +528,7 @@ module src_ingress (
 
   assert property (@(posedge clk) disable iff (!rst_n) dist_valid_q |-> $onehot0(dist_match));
 
-  assert property (@(posedge clk) disable iff (!rst_n) queue_push |-> (queue_count != 4'(QUEUE_DEPTH)));
-
-  assert property (@(posedge clk) disable iff (!rst_n)
-    (orphan_count <= 3'(ORPHAN_LIMIT)) && ((queue_count - 4'(orphan_count)) <= 4'(CONTEXTS)));
+  assert property (@(posedge clk) disable iff (!rst_n) queue_push |-> (queue_count != 5'(QUEUE_DEPTH)));
 
   assert property (@(posedge clk) disable iff (!rst_n) credit_pending != 3'd7);
 

@@ -9,6 +9,7 @@ module src_lane_insert (
   input  logic [1:0]   insert_content,
   input  logic [11:0]  insert_offset,
   input  logic [1:0]   insert_count,
+  input  logic         insert_disabled,
   input  logic         fill_start,
   input  logic         fill_buffer,
   input  logic         start_buffer,
@@ -28,6 +29,7 @@ module src_lane_insert (
 );
 
   // slot j of a row word: offset [15j+11:15j], content [15j+13:15j+12], valid [15j+14]
+  // row fields as its first insert found them: count [241:240], overflow [242], rule disabled [243]
   function automatic logic [1:0] share_owner(input int slot, input logic [1:0] count);
     case (count)
       2'd0: share_owner = 2'd0;
@@ -66,6 +68,7 @@ module src_lane_insert (
   logic [1:0]   lookup_content;
   logic [11:0]  lookup_offset;
   logic [1:0]   lookup_count;
+  logic         lookup_disabled;
 
   logic         merge_valid;
   logic         merge_buffer;
@@ -73,6 +76,7 @@ module src_lane_insert (
   logic [1:0]   merge_content;
   logic [11:0]  merge_offset;
   logic [1:0]   merge_count;
+  logic         merge_disabled;
   logic         merge_writeback;
   logic [5:0]   merge_writeback_addr;
 
@@ -179,6 +183,7 @@ module src_lane_insert (
     lookup_content <= insert_content;
     lookup_offset <= insert_offset;
     lookup_count <= insert_count;
+    lookup_disabled <= insert_disabled;
     lookup_touched <= insert_touched;
     lookup_open <= insert_open;
   end
@@ -244,6 +249,7 @@ module src_lane_insert (
     merge_content <= lookup_content;
     merge_offset <= lookup_offset;
     merge_count <= lookup_count;
+    merge_disabled <= lookup_disabled;
     merge_writeback <= !lookup_hit && open_valid && open_dirty;
     merge_writeback_addr <= open_addr;
     merge_empty <= !lookup_touched;
@@ -254,6 +260,7 @@ module src_lane_insert (
   logic [255:0] base_row;
   logic [1:0]   base_count;
   logic         base_overflow;
+  logic         base_disabled;
   logic [15:0]  slot_valid;
   logic [15:0]  in_share;
   logic [15:0]  below;
@@ -269,13 +276,15 @@ module src_lane_insert (
     if (merge_empty) begin
       base_count = merge_count;
       base_overflow = 1'b0;
+      base_disabled = merge_disabled;
     end else begin
       base_count = base_row[241:240];
       base_overflow = base_row[242];
+      base_disabled = base_row[243];
     end
     for (int j = 0; j < 16; j++) begin
       slot_valid[j] = base_row[15*j+14] && !merge_empty;
-      in_share[j] = (share_owner(j, base_count) == merge_content);
+      in_share[j] = (share_owner(j, base_count) == merge_content) && !base_disabled;
       below[j] = slot_valid[j] && (base_row[15*j +: 12] < merge_offset);
       same[j] = slot_valid[j] && in_share[j] && (base_row[15*j +: 12] == merge_offset);
       last_taken[j] = slot_valid[j] && in_share[j] && share_last(j, base_count);
@@ -286,6 +295,7 @@ module src_lane_insert (
   end
 
   // shift the share up from the insert point; a full share drops its highest slot
+  // a row whose first insert found the rule disabled takes no candidate, whatever its later inserts read
   always_comb begin
     merged_row = '0;
     for (int j = 0; j < 16; j++) begin
@@ -301,6 +311,7 @@ module src_lane_insert (
     end
     merged_row[241:240] = base_count;
     merged_row[242] = base_overflow || lost;
+    merged_row[243] = base_disabled;
   end
 
   // a duplicate leaves the row as it is, so it holds the clock rather than steering every bit

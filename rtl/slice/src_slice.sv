@@ -8,7 +8,7 @@ module src_slice (
   input  logic [15:0]  scan_in,
   output logic [15:0]  scan_out,
   input  logic         dist_valid,
-  input  logic [50:0]  dist_data,
+  input  logic [51:0]  dist_data,
   output logic         dist_credit,
   input  logic         dist_paused,
   input  logic         win_valid,
@@ -81,6 +81,7 @@ module src_slice (
   logic [1:0]   insert_content;
   logic [11:0]  insert_offset;
   logic [1:0]   insert_count;
+  logic         insert_disabled;
 
   logic         solve_start;
   logic         solve_buffer;
@@ -298,6 +299,7 @@ module src_slice (
     .insert_content(insert_content),
     .insert_offset(insert_offset),
     .insert_count(insert_count),
+    .insert_disabled(insert_disabled),
     .idle(drain_idle)
   );
 
@@ -371,6 +373,7 @@ module src_slice (
       .insert_content(insert_content),
       .insert_offset(insert_offset),
       .insert_count(insert_count),
+      .insert_disabled(insert_disabled),
       .fill_start(fill_start),
       .fill_buffer(lane_buffer),
       .fill_end(fill_end),

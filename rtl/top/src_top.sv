@@ -27,8 +27,12 @@ module src_top (
 
   localparam int TICKET_DEPTH = 64;
   localparam int TICKET_COUNT_BITS = $clog2(TICKET_DEPTH + 1);
-  // every packet in flight can still push a ticket: 16 contexts and the start being resolved
-  localparam int TICKET_ROOM_LEVEL = TICKET_DEPTH - 18;
+  // every packet in flight can still push a ticket: 16 contexts and the start being resolved, and the end hold below
+  // keeps three more ends in flight and one on the port clear of its level
+  localparam int TICKET_ROOM_LEVEL = TICKET_DEPTH - 20;
+
+  // the close queue depth of a slice
+  localparam int SLICE_ENDS = 16;
 
   logic rst_n;
   logic evt_ready_q;
@@ -49,7 +53,7 @@ module src_top (
   logic [11:0]      lookup_flow;
   logic [1:0][38:0] newest_entry;
   logic [3:0]       steer_valid;
-  logic [50:0]      steer_data;
+  logic [51:0]      steer_data;
   logic             clear_valid;
   logic [11:0]      clear_flow;
   logic [38:0]      clear_entry;
@@ -87,6 +91,7 @@ module src_top (
   logic [11:0]      snoop_b_flow;
   logic [38:0]      snoop_b_entry;
   logic             pending_valid;
+  logic             first_pending;
   logic [7:0]       pending_sequence;
   logic [3:0][7:0]  window_pointer;
   logic [3:0]       win_valid;
@@ -102,6 +107,9 @@ module src_top (
   // flow table
   logic [1:0][1:0]  ends_in_flight;
   logic             buffer_hold;
+  logic [3:0][4:0]  ends_open;
+  logic [2:0]       ends_coming;
+  logic             end_hold;
   logic             buffer_empty;
   logic             sweep_running;
   logic             ring_force;
@@ -152,7 +160,7 @@ module src_top (
 
   // spine to and from the slices
   logic [3:0]       slice_dist_valid;
-  logic [50:0]      slice_dist_data;
+  logic [51:0]      slice_dist_data;
   logic             slice_dist_paused;
   logic [3:0]       slice_win_valid;
   logic             slice_win_start;
@@ -254,6 +262,7 @@ module src_top (
     .event_enable(running && !events_held),
     .start_force(start_force || ring_force),
     .buffer_hold(buffer_hold),
+    .end_hold(end_hold),
     .ends_in_flight(ends_in_flight),
     .evt_ready_next(evt_ready_next),
     .event_valid(event_valid),
@@ -262,6 +271,7 @@ module src_top (
     .lookup_flow(lookup_flow),
     .newest_entry(newest_entry),
     .pending_valid(pending_valid),
+    .first_pending(first_pending),
     .pending_flow(start_flow),
     .pending_sequence(pending_sequence),
     .window_pointer(window_pointer),
@@ -359,6 +369,7 @@ module src_top (
     .snoop_b_flow(snoop_b_flow),
     .snoop_b_entry(snoop_b_entry),
     .pending_valid(pending_valid),
+    .first_pending(first_pending),
     .pending_sequence(pending_sequence),
     .window_pointer(window_pointer),
     .pending_ended(pending_ended),
@@ -390,6 +401,31 @@ module src_top (
     .head_slice(ticket_head),
     .count(ticket_count)
   );
+
+  // ends of packet that each slice holds until its done record is back, and the hold that keeps them within the
+  // slice's close queue and the ticket queue, counting the three ends in the distributor and one on the port
+  // only ends that found no context in their slice can pile up so, since every other end holds one of four contexts
+  assign ends_coming = 3'(ends_in_flight[0]) + 3'(ends_in_flight[1]) + 3'(evt_ready_q);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      ends_open <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        ends_open[i] <= ends_open[i] + 5'(ticket_push && (ticket_slice == i[1:0]))
+                      - 5'(hit_valid[i] && (hit_data[i][47:46] == 2'd3));
+      end
+    end
+  end
+
+  always_comb begin
+    end_hold = (ticket_count + TICKET_COUNT_BITS'(ends_coming)) >= TICKET_COUNT_BITS'(TICKET_DEPTH - 1);
+    for (int i = 0; i < 4; i++) begin
+      if ((ends_open[i] + 5'(ends_coming)) >= 5'(SLICE_ENDS - 1)) begin
+        end_hold = 1'b1;
+      end
+    end
+  end
 
   src_top_merger u_merger (
     .clk(core_clk),

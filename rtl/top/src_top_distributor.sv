@@ -5,6 +5,7 @@ module src_top_distributor (
   input  logic             event_enable,
   input  logic             start_force,
   input  logic             buffer_hold,
+  input  logic             end_hold,
   output logic [1:0][1:0]  ends_in_flight,
   output logic             evt_ready_next,
 
@@ -16,12 +17,13 @@ module src_top_distributor (
   input  logic [1:0][38:0] newest_entry,
 
   input  logic             pending_valid,
+  input  logic             first_pending,
   input  logic [11:0]      pending_flow,
   input  logic [7:0]       pending_sequence,
   input  logic [3:0][7:0]  window_pointer,
 
   output logic [3:0]       steer_valid,
-  output logic [50:0]      steer_data,
+  output logic [51:0]      steer_data,
 
   output logic             clear_valid,
   output logic [11:0]      clear_flow,
@@ -49,7 +51,9 @@ module src_top_distributor (
   logic [7:0]  slot_sequence;
   logic [7:0]  slot_base;
   logic        hit_slot;
+  logic        pending_match;
   logic        hit_pending;
+  logic        started;
   logic        steer;
   logic [7:0]  base;
 
@@ -84,8 +88,8 @@ module src_top_distributor (
   assign slot_base = slot ? entry[36:29] : entry[19:12];
 
   assign hit_slot = resolve_valid && entry_valid && slot_busy && (slot_sequence == sequence_number);
-  assign hit_pending = resolve_valid && entry_valid && !hit_slot && pending_valid
-                       && (pending_flow == flow) && (pending_sequence == sequence_number);
+  assign pending_match = (pending_flow == flow) && (pending_sequence == sequence_number);
+  assign hit_pending = resolve_valid && entry_valid && !hit_slot && pending_valid && pending_match;
   assign steer = hit_slot || hit_pending;
 
   // a packet whose slot is not yet written starts at its slice's window pointer
@@ -96,7 +100,11 @@ module src_top_distributor (
     steer_valid[slice] = steer;
   end
 
-  assign steer_data = {base, resolve_data};
+  // an event steered after its packet's first beat reaches the slice after that beat, so the slice can tell the late
+  // event of a packet that a later end of packet closed from an early event, which opens the packet's context
+  assign started = hit_slot && !(first_pending && pending_match);
+
+  assign steer_data = {started, base, resolve_data};
 
   // end of packet
   assign clear_valid = hit_slot && eop;
@@ -127,6 +135,6 @@ module src_top_distributor (
     end
   end
 
-  assign evt_ready_next = event_enable && !start_force && !buffer_hold;
+  assign evt_ready_next = event_enable && !start_force && !buffer_hold && !end_hold;
 
 endmodule

@@ -4,7 +4,7 @@ module src_top_spine (
   input  logic             test_enable,
 
   input  logic [3:0]       dist_valid,
-  input  logic [50:0]      dist_data,
+  input  logic [51:0]      dist_data,
   input  logic             dist_paused,
   input  logic [3:0]       win_valid,
   input  logic             win_loaded,
@@ -16,7 +16,7 @@ module src_top_spine (
   input  logic [3:0]       hit_credit,
 
   output logic [3:0]       slice_dist_valid,
-  output logic [50:0]      slice_dist_data,
+  output logic [51:0]      slice_dist_data,
   output logic             slice_dist_paused,
   output logic [3:0]       slice_win_valid,
   output logic             slice_win_start,
@@ -40,7 +40,7 @@ module src_top_spine (
 );
 
   logic [3:0]       west_dist_valid;
-  logic [50:0]      west_dist_data;
+  logic [51:0]      west_dist_data;
   logic             west_dist_paused;
   logic [3:0]       west_win_valid;
   logic             west_win_start;

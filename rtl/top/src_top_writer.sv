@@ -37,6 +37,7 @@ module src_top_writer (
   input  logic [38:0]      snoop_b_entry,
 
   output logic             pending_valid,
+  output logic             first_pending,
   output logic [7:0]       pending_sequence,
   output logic [3:0][7:0]  window_pointer,
   input  logic             pending_ended,
@@ -104,6 +105,9 @@ module src_top_writer (
   assign start_request = start_waiting && !read_pending && !held_valid;
   assign start_force = start_request && !start_grant && (wait_count == 4'd7);
   assign pending_valid = start_waiting && !ended;
+
+  // the first beat is not yet in the window, also after the start is resolved while the window is full
+  assign first_pending = beat_valid && beat_first;
 
   assign copy = read_pending ? newest_entry[start_flow[0]] : held_entry;
   assign have_copy = start_waiting && (read_pending || held_valid);
