@@ -4805,9 +4805,10 @@ module src_tb;
         taken = follower.beats_accepted;
         u_stream.cycles(200);
       end
-      if (follower.beats_accepted > room)
-        fail($sformatf("%s: a packet of %0d beats wrote %0d lines of slice %0d while %0d were free", name,
-                       follower.beats(), follower.beats_accepted, REPEAT_SLICE, room));
+      // the top takes one beat into its input register before it has a line for it
+      if (follower.beats_accepted > room + 1)
+        fail($sformatf("%s: %0d beats of a packet of %0d taken while slice %0d had %0d free lines", name,
+                       follower.beats_accepted, follower.beats(), REPEAT_SLICE, room));
       taken = follower.beats_accepted;
       for (int index = 1; index < 4; index++)
         u_stream.inject_end(holders[index]);
