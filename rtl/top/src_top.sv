@@ -27,12 +27,9 @@ module src_top (
 
   localparam int TICKET_DEPTH = 64;
   localparam int TICKET_COUNT_BITS = $clog2(TICKET_DEPTH + 1);
-  // every packet in flight can still push a ticket: 16 contexts and the start being resolved, and the end hold below
-  // keeps three more ends in flight and one on the port clear of its level
+  // every packet in flight can still push a ticket: 16 contexts and the start being resolved, and the distributor's
+  // end hold keeps three more ends in flight and one on the port clear of its level
   localparam int TICKET_ROOM_LEVEL = TICKET_DEPTH - 20;
-
-  // the close queue depth of a slice
-  localparam int SLICE_ENDS = 16;
 
   logic rst_n;
   logic evt_ready_q;
@@ -107,9 +104,7 @@ module src_top (
   // flow table
   logic [1:0][1:0]  ends_in_flight;
   logic             buffer_hold;
-  logic [3:0][4:0]  ends_open;
-  logic [2:0]       ends_coming;
-  logic             end_hold;
+  logic [3:0]       done_returned;
   logic             buffer_empty;
   logic             sweep_running;
   logic             ring_force;
@@ -256,15 +251,19 @@ module src_top (
   assign running = !sweep_running && !flow_bist_en && !alert_bist_en;
 
   // distributor
-  src_top_distributor u_distributor (
+  src_top_distributor #(
+    .TICKET_DEPTH(TICKET_DEPTH)
+  ) u_distributor (
     .clk(core_clk),
     .rst_n(rst_n),
     .event_enable(running && !events_held),
     .start_force(start_force || ring_force),
     .buffer_hold(buffer_hold),
-    .end_hold(end_hold),
+    .done_returned(done_returned),
+    .ticket_count(ticket_count),
     .ends_in_flight(ends_in_flight),
     .evt_ready_next(evt_ready_next),
+    .evt_ready(evt_ready_q),
     .event_valid(event_valid),
     .event_data(event_data),
     .lookup_valid(lookup_valid),
@@ -402,28 +401,9 @@ module src_top (
     .count(ticket_count)
   );
 
-  // ends of packet that each slice holds until its done record is back, and the hold that keeps them within the
-  // slice's close queue and the ticket queue, counting the three ends in the distributor and one on the port
-  // only ends that found no context in their slice can pile up so, since every other end holds one of four contexts
-  assign ends_coming = 3'(ends_in_flight[0]) + 3'(ends_in_flight[1]) + 3'(evt_ready_q);
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      ends_open <= '0;
-    end else begin
-      for (int i = 0; i < 4; i++) begin
-        ends_open[i] <= ends_open[i] + 5'(ticket_push && (ticket_slice == i[1:0]))
-                      - 5'(hit_valid[i] && (hit_data[i][47:46] == 2'd3));
-      end
-    end
-  end
-
   always_comb begin
-    end_hold = (ticket_count + TICKET_COUNT_BITS'(ends_coming)) >= TICKET_COUNT_BITS'(TICKET_DEPTH - 1);
     for (int i = 0; i < 4; i++) begin
-      if ((ends_open[i] + 5'(ends_coming)) >= 5'(SLICE_ENDS - 1)) begin
-        end_hold = 1'b1;
-      end
+      done_returned[i] = hit_valid[i] && (hit_data[i][47:46] == 2'd3);
     end
   end
 

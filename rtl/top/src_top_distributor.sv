@@ -1,13 +1,18 @@
-module src_top_distributor (
+module src_top_distributor #(
+  parameter int TICKET_DEPTH = 64,
+  parameter int TICKET_COUNT_BITS = $clog2(TICKET_DEPTH + 1)
+) (
   input  logic             clk,
   input  logic             rst_n,
 
   input  logic             event_enable,
   input  logic             start_force,
   input  logic             buffer_hold,
-  input  logic             end_hold,
   output logic [1:0][1:0]  ends_in_flight,
   output logic             evt_ready_next,
+  input  logic             evt_ready,
+  input  logic [3:0]       done_returned,
+  input  logic [TICKET_COUNT_BITS-1:0] ticket_count,
 
   input  logic             event_valid,
   input  logic [42:0]      event_data,
@@ -56,6 +61,9 @@ module src_top_distributor (
   logic        started;
   logic        steer;
   logic [7:0]  base;
+  logic [3:0][4:0] ends_open;
+  logic [2:0]  ends_coming;
+  logic        end_hold;
 
   // lookup and resolve stages
   always_ff @(posedge clk) begin
@@ -132,6 +140,30 @@ module src_top_distributor (
       ends_in_flight[k] = {1'b0, event_valid && event_data[42] && (event_data[30] == k[0])}
                           + {1'b0, lookup_valid && lookup_data[42] && (lookup_data[30] == k[0])}
                           + {1'b0, resolve_valid && eop && (flow[0] == k[0])};
+    end
+  end
+
+  // ends of packet that each slice holds until its done record is back, kept within its 16-entry close queue and the
+  // ticket queue, counting the three ends in the stages above and one on the port
+  // only ends that found no context in their slice can pile up so, since every other end holds one of four contexts
+  assign ends_coming = 3'(ends_in_flight[0]) + 3'(ends_in_flight[1]) + 3'(evt_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ends_open <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        ends_open[i] <= ends_open[i] + 5'(ticket_push && (ticket_slice == i[1:0])) - 5'(done_returned[i]);
+      end
+    end
+  end
+
+  always_comb begin
+    end_hold = (ticket_count + TICKET_COUNT_BITS'(ends_coming)) >= TICKET_COUNT_BITS'(TICKET_DEPTH - 1);
+    for (int i = 0; i < 4; i++) begin
+      if ((ends_open[i] + 5'(ends_coming)) >= 5'd15) begin
+        end_hold = 1'b1;
+      end
     end
   end
 
