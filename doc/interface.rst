@@ -292,7 +292,9 @@ Input contracts
        flow-table slot stays busy, so the next packet of that flow in that slot waits at its first beat, and the packet
        stream with it. A late end of packet gives a packet-incomplete record in its own place in end-of-packet order
        and frees no window line, however often its context has been reused, and a late match of that packet is dropped
-       and counted in ``REGION_DROPS``.
+       and counted in ``REGION_DROPS``. An end of packet that comes while its own packet still waits at its first beat
+       for the slot of an earlier packet of its flow is dropped and counted in ``EVENTS_DROPPED``, and its packet then
+       keeps its context and slot as a packet whose end never comes.
    * - The end-of-packet offset is the packet's length minus 1.
      - A shorter offset makes byte tests past it fail. A longer one lets byte tests read bytes of the window that do not
        belong to the packet.
@@ -321,12 +323,13 @@ slice context is free, ``evt_ready`` falls and stays 0 until the pause is lifted
 later when the level is empty. An event of a packet that never started, taken before ``evt_ready`` falls, is dropped and
 counted as in the contracts above. While a BIST runs, both links are held at 0.
 
-A late end of packet (see the contracts above) holds an entry of its slice's close queue, which has 16, until its
-done record is sent, and a place in the ticket queue, which has 64, until its alert is sent. ``evt_ready`` is therefore
-also 0 in the cycle after one in which, for some slice, the ends of packet sent to it whose done records have not yet
-reached the merger, those in the distributor's three stages and ``evt_ready`` itself count 15 or more, or in which the
-ends of packet whose done records the merger has not passed count 63 or more in the same way. Ends of packet that find
-their contexts stay below both counts, so only late ends of packet can hold ``evt_ready``.
+A late end of packet (see the contracts above) holds an entry of its slice's close queue, which has 16, until the
+drain takes it, and a place in the ticket queue, which has 64, until its alert is sent. ``evt_ready`` is therefore also
+0 in the cycle after one in which, for some slice, the ends of packet sent to it and not yet returned by a
+``dist_end_credit`` pulse, those in the distributor's three stages and ``evt_ready`` itself count 15 or more, or in which
+the ends of packet whose done records the merger has not passed count 63 or more in the same way. Ends of packet that
+find their contexts stay below both counts, because a slice holds at most four of them and the ticket room above keeps
+the rest, so only late ends of packet can hold ``evt_ready``.
 
 An event's transfer edge on ``evt_`` is edge 1 of its path, and it is written into its slice's reorder bank at edge 7, six
 cycles later.
@@ -617,6 +620,10 @@ are as at the top. Every other input and output of the slice is a register at th
      - 1
      - One pulse for each packet context freed. The slice has 4, and the top counts them. A context freed with a pulse
        can be opened again from the fifth cycle after the pulse at the latest
+   * - ``dist_end_credit``
+     - out
+     - 1
+     - One pulse for each end of packet that the drain takes from the slice's close queue, which has 16 entries
    * - ``dist_paused``
      - in
      - 1

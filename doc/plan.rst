@@ -98,11 +98,17 @@ such packet, since any number of them can wait, so the distributor marks each ev
 first beat was written (``dist_data[51]``). The beat and the event take equal paths to the slice, so a marked event
 that finds no context belongs to a closed packet, and an unmarked one opens or joins the context as before. A marked
 end of packet without a context gets a close-queue entry of its own, which frees no line and gives an incomplete done
-record in order. Such ends are bounded by the top, not by the contexts. It counts, for each slice, the ends sent whose
-done records have not come back, and it holds ``evt_ready`` before that count, with the ends still in the distributor,
-could pass the slice's 16-entry close queue, and likewise for the 64-entry ticket queue. Ends that find their contexts
-stay below both limits (four queued closes, and the packets between the drain and their done records), so the hold
-acts only behind late ends.
+record in order. Such ends are bounded by the top, not by the contexts. The slice pulses ``dist_end_credit`` for each
+end that the drain takes, and the distributor counts for each slice the ends sent and not yet returned. It holds
+``evt_ready`` before that count, with the ends still in its stages, could pass the slice's 16-entry close queue, and
+likewise for the 64-entry ticket queue. Ends that find their contexts are at most four a slice, so the hold acts only
+behind late ends.
+
+The hold must not wait on the late end that would free it. A close-queue entry of a context waits for the packet's last
+beat, and a packet whose start waits for the slot of an earlier packet of its flow gets no beat written until that
+earlier packet's end comes. An end of packet that comes in that state has broken the end-of-packet order, and queued, it
+could hold the queue behind it while the end that frees the slot waits at ``evt_ready``. The distributor therefore drops
+it. Every other context in the queue waits only for beats that need no event.
 
 Drain
 ~~~~~

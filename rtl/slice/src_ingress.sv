@@ -5,6 +5,7 @@ module src_ingress (
   input  logic        dist_valid,
   input  logic [51:0] dist_data,
   output logic        dist_credit,
+  output logic        dist_end_credit,
   input  logic        win_start,
   input  logic        win_last,
   input  logic [19:0] win_user,
@@ -473,6 +474,15 @@ module src_ingress (
     end else if (close_pop) begin
       head_orphan <= queue_entry[queue_next_pointer][34];
       head_context <= queue_entry[queue_next_pointer][33:32];
+    end
+  end
+
+  // one pulse for each end taken, so the top can hold its ends within the queue
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dist_end_credit <= 1'b0;
+    end else begin
+      dist_end_credit <= close_pop;
     end
   end
 

@@ -104,7 +104,6 @@ module src_top (
   // flow table
   logic [1:0][1:0]  ends_in_flight;
   logic             buffer_hold;
-  logic [3:0]       done_returned;
   logic             buffer_empty;
   logic             sweep_running;
   logic             ring_force;
@@ -165,11 +164,13 @@ module src_top (
   logic [255:0]     slice_win_data;
   logic [3:0]       slice_hit_credit;
   logic [3:0]       slice_dist_credit;
+  logic [3:0]       slice_dist_end_credit;
   logic [3:0]       slice_release_valid;
   logic [3:0][7:0]  slice_release_lines;
   logic [3:0]       slice_hit_valid;
   logic [3:0][47:0] slice_hit_data;
   logic [3:0]       dist_credit;
+  logic [3:0]       dist_end_credit;
   logic [3:0]       release_valid;
   logic [3:0][7:0]  release_lines;
   logic [3:0]       hit_valid;
@@ -259,7 +260,7 @@ module src_top (
     .event_enable(running && !events_held),
     .start_force(start_force || ring_force),
     .buffer_hold(buffer_hold),
-    .done_returned(done_returned),
+    .end_credit(dist_end_credit),
     .ticket_count(ticket_count),
     .ends_in_flight(ends_in_flight),
     .evt_ready_next(evt_ready_next),
@@ -401,12 +402,6 @@ module src_top (
     .count(ticket_count)
   );
 
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      done_returned[i] = hit_valid[i] && (hit_data[i][47:46] == 2'd3);
-    end
-  end
-
   src_top_merger u_merger (
     .clk(core_clk),
     .rst_n(rst_n),
@@ -457,11 +452,13 @@ module src_top (
     .slice_win_data(slice_win_data),
     .slice_hit_credit(slice_hit_credit),
     .slice_dist_credit(slice_dist_credit),
+    .slice_dist_end_credit(slice_dist_end_credit),
     .slice_release_valid(slice_release_valid),
     .slice_release_lines(slice_release_lines),
     .slice_hit_valid(slice_hit_valid),
     .slice_hit_data(slice_hit_data),
     .dist_credit(dist_credit),
+    .dist_end_credit(dist_end_credit),
     .release_valid(release_valid),
     .release_lines(release_lines),
     .hit_valid(hit_valid),
@@ -549,6 +546,7 @@ module src_top (
     .dist_valid(slice_dist_valid[0]),
     .dist_data(slice_dist_data),
     .dist_credit(slice_dist_credit[0]),
+    .dist_end_credit(slice_dist_end_credit[0]),
     .dist_paused(slice_dist_paused),
     .win_valid(slice_win_valid[0]),
     .win_start(slice_win_start),
@@ -579,6 +577,7 @@ module src_top (
     .dist_valid(slice_dist_valid[1]),
     .dist_data(slice_dist_data),
     .dist_credit(slice_dist_credit[1]),
+    .dist_end_credit(slice_dist_end_credit[1]),
     .dist_paused(slice_dist_paused),
     .win_valid(slice_win_valid[1]),
     .win_start(slice_win_start),
@@ -609,6 +608,7 @@ module src_top (
     .dist_valid(slice_dist_valid[2]),
     .dist_data(slice_dist_data),
     .dist_credit(slice_dist_credit[2]),
+    .dist_end_credit(slice_dist_end_credit[2]),
     .dist_paused(slice_dist_paused),
     .win_valid(slice_win_valid[2]),
     .win_start(slice_win_start),
@@ -639,6 +639,7 @@ module src_top (
     .dist_valid(slice_dist_valid[3]),
     .dist_data(slice_dist_data),
     .dist_credit(slice_dist_credit[3]),
+    .dist_end_credit(slice_dist_end_credit[3]),
     .dist_paused(slice_dist_paused),
     .win_valid(slice_win_valid[3]),
     .win_start(slice_win_start),

@@ -11,7 +11,7 @@ module src_top_distributor #(
   output logic [1:0][1:0]  ends_in_flight,
   output logic             evt_ready_next,
   input  logic             evt_ready,
-  input  logic [3:0]       done_returned,
+  input  logic [3:0]       end_credit,
   input  logic [TICKET_COUNT_BITS-1:0] ticket_count,
 
   input  logic             event_valid,
@@ -97,7 +97,10 @@ module src_top_distributor #(
 
   assign hit_slot = resolve_valid && entry_valid && slot_busy && (slot_sequence == sequence_number);
   assign pending_match = (pending_flow == flow) && (pending_sequence == sequence_number);
-  assign hit_pending = resolve_valid && entry_valid && !hit_slot && pending_valid && pending_match;
+  // an end of packet whose own start still waits for the slot of an earlier packet of its flow has come before that
+  // packet's end, so it is dropped, since a context closed by it would wait for beats that wait for that end
+  assign hit_pending = resolve_valid && entry_valid && !hit_slot && pending_valid && pending_match
+                       && !(eop && slot_busy);
   assign steer = hit_slot || hit_pending;
 
   // a packet whose slot is not yet written starts at its slice's window pointer
@@ -143,8 +146,8 @@ module src_top_distributor #(
     end
   end
 
-  // ends of packet that each slice holds until its done record is back, kept within its 16-entry close queue and the
-  // ticket queue, counting the three ends in the stages above and one on the port
+  // ends of packet sent to each slice and not yet taken from its 16-entry close queue, and ends waiting for their
+  // alerts, each kept within its queue, counting the three ends in the stages above and one on the port
   // only ends that found no context in their slice can pile up so, since every other end holds one of four contexts
   assign ends_coming = 3'(ends_in_flight[0]) + 3'(ends_in_flight[1]) + 3'(evt_ready);
 
@@ -153,7 +156,7 @@ module src_top_distributor #(
       ends_open <= '0;
     end else begin
       for (int i = 0; i < 4; i++) begin
-        ends_open[i] <= ends_open[i] + 5'(ticket_push && (ticket_slice == i[1:0])) - 5'(done_returned[i]);
+        ends_open[i] <= ends_open[i] + 5'(ticket_push && (ticket_slice == i[1:0])) - 5'(end_credit[i]);
       end
     end
   end

@@ -27,12 +27,14 @@ module src_top_spine (
   output logic [3:0]       slice_hit_credit,
 
   input  logic [3:0]       slice_dist_credit,
+  input  logic [3:0]       slice_dist_end_credit,
   input  logic [3:0]       slice_release_valid,
   input  logic [3:0][7:0]  slice_release_lines,
   input  logic [3:0]       slice_hit_valid,
   input  logic [3:0][47:0] slice_hit_data,
 
   output logic [3:0]       dist_credit,
+  output logic [3:0]       dist_end_credit,
   output logic [3:0]       release_valid,
   output logic [3:0][7:0]  release_lines,
   output logic [3:0]       hit_valid,
@@ -54,6 +56,7 @@ module src_top_spine (
   logic             slice_win_clk;
 
   logic [3:0]       middle_dist_credit;
+  logic [3:0]       middle_dist_end_credit;
   logic [3:0]       middle_release_valid;
   logic [3:0][7:0]  middle_release_lines;
   logic [3:0]       middle_hit_valid;
@@ -125,16 +128,20 @@ module src_top_spine (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       middle_dist_credit <= '0;
+      middle_dist_end_credit <= '0;
       middle_release_valid <= '0;
       middle_hit_valid <= '0;
       dist_credit <= '0;
+      dist_end_credit <= '0;
       release_valid <= '0;
       hit_valid <= '0;
     end else begin
       middle_dist_credit <= slice_dist_credit;
+      middle_dist_end_credit <= slice_dist_end_credit;
       middle_release_valid <= slice_release_valid;
       middle_hit_valid <= slice_hit_valid;
       dist_credit <= middle_dist_credit;
+      dist_end_credit <= middle_dist_end_credit;
       release_valid <= middle_release_valid;
       hit_valid <= middle_hit_valid;
     end
