@@ -3476,10 +3476,15 @@ module src_tb;
   // drop bit
 
   localparam int DROP_RULE = 1;
-  localparam int TOP_CLEAR_FIRST = 6;
-  localparam int TOP_CLEAR_LAST = 21;
-  localparam int SLICE_CLEAR_FIRST = 10;
-  localparam int SLICE_CLEAR_LAST = 33;
+  // gap windows of the clear sweeps, first reaches to aim at and step bounds
+  localparam int TOP_GAP_FIRST = -3;
+  localparam int TOP_GAP_LAST = 9;
+  localparam int TOP_CLEAR_REACH = 15;
+  localparam int TOP_CLEAR_STEPS = 48;
+  localparam int SLICE_GAP_FIRST = -2;
+  localparam int SLICE_GAP_LAST = 2;
+  localparam int SLICE_CLEAR_REACH = 20;
+  localparam int SLICE_CLEAR_STEPS = 24;
 
   int drop_flows[2][4][$];
   int drop_invalid;
@@ -3604,9 +3609,9 @@ module src_tb;
     $display("INFO drop_status pause cases done at cycle %0d", u_stream.cycle);
     drop_bist();
     $display("INFO drop_status BIST done at cycle %0d", u_stream.cycle);
-    drop_clear_top(TOP_CLEAR_FIRST, TOP_CLEAR_LAST);
+    drop_clear_top();
     $display("INFO drop_status top clear sweep done at cycle %0d", u_stream.cycle);
-    drop_clear_slice(1, SLICE_CLEAR_FIRST, SLICE_CLEAR_LAST);
+    drop_clear_slice(1);
     $display("INFO drop_status slice clear sweep done at cycle %0d", u_stream.cycle);
     drop_core_reset();
     $display("INFO drop_status core reset done at cycle %0d", u_stream.cycle);
@@ -3772,17 +3777,44 @@ module src_tb;
   // whose last dropped event is counted in the cycle of the clear must leave EVENTS_DROPPED and the drop bit at 0.
   localparam int RUN_DROPS = 4;
   localparam int RUN_MATCHES = 12;
+  localparam int HELD_MATCHES = 256;
 
-  task automatic drop_clear_top(int first, int last);
-    packet_plan held;
-    int gaps[$];
-    int counts[$];
-    int lag_low;
-    int lag_high;
-    int hits;
-    int placed;
-    string pattern;
+  // the clear is taken a cycle earlier or later after its ring request depending on the phase of ring_clk, so a
+  // fixed wait after the request skips gaps. Each step starts its run from a reach (wait plus gap) that an earlier
+  // step measured and tries the other reaches seen when it misses. A sweep ends once every gap of its window has
+  // been seen, and fails after a fixed number of steps.
+  function automatic int next_gap(int seen[int], int first, int last);
+    for (int gap = last; gap >= first; gap--)
+      if (!seen.exists(gap))
+        return gap;
+    return first - 1;
+  endfunction
 
+  function automatic int pick_reach(int reaches[$], int tries, int guess);
+    return (reaches.size() != 0) ? reaches[tries % reaches.size()] : guess;
+  endfunction
+
+  function automatic void add_reach(ref int reaches[$], input int reach);
+    foreach (reaches[index])
+      if (reaches[index] == reach)
+        return;
+    reaches.push_back(reach);
+  endfunction
+
+  function automatic string missing_gaps(int seen[int], int first, int last);
+    string text;
+    text = "";
+    for (int gap = last; gap >= first; gap--)
+      if (!seen.exists(gap))
+        text = {text, $sformatf(" %0d", gap)};
+    return text;
+  endfunction
+
+  task automatic hold_top_packet(ref packet_plan held);
+    if (held != null) begin
+      u_stream.release_ends();
+      u_stream.drain(4000, "packet held over the top's clear");
+    end
     held = new(4096);
     held.flow = drop_flows[0][0][1];
     held.fill(source);
@@ -3790,9 +3822,31 @@ module src_tb;
     u_stream.submit(held);
     wait_started(held, 2000, "packet held over the top's clear");
     wait_sent(held, 2000, "packet held over the top's clear");
-    placed = 0;
+  endtask
+
+  task automatic drop_clear_top();
+    packet_plan held;
+    int seen[int];
+    int tries[int];
+    int reaches[$];
+    int gaps[$];
+    int counts[$];
+    int guess;
+    int steps;
+    int lag_low;
+    int lag_high;
+    int hits;
+    int placed;
+    string pattern;
+
+    held = null;
+    placed = HELD_MATCHES;
+    guess = TOP_CLEAR_REACH;
+    steps = 0;
     pattern = "";
-    for (int step = first; step <= last; step++) begin
+    while (steps < TOP_CLEAR_STEPS && next_gap(seen, TOP_GAP_FIRST, TOP_GAP_LAST) >= TOP_GAP_FIRST) begin
+      int target;
+      int delay;
       int tag;
       bit found;
       ring_message_t message;
@@ -3802,12 +3856,28 @@ module src_tb;
       logic [31:0] dropped;
       logic [31:0] packets;
       logic [31:0] status;
+
+      // aim
+      target = next_gap(seen, TOP_GAP_FIRST, TOP_GAP_LAST);
+      if (!tries.exists(target))
+        tries[target] = 0;
+      delay = pick_reach(reaches, tries[target], guess) - target;
+      tries[target]++;
+      if (delay < 0)
+        delay = 0;
+      if (placed + RUN_MATCHES > HELD_MATCHES) begin
+        hold_top_packet(held);
+        placed = 0;
+      end
+
+      // clear over the run
       inject_taken(event_word(drop_stray, source.below(256), 0, DROP_RULE, 1));
+      ring_cycles(source.below(4));
       tag = u_ring.take_tag();
       u_ring.post(TOP, 2, tag, CONTROL, 32'h4);
       wait (ring_in_valid === 1'b1);
       posted = u_stream.cycle;
-      while (u_stream.cycle < posted + step)
+      while (u_stream.cycle < posted + delay)
         @(posedge core_strobe);
       u_stream.raw_cycles.delete();
       for (int index = 0; index < RUN_DROPS; index++)
@@ -3821,35 +3891,46 @@ module src_tb;
         @(posedge core_strobe);
       u_ring.await(tag, 400, found, message);
       if (!found || message.flit[0][15:8] != 8'h0a)
-        fail($sformatf("clear of the top at step %0d answered with %s", step,
+        fail($sformatf("clear of the top at step %0d answered with %s", steps,
                        found ? u_ring.show(message) : "nothing"));
       u_stream.cycles(12);
+
+      // counters
       top_read(EVENTS, events);
       top_read(EVENTS_DROPPED, dropped);
       top_read(PACKETS_DROPPED, packets);
       top_read(STATUS, status);
       if (u_stream.raw_cycles.size() != RUN_DROPS + RUN_MATCHES ||
           u_stream.raw_cycles[RUN_DROPS + RUN_MATCHES - 1] != u_stream.raw_cycles[0] + RUN_DROPS + RUN_MATCHES - 1)
-        fail($sformatf("step %0d of the top's clear: the run of events was not taken in consecutive cycles", step));
+        fail($sformatf("step %0d of the top's clear: the run of events was not taken in consecutive cycles", steps));
       if (dropped > RUN_DROPS || events > RUN_DROPS + RUN_MATCHES || packets != 0)
         fail($sformatf("step %0d of the top's clear: EVENTS %0d, EVENTS_DROPPED %0d, PACKETS_DROPPED %0d after the run",
-                       step, events, dropped, packets));
+                       steps, events, dropped, packets));
       if (status[TOP_DROP_BIT] !== (dropped != 0 || packets != 0))
         fail($sformatf("step %0d of the top's clear: drop bit %b with EVENTS_DROPPED %0d and PACKETS_DROPPED %0d",
-                       step, status[TOP_DROP_BIT], dropped, packets));
+                       steps, status[TOP_DROP_BIT], dropped, packets));
 
       // the clear's cycle is known only while it falls inside the run
       if (events > 0 && events < RUN_DROPS + RUN_MATCHES) begin
         clear_cycle = u_stream.raw_cycles[RUN_DROPS + RUN_MATCHES - 1] - longint'(events);
         gaps.push_back(int'(clear_cycle - u_stream.raw_cycles[RUN_DROPS - 1]));
         counts.push_back(int'(dropped));
+        seen[gaps[$]] = 1;
+        add_reach(reaches, gaps[$] + delay);
         pattern = {pattern, $sformatf(" %0d:%0d", gaps[$], dropped)};
       end
-      else
+      else begin
+        if (reaches.size() == 0)
+          guess = (events == 0) ? delay + RUN_MATCHES : delay - RUN_DROPS;
         pattern = {pattern, " -"};
+      end
+      steps++;
     end
     $display("INFO drop_status clear of the top: cycles from the last dropped event to the clear and EVENTS_DROPPED by step:%s",
              pattern);
+    if (next_gap(seen, TOP_GAP_FIRST, TOP_GAP_LAST) >= TOP_GAP_FIRST)
+      fail($sformatf("the sweep of the top's clear reached no step at gaps%s in %0d steps",
+                     missing_gaps(seen, TOP_GAP_FIRST, TOP_GAP_LAST), steps));
 
     // the lag follows from every step whose clear fell inside its run
     lag_low = 0;
@@ -3878,23 +3959,34 @@ module src_tb;
                      lag_low, lag_high));
     else if (hits == 0)
       fail("the sweep of the top's clear never counted the last dropped event in the cycle of the clear");
-    $display("INFO drop_status clear of the top: EVENTS_DROPPED counts %0d cycles after EVENTS, the last drop counted in the cycle of the clear at %0d steps",
-             lag_low, hits);
+    $display("INFO drop_status clear of the top: EVENTS_DROPPED counts %0d cycles after EVENTS, the last drop counted in the cycle of the clear at %0d of %0d steps",
+             lag_low, hits, steps);
     u_stream.release_ends();
     u_stream.drain(4000, "packet held over the top's clear");
     top_write(CONTROL, 4);
     check_level(TOP, "after the sweep of the top's clear");
   endtask
 
-  // the same for a slice, with a region already full. Each step sends a match into the full region and, in the
-  // next cycle, one into a free region. Both reach the slice's counters at edge 7, so a step in which the written
-  // match counts and the drop does not is one in which the drop fell in the cycle of the clear, and there the
-  // drop bit must stay 0.
-  task automatic drop_clear_slice(int slice, int first, int last);
-    string pattern;
-    int outcomes[4];
+  // the same for a slice, with a region already full. Each step sends two matches into a free region, one into the
+  // full region and three more into the free one, in consecutive cycles. Drops and written matches reach the slice's
+  // counters at edge 7, so EVENTS places the clear and REGION_DROPS must count the drop exactly when it came after
+  // the clear. A step whose clear falls in the cycle of the drop must leave REGION_DROPS and the drop bit at 0.
+  localparam int WRITTEN_BEFORE = 2;
+  localparam int WRITTEN_AFTER = 3;
+  localparam int WRITTEN_MATCHES = 192;
+
+  task automatic drop_clear_slice(int slice);
     packet_plan held;
-    held = new(2100);
+    int seen[int];
+    int tries[int];
+    int reaches[$];
+    int guess;
+    int steps;
+    int written;
+    int hits;
+    string pattern;
+
+    held = new(4096);
     held.flow = drop_flows[1][slice][1];
     held.fill(source);
     for (int index = 0; index < 64; index++)
@@ -3903,10 +3995,16 @@ module src_tb;
     u_stream.submit(held);
     wait_sent(held, 2000, "packet with a full region");
     u_stream.cycles(20);
-    outcomes = '{default: 0};
+    guess = SLICE_CLEAR_REACH;
+    steps = 0;
+    written = 0;
+    hits = 0;
     pattern = "";
-    for (int step = first; step <= last; step++) begin
+    while (steps < SLICE_CLEAR_STEPS && next_gap(seen, SLICE_GAP_FIRST, SLICE_GAP_LAST) >= SLICE_GAP_FIRST) begin
+      int target;
+      int delay;
       int tag;
+      int gap;
       bit found;
       ring_message_t message;
       longint posted;
@@ -3914,46 +4012,91 @@ module src_tb;
       logic [31:0] drops;
       logic [31:0] lost;
       logic [31:0] status;
+
+      // aim
+      target = next_gap(seen, SLICE_GAP_FIRST, SLICE_GAP_LAST);
+      if (!tries.exists(target))
+        tries[target] = 0;
+      delay = pick_reach(reaches, tries[target], guess) - target;
+      tries[target]++;
+      if (delay < 0)
+        delay = 0;
+      if (written + WRITTEN_BEFORE + WRITTEN_AFTER > WRITTEN_MATCHES)
+        fail($sformatf("the sweep of slice %0d's clear has filled the free regions of its packet", slice));
+
+      // clear over the run
       inject_taken(event_word(held.flow, held.seq, 0, FILLER_RULE, 1000));
+      ring_cycles(source.below(4));
       tag = u_ring.take_tag();
       u_ring.post(slice + 1, 2, tag, CONTROL, 32'h4);
       wait (ring_in_valid === 1'b1);
       posted = u_stream.cycle;
-      while (u_stream.cycle < posted + step)
+      while (u_stream.cycle < posted + delay)
         @(posedge core_strobe);
       u_stream.raw_cycles.delete();
-      u_stream.inject(event_word(held.flow, held.seq, 0, FILLER_RULE, 1001));
-      inject_taken(event_word(held.flow, held.seq, 0, FILLER_RULE, 1024 + 16 * step));
-      if (u_stream.raw_cycles.size() != 2 || u_stream.raw_cycles[1] != u_stream.raw_cycles[0] + 1)
-        fail($sformatf("step %0d of slice %0d's clear: the drop and the written match were not taken in consecutive cycles",
-                       step, slice));
+      for (int index = 0; index < WRITTEN_BEFORE + 1 + WRITTEN_AFTER; index++)
+        if (index == WRITTEN_BEFORE)
+          u_stream.inject(event_word(held.flow, held.seq, 0, FILLER_RULE, 1001));
+        else begin
+          u_stream.inject(event_word(held.flow, held.seq, 0, FILLER_RULE,
+                                     1024 * (1 + written / 64) + 15 * (written % 64)));
+          written++;
+        end
+      while (u_stream.injected.size() != 0)
+        @(posedge core_strobe);
+      if (u_stream.raw_cycles.size() != WRITTEN_BEFORE + 1 + WRITTEN_AFTER ||
+          u_stream.raw_cycles[WRITTEN_BEFORE + WRITTEN_AFTER] != u_stream.raw_cycles[0] + WRITTEN_BEFORE + WRITTEN_AFTER)
+        fail($sformatf("step %0d of slice %0d's clear: the drop and the written matches were not taken in consecutive cycles",
+                       steps, slice));
       u_ring.await(tag, 400, found, message);
       if (!found || message.flit[0][15:8] != 8'h0a)
-        fail($sformatf("clear of slice %0d at step %0d answered with %s", slice, step,
+        fail($sformatf("clear of slice %0d at step %0d answered with %s", slice, steps,
                        found ? u_ring.show(message) : "nothing"));
       u_stream.cycles(12);
+
+      // counters
       slice_read(slice, EVENTS, events);
       slice_read(slice, REGION_DROPS, drops);
       slice_read(slice, CANDIDATES_LOST, lost);
       slice_read(slice, STATUS, status);
-      if (events > 1 || drops > 1 || lost != 0)
-        fail($sformatf("step %0d of slice %0d's clear: EVENTS %0d, REGION_DROPS %0d, CANDIDATES_LOST %0d after two matches",
-                       step, slice, events, drops, lost));
-      else if (drops > events)
-        fail($sformatf("step %0d of slice %0d's clear: a drop counted, the match written a cycle after it not",
-                       step, slice));
+      if (events > WRITTEN_BEFORE + WRITTEN_AFTER || drops > 1 || lost != 0)
+        fail($sformatf("step %0d of slice %0d's clear: EVENTS %0d, REGION_DROPS %0d, CANDIDATES_LOST %0d after %0d written matches and a drop",
+                       steps, slice, events, drops, lost, WRITTEN_BEFORE + WRITTEN_AFTER));
+      else if ((events > WRITTEN_AFTER && drops != 1) || (events < WRITTEN_AFTER && drops != 0))
+        fail($sformatf("step %0d of slice %0d's clear: REGION_DROPS %0d with %0d written matches counted, %0d of them after the drop",
+                       steps, slice, drops, events, WRITTEN_AFTER));
       if (status[SLICE_DROP_BIT] !== (drops != 0 || lost != 0))
         fail($sformatf("step %0d of slice %0d's clear: drop bit %b with REGION_DROPS %0d and CANDIDATES_LOST %0d",
-                       step, slice, status[SLICE_DROP_BIT], drops, lost));
-      outcomes[2 * (events & 1) + (drops & 1)]++;
-      pattern = {pattern, $sformatf("%0d", 2 * (events & 1) + (drops & 1))};
+                       steps, slice, status[SLICE_DROP_BIT], drops, lost));
+
+      // cycles from the drop to the clear, known while the clear falls inside the run
+      if (events > WRITTEN_AFTER)
+        gap = WRITTEN_AFTER - int'(events) - 1;
+      else if (events == WRITTEN_AFTER)
+        gap = (drops != 0) ? -1 : 0;
+      else
+        gap = WRITTEN_AFTER - int'(events);
+      if (events > 0 && events < WRITTEN_BEFORE + WRITTEN_AFTER) begin
+        seen[gap] = 1;
+        add_reach(reaches, gap + delay);
+        if (gap == 0)
+          hits++;
+        pattern = {pattern, $sformatf(" %0d:%0d", gap, drops)};
+      end
+      else begin
+        if (reaches.size() == 0)
+          guess = (events == 0) ? delay + WRITTEN_AFTER : delay - WRITTEN_BEFORE - 1;
+        pattern = {pattern, " -"};
+      end
+      steps++;
     end
-    $display("INFO drop_status clear of slice %0d swept over a region drop and a written match, 2 * EVENTS + REGION_DROPS by step: %s",
+    $display("INFO drop_status clear of slice %0d: cycles from the region drop to the clear and REGION_DROPS by step:%s",
              slice, pattern);
-    if (outcomes[0] == 0 || outcomes[3] == 0)
-      fail($sformatf("the sweep of slice %0d's clear never put the region drop on both sides of the clear", slice));
-    if (outcomes[2] == 0)
-      fail($sformatf("the sweep of slice %0d's clear never put the region drop in the cycle of the clear", slice));
+    if (next_gap(seen, SLICE_GAP_FIRST, SLICE_GAP_LAST) >= SLICE_GAP_FIRST)
+      fail($sformatf("the sweep of slice %0d's clear reached no step at gaps%s in %0d steps", slice,
+                     missing_gaps(seen, SLICE_GAP_FIRST, SLICE_GAP_LAST), steps));
+    $display("INFO drop_status clear of slice %0d: the region drop fell in the cycle of the clear at %0d of %0d steps",
+             slice, hits, steps);
     u_stream.release_ends();
     u_stream.drain(4000, "packet with a full region");
     slice_write(slice, CONTROL, 4);
