@@ -195,6 +195,12 @@ package src_model;
     longint unsigned packet_records_seen;
     longint unsigned packets_judged;
     longint unsigned dead_ends;
+    longint unsigned waiting_ends_dropped;
+
+    // ends of packet taken by each slice and packet-incomplete records of each slice, which bound from above the
+    // ends that a slice and the ticket queue hold
+    longint unsigned ends_taken[4];
+    longint unsigned packet_records[4];
 
     logic [63:0] expected[$];
     logic [63:0] hand[int][$];
@@ -462,6 +468,12 @@ package src_model;
           target = pending_packet;
           waiting = 1;
         end
+      // an end whose own start still waits for the slot is dropped, and its packet stays open as one whose end
+      // never comes: it takes the slot once the slot's packet ends, and a later end of its slice closes it
+      if (data[42] && waiting) begin
+        target = null;
+        waiting_ends_dropped++;
+      end
       if (target == null) begin
         events_dropped++;
         drop_seen[0] = 1;
@@ -469,13 +481,8 @@ package src_model;
         drop_maybe[0] = 1;
         return;
       end
-      if (data[42] && waiting) begin
-        // its start writes the slot free once the slot's packet has ended
-        pending_packet = null;
-        close_context(target);
-        judge(target, int'(data[11:0]));
-      end
-      else if (data[42]) begin
+      if (data[42]) begin
+        ends_taken[target.slice]++;
         slot_busy[flow][slot] = 0;
         slot_packet[flow][slot] = null;
         close_context(target);
@@ -511,7 +518,10 @@ package src_model;
       case (data[47:46])
         2'd0: hits_seen++;
         2'd1: rule_records_seen++;
-        default: packet_records_seen++;
+        default: begin
+          packet_records_seen++;
+          packet_records[flow_slice[int'(data[39:28])]]++;
+        end
       endcase
       if (choice_pending && choice_ahead == 0)
         if (take_choice(data))
