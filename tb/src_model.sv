@@ -149,6 +149,7 @@ package src_model;
     match_t match_list[$];
     int serial;
     bit closed;
+    bit counted;
   endclass
 
   class reference;
@@ -435,11 +436,36 @@ package src_model;
         if (other.serial < target.serial) begin
           other.closed = 1;
           contexts_closed++;
+          count_banks(other);
         end
         else
           kept.push_back(other);
       end
       slice_open[target.slice] = kept;
+    endfunction
+
+    // the slice counts a packet's matches as they reach its bank, which the model does when the packet is closed by
+    // a later end, since its own end may never come
+    function void count_banks(packet target);
+      int in_quarter[4];
+      longint unsigned drops_before;
+      if (target.counted)
+        return;
+      target.counted = 1;
+      drops_before = region_drops[target.slice];
+      in_quarter = '{default: 0};
+      foreach (target.match_list[index]) begin
+        int quarter;
+        quarter = (target.match_list[index].offset >> 10) & 3;
+        if (in_quarter[quarter] == 64)
+          region_drops[target.slice]++;
+        else begin
+          in_quarter[quarter]++;
+          slice_events[target.slice]++;
+        end
+      end
+      if (region_drops[target.slice] != drops_before)
+        slice_drop(target.slice);
     endfunction
 
     function void take_slot(packet target);
@@ -843,11 +869,13 @@ package src_model;
         quarter = (target.match_list[index].offset >> 10) & 3;
         if (in_quarter[quarter] == 64) begin
           incomplete = 1;
-          region_drops[slice]++;
+          if (!target.counted)
+            region_drops[slice]++;
           continue;
         end
         in_quarter[quarter]++;
-        slice_events[slice]++;
+        if (!target.counted)
+          slice_events[slice]++;
         ordered[quarter].push_back(target.match_list[index]);
         if (rewrite_on && slice == rewrite_slice && target.match_list[index].rule == rewrite_rule)
           rewritten = 1;
