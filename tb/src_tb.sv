@@ -4822,14 +4822,452 @@ module src_tb;
     end
   endtask
 
+  // evt_ready hold behind late ends of packet
+
+  localparam int HOLD_RULE_FIRST = 160;
+  localparam int HOLD_RULES = 16;
+  localparam int HOLD_LATE_SLICE = 1;
+  localparam int HOLD_OTHER_SLICE = 2;
+  localparam int HOLD_QUEUE = 16;
+  localparam int HOLD_TICKETS = 64;
+
+  string hold_cases;
+
+  // evt_ready at the ports while hold_watch is set. With hold_strict every low cycle fails. Otherwise a low cycle
+  // fails unless, in the cycle before, the ends taken since the baseline and not yet answered by a packet-incomplete
+  // record, plus the one that evt_ready may take and one for the merger's output, reach the close-queue limit of a
+  // slice or the ticket limit. Those counts bound the design's own counts from above, because an end's record comes
+  // out after the drain took the end and after the merger passed its done record.
+  bit hold_watch;
+  bit hold_strict;
+  bit hold_allowed;
+  longint hold_low_cycles;
+  longint hold_bad_cycles;
+  longint hold_ends_base[4];
+  longint hold_records_base[4];
+  longint hold_open_most[4];
+  longint hold_total_most;
+  string hold_name;
+
+  function automatic longint hold_open(int slice);
+    return longint'(golden.ends_taken[slice]) - hold_ends_base[slice] -
+           (longint'(golden.packet_records[slice]) - hold_records_base[slice]);
+  endfunction
+
+  function automatic void hold_start(string name, bit strict);
+    for (int slice = 0; slice < 4; slice++) begin
+      hold_ends_base[slice] = longint'(golden.ends_taken[slice]);
+      hold_records_base[slice] = longint'(golden.packet_records[slice]);
+      hold_open_most[slice] = 0;
+    end
+    hold_total_most = 0;
+    hold_low_cycles = 0;
+    hold_bad_cycles = 0;
+    hold_allowed = 0;
+    hold_name = name;
+    hold_strict = strict;
+    hold_watch = 1;
+  endfunction
+
+  // the strobe comes before the driver's sampling, so the check waits a picosecond for the model
+  always @(posedge core_strobe) begin
+    #1;
+    if (hold_watch && core_rst_n === 1'b1) begin
+      longint total;
+      bit allowed;
+      if (evt_ready !== 1'b1) begin
+        hold_low_cycles++;
+        if (hold_strict || !hold_allowed) begin
+          hold_bad_cycles++;
+          if (hold_bad_cycles <= 4)
+            fail($sformatf("%s: evt_ready %b at cycle %0d, with ends open by slice %0d %0d %0d %0d",
+                           hold_name, evt_ready, u_stream.cycle, hold_open(0), hold_open(1), hold_open(2),
+                           hold_open(3)));
+        end
+      end
+      total = 0;
+      allowed = 0;
+      for (int slice = 0; slice < 4; slice++) begin
+        longint ends;
+        ends = hold_open(slice);
+        total += ends;
+        if (ends > hold_open_most[slice])
+          hold_open_most[slice] = ends;
+        if (ends + 2 >= HOLD_QUEUE - 1)
+          allowed = 1;
+      end
+      if (total > hold_total_most)
+        hold_total_most = total;
+      if (total + 2 >= HOLD_TICKETS - 1)
+        allowed = 1;
+      hold_allowed = allowed;
+    end
+  end
+
+  function automatic void hold_stop();
+    hold_watch = 0;
+    $display("INFO end hold: %s, evt_ready low %0d cycles, %0d of them not allowed, most ends open %0d %0d %0d %0d and %0d in all",
+             hold_name, hold_low_cycles, hold_bad_cycles, hold_open_most[0], hold_open_most[1],
+             hold_open_most[2], hold_open_most[3], hold_total_most);
+  endfunction
+
+  task automatic run_end_hold();
+    int rule_list[$];
+    logic [127:0] words[$];
+    int distance[3];
+    int span[3];
+
+    if (!$value$plusargs("hold_cases=%s", hold_cases))
+      hold_cases = "";
+    power_on();
+    check_sweep_running();
+    distance = '{0, 0, 0};
+    span = '{0, 0, 0};
+    for (int index = 0; index < HOLD_RULES; index++) begin
+      rule_list.push_back(HOLD_RULE_FIRST + index);
+      words.push_back(make_rule(1, distance, span, 0, 0, OP_NONE, 0, 20 + index));
+    end
+    rule_list.push_back(FILLER_RULE);
+    words.push_back(make_rule(1, distance, span, 0, 0, OP_DISABLED, 0, 0));
+    program_rules_beside(rule_list, words);
+    void'(rule_list.pop_back());
+    wait_ready();
+    if (case_listed(hold_cases, "ordinary"))
+      hold_ordinary(rule_list);
+    if (case_listed(hold_cases, "burst"))
+      hold_burst();
+    check_counters("after the end hold");
+  endtask
+
+  // packets of 16 hits each, then empty ones, all of slice 0 and ending in start order while alert_ready is 0 for a
+  // long time. Fifteen heavy packets take all but one of the slice's 256 credits, so the empty packets' done records
+  // queue in the slice, and twenty stop its searches and then the packet stream. The events alternate between the
+  // flow-table halves, with fillers where one half has none, because a run of events in one half makes a packet
+  // start wait for its SRAM, which may take evt_ready down for a cycle.
+  task automatic hold_ordinary(int rule_list[$]);
+    int flows[2][4][$];
+    int heavies[$];
+    int heavy;
+    int light;
+    longint stalled;
+    longint alerts;
+    string name;
+
+    if ($value$plusargs("heavy=%d", heavy))
+      heavies = '{heavy};
+    else
+      heavies = '{15, 20};
+    if (!$value$plusargs("light=%d", light))
+      light = 30;
+    pick_flows(2, flows);
+    program_all_flows(flows);
+    while (evt_ready !== 1'b1)
+      @(posedge core_strobe);
+    u_stream.alternate = 1;
+    u_stream.keep_busy = 1;
+    u_stream.filler_rule = FILLER_RULE;
+
+    foreach (heavies[round]) begin
+      name = $sformatf("%0d packets of 16 hits and %0d empty ones in start order behind alert_ready at 0",
+                       heavies[round], light);
+      u_stream.alert_percent = 0;
+      stalled = u_stream.packets_started;
+      hold_start(name, 1);
+      for (int index = 0; index < heavies[round] + light; index++) begin
+        packet_plan plan;
+        plan = new((index < heavies[round]) ? 128 : 40);
+        plan.flow = flows[index & 1][0][(index >> 1) & 1];
+        plan.fill(source);
+        if (index < heavies[round])
+          foreach (rule_list[rule])
+            plan.add(rule_list[rule], 0, source.below(128));
+        u_stream.submit(plan);
+      end
+      sent_out(6000);
+      u_stream.cycles(2000);
+      stalled = u_stream.packets_started - stalled;
+      alerts = golden.alerts;
+      u_stream.alert_percent = 100;
+      u_stream.drain(20000, name);
+      hold_stop();
+      $display("INFO end hold: %s, %0d packets started before alert_ready rose, %0d alerts after it, errors %0d",
+               name, stalled, golden.alerts - alerts, errors);
+    end
+    u_stream.alternate = 0;
+    u_stream.keep_busy = 0;
+  endtask
+
+  // packets that lose their ends: each round starts three of them and a fourth packet whose end closes the three
+  task automatic hold_lose(int flows[$], int closer_flow, int count, ref packet_plan lost[$], input string name);
+    for (int round = 0; round < (count + 2) / 3; round++) begin
+      packet_plan batch[$];
+      packet_plan closer;
+      for (int index = 3 * round; index < 3 * round + 3 && index < count; index++) begin
+        packet_plan plan;
+        plan = late_packet(flows[index % flows.size()], 64, 1, 0);
+        batch.push_back(plan);
+        u_stream.submit(plan);
+      end
+      closer = late_packet(closer_flow, 64, 1, 0);
+      u_stream.submit(closer);
+      foreach (batch[index])
+        wait_sent(batch[index], 3000, {name, ", packet that loses its end"});
+      wait_sent(closer, 3000, {name, ", closing packet"});
+      u_stream.inject_end(closer);
+      wait_injected(3000, {name, ", closing end"});
+      foreach (batch[index])
+        lost.push_back(batch[index]);
+    end
+  endtask
+
+  // flows of one slice in both halves, numbered from first
+  task automatic hold_flows(int first, int count, int slice, ref int flows[$]);
+    for (int index = 0; index < count; index++) begin
+      flows.push_back(first + index);
+      program_flow(first + index, 1, slice);
+    end
+  endtask
+
+  // late ends in a burst while alert_ready is 0: the close queue of one slice fills behind an end waiting for its
+  // last beat, then the ticket queue fills with the late ends of a second slice
+  task automatic hold_burst();
+    int late_flows[$];
+    int other_flows[$];
+    int late_count;
+    int other_count;
+    packet_plan late[$];
+    packet_plan other[$];
+    packet_plan blocking;
+    longint records;
+    int offered;
+    int taken;
+    string name;
+
+    if (!$value$plusargs("late_ends=%d", late_count))
+      late_count = 24;
+    if (!$value$plusargs("other_ends=%d", other_count))
+      other_count = 48;
+    name = $sformatf("%0d late ends behind a waiting close and %0d of another slice behind alert_ready at 0",
+                     late_count, other_count);
+    pause_level();
+    hold_flows(1400, 12, HOLD_LATE_SLICE, late_flows);
+    hold_flows(1500, 24, HOLD_OTHER_SLICE, other_flows);
+    program_flow(1450, 1, HOLD_LATE_SLICE);
+    program_flow(1451, 1, HOLD_LATE_SLICE);
+    program_flow(1550, 1, HOLD_OTHER_SLICE);
+    resume_level();
+    u_stream.alert_percent = 100;
+    records = golden.packet_records_seen;
+    hold_lose(late_flows, 1450, late_count, late, name);
+    hold_lose(other_flows, 1550, other_count, other, name);
+    wait_alerts(3000, {name, ", closing packets"});
+    u_stream.cycles(100);
+
+    // a packet held before its last beat, whose end then waits at the head of the close queue
+    u_stream.alert_percent = 0;
+    blocking = late_packet(1451, 300, 1, 0);
+    blocking.hold_last = 1;
+    u_stream.submit(blocking);
+    wait_beats(blocking, blocking.beats() - 1, 2000, {name, ", packet held before its last beat"});
+    u_stream.cycles(20);
+    hold_start(name, 0);
+    u_stream.inject_end(blocking);
+    foreach (late[index])
+      u_stream.inject_end(late[index]);
+    offered = late.size() + 1;
+    u_stream.cycles(400);
+
+    // the queue takes at most its 16 entries, and the hold keeps the other late ends at the port
+    taken = offered - u_stream.injected.size();
+    if (taken > HOLD_QUEUE || evt_ready !== 1'b0)
+      fail($sformatf("%s: %0d ends taken into slice %0d while the head of its %0d-entry close queue waited, evt_ready %b",
+                     name, taken, HOLD_LATE_SLICE, HOLD_QUEUE, evt_ready));
+    $display("INFO end hold: %s, %0d ends taken into the close queue behind its waiting head, %0d held at the port",
+             name, taken, u_stream.injected.size());
+
+    // the last beat frees the queue, and the late ends of the other slice fill the ticket queue. The merger can pass
+    // a few done records into its output while alert_ready is 0, so the ports bound the ends taken only loosely.
+    blocking.hold_last = 0;
+    foreach (other[index])
+      u_stream.inject_end(other[index]);
+    offered += other.size();
+    u_stream.cycles(1000);
+    taken = offered - u_stream.injected.size();
+    if (taken >= offered || evt_ready !== 1'b0)
+      fail($sformatf("%s: %0d of %0d ends taken while alert_ready was 0, with %0d tickets, evt_ready %b", name,
+                     taken, offered, HOLD_TICKETS, evt_ready));
+    $display("INFO end hold: %s, %0d ends taken behind alert_ready at 0, %0d held at the port", name, taken,
+             u_stream.injected.size());
+
+    // every late end gives its record in end order once alert_ready rises
+    u_stream.alert_percent = 100;
+    wait_injected(3000, name);
+    wait_alerts(4000, name);
+    hold_stop();
+    u_stream.drain(2000, name);
+    $display("INFO end hold: %s, %0d packet-incomplete records, errors %0d", name,
+             golden.packet_records_seen - records, errors);
+    recover_level();
+  endtask
+
+  // an end of packet that meets its own start waiting for the slot of a packet of its flow that lost its end
+
+  localparam int WAIT_SLICE = 1;
+  localparam int WAIT_OTHER_SLICE = 2;
+  localparam int WAIT_RULE = 3;
+
+  string wait_cases;
+
+  task automatic run_end_wait();
+    int distance[3];
+    int span[3];
+
+    if (!$value$plusargs("wait_cases=%s", wait_cases))
+      wait_cases = "";
+    power_on();
+    check_sweep_running();
+    distance = '{0, 0, 0};
+    span = '{0, 0, 0};
+    program_rule(WAIT_SLICE, WAIT_RULE, make_rule(1, distance, span, 0, 0, OP_NONE, 0, 9));
+    wait_ready();
+    u_stream.alert_percent = 100;
+    if (case_listed(wait_cases, "queue"))
+      wait_queue();
+    if (case_listed(wait_cases, "tickets"))
+      wait_tickets();
+    check_counters("after ends that met their own starts waiting for a slot");
+  endtask
+
+  // the start of the next packet in the slot of a packet that lost its end, then a match of that packet, which
+  // would give a hit if the packet were judged, and its end
+  task automatic wait_behind(packet_plan first, ref packet_plan behind, input string name);
+    behind = late_packet(first.flow, 64, 1, 0);
+    behind.seq = (first.seq + 2) & 255;
+    behind.early = 1;
+    u_stream.submit(behind);
+    wait_started(behind, 3000, {name, ", packet behind the lost end"});
+    u_stream.cycles(200);
+    if (behind.beats_accepted != 1)
+      fail($sformatf("%s: %0d beats of flow %0d seq %0d taken while seq %0d holds its slot", name,
+                     behind.beats_accepted, behind.flow, behind.seq, first.seq));
+    u_stream.inject(event_word(behind.flow, behind.seq, 0, WAIT_RULE, 20));
+    u_stream.inject_end(behind);
+    wait_injected(3000, {name, ", end of the packet behind the lost end"});
+    u_stream.cycles(200);
+  endtask
+
+  // once the lost end comes the packet behind it takes its slot and sends its beats, keeps the slot, and is
+  // closed by the next end of its slice
+  task automatic wait_after(packet_plan behind, int closer_flow, longint dropped, input string name);
+    packet_plan closer;
+    wait_sent(behind, 3000, {name, ", packet behind the lost end"});
+    if (golden.waiting_ends_dropped != dropped + 1)
+      fail($sformatf("%s: the model dropped %0d ends of a start waiting for its slot, expected 1", name,
+                     golden.waiting_ends_dropped - dropped));
+    check_flow(behind.flow);
+    closer = late_packet(closer_flow, 64, 1, 0);
+    closer.hold_eop = 0;
+    u_stream.submit(closer);
+    u_stream.drain(3000, {name, ", packet that closes the one behind the lost end"});
+    check_flow(behind.flow);
+  endtask
+
+  // fifteen late packets in one slice, then the end of the packet waiting for the first one's slot, and the
+  // fourteen other late ends queued behind it
+  task automatic wait_queue();
+    int first_flow[$];
+    int flows[$];
+    packet_plan lost[$];
+    packet_plan behind;
+    longint dropped;
+    longint events_dropped;
+    longint records;
+    int count;
+    string name;
+
+    if (!$value$plusargs("queue_lost=%d", count))
+      count = 15;
+    name = $sformatf("end of a packet waiting for a slot, ahead of %0d late ends of its slice", count - 1);
+    pause_level();
+    first_flow.push_back(1000);
+    program_flow(1000, 1, WAIT_SLICE);
+    hold_flows(1001, 7, WAIT_SLICE, flows);
+    program_flow(1010, 1, WAIT_SLICE);
+    resume_level();
+
+    // the first lost packet alone in flow 1000, the others in both slots of flows 1001 to 1007
+    hold_lose(first_flow, 1010, 1, lost, name);
+    hold_lose(flows, 1010, count - 1, lost, name);
+    wait_alerts(3000, {name, ", closing packets"});
+    dropped = golden.waiting_ends_dropped;
+    events_dropped = golden.events_dropped;
+    records = golden.packet_records_seen;
+    wait_behind(lost[0], behind, name);
+
+    for (int index = 1; index < lost.size(); index++)
+      u_stream.inject_end(lost[index]);
+    u_stream.inject_end(lost[0]);
+    wait_injected(3000, name);
+    wait_alerts(3000, name);
+    wait_after(behind, 1010, dropped, name);
+    $display("INFO end wait: %s, %0d ends dropped at the top, %0d packet-incomplete records, errors %0d", name,
+             golden.events_dropped - events_dropped, golden.packet_records_seen - records, errors);
+    recover_level();
+  endtask
+
+  // a late packet in one slice, the end of the packet waiting for its slot, then the late ends of 64 packets of
+  // another slice that fill the ticket queue behind it
+  task automatic wait_tickets();
+    int first_flow[$];
+    int flows[$];
+    packet_plan first[$];
+    packet_plan lost[$];
+    packet_plan behind;
+    longint dropped;
+    longint events_dropped;
+    longint records;
+    int count;
+    string name;
+
+    if (!$value$plusargs("tickets_lost=%d", count))
+      count = 64;
+    name = $sformatf("end of a packet waiting for a slot, ahead of %0d late ends of another slice", count);
+    pause_level();
+    first_flow.push_back(1020);
+    program_flow(1020, 1, WAIT_SLICE);
+    program_flow(1030, 1, WAIT_SLICE);
+    hold_flows(1100, 40, WAIT_OTHER_SLICE, flows);
+    program_flow(1200, 1, WAIT_OTHER_SLICE);
+    resume_level();
+
+    hold_lose(first_flow, 1030, 1, first, name);
+    hold_lose(flows, 1200, count, lost, name);
+    wait_alerts(3000, {name, ", closing packets"});
+    dropped = golden.waiting_ends_dropped;
+    events_dropped = golden.events_dropped;
+    records = golden.packet_records_seen;
+    wait_behind(first[0], behind, name);
+
+    foreach (lost[index])
+      u_stream.inject_end(lost[index]);
+    u_stream.inject_end(first[0]);
+    wait_injected(3000, name);
+    wait_alerts(3000, name);
+    wait_after(behind, 1030, dropped, name);
+    $display("INFO end wait: %s, %0d ends dropped at the top, %0d packet-incomplete records, errors %0d", name,
+             golden.events_dropped - events_dropped, golden.packet_records_seen - records, errors);
+    recover_level();
+  endtask
+
   // run control
 
   // each test runs in a process of its own, started by name, so that the code that the simulator builds for one
   // process stays small enough to compile; the test is one statement under an if, because a process that the
   // simulator splits into parts can lose the join of a fork
-  localparam string TESTS[19] = '{"sustained", "virus", "ring", "reset_core", "reset_ring", "reset_both", "bist",
+  localparam string TESTS[21] = '{"sustained", "virus", "ring", "reset_core", "reset_ring", "reset_both", "bist",
                                   "bist_stuck", "review", "random", "adversarial", "drain", "access", "pause",
-                                  "late_end", "rewrite", "drop_status", "enable", "late_repeat"};
+                                  "late_end", "rewrite", "drop_status", "enable", "late_repeat", "end_hold",
+                                  "end_wait"};
   string chain[$];
   int active_test = -1;
   bit test_finished;
@@ -4983,6 +5421,20 @@ module src_tb;
     test_finished = 1;
   end
 
+  initial begin
+    wait (active_test == 19);
+    if (active_test == 19)
+      run_end_hold();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (active_test == 20);
+    if (active_test == 20)
+      run_end_wait();
+    test_finished = 1;
+  end
+
   longint watchdog_ns;
 
   initial begin
@@ -5031,6 +5483,10 @@ module src_tb;
       chain.push_back("enable");
     if ($test$plusargs("then_late_repeat"))
       chain.push_back("late_repeat");
+    if ($test$plusargs("then_end_hold"))
+      chain.push_back("end_hold");
+    if ($test$plusargs("then_end_wait"))
+      chain.push_back("end_wait");
     foreach (chain[index]) begin
       if (index > 0)
         restart();
