@@ -20,8 +20,8 @@
       "+test=virus",
       "+test=reset_core",
       "+test=reset_ring +then_access",
-      "+test=reset_both +then_pause",
-      "+test=bist",
+      "+test=reset_both +then_pause +then_end_wait",
+      "+test=bist +then_end_hold",
       "+test=bist_stuck +stuck_fakeram_256x128",
       "+test=review",
       "+test=random +then_rewrite +then_enable",
