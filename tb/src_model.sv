@@ -149,6 +149,7 @@ package src_model;
     match_t match_list[$];
     int serial;
     bit closed;
+    bit counted;
   endclass
 
   class reference;
@@ -195,6 +196,12 @@ package src_model;
     longint unsigned packet_records_seen;
     longint unsigned packets_judged;
     longint unsigned dead_ends;
+    longint unsigned waiting_ends_dropped;
+
+    // ends of packet taken by each slice and packet-incomplete records of each slice, which bound from above the
+    // ends that a slice and the ticket queue hold
+    longint unsigned ends_taken[4];
+    longint unsigned packet_records[4];
 
     logic [63:0] expected[$];
     logic [63:0] hand[int][$];
@@ -429,11 +436,36 @@ package src_model;
         if (other.serial < target.serial) begin
           other.closed = 1;
           contexts_closed++;
+          count_banks(other);
         end
         else
           kept.push_back(other);
       end
       slice_open[target.slice] = kept;
+    endfunction
+
+    // the slice counts a packet's matches as they reach its bank, which the model does when the packet is closed by
+    // a later end, since its own end may never come
+    function void count_banks(packet target);
+      int in_quarter[4];
+      longint unsigned drops_before;
+      if (target.counted)
+        return;
+      target.counted = 1;
+      drops_before = region_drops[target.slice];
+      in_quarter = '{default: 0};
+      foreach (target.match_list[index]) begin
+        int quarter;
+        quarter = (target.match_list[index].offset >> 10) & 3;
+        if (in_quarter[quarter] == 64)
+          region_drops[target.slice]++;
+        else begin
+          in_quarter[quarter]++;
+          slice_events[target.slice]++;
+        end
+      end
+      if (region_drops[target.slice] != drops_before)
+        slice_drop(target.slice);
     endfunction
 
     function void take_slot(packet target);
@@ -462,6 +494,12 @@ package src_model;
           target = pending_packet;
           waiting = 1;
         end
+      // an end whose own start still waits for the slot is dropped, and its packet stays open as one whose end
+      // never comes: it takes the slot once the slot's packet ends, and a later end of its slice closes it
+      if (data[42] && waiting) begin
+        target = null;
+        waiting_ends_dropped++;
+      end
       if (target == null) begin
         events_dropped++;
         drop_seen[0] = 1;
@@ -469,13 +507,8 @@ package src_model;
         drop_maybe[0] = 1;
         return;
       end
-      if (data[42] && waiting) begin
-        // its start writes the slot free once the slot's packet has ended
-        pending_packet = null;
-        close_context(target);
-        judge(target, int'(data[11:0]));
-      end
-      else if (data[42]) begin
+      if (data[42]) begin
+        ends_taken[target.slice]++;
         slot_busy[flow][slot] = 0;
         slot_packet[flow][slot] = null;
         close_context(target);
@@ -511,7 +544,10 @@ package src_model;
       case (data[47:46])
         2'd0: hits_seen++;
         2'd1: rule_records_seen++;
-        default: packet_records_seen++;
+        default: begin
+          packet_records_seen++;
+          packet_records[flow_slice[int'(data[39:28])]]++;
+        end
       endcase
       if (choice_pending && choice_ahead == 0)
         if (take_choice(data))
@@ -833,11 +869,13 @@ package src_model;
         quarter = (target.match_list[index].offset >> 10) & 3;
         if (in_quarter[quarter] == 64) begin
           incomplete = 1;
-          region_drops[slice]++;
+          if (!target.counted)
+            region_drops[slice]++;
           continue;
         end
         in_quarter[quarter]++;
-        slice_events[slice]++;
+        if (!target.counted)
+          slice_events[slice]++;
         ordered[quarter].push_back(target.match_list[index]);
         if (rewrite_on && slice == rewrite_slice && target.match_list[index].rule == rewrite_rule)
           rewritten = 1;
