@@ -6,7 +6,9 @@ come from the review of the plan before design work, S1 to S4 from a second read
 review of the changes that followed (packet contexts reserved by the packet writer, the base taken from the writer, the
 window release one packet late and the new search rule). U1 and U2 were found by the sustained run, V1 to V8 by the closure runs 019 to 026, and F1 to F10 by a
 review of the drain's early release (run 026), which had only the requirements and the plan. E1 to E5 are the cases of
-the drop bit and the metal revision that release 1.4 adds in metal. Every row was fixed in the
+the drop bit and the metal revision that release 1.4 adds in metal. L1 to L3 are faults of release 1.5 seen at the
+ports, and L4 and L5 were found by a review of their mend, which had only the specification, the plan and the change.
+Every row was fixed in the
 plan, the interface specification or the RTL, except where the row says why not, and no requirement was eased. Runs are
 named by their ``+test=`` plusarg in the top-level testbench.
 
@@ -155,7 +157,7 @@ named by their ``+test=`` plusarg in the top-level testbench.
      - With ``alert_ready`` at 0, done records of empty packets fill the four alert buffers, so over 1,000 ends of packet
        wait for the merger and a small ticket queue overflows.
      - medium
-     - The writer accepts a first beat only while fewer than 47 tickets wait in a 64-entry queue. An assertion holds the
+     - The writer accepts a first beat only while fewer than 45 tickets wait in a 64-entry queue. An assertion holds the
        bound.
      - ``review``
    * - T6
@@ -377,3 +379,43 @@ named by their ``+test=`` plusarg in the top-level testbench.
      - low
      - ID bits 15:8 carry the metal revision, 0x00 up to release 1.3 and 0x01 from release 1.4.
      - ``drop_status``, ``ring``, ``reset_core``
+   * - L1
+     - Packet A's end is held, and B's end closes A's context. C then takes that context, its end is held, and D's end
+       closes it. With one remembered packet per context, A is forgotten, and its late end opens a context that waits
+       for ever for a first beat written long before, so no alert follows.
+     - high
+     - The distributor marks each event steered after its packet's first beat was written, and a marked event
+       without a context opens none. A marked end takes a close-queue entry of its own and gives an incomplete done
+       record in order, however often the context was reused.
+     - ``late_repeat`` (reused contexts)
+   * - L2
+     - Three packets closed by one later end, three more in the same flows closed likewise, then four packets holding
+       every context: the first late end found no free context and was queued with its own base, so the slice freed
+       241 lines while 238 were free, handing out lines of packets in flight.
+     - high
+     - Every end of packet without a context frees no line. The close queue has 16 entries and no limit of its own
+       on such ends, and the top holds ``evt_ready`` before it could overflow.
+     - ``late_repeat`` (lines)
+   * - L3
+     - A disabled rule is enabled while 48 of its matches are inserted. The first insert read operator 7 and was
+       dropped, later ones read operator 0 and were kept, so the rule hit at its second offset.
+     - medium
+     - The candidate row keeps the disabled bit of the packet's first insert with its content count, and a row
+       disabled so takes no candidate.
+     - ``enable``
+   * - L4
+     - With ``alert_ready`` at 0, fifteen packets of sixteen hits fill a slice's send queue, and the done records of
+       empty packets behind them wait in the slice. Counting ends until their done records reached the top held
+       ``evt_ready`` in ordinary traffic.
+     - medium
+     - The slice pulses ``dist_end_credit`` for each end taken from its close queue, and the top counts ends sent
+       and not yet taken, at most four a slice in ordinary traffic.
+     - ``end_hold`` (ordinary traffic behind ``alert_ready`` at 0, and a burst of late ends that the hold stops)
+   * - L5
+     - A packet waits at its start for the slot of a late packet of its flow, and its own end comes first and closes
+       its context, which then waits for beats behind that late end. Fourteen late ends queue behind it, the hold
+       rises, and the late end that would free the slot is never taken.
+     - medium
+     - An end of packet that meets its own start waiting for the slot of an earlier packet has broken the end order,
+       and the distributor drops it and counts it in ``EVENTS_DROPPED``.
+     - ``end_wait`` (behind 14 late ends of its slice, and behind 64 of another slice)

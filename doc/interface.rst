@@ -310,8 +310,9 @@ Throughput
 
 ``evt_ready`` stays at 1 except during a reset and the flow-table sweep that follows it, and under a pause once no
 packet is in flight. It is also 0 for one cycle when a packet start or a posted write has waited 8 cycles for a flow-table SRAM, and while a
-``FLOW`` access that has waited 15 cycles is issued. With flows spread over both halves of the flow table none of these
-happens, so the block takes one event each cycle. A packet stream of full beats is taken at one beat each cycle while
+``FLOW`` access that has waited 15 cycles is issued. When no half of the flow table (even or odd flows) takes eight
+events in a row while a packet start or posted write waits for it, none of these happens, so the block takes one event
+each cycle. A packet stream of full beats is taken at one beat each cycle while
 every slice has free window lines and contexts, with at most about two cycles at 0 at each packet's start. Because a
 packet's lines are held until the next packet of its slice is finished, a slice that takes large packets back to back
 holds two of them at once. Once they fill its 256 lines, the next packet of that slice waits for lines, and the packet
