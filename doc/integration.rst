@@ -389,14 +389,16 @@ Each length counts flops, the spare flops among them. The four lockup latches of
 Releases and spare cells
 ------------------------
 
-Release 1.5 is laid out again from synthesis. Its RTL holds the drop bit of ``STATUS`` and the metal revision of ``ID``
-that release 1.4 wired in metal, and the mends of a ring reset that cuts a register access, a pause in mid-packet, a
-late end of packet and a rule rewritten while its packet is judged. Every layer differs from release 1.4, so its views
-replace release 1.4's. ``ID`` reads 0x5352_0101 at the top and 0x5352_0102 in a slice, as in release 1.4, because it
-holds no base-layer revision. Release 1.4's metal change (``eco/``) runs at commit 940dedd, on release 1.3's databases.
+Release 1.6 is laid out again from synthesis. Its RTL adds to release 1.5 the late end of packet after any number of
+closures of its context, the hold of ``evt_ready`` that keeps such ends within the slice's close queue and the ticket
+queue, and a rule enable that follows one read of the word for each packet. The slice has one more output port,
+``dist_end_credit``, and ``dist_data`` is 52 bits wide, so the slice's views, netlist and pins differ from release
+1.5's and replace them at the top. ``ID`` reads 0x5352_0101 at the top and 0x5352_0102 in a slice, as in releases 1.4
+and 1.5, because it holds no base-layer revision. Release 1.4's metal change (``eco/``) runs at commit 940dedd, on
+release 1.3's databases.
 
 Both levels keep their spare cells for changes in metal only: one cluster of 28 cells within 45 um of every cell (the
-plan's section on spare cells), 700 cells in a slice and 2,660 at the top, all unused in release 1.5. Each spare flop
+plan's section on spare cells), 700 cells in a slice and 2,660 at the top, all unused in release 1.6. Each spare flop
 is already on a scan chain and on the clock tree, so a change that uses one keeps the chain lengths below.
 
 Known weaknesses

@@ -510,11 +510,11 @@ global router's total in tracks.
      - as above
      - src_top
      - metal change, sign-off failed (bench count) and stopped
-     - 
-     - 
-     - 
+     - -
+     - -
+     - -
      - as 029
-     - 
+     - -
      - 63.3%
    * - 031
      - 2026-12-26 04:23
@@ -532,11 +532,11 @@ global router's total in tracks.
      - as above
      - src_top
      - metal change, the same layout as 030; sign-off not reached
-     - 
-     - 
-     - 
+     - -
+     - -
+     - -
      - as 029
-     - 
+     - -
      - 63.3%
    * - 032
      - 2026-12-26 19:17
@@ -576,11 +576,11 @@ global router's total in tracks.
      - as above
      - src_top
      - placed, floorplan check failed (spare reach)
-     - 
-     - 
-     - 
-     - 
-     - 
+     - -
+     - -
+     - -
+     - -
+     - -
      - 63.4%
    * - 033
      - 2026-12-26 22:40
@@ -602,6 +602,50 @@ global router's total in tracks.
      - 0.0
      - +12.0
      - 2
+     - 0
+     - 63.3%
+   * - 034
+     - 2026-12-27 02:47
+     - 6918a25
+     - src_slice
+     - routed, GDS
+     - +10.1
+     - 0.0
+     - +11.1
+     - -
+     - 0
+     - 64.4%
+   * - 034
+     - 2026-12-27 02:58
+     - a373008
+     - src_top
+     - stopped in floorplan (placement regions)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 034
+     - 2026-12-27 03:20
+     - 06c1fd5
+     - src_slice
+     - routed, GDS
+     - +9.6
+     - 0.0
+     - +9.6
+     - 15
+     - 0
+     - 64.4%
+   * - 034
+     - 2026-12-27 03:33
+     - 06c1fd5
+     - src_top
+     - routed, GDS
+     - +39.3
+     - 0.0
+     - +6.5
+     - 10
      - 0
      - 63.3%
 
@@ -630,3 +674,7 @@ Run 032's layouts are those of 9dc2305 and 3a6a4fb at 4 threads, before the chan
 Their WNS, hold and router violations are the final report's, and their overflow is the last global route's.
 Run 033's WNS and hold are the sign-off's. The top's WNS of 0.0 is that of scan lockup latches that borrow time, and
 its worst flop has +15.6 ps.
+
+Run 034 laid out the late-end and rule-enable RTL at 8 threads as a trial. Its figures are the final report's, and its
+overflow is the last global route's, except at 6918a25, whose route log the next trial overwrote. The top at a373008
+stopped before placement (see its record).
