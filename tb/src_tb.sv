@@ -5402,15 +5402,343 @@ module src_tb;
     recover_level();
   endtask
 
+  // events steered before their packet's first beat is written
+
+  localparam int EARLY_RULE = 200;
+  localparam int EARLY_RULES = 6;
+  localparam int EARLY_TESTED = 206;
+  localparam int EARLY_FLOW = 3000;
+  localparam int EARLY_ROUNDS = 5;
+
+  logic [127:0] early_word;
+  int early_seq[int];
+  longint early_waiting_matches;
+
+  // two flows of each half in every slice
+  function automatic int early_flow(int slice, int index);
+    return EARLY_FLOW + 8 * (index / 2) + 2 * slice + (index % 2);
+  endfunction
+
+  function automatic packet_plan early_packet(int flow, int length, int match_count);
+    packet_plan plan;
+    plan = new(length);
+    plan.flow = flow;
+    plan.seq = early_seq[flow];
+    early_seq[flow] = (early_seq[flow] + 1) & 255;
+    plan.fill(source);
+    for (int index = 0; index < match_count; index++) begin
+      int rule;
+      int offset;
+      rule = EARLY_RULE + source.below(EARLY_RULES);
+      offset = source.below(length);
+      plan.add(rule, 0, offset);
+    end
+    if (match_count > 0 && source.chance(60)) begin
+      int offset;
+      bit pass;
+      offset = source.below(length);
+      pass = source.chance(70);
+      plan.add(EARLY_TESTED, 0, offset);
+      void'(shape_test(plan, early_word, offset, pass, source));
+    end
+    return plan;
+  endfunction
+
+  task automatic wait_sent_matches(packet_plan plan, int limit, string what);
+    longint deadline;
+    deadline = u_stream.cycle + limit;
+    while (plan.next_match < plan.match_list.size() && u_stream.cycle < deadline)
+      @(posedge core_strobe);
+    if (plan.next_match < plan.match_list.size())
+      fail($sformatf("%s: %0d of %0d matches sent in %0d cycles", what, plan.next_match, plan.match_list.size(),
+                     limit));
+  endtask
+
+  task automatic run_early_event();
+    int rule_lists[4][$];
+    logic [127:0] word_lists[4][$];
+    int distance[3];
+    int span[3];
+
+    power_on();
+    check_sweep_running();
+    distance = '{0, 0, 0};
+    span = '{0, 0, 0};
+    early_word = make_rule(1, distance, span, 3, 1, OP_EQUAL, 32'(source.below(65536)), 17);
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int rule = EARLY_RULE; rule < EARLY_RULE + EARLY_RULES; rule++) begin
+        rule_lists[slice].push_back(rule);
+        word_lists[slice].push_back(make_rule(1, distance, span, 0, 0, OP_NONE, 0, rule - EARLY_RULE + 1));
+      end
+      rule_lists[slice].push_back(EARLY_TESTED);
+      word_lists[slice].push_back(early_word);
+    end
+    program_slices_beside(rule_lists, word_lists);
+    wait_ready();
+    pause_level();
+    for (int slice = 0; slice < 4; slice++)
+      for (int index = 0; index < 4; index++) begin
+        program_flow(early_flow(slice, index), 1, slice);
+        early_seq[early_flow(slice, index)] = source.below(256);
+      end
+    resume_level();
+
+    // a test earlier in the run may have left the driver's workload on
+    u_stream.keep_busy = 0;
+    u_stream.alternate = 0;
+    u_stream.stray_flow = -1;
+    u_stream.hold_packets = 0;
+    u_stream.watch_ready = 0;
+    u_stream.alert_percent = 100;
+    early_waiting_matches = 0;
+
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int round = 0; round < EARLY_ROUNDS; round++)
+        early_behind(slice, round);
+      early_quick(slice);
+      early_crowded(slice);
+      early_full(slice);
+      check_counters($sformatf("after early events of slice %0d", slice));
+    end
+    early_burst();
+    $display("INFO early event: %0d matches sent while their first beat waited for its slot or a line, %0d first matches one cycle after the first beat, errors %0d",
+             early_waiting_matches, u_stream.quick_on_time, errors);
+    check_counters("after early events");
+  endtask
+
+  // the third packet of a flow waits at its first beat for the first packet's slot while its matches come, and
+  // the first packet's end frees the slot after all, some or none of them
+  task automatic early_behind(int slice, int round);
+    packet_plan first;
+    packet_plan second;
+    packet_plan third;
+    int flow;
+    int match_count;
+    int length;
+    int release_after;
+    int gap;
+    longint deadline;
+    string name;
+
+    flow = early_flow(slice, round % 4);
+    case (round)
+      0: begin
+        match_count = 1;
+        length = 1 + source.below(32);
+        release_after = 1;
+        gap = 0;
+      end
+      1: begin
+        match_count = source.range(2, 3);
+        length = source.range(33, 64);
+        release_after = match_count;
+        gap = source.range(1, 3);
+      end
+      2: begin
+        match_count = source.range(4, 6);
+        length = source.range(64, 400);
+        release_after = source.range(1, match_count - 1);
+        gap = 0;
+      end
+      3: begin
+        match_count = source.range(3, 6);
+        length = source.range(1, 400);
+        release_after = match_count;
+        gap = source.range(100, 300);
+      end
+      default: begin
+        match_count = source.range(1, 6);
+        length = source.range(1, 200);
+        release_after = 0;
+        gap = 0;
+      end
+    endcase
+    name = $sformatf("slice %0d flow %0d: %0d matches of a start waiting for its slot, end of the slot's packet after %0d of them and %0d cycles",
+                     slice, flow, match_count, release_after, gap);
+
+    first = early_packet(flow, source.range(40, 300), 2);
+    first.hold_eop = 1;
+    second = early_packet(flow, source.range(40, 300), 1);
+    second.hold_eop = 1;
+    third = early_packet(flow, length, match_count);
+    third.early = 1;
+    u_stream.submit(first);
+    u_stream.submit(second);
+    u_stream.submit(third);
+    wait_sent(first, 2000, {name, ", first packet"});
+    wait_sent(second, 2000, {name, ", second packet"});
+    wait_started(third, 2000, {name, ", third packet"});
+    deadline = u_stream.cycle + 2000;
+    while (third.next_match < release_after && u_stream.cycle < deadline)
+      @(posedge core_strobe);
+    if (third.next_match < release_after)
+      fail($sformatf("%s: %0d matches sent in 2000 cycles", name, third.next_match));
+
+    // the flow table shows the first two packets in their slots while the third waits
+    if (round == 3)
+      check_flow(flow);
+    u_stream.cycles(gap);
+    if (third.beats_accepted != 1)
+      fail($sformatf("%s: %0d beats of the third packet taken while its slot was busy", name,
+                     third.beats_accepted));
+    early_waiting_matches += third.next_match;
+    u_stream.release_ends();
+    u_stream.drain(4000, name);
+    check_flow(flow);
+  endtask
+
+  // single short packets, each with its matches and end right behind its first beat, either from the driver or
+  // raw after a few cycles
+  task automatic early_quick(int slice);
+    for (int round = 0; round < 12; round++) begin
+      packet_plan plan;
+      int flow;
+      int length;
+      int match_count;
+      int delay;
+      string name;
+      flow = early_flow(slice, round % 4);
+      length = (round < 8) ? source.range(1, 32) : source.range(33, 96);
+      match_count = round % 4;
+      delay = source.below(4);
+      plan = early_packet(flow, length, match_count);
+      name = $sformatf("slice %0d flow %0d: packet of %0d bytes with %0d events right behind its first beat",
+                       slice, flow, length, plan.match_list.size() + 1);
+      if (round % 2 == 0) begin
+        plan.quick_event = 1;
+        u_stream.submit(plan);
+      end
+      else begin
+        match_t raw[$];
+        raw = plan.match_list;
+        plan.match_list.delete();
+        plan.hold_eop = 1;
+        u_stream.submit(plan);
+        wait_started(plan, 2000, name);
+        u_stream.cycles(delay);
+        foreach (raw[index])
+          u_stream.inject(event_word(plan.flow, plan.seq, 0, raw[index].rule, raw[index].offset));
+        wait_beats(plan, plan.beats(), 2000, name);
+        u_stream.inject_end(plan);
+      end
+      u_stream.drain(3000, name);
+    end
+  endtask
+
+  // a train of matches of an earlier packet on the same half of the flow table keeps a short packet's start from
+  // the table for up to 8 cycles, while the packet's own events follow its first beat. The first beat is let go
+  // a stepped number of cycles into the train, so that its events come before, at and after the start's table write.
+  task automatic early_crowded(int slice);
+    for (int lead = 0; lead < 12; lead++) begin
+      packet_plan holder;
+      packet_plan plan;
+      match_t raw[$];
+      int half;
+      int holder_slice;
+      int length;
+      int match_count;
+      int train;
+      string name;
+      half = lead % 2;
+      holder_slice = source.below(4);
+      length = (lead % 3 == 2) ? source.range(33, 96) : source.range(1, 32);
+      match_count = source.below(5);
+      train = source.range(lead + 4, lead + 12);
+      holder = early_packet(early_flow(holder_slice, 2 + half), source.range(40, 400), 0);
+      holder.hold_eop = 1;
+      plan = early_packet(early_flow(slice, half), length, match_count);
+      raw = plan.match_list;
+      plan.match_list.delete();
+      plan.hold_eop = 1;
+      name = $sformatf("slice %0d flow %0d: packet of %0d bytes with %0d events, let go %0d cycles into a train of %0d matches of slice %0d",
+                       slice, plan.flow, length, raw.size() + 1, lead, train, holder_slice);
+
+      u_stream.submit(holder);
+      wait_beats(holder, holder.beats(), 2000, {name, ", earlier packet"});
+      u_stream.hold_packets = 1;
+      u_stream.submit(plan);
+      for (int index = 0; index < train; index++) begin
+        int rule;
+        int offset;
+        rule = EARLY_RULE + source.below(EARLY_RULES);
+        offset = source.below(holder.length);
+        u_stream.inject(event_word(holder.flow, holder.seq, 0, rule, offset));
+      end
+      u_stream.inject_end(holder);
+      u_stream.cycles(lead);
+      u_stream.hold_packets = 0;
+      wait_started(plan, 2000, name);
+      foreach (raw[index])
+        u_stream.inject(event_word(plan.flow, plan.seq, 0, raw[index].rule, raw[index].offset));
+      wait_beats(plan, plan.beats(), 2000, name);
+      u_stream.inject_end(plan);
+      u_stream.drain(3000, name);
+    end
+  endtask
+
+  // two packets of 128 lines fill the slice's window, the first ended and the second with its end held, so the next
+  // packet's first beat waits for a line while its matches come. The second packet's end frees the first's lines,
+  // and the end of a one-beat packet right behind it finds the beat still waiting.
+  task automatic early_full(int slice);
+    for (int round = 0; round < 4; round++) begin
+      packet_plan filler;
+      packet_plan holder;
+      packet_plan plan;
+      int match_count;
+      int length;
+      string name;
+      match_count = (round == 0) ? 0 : source.range(1, 6);
+      length = (round < 2) ? source.range(1, 32) : source.range(33, 200);
+      filler = early_packet(early_flow(slice, 2 + round % 2), 4096, 1);
+      holder = early_packet(early_flow(slice, 3 - round % 2), 4096, 1);
+      holder.hold_eop = 1;
+      plan = early_packet(early_flow(slice, round % 2), length, match_count);
+      name = $sformatf("slice %0d flow %0d: %0d matches of a packet waiting for a window line", slice, plan.flow,
+                       match_count);
+      u_stream.submit(filler);
+      u_stream.submit(holder);
+      u_stream.submit(plan);
+      wait_finished(filler, 4000, {name, ", first large packet"});
+      wait_sent(holder, 4000, {name, ", second large packet"});
+      wait_started(plan, 2000, name);
+      wait_sent_matches(plan, 2000, name);
+      u_stream.cycles(source.range(1, 100));
+      if (plan.beats() > 1 && plan.beats_accepted != 1)
+        fail($sformatf("%s: %0d beats taken while the window was full", name, plan.beats_accepted));
+      early_waiting_matches += plan.next_match;
+      u_stream.release_ends();
+      u_stream.drain(6000, name);
+    end
+  endtask
+
+  // short packets of every slice back to back, each with its events close behind its first beat
+  task automatic early_burst();
+    for (int round = 0; round < 4; round++) begin
+      for (int index = 0; index < 16; index++) begin
+        packet_plan plan;
+        int slice;
+        int length;
+        int match_count;
+        slice = source.below(4);
+        length = source.range(1, 64);
+        match_count = source.below(4);
+        plan = early_packet(early_flow(slice, source.below(4)), length, match_count);
+        plan.quick_event = 1;
+        u_stream.submit(plan);
+      end
+      u_stream.drain(6000, $sformatf("burst %0d of short packets with early events", round));
+    end
+  endtask
+
   // run control
 
   // each test runs in a process of its own, started by name, so that the code that the simulator builds for one
   // process stays small enough to compile; the test is one statement under an if, because a process that the
   // simulator splits into parts can lose the join of a fork
-  localparam string TESTS[21] = '{"sustained", "virus", "ring", "reset_core", "reset_ring", "reset_both", "bist",
+  localparam string TESTS[22] = '{"sustained", "virus", "ring", "reset_core", "reset_ring", "reset_both", "bist",
                                   "bist_stuck", "review", "random", "adversarial", "drain", "access", "pause",
                                   "late_end", "rewrite", "drop_status", "enable", "late_repeat", "end_hold",
-                                  "end_wait"};
+                                  "end_wait", "early_event"};
   string chain[$];
   int active_test = -1;
   bit test_finished;
@@ -5578,6 +5906,13 @@ module src_tb;
     test_finished = 1;
   end
 
+  initial begin
+    wait (active_test == 21);
+    if (active_test == 21)
+      run_early_event();
+    test_finished = 1;
+  end
+
   longint watchdog_ns;
 
   initial begin
@@ -5630,6 +5965,8 @@ module src_tb;
       chain.push_back("end_hold");
     if ($test$plusargs("then_end_wait"))
       chain.push_back("end_wait");
+    if ($test$plusargs("then_early_event"))
+      chain.push_back("early_event");
     foreach (chain[index]) begin
       if (index > 0)
         restart();
