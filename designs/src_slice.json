@@ -17,7 +17,7 @@
     "inc": [],
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=sustained",
+      "+test=sustained +then_early_event",
       "+test=virus",
       "+test=reset_core",
       "+test=reset_ring +then_access",

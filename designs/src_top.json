@@ -16,7 +16,7 @@
     "files": ["tb/src_model.sv", "tb/src_stimulus.sv", "tb/src_driver_ring.sv", "tb/src_driver_stream.sv", "tb/src_tb.sv"],
     "inc": [],
     "plusargs": [
-      "+test=sustained",
+      "+test=sustained +then_early_event",
       "+test=virus",
       "+test=reset_core",
       "+test=reset_ring +then_access",
