@@ -93,33 +93,33 @@ registers.
      - Run, source
    * - ``core_clk``
      - slice pin, slice registers
-     - 202.3 to 251.3, mean 227.4, skew 49.0
-     - 132.0 to 162.3, mean 145.1, skew 30.3
-     - 033, slice ``6_final_clock.rpt``
+     - 204.1 to 245.3, mean 220.5, skew 41.2
+     - 127.0 to 162.3, mean 141.6, skew 35.3
+     - 035, slice ``6_final_clock.rpt``
    * - ``core_clk``
      - top pin, slice pins
-     - 265.8 to 320.0
-     - 181.5 to 224.5
-     - 033, top ``6_final_clock.rpt``
+     - 288.8 to 350.5
+     - 198.7 to 243.4
+     - 035, top ``6_final_clock.rpt``
    * - ``core_clk``
      - top pin, top registers
-     - 464.0 to 530.9, mean 486.8, skew 66.9
-     - 315.4 to 363.2, mean 327.5, skew 47.8
-     - 033, top ``6_final_clock.rpt``
+     - 511.9 to 558.0, mean 533.5, skew 46.1
+     - 342.6 to 372.9, mean 356.1, skew 30.2
+     - 035, top ``6_final_clock.rpt``
    * - ``core_clk``
      - top pin, every register and SRAM of all levels
-     - insertion 535.1, skew 71.0
-     - insertion 367.2, skew 51.9
-     - 033, ``make flat``
+     - insertion 563.8, skew 63.2
+     - insertion 387.0, skew 52.3
+     - 035, ``make flat``
    * - ``ring_clk``
      - top pin, every register of all levels
-     - insertion 381.6, skew 14.0
-     - insertion 266.3, skew 13.7
-     - 033, ``make flat``
+     - insertion 317.4, skew 16.2
+     - insertion 218.0, skew 14.8
+     - 035, ``make flat``
 
 The port budgets below count from the mean clock arrival at the top's port registers, which sign-off takes from the
-register nearest that mean. For ``core_clk`` this reference is 492.7 ps at SS, 388.6 ps at TT and 334.2 ps at FF after
-the edge at the pin, and for ``ring_clk`` 393.2, 317.6 and 278.3 ps (run 033, sign-off timing, ``reference`` lines of
+register nearest that mean. For ``core_clk`` this reference is 542.7 ps at SS, 426.4 ps at TT and 364.8 ps at FF after
+the edge at the pin, and for ``ring_clk`` 318.7, 254.9 and 221.4 ps (run 035, sign-off timing, ``reference`` lines of
 ``sta.tsv``). The registers of the matcher and the alert queue that face the block must be clocked at that same
 latency, or the difference comes out of the budgets.
 
@@ -132,7 +132,7 @@ paths. Inputs are timed with a ``BUFx2_ASAP7_75t_R`` driver, the clocks with ``B
 a 5 fF load. ``evt_`` and ``pkt_`` pins are on the west edge, ``alert_`` pins on the east edge, and ring, scan, test and
 reset pins on the south edge.
 
-.. list-table:: Worst slack over each interface's top ports in mode func, flat (run 033, ``make flat``)
+.. list-table:: Worst slack over each interface's top ports in mode func, flat (run 035, ``make flat``)
    :header-rows: 1
 
    * - Interface
@@ -145,65 +145,65 @@ reset pins on the south edge.
      - ``evt_valid``, ``evt_data``
      - ``core_clk``
      - 405 ps
-     - 146.5 ps
-     - 32.8 ps
+     - 135.1 ps
+     - 21.3 ps
    * - events out
      - ``evt_ready``
      - ``core_clk``
      - 405 ps
-     - 221.1 ps
-     - 95.3 ps
+     - 196.1 ps
+     - 105.7 ps
    * - packets in
      - ``pkt_tvalid``, ``pkt_tdata``, ``pkt_tkeep``, ``pkt_tlast``, ``pkt_tuser``
      - ``core_clk``
      - 450 ps
-     - 4.3 ps
-     - 25.4 ps
+     - 46.0 ps
+     - 10.7 ps
    * - packets out
      - ``pkt_tready``
      - ``core_clk``
      - 450 ps
-     - 259.8 ps
-     - 61.4 ps
+     - 207.0 ps
+     - 78.7 ps
    * - alerts out
      - ``alert_valid``, ``alert_data``
      - ``core_clk``
      - 360 ps
-     - 181.7 ps
-     - 64.4 ps
+     - 186.8 ps
+     - 78.3 ps
    * - alerts in
      - ``alert_ready``
      - ``core_clk``
      - 360 ps
-     - 32.2 ps
-     - 79.3 ps
+     - 43.7 ps
+     - 78.5 ps
    * - ring in
      - ``ring_in_valid``, ``ring_in_data``
      - ``ring_clk``
      - 2.0 ns
-     - 1111.9 ps
-     - 37.8 ps
+     - 1145.8 ps
+     - 52.2 ps
    * - ring out
      - ``ring_out_valid``, ``ring_out_data``
      - ``ring_clk``
      - 2.0 ns
-     - 784.9 ps
-     - 148.0 ps
+     - 792.9 ps
+     - 180.1 ps
    * - scan in
      - ``scan_in``
      - chains 0 to 14 ``core_clk``, 15 ``ring_clk``
      - 25% of the period
-     - 101.1 ps
-     - 32.3 ps
+     - 177.8 ps
+     - 30.3 ps
    * - scan out
      - ``scan_out``
      - as ``scan_in``
      - 25% of the period
-     - 153.3 ps
-     - 132.9 ps
+     - 187.5 ps
+     - 131.6 ps
 
 The raw resets are bounded to one ``core_clk`` period from their pins to the synchronizers of both levels (at least
-341.6 ps of slack at SS to the slices' reset pins, run 033, sign-off timing of the top). ``core_rst_n`` also forces
+423.9 ps of slack at SS to the slices' reset pins, run 035, sign-off timing of the top). ``core_rst_n`` also forces
 ``evt_ready``, ``pkt_tready`` and ``alert_valid`` low through logic, and ``ring_rst_n`` forces ``ring_out_valid``. These
 paths are bounded to one period plus the output's budget, because the outputs fall as soon as a reset is asserted.
 
@@ -289,7 +289,7 @@ The drop limit is 3% per rail at 1.25 times the virus power, which is 2.4% at th
 the bumps to the slice pins and its own cells, and a slice 0.8% from its pins to its cells. The package and the supply
 above the bumps are outside these shares.
 
-.. list-table:: Static drop at the virus power (run 033, sign-off ``ir`` check)
+.. list-table:: Static drop at the virus power (sign-off ``ir`` check, run 035, the top's VSS from run 033)
    :header-rows: 1
 
    * - Level
@@ -298,12 +298,12 @@ above the bumps are outside these shares.
      - VSS
    * - ``src_top``
      - 1.6%
-     - 0.93% (6.5 mV at the alert buffers)
+     - 0.94% (6.6 mV at the alert buffers)
      - 0.43% (3.0 mV)
    * - ``src_slice``
      - 0.8%
-     - 0.32% (2.3 mV)
-     - 0.27% (1.9 mV)
+     - 0.26% (1.8 mV)
+     - 0.28% (2.0 mV)
 
 .. list-table:: Power at TT (mW)
    :header-rows: 1
@@ -314,23 +314,23 @@ above the bumps are outside these shares.
      - SRAMs, estimated
      - All at the virus
    * - ``src_slice``
-     - 11.6
+     - 11.7
      - 13.2
-     - 78.9
+     - 78.8
      - 91.9
    * - ``src_top``, its own cells and SRAMs
-     - 16.4
-     - 16.5
+     - 16.8
+     - 16.7
      - 31.2
-     - 415.0 with the four slices
+     - 415.1 with the four slices
 
-The standard-cell figures are measured on the final netlists with the bench's activity (run 033's layouts, ``make
-power-ratio``). The SRAM figures are estimates from sign-off's ``power`` check of run 033, over the virus's traffic
+The standard-cell figures are measured on the final netlists with the bench's activity (run 035's layouts, ``make
+power-ratio``). The SRAM figures are estimates from sign-off's ``power`` check of run 035, over the virus's traffic
 window. They add
-the internal power of the SRAMs' Liberty (50.9 mW at the slice, 18.8 mW at the top) to the allowance per SRAM that the
+the internal power of the SRAMs' Liberty (50.8 mW at the slice, 18.8 mW at the top) to the allowance per SRAM that the
 requirements give (28.0 and 12.4 mW). Nearly all of it is clocked power and allowance, so it hardly changes with the
 workload. The totals are sign-off's, whose own run of the virus gives 13.0 mW of standard-cell power at the slice and
-16.2 mW at the top. At 0.7 V the block draws about 590 mA at the virus.
+16.4 mW at the top. At 0.7 V the block draws about 590 mA at the virus.
 
 Test
 ----
@@ -355,7 +355,7 @@ Test
 enable. Top chain ``k`` runs through the top's own segment ``k`` and then through chain ``k`` of u_slice0 to u_slice3,
 with a lockup latch ahead of each slice. Some chains invert, because the kit's scan flops have only an inverted output.
 
-.. list-table:: Scan chains (run 033, ``make scan``, with the spare flops)
+.. list-table:: Scan chains (run 035, ``make scan``, with the spare flops)
    :header-rows: 1
 
    * - Chains
@@ -365,18 +365,18 @@ with a lockup latch ahead of each slice. Some chains invert, because the kit's s
      - Inverted
    * - 0
      - ``core_clk``
-     - 4,899
-     - 1,166
+     - 4,941
+     - 1,176
      - yes
    * - 2, 4, 6, 8, 10, 12
      - ``core_clk``
-     - 4,903
-     - 1,167
+     - 4,945
+     - 1,177
      - yes
    * - 1, 3, 5, 7, 9, 11, 13, 14
      - ``core_clk``
-     - 4,904
-     - 1,167
+     - 4,946
+     - 1,177
      - no
    * - 15
      - ``ring_clk``
@@ -404,8 +404,8 @@ is already on a scan chain and on the clock tree, so a change that uses one keep
 Known weaknesses
 ----------------
 
-- The power virus draws 1.14 times the sustained workload's standard-cell power at the slice and 1.01 times at the
-  top, against at least 1.3 (run 033). It does not bound the block's power from above by that margin.
+- The power virus draws 1.13 times the sustained workload's standard-cell power at the slice and 0.99 times at the
+  top, against at least 1.3 (run 035). It does not bound the block's power from above by that margin.
 - Every SRAM is a placeholder. Its timing is typical only, its layout is empty and its power is estimated, so the
   timing views at SS and FF, the drop figures and the power figures above rest on those estimates.
 - The three SPEF corners hold the same nominal RC, and slow timing with maximum RC has not been run.
