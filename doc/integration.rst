@@ -5,7 +5,7 @@ Integration notes
 matcher and the alert queue of the IPS processor. Its ports, records and registers are given in the interface
 specification, and this note covers what chip integration needs beyond them to place the block and close timing, power
 and test around it. Each figure names the run that measured it and the report it comes from, so that it can be replaced
-after a new layout. The die is 838.512 x 421.740 um, and a slice 319.680 x 162.000 um.
+after a new layout. The die is 840.672 x 422.820 um, and a slice 320.544 x 162.540 um (run 035).
 
 Views
 -----
@@ -73,7 +73,7 @@ Clocks
      -
    * - ``ring_clk``
      - ``src_slice``
-     - (224.220, 0) on M5, south edge
+     - (101.724, 0) on M5, south edge
      -
 
 The chip's clock generator is placed at the southwest corner of the block, next to ``core_clk``. The block's trunk
@@ -289,7 +289,7 @@ The drop limit is 3% per rail at 1.25 times the virus power, which is 2.4% at th
 the bumps to the slice pins and its own cells, and a slice 0.8% from its pins to its cells. The package and the supply
 above the bumps are outside these shares.
 
-.. list-table:: Static drop at the virus power (sign-off ``ir`` check, run 035, the top's VSS from run 033)
+.. list-table:: Static drop at the virus power (sign-off ``ir`` check, run 035)
    :header-rows: 1
 
    * - Level
@@ -299,7 +299,7 @@ above the bumps are outside these shares.
    * - ``src_top``
      - 1.6%
      - 0.94% (6.6 mV at the alert buffers)
-     - 0.43% (3.0 mV)
+     - 0.40% (2.8 mV)
    * - ``src_slice``
      - 0.8%
      - 0.26% (1.8 mV)
