@@ -648,6 +648,28 @@ global router's total in tracks.
      - 10
      - 0
      - 63.3%
+   * - 035
+     - 2026-12-27 06:38
+     - 4308a7b (release 1.6)
+     - src_slice
+     - routed, GDS, whole sign-off
+     - +9.8
+     - 0.0
+     - +8.7
+     - 15
+     - 0
+     - 64.4%
+   * - 035
+     - 2026-12-27 07:49
+     - as above
+     - src_top
+     - routed, GDS, whole sign-off
+     - +40.5
+     - 0.0
+     - +8.1
+     - 10
+     - 0
+     - 63.3%
 
 Run 018 made no new layout. Its record gives the split of the standard-cell power and the sustained seeds, measured
 on the layouts of run 017.
@@ -678,3 +700,5 @@ its worst flop has +15.6 ps.
 Run 034 laid out the late-end and rule-enable RTL at 8 threads as a trial. Its figures are the final report's, and its
 overflow is the last global route's, except at 6918a25, whose route log the next trial overwrote. The top at a373008
 stopped before placement (see its record).
+
+Run 035's WNS and hold are the sign-off's, and its overflow is the last global route's.
