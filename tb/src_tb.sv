@@ -1100,6 +1100,7 @@ module src_tb;
     program_flow(flows[3], 1, 2);
     resume_level();
     check_flow(flows[3]);
+    flow_read_busy(flows[1]);
 
     // hops past the last stop come back as requests
     far_hops = '{5, 6, 9, 15};
@@ -1145,6 +1146,61 @@ module src_tb;
     u_ring.check(TOP, CONTROL, 0, '1, "top CONTROL after clear counters");
     $display("INFO ring: %0d accesses, %0.1f ring cycles each", u_ring.accesses,
              real'(u_ring.access_cycles) / real'(u_ring.accesses));
+  endtask
+
+  // a FLOW read while an event of the same half is offered in every cycle, against the same read with no events;
+  // the read waits 15 cycles and then takes a cycle from the events, so it ends within 8 ring cycles of the quiet
+  // one and long before the stream
+  task automatic flow_read_busy(int flow);
+    localparam int STREAM = 1200;
+    logic [31:0] wanted;
+    logic [31:0] mask;
+    longint latency[2];
+    longint low_before;
+    longint low_during;
+    int left_at_answer;
+    bit found;
+    ring_message_t message;
+    int tag;
+    longint begun;
+
+    wanted = golden.flow_register(flow, mask);
+    for (int busy = 0; busy < 2; busy++) begin
+      if (busy) begin
+        for (int index = 0; index < STREAM; index++)
+          u_stream.inject({21'b0, 1'b0, 11'(source.below(2048)), 1'(flow), 8'(source.below(256)),
+                           8'(source.below(256)), 2'(source.below(4)), 12'(source.below(4096))});
+        while (u_stream.injected.size() > STREAM - 50)
+          u_stream.cycles(1);
+      end
+      low_before = u_stream.ready_low_cycles;
+      tag = u_ring.take_tag();
+      u_ring.send(TOP, 1, tag, FLOW_BASE + flow, 32'h0);
+      begun = u_ring.sent_cycle;
+      u_ring.await(tag, 2000, found, message);
+      left_at_answer = u_stream.injected.size();
+      low_during = u_stream.ready_low_cycles - low_before;
+      if (!found) begin
+        fail($sformatf("FLOW %0d read %s got no answer", flow, busy ? "beside events" : "alone"));
+        return;
+      end
+      latency[busy] = message.cycle - begun;
+      if (message.flit[0] != {8'h09, 8'(tag)} || message.flit[1] != 16'(FLOW_BASE + flow) ||
+          ({message.flit[2], message.flit[3]} & mask) != (wanted & mask))
+        fail($sformatf("FLOW %0d read %s answered with %s, expected data %h under mask %h", flow,
+                       busy ? "beside events" : "alone", u_ring.show(message), wanted, mask));
+    end
+    if (left_at_answer == 0)
+      fail($sformatf("FLOW %0d read beside events of its half was answered only after the %0d events ended",
+                     flow, STREAM));
+    if (latency[1] > latency[0] + 8)
+      fail($sformatf("FLOW %0d read took %0d ring cycles beside events of its half and %0d alone", flow,
+                     latency[1], latency[0]));
+    if (low_during == 0)
+      fail($sformatf("evt_ready never fell for the FLOW %0d read beside events of its half", flow));
+    $display("INFO FLOW read beside events: %0d ring cycles against %0d alone, evt_ready low %0d cycles, %0d events left",
+             latency[1], latency[0], low_during, left_at_answer);
+    u_stream.drain(4 * STREAM, "events beside a FLOW read");
   endtask
 
   // traffic with dropped events, dropped packets, region drops and lost candidates
