@@ -166,7 +166,7 @@ named by their ``+test=`` plusarg in the top-level testbench.
      - medium
      - The Throughput section lists every forced cycle. A ``FLOW`` access that has waited 15 cycles holds ``evt_ready``
        at 0 until it is issued.
-     - ``adversarial``, ``ring``
+     - ``adversarial``, and ``ring`` with a ``FLOW`` read beside an event of its half in every cycle
    * - T7
      - A ring reset alone leaves the core end of the handshake a phase apart, or completes a held ``FLOW`` access into the
        restarted handshake, so the next access returns stale data.
